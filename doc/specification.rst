@@ -1,0 +1,241 @@
+Match finder specification
+==========================
+
+The match finder is the history memory and match finder of one channel of the Nolina-LZ compressor. It takes one 64-bit word of link payload per cycle of ``clk`` (125 MHz), looks for earlier occurrences of the data in an 8 KB window, and emits literal and length-distance tokens. It is one flat level named ``match_finder`` on IHP SG13G2 with 14 two-port SRAM macros. The ports and registers are specified in the interface description (the document *Match finder interface*), the memory protocol in *Memory protocol*, and the review of this plan in *Design review*.
+
+Every rule in this document is exact unless it says otherwise. The reference model of the testbench (``tb/mf_model.sv``) implements sections 2 to 5 and predicts the token stream of every error-free frame from its words alone.
+
+1. Structure
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - function
+   * - stream input
+     - ``mf_stream_in``
+     - input buffer, ``s_tkeep`` check, byte positions, window write through port B
+   * - lanes (``LANES``)
+     - ``mf_lane``
+     - lane *i* hashes the four bytes that start at byte *i* of the word into bank, index and tag
+   * - bank arbiter and crossbars
+     - ``mf_bank_arbiter``, ``mf_hash_banks``
+     - lowest requesting lane wins each bank; request, return and insert crossbars
+   * - hash bank (x ``LANES``)
+     - ``mf_hash_banks``
+     - one 512x32 two-port macro of entries under a (32,26) SEC-DED code; lookup, forwarding, insert
+   * - window (2 banks)
+     - ``mf_window``
+     - rows of 8 bytes, row *r* in bank *r* mod 2; per bank two 512x32 data macros and one 512x16 check macro; (72,64) SEC-DED
+   * - match selector
+     - ``mf_selector``
+     - one search-port read per word; extends the active match or starts one; forms tokens
+   * - token packer and output
+     - ``mf_packer``
+     - packs up to nine new tokens a cycle into 8-slot beats; skid buffer for ``m_tready``
+   * - scrubber
+     - ``mf_scrubber``
+     - visits every row of every macro; correction write-back; forced slots; init sweep
+   * - rebuild engine
+     - ``mf_rebuild``
+     - queue of invalidated buckets; rescans the dictionary through the search port
+   * - register file
+     - ``mf_regs``
+     - APB3 in the ``pclk`` domain; controls, counters, error injection, interrupt
+   * - wrappers
+     - ``mf_sram_*``, ``mf_clock_gate``, ``mf_sync``
+     - SRAMs with BIST ports tied off and ``A_DLY``/``B_DLY`` tied to 1; ``sg13g2_slgcp_1``; two-stage synchronizer
+
+``LANES`` is 8. The architecture accepts 4 to 8, but every lane, bank and macro of this implementation is built at 8 from the first synthesis.
+
+2. Words, frames and positions
+------------------------------
+
+A word is one accepted beat of the stream input. Words are numbered from 0 after ``rst_n`` is released, modulo 8192. Byte *i* of word *n* (``s_tdata[8i+7:8i]``) has the position ``8n + i`` modulo 65536, so a position is 16 bits and its low three bits are the byte's lane. Every word fills one window row, row ``n mod 1024``, whatever its number of valid bytes.
+
+The valid bytes of a word are the run of ones in ``s_tkeep`` that starts at bit 0. A frame is the sequence of words from the first word after reset, or after a frame's last word, up to and including its own last word. A word is its frame's last word when ``s_tlast`` is high or when it has fewer than 8 valid bytes. The frame end *F* is the position after the frame's last valid byte. Bytes above the run, and bytes of any other frame, are absent. A frame with no valid byte gives no token.
+
+``s_tkeep`` is in error when it has a one above its first zero, or when a word has fewer than 8 valid bytes without ``s_tlast``. Such a word is taken as described above, and the keep-error counter and interrupt bit are set.
+
+A word leaves the input stage only when the next word of its frame has been accepted, or when it is its frame's last word. It then carries its own 8 bytes, the next word's first 7 bytes (its lookahead) and their valid counts down the pipeline.
+
+3. Hashing, lookup and insert
+-----------------------------
+
+Lane *i* of word *n* hashes the string that starts at position ``q = 8n + i``. The lane is active when the four bytes at ``q`` to ``q+3`` are present, that is ``q + 3 < F`` within the same frame. From the bytes ``b0`` (at ``q``) to ``b3`` form ``v = b0 | b1 << 8 | b2 << 16 | b3 << 24`` and apply one 32-bit xorshift step::
+
+    v = v ^ (v << 13)
+    v = v ^ (v >> 17)
+    v = v ^ (v << 5)
+
+The bank is ``v[2:0]``, the bucket index ``v[11:3]`` and the tag ``v[20:12]``. The hash is linear over GF(2), so each output bit is an exclusive OR of input bits and the lanes need no adders.
+
+In each bank, the lowest-numbered active lane that addresses it wins. A lane that loses takes no candidate and inserts nothing for that word.
+
+A hash entry is 26 bits: position ``[15:0]``, tag ``[24:16]`` and valid ``[25]``. It is stored with 6 check bits of a (32,26) SEC-DED code in bits ``[31:26]``. The winner of each bank reads its bucket and writes the new entry ``{1, tag, q}`` into the same bucket. A lookup sees the entry written by the last earlier word, and every other write to the bucket made before it, however close the words are (see *Memory protocol*).
+
+The lane's candidate is eligible when the entry is valid, its tag equals the lane's tag, the read had no uncorrectable error, and its distance ``d = (q - position) mod 65536`` satisfies ``1 <= d <= min(D_max, age)``. The age of ``q`` is ``q - S`` as a signed 16-bit difference, taken as 0 when negative and saturated at D_max, where *S* is the dictionary start. *S* is set to the frame's first position at every frame start and moves forward only by a truncation (section 6). Absolute positions are never compared, so an entry from an earlier frame or from before a wrap is never eligible.
+
+D_max is 8064 bytes. The window holds 1024 rows. A compare reads source rows from ``floor((q - d) / 8)`` on, while the input stage goes on writing rows ahead of the compare: the input buffer of four words, one lookahead word, and the seven stages from HASH to SEARCH make 12 rows at most. D_max keeps 16 rows (128 bytes) clear, ``8 x (1024 - 16) = 8064``, so a source row is never overwritten before it is compared. The distance field holds 8192.
+
+4. Match selection
+------------------
+
+The selector makes one window read per word, decided in order of words and never by timing. Each word *n* gets one read ``R(n)``, which is one of:
+
+* ``START``: start a match at the lowest lane *i* with an eligible candidate, source position ``8n + i - d``;
+* ``CONT``: continue the match of the previous word, source position eight bytes on from the previous read;
+* ``NONE``: no read; the port is yielded to the scrubber or the rebuild engine.
+
+The outcome of the compare of word *n* is ``GOING`` when the word compared an active match and the match continues past it, ``ENDED`` when the word compared an active match that ended in it, and ``NONE`` otherwise. The search loop is two cycles, so ``R(n)`` is chosen while the compare of word ``n - 1`` is still pending, from the outcome of word ``n - 2``:
+
+1. The first word of a frame gets ``NONE``.
+2. If ``R(n-1)`` is ``START``, ``R(n)`` is ``CONT``.
+3. If ``R(n-1)`` is ``CONT`` and the outcome of word ``n - 2`` is ``GOING``, ``R(n)`` is ``CONT``.
+4. Otherwise ``R(n)`` is ``START`` if some lane of word *n* has an eligible candidate, else ``NONE``.
+
+A ``CONT`` read is lost when the outcome of word ``n - 1`` is not ``GOING``: the word then compares nothing and starts no match, even where a gap in the input would have allowed it. A ``START`` always follows a word whose outcome is not ``GOING``.
+
+The compare of an active match covers the eight input bytes from the match cursor ``c`` against the eight window bytes from the source cursor ``c - d``. For a ``START`` at lane *i*, ``c = 8n + i``, so the compare reaches into the lookahead bytes. A match advances eight bytes per word, so the cursor keeps its lane. The match count *m* is the number of leading bytes ``j`` (0 to 7) for which the input byte at ``c + j`` equals the window byte at ``c - d + j``, ``c + j < F``, and ``c - d + j >= S``.
+
+Tokens are emitted in position order. *E* is the first position not yet covered by a token. It is set to the frame's first position at the frame start. Each compare of word *n* does exactly one of the following, with ``W = min(8n + 8, F)``:
+
+* ``START`` with ``m < 4``: literals from *E* to ``W - 1``. Outcome ``NONE``.
+* ``START`` with ``m >= 4``: literals from *E* to ``c - 1`` (the bytes of lanes 0 to ``i - 1``), then the match with length ``L = m``.
+* valid ``CONT``: the match with length ``L = L + m``.
+* lost ``CONT`` or ``NONE``: literals from *E* to ``W - 1``. Outcome ``NONE``.
+
+For a match, after adding *m*:
+
+* If ``L > 1027``, a token of length 1020 at distance *d* is emitted and ``L = L - 1020``. The remainder is then at least 8.
+* If ``m = 8`` and ``c + 8 < F``, the outcome is ``GOING`` and ``E = c + 8``.
+* Otherwise the outcome is ``ENDED``: the match token ``(L, d)`` is emitted, ``E = c + m``, and literals follow from *E* to ``W - 1``.
+
+Literals are emitted for every position from *E* to ``W - 1`` that is less than *F*, and *E* ends at ``max(E, W)``. A word therefore gives at most nine tokens (one match and eight literals, or a cut piece, a match and seven literals).
+
+The window byte at a position is the byte of the word most recently written to that position's row. Every source byte of a compare lies in the frame, at or after *S*, and before ``c + 7``. The input stage writes a word into the window before the word before it leaves the input stage (section 2), so every source byte is written before it is read.
+
+The token that covers the frame's last byte (position ``F - 1``) carries the frame end. When the compare of the second-to-last word ends a match at *F*, its match token carries it, and the last word gives no token.
+
+5. Tokens and beats
+-------------------
+
+A token is 24 bits. Bit 23 is 1 for a match. A literal carries its byte in bits 7:0 and zeros in bits 22:8. A match carries its length minus 4 in bits 22:13 and its distance minus 1 in bits 12:0. Matches are at least 4 bytes and at most 1027 bytes long.
+
+Tokens are packed in order into beats of eight slots, from slot 0. Slot *s* is ``m_tdata[24s+23:24s]`` and ``m_tkeep[3s+2:3s]`` is ``3'b111`` for a filled slot and ``3'b000`` for an empty one, whose data is zero. A beat is offered when it holds eight tokens, when it holds the token with the frame end (``m_tlast`` high, and that token is its last), or when no word is in the stages from HASH to COMPARE. A beat never holds tokens of two frames and is never empty. Where a beat ends, other than at eight tokens and at a frame end, depends on timing, so the testbench compares the token stream and the beats' rules, not the beats.
+
+The output register and its skid buffer lie outside the pipeline hold, so a beat once offered stays unchanged until ``m_tready`` takes it.
+
+6. Errors, scrubbing and rebuild
+--------------------------------
+
+The window row holds the row's 8 bytes as 64 data bits (byte *j* in bits ``8j+7:8j``), bits 31:0 in the data-low macro, bits 63:32 in the data-high macro, and 8 check bits of a (72,64) SEC-DED code in bits 7:0 of the check macro (bits 15:8 are written 0 and not read).
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - action
+   * - single error, any read
+     - data corrected for use; counted. After a scrub read the scrubber writes the row back, unless any write reached the row in or after the cycle of the scrub read. After a search read the row is left to the scrubber's next pass.
+   * - double error, hash lookup
+     - candidate dropped; counted; the winner's insert rewrites the bucket
+   * - double error, hash scrub
+     - bucket written invalid with a correct code and queued for rebuild, unless a write reached it since the scrub read; counted
+   * - double error, window search or scrub
+     - counted; after a scrub read the row is written back with a valid code; *S* moves to the position after the row if that is ahead of *S* (rows written ahead of the compare included, so later words can never take the bad bytes as a source); a match whose source reaches the row ends at its last verified byte
+   * - rebuild
+     - rescans the dictionary through the search port and writes each queued bucket with the newest position that selects it, unless a write reached the bucket since the rebuild began
+
+The scrubber takes one step every ``SCRUB_INTERVAL`` cycles (a register, default 4, where 0 counts as 1). Step *k* reads address ``(k div (LANES + 2)) mod 512`` of target ``k mod (LANES + 2)``: targets 0 to 7 are the hash banks, 8 and 9 the window banks (all three macros of a bank at once). A pass takes ``10 x 512 = 5120`` steps, 20,480 cycles at the default interval. A step becomes due ``SCRUB_INTERVAL`` cycles after the previous step's read was served. Hash banks are read through port B in a cycle that has no other write to that bank, and the window through the search port in a cycle that the selector yields. A write-back waits for a free cycle of its port B.
+
+A port refuses the scrubber in a cycle when the scrubber has a read or write-back pending on it and does not get it. When any pending operation has been refused for 1,024 consecutive cycles (the forced-slot threshold), the scrubber takes a forced slot: for one cycle the input stage neither accepts a word (``s_tready`` low) nor passes one down the pipeline, whatever its buffer holds. The bubble frees each datapath port as it passes, and the scrubber serves every operation that it has pending in the bubble's cycle at that port. All refusal counts then restart, so forced slots come at most once in 1,025 cycles and each costs exactly one input cycle. The forced-slot counter counts them.
+
+The rebuild engine queues up to four buckets, and a fifth is dropped and counted. It takes the queued buckets together, reads the rows from the dictionary start to the last row written when it began, two rows at a time through the search port in cycles that the selector and the scrubber yield, hashes every string of four bytes in them, and keeps for each queued bucket the newest position that selects it. At the end it writes each bucket that no write has reached since it began, and counts each bucket as done.
+
+After ``rst_n`` is released, the init sweep writes every address of every macro with a valid code in 512 cycles (hash entries invalid, window rows zero), and ``s_tready`` stays low until it ends.
+
+An error-injection register flips chosen bits of the next port-B write to a chosen macro, so that every error path can be reached through the ports (see the interface description).
+
+7. Pipeline and timing
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - IN
+     - input buffer of four words; ``s_tready`` from its registered fill; each word encoded and written into its window row through port B in the cycle after it is accepted
+   * - HASH
+     - eight hashes from the word and its lookahead
+   * - ARB
+     - per-bank arbitration; request crossbar; the winner's index into the hash macro's port A
+   * - READ
+     - hash macro read, captured in flip-flops beside the macro's pins
+   * - CHECK
+     - (32,26) decode, tag compare, forwarding; the winner's new entry is written through port B
+   * - RETURN
+     - return crossbar back to the lanes; distance and eligibility
+   * - SELECT
+     - choice of this word's search read; address into the window's port A
+   * - SEARCH
+     - window read of rows *r* and *r+1* (one from each bank), captured beside the macros
+   * - COMPARE
+     - (72,64) correction, byte alignment, compare, decision, tokens
+   * - PACK
+     - token packer into the output buffer
+
+Each stage carries a valid bit. When the output buffer cannot take a word's tokens, the stages from HASH to PACK hold and the input stage goes on filling its buffer. A macro read in flight at a hold is parked in a register, so the port is free for the scrubber during the hold. The advance of each stage is computed from registered state and fanned out by a buffer tree.
+
+The search loop is two cycles. SEARCH reads rows registered at the macro. In the next cycle COMPARE decides whether the read after the one in flight continues the match, starts a new one, or yields, and drives that address back to the six window macros. ``MEN`` and ``REN`` of the window come from registered state, so the loop only chooses the address.
+
+.. list-table:: Timing budgets at the slow corner (1.08 V, 125 C)
+   :header-rows: 1
+
+   * - path
+     - budget
+   * - SRAM read into its capture flip-flop
+     - 8.0 - 0.25 (uncertainty) - 6.62 x 1.05 (clock to output with 5% derate) - 0.35 (scan flip-flop setup) = 0.45 ns for wire and skew, so capture flip-flops stand within 30 um of the output pins and the macro clock is balanced with them
+   * - search loop, second cycle
+     - 8.0 - 0.25 + 0.46 (worst address setup, falling) - 0.25 (variation on unshared clock latency) = 7.96 ns for about 6.3 ns of decode, alignment, compare and decision and 1.9 mm of wire; the decoders stand at the middle of the window rows
+   * - request and return crossbars
+     - a stage each (ARB and RETURN) for up to 2.8 mm of wire
+   * - hold at SRAM inputs
+     - address 0.85 ns slow and 0.34 ns fast, data 1.03 and 0.40; about 1,200 pins need one or two delay cells
+   * - ports
+     - ``s_*`` 3.2 ns and ``m_*`` 4.0 ns against ``clk``; APB and ``irq`` 9 ns against ``pclk``; 10 ns of 40 in ``shift``; the same budget applies to the handshake in the other direction (``s_tready`` out, ``m_tready`` in)
+
+8. Clocks, resets and test
+--------------------------
+
+``clk`` enters on the west edge. Clock gates (``sg13g2_slgcp_1``) sit near the root, one per gated group: input and lanes, the banks' lookup ports, selector and packer, rebuild engine. The scrubber, its capture registers and the clock pins of the macro ports that it uses (hash port B, window ports A and B) stay on an ungated branch, so scrubbing goes on while the input is idle. ``pclk`` has its own small tree. The modes are ``func`` (``clk`` 8 ns, ``pclk`` 20 ns) and ``shift`` (both 40 ns).
+
+Each reset is asserted asynchronously and released through a two-stage synchronizer in its domain. Crossings between ``clk`` and ``pclk`` use synchronizers for single bits and a request-acknowledge handshake for words, each bounded by ``set_max_delay`` of 8 ns. What a reset of one domain alone does, and the minimum reset lengths, are given in the interface description.
+
+With ``test_mode`` high the synchronizers are bypassed and every clock gate is open while ``scan_en`` is high. Scan is mux-D, inserted after synthesis: flip-flops are swapped after the floorplan and stitched by location after global placement into sixteen chains, each holding the flip-flops of one clock domain with lengths balanced within the domain, so no chain needs a lockup latch. The scan ports stand in the RTL with outputs tied low.
+
+9. Floorplan
+------------
+
+The die is a 1.6:1 rectangle sized by 55% starting utilization, macros included, and must stay under 7 mm2. Starting utilization counts the synthesized cells with scan flip-flops and the macros against the core. The macros take 1.985 mm2 (12 x 0.1507 mm2 of 512x32 macros and 2 x 0.0885 mm2 of 512x16 macros), so the standard cells may take at most 1.86 mm2 at the start. At 1.7 mm2 of cells the die is about 3270 x 2045 um.
+
+The SRAMs have all their pins on one long edge (685 um for the 512x32 macro), on Metal2 at the bottom in orientation R0. Every macro faces its pins to a channel of logic. From north to south:
+
+1. hash banks 0 to 3 along the north edge, R0, pins facing south;
+2. north channel, holding the logic of banks 0 to 3;
+3. window bank 0 (data low, check, data high), R0, pins facing south;
+4. search channel, holding the search-port registers, the correction, alignment and compare logic, the packer and the output;
+5. window bank 1 (data low, check, data high), MX, pins facing north;
+6. south channel, holding the logic of banks 4 to 7;
+7. hash banks 4 to 7 along the south edge, MX, pins facing north.
+
+The channels share the height left by the four macro rows (879 um) in the ratio 37:40:37. The hash rows are pushed to the east edge, which leaves a west strip, and the window rows are pushed east too, so the search channel opens onto the east edge where the token pins stand. The three channels meet in the open region west of the window rows, which holds the input stage, lanes, arbiters, scrubber and rebuild engine. The APB register file sits in the south-west corner beside its pins. Gaps between macros in a row are at least 20 um. If a channel falls below 250 um or the west strip below 150 um, the floorplan is redrawn at the trial area.
+
+Signals are routed on Metal1 to Metal5. Metal5 and TopMetal1 carry the block's grid, with Metal5 straps crossing the SRAMs' Metal4 supply pins. TopMetal2 belongs to the chip grid and the block draws nothing on it.
+
+Static IR drop is held within 3% per rail at the cells, of which this block takes 2% from its TopMetal1 pins, fed at the chip grid's TopMetal2 crossings (assumed every 200 um), and the chip grid keeps 1%, because the two drops add at the cells.
+
+With the input idle and the scrubber at its default interval, standard-cell power must be at most 15% of the sustained workload's. The gated groups stop, and only the scrubber's branch, the macro port clocks it uses and the ``pclk`` domain toggle.

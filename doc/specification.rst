@@ -76,7 +76,7 @@ In each bank, the lowest-numbered active lane that addresses it wins. A lane tha
 
 A hash entry is 26 bits: position ``[15:0]``, tag ``[24:16]`` and valid ``[25]``. It is stored with 6 check bits of a (32,26) SEC-DED code in bits ``[31:26]``. The winner of each bank reads its bucket and writes the new entry ``{1, tag, q}`` into the same bucket. A lookup sees the entry written by the last earlier word, and every other write to the bucket made before it, however close the words are (see *Memory protocol*).
 
-The lane's candidate is eligible when the entry is valid, its tag equals the lane's tag, the read had no uncorrectable error, and its distance ``d = (q - position) mod 65536`` satisfies ``1 <= d <= min(D_max, age)``. The age of ``q`` is ``q - S`` as a signed 16-bit difference, taken as 0 when negative and saturated at D_max, where *S* is the dictionary start. *S* is set to the frame's first position at every frame start and moves forward only by a truncation (section 6). Absolute positions are never compared, so an entry from an earlier frame or from before a wrap is never eligible.
+The lane's candidate is eligible when the entry is valid, its tag equals the lane's tag, the read had no uncorrectable error, and its distance ``d = (q - position) mod 65536`` satisfies ``1 <= d <= min(D_max, age)``. The age of ``q`` is the number of bytes from the dictionary start *S* to ``q``, taken as 0 when *S* lies ahead of ``q`` and saturated at D_max. *S* is set to the frame's first position at every frame start and moves forward only by a truncation (section 6). The age is kept as a count that saturates, never computed from 16-bit positions, so it stays right in frames longer than 64 KB. Absolute positions are never compared, so an entry from an earlier frame or from before a wrap is never eligible.
 
 D_max is 8064 bytes. The window holds 1024 rows. A compare reads source rows from ``floor((q - d) / 8)`` on, while the input stage goes on writing rows ahead of the compare: the input buffer of four words, one lookahead word, and the seven stages from HASH to SEARCH make 12 rows at most. D_max keeps 16 rows (128 bytes) clear, ``8 x (1024 - 16) = 8064``, so a source row is never overwritten before it is compared. The distance field holds 8192.
 

@@ -68,7 +68,7 @@ package mf_pkg;
     check = '0;
     for (int k = 0; k < 26; k++)
       for (int j = 0; j < 5; j++)
-        if ((data_position(k) >> j) & 1)
+        if (((data_position(k) >> j) & 1) != 0)
           check[j] ^= data[k];
     return {^{data, check}, check, data};
   endfunction
@@ -86,7 +86,7 @@ package mf_pkg;
     syndrome = word[30:26];
     for (int k = 0; k < 26; k++)
       for (int j = 0; j < 5; j++)
-        if ((data_position(k) >> j) & 1)
+        if (((data_position(k) >> j) & 1) != 0)
           syndrome[j] ^= word[k];
     parity = ^word;
     result.data = word[25:0];
@@ -104,7 +104,7 @@ package mf_pkg;
     check = '0;
     for (int k = 0; k < 64; k++)
       for (int j = 0; j < 7; j++)
-        if ((data_position(k) >> j) & 1)
+        if (((data_position(k) >> j) & 1) != 0)
           check[j] ^= data[k];
     return {^{data, check}, check, data};
   endfunction
@@ -122,7 +122,7 @@ package mf_pkg;
     syndrome = word[70:64];
     for (int k = 0; k < 64; k++)
       for (int j = 0; j < 7; j++)
-        if ((data_position(k) >> j) & 1)
+        if (((data_position(k) >> j) & 1) != 0)
           syndrome[j] ^= word[k];
     parity = ^word;
     result.data = word[63:0];

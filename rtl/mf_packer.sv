@@ -1,0 +1,201 @@
+// Token packer
+
+module mf_packer (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  input  logic             token_valid,
+  input  logic [3:0]       token_count,
+  input  logic [8:0][23:0] token_data,
+  input  logic [8:0]       token_frame_end,
+  input  logic             select_busy,
+  input  logic             lookup_busy,
+  output logic             advance,
+
+  output logic [191:0]     m_tdata,
+  output logic [23:0]      m_tkeep,
+  output logic             m_tlast,
+  output logic             m_tvalid,
+  input  logic             m_tready,
+
+  output logic             select_clock_enable
+);
+
+  // Room for a word of nine tokens on top of fifteen held ones
+  // Up to seven tokens are left over after a beat, so a word of eight tokens then arrives without a hold.
+  localparam int CAPACITY = 24;
+  localparam int TAKE_LIMIT = CAPACITY - 9;
+
+  logic                      arrival_valid;
+  logic [3:0]                arrival_count;
+  logic [8:0][23:0]          arrival_data;
+  logic [8:0]                arrival_end;
+  logic [CAPACITY-1:0][23:0] held_token;
+  logic [CAPACITY-1:0]       held_end;
+  logic [4:0]                held_count;
+  logic [CAPACITY-1:0][23:0] next_token;
+  logic [CAPACITY-1:0]       next_end;
+  logic [4:0]                next_count;
+  logic [4:0]                kept;
+  logic [4:0]                taken;
+  logic                      arriving;
+
+  logic                      end_found;
+  logic [3:0]                end_slot;
+  logic                      flush;
+  logic [3:0]                beat_size;
+  logic                      move_beat;
+  logic [191:0]              beat_data;
+  logic [23:0]               beat_keep;
+
+  logic                      skid_valid;
+  logic [191:0]              skid_data;
+  logic [23:0]               skid_keep;
+  logic                      skid_last;
+  logic                      output_free;
+
+  // Register the arriving word
+  // Forming nine tokens takes most of a cycle, so they are placed into the held tokens a cycle later.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      arrival_valid <= 1'b0;
+    else if (advance)
+      arrival_valid <= token_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance && token_valid) begin
+      arrival_count <= token_count;
+      arrival_data <= token_data;
+      arrival_end <= token_frame_end;
+    end
+  end
+
+  // Find the first frame end within a beat
+  always_comb begin
+    end_found = 1'b0;
+    end_slot = '0;
+    for (int s = 7; s >= 0; s--) begin
+      if (held_end[s] && 5'(s) < held_count) begin
+        end_found = 1'b1;
+        end_slot = 4'(s);
+      end
+    end
+  end
+
+  // Size the next beat
+  // A short beat leaves only at a frame end or once no word is left upstream.
+  assign flush = !lookup_busy && !select_busy && !arrival_valid && held_count != '0;
+
+  always_comb begin
+    if (end_found)
+      beat_size = end_slot + 4'd1;
+    else if (held_count >= 5'd8)
+      beat_size = 4'd8;
+    else if (flush)
+      beat_size = 4'(held_count);
+    else
+      beat_size = '0;
+  end
+
+  assign move_beat = beat_size != '0 && !skid_valid;
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      beat_data[24*s +: 24] = 4'(s) < beat_size ? held_token[s] : 24'h000000;
+      beat_keep[3*s +: 3] = 4'(s) < beat_size ? 3'b111 : 3'b000;
+    end
+  end
+
+  // Drop the beat and append the arriving word
+  // All nine slots are appended whatever the count, so the count only reaches the fill level and the advance.
+  assign arriving = advance && arrival_valid;
+  assign taken = move_beat ? 5'(beat_size) : 5'd0;
+  assign kept = held_count - taken;
+  assign next_count = kept + (arriving ? 5'(arrival_count) : 5'd0);
+
+  always_comb begin
+    for (int k = 0; k < CAPACITY; k++) begin
+      logic [4:0] source;
+      logic [4:0] place;
+      source = 5'(k) + taken;
+      place = 5'(k) - kept;
+      next_token[k] = '0;
+      next_end[k] = 1'b0;
+      if (5'(k) < kept) begin
+        if (source < 5'(CAPACITY)) begin
+          next_token[k] = held_token[source];
+          next_end[k] = held_end[source];
+        end
+      end else if (place < 5'd9) begin
+        next_token[k] = arrival_data[place[3:0]];
+        next_end[k] = arriving && arrival_end[place[3:0]];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_end <= '0;
+      held_count <= '0;
+      advance <= 1'b1;
+    end else begin
+      held_end <= next_end;
+      held_count <= next_count;
+      advance <= next_count <= 5'(TAKE_LIMIT);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    held_token <= next_token;
+  end
+
+  // Drive the output register and its skid buffer
+  // Only these registers see m_tready, so the pipeline advance stays registered.
+  assign output_free = !m_tvalid || m_tready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m_tvalid <= 1'b0;
+      m_tdata <= '0;
+      m_tkeep <= '0;
+      m_tlast <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (output_free) begin
+      if (skid_valid) begin
+        m_tvalid <= 1'b1;
+        m_tdata <= skid_data;
+        m_tkeep <= skid_keep;
+        m_tlast <= skid_last;
+        skid_valid <= 1'b0;
+      end else if (move_beat) begin
+        m_tvalid <= 1'b1;
+        m_tdata <= beat_data;
+        m_tkeep <= beat_keep;
+        m_tlast <= end_found;
+      end else begin
+        m_tvalid <= 1'b0;
+      end
+    end else if (move_beat) begin
+      skid_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (move_beat && !output_free) begin
+      skid_data <= beat_data;
+      skid_keep <= beat_keep;
+      skid_last <= end_found;
+    end
+  end
+
+  // Report activity
+  assign select_clock_enable = token_valid || arrival_valid || held_count != '0 || m_tvalid || skid_valid;
+
+  // Check the buffer bounds
+  /* verilator lint_off SYNCASYNCNET */
+  assert property (@(posedge clk) disable iff (!rst_n) held_count <= 5'(CAPACITY));
+  assert property (@(posedge clk) disable iff (!rst_n) m_tvalid && !m_tready |=> m_tvalid && $stable(m_tdata) && $stable(m_tlast));
+  /* verilator lint_on SYNCASYNCNET */
+
+endmodule

@@ -1,0 +1,379 @@
+// Window memory
+
+module mf_window
+  import mf_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             advance,
+
+  input  logic             search_request,
+  input  logic             search_start,
+  input  logic             search_continue,
+  input  logic [1:0][8:0]  search_start_address,
+  input  logic [1:0][8:0]  search_continue_address,
+  output logic [1:0][63:0] row_data,
+  output logic [1:0]       row_single_error,
+  output logic [1:0]       row_double_error,
+
+  input  logic             window_write_valid,
+  input  logic [9:0]       window_write_row,
+  input  logic [63:0]      window_write_data,
+
+  input  logic             window_maintenance_valid,
+  input  logic             window_maintenance_bank,
+  input  logic [8:0]       window_maintenance_address,
+  input  logic [71:0]      window_maintenance_codeword,
+  output logic             window_maintenance_grant,
+
+  input  logic             scrub_read_valid,
+  input  logic             scrub_read_bank,
+  input  logic [8:0]       scrub_read_address,
+  output logic             scrub_read_grant,
+  output logic [71:0]      scrub_read_codeword,
+
+  input  logic             rebuild_read_valid,
+  input  logic [9:0]       rebuild_read_row,
+  output logic             rebuild_read_grant,
+  output logic [143:0]     rebuild_read_codeword,
+
+  output logic [1:0]       window_bank_write,
+  output logic [1:0][8:0]  window_bank_write_address,
+
+  input  logic             inject_armed,
+  input  logic [3:0]       inject_target,
+  input  logic [31:0]      inject_mask,
+  output logic             inject_hit
+);
+
+  localparam int BANKS = 2;
+
+  logic [BANKS-1:0]        input_write;
+  logic [BANKS-1:0]        maintenance_write;
+  logic [BANKS-1:0]        write_enable;
+  logic [BANKS-1:0][8:0]   write_address;
+  logic [BANKS-1:0][71:0]  write_codeword;
+  logic [BANKS-1:0][71:0]  stored_codeword;
+  logic [71:0]             input_codeword;
+
+  logic                    inject_window;
+  logic                    inject_bank;
+  logic [71:0]             inject_flip;
+
+  logic                    datapath_read;
+  logic                    scrub_selected;
+  logic [BANKS-1:0]        read_enable;
+  logic [BANKS-1:0][8:0]   read_address;
+  logic [BANKS-1:0][8:0]   rebuild_address;
+  logic [BANKS-1:0][8:0]   maintenance_address;
+
+  logic [BANKS-1:0][31:0]  low_dout;
+  logic [BANKS-1:0][31:0]  high_dout;
+  logic [BANKS-1:0][15:0]  check_dout;
+  logic [BANKS-1:0][71:0]  capture;
+  logic [BANKS-1:0]        collision;
+  logic [BANKS-1:0]        collision_early;
+  logic [BANKS-1:0]        collision_late;
+  logic [BANKS-1:0][71:0]  collision_codeword_early;
+  logic [BANKS-1:0][71:0]  collision_codeword_late;
+  logic [BANKS-1:0][71:0]  fresh;
+
+  logic                    search_in_flight;
+  logic                    search_fresh;
+  logic                    compare_fresh;
+  logic [BANKS-1:0][71:0]  search_park;
+  logic [BANKS-1:0][71:0]  compare_park;
+  logic [BANKS-1:0][71:0]  compare_codeword;
+
+  logic                    scrub_in_flight;
+  logic                    scrub_fresh;
+  logic                    scrub_bank_early;
+  logic                    scrub_bank_late;
+  logic [71:0]             scrub_park;
+  logic                    rebuild_in_flight;
+  logic                    rebuild_fresh;
+  logic                    rebuild_odd_early;
+  logic                    rebuild_odd_late;
+  logic [143:0]            rebuild_ordered;
+  logic [143:0]            rebuild_park;
+
+  // Encode the input word
+  assign input_codeword = encode_row(window_write_data);
+
+  // Give port B to the input word first
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      input_write[b] = window_write_valid && window_write_row[0] == 1'(b);
+      maintenance_write[b] = window_maintenance_valid && window_maintenance_bank == 1'(b) && !input_write[b];
+      write_enable[b] = input_write[b] || maintenance_write[b];
+      write_address[b] = input_write[b] ? window_write_row[9:1] : window_maintenance_address;
+      write_codeword[b] = input_write[b] ? input_codeword : window_maintenance_codeword;
+    end
+  end
+
+  assign window_maintenance_grant = window_maintenance_valid && !input_write[window_maintenance_bank];
+  assign window_bank_write = write_enable;
+  assign window_bank_write_address = write_address;
+
+  // Decode the injection target
+  always_comb begin
+    inject_window = 1'b1;
+    inject_bank = 1'b0;
+    inject_flip = '0;
+    case (inject_target)
+      4'd8:  inject_flip[31:0] = inject_mask;
+      4'd9:  inject_flip[63:32] = inject_mask;
+      4'd10: inject_flip[71:64] = inject_mask[7:0];
+      4'd11: begin
+        inject_bank = 1'b1;
+        inject_flip[31:0] = inject_mask;
+      end
+      4'd12: begin
+        inject_bank = 1'b1;
+        inject_flip[63:32] = inject_mask;
+      end
+      4'd13: begin
+        inject_bank = 1'b1;
+        inject_flip[71:64] = inject_mask[7:0];
+      end
+      default: inject_window = 1'b0;
+    endcase
+  end
+
+  // Flip the injected bits on their way into the macro
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      stored_codeword[b] = write_codeword[b];
+      if (inject_armed && inject_window && inject_bank == 1'(b))
+        stored_codeword[b] = write_codeword[b] ^ inject_flip;
+    end
+  end
+
+  assign inject_hit = inject_armed && inject_window && write_enable[inject_bank];
+
+  // Share the search port
+  assign datapath_read = search_start || search_continue;
+
+  mf_search_priority u_priority (
+    .datapath_read(datapath_read),
+    .scrub_request(scrub_read_valid),
+    .rebuild_request(rebuild_read_valid),
+    .scrub_selected(scrub_selected),
+    .scrub_grant(scrub_read_grant),
+    .rebuild_grant(rebuild_read_grant)
+  );
+
+  // Form the port A addresses
+  // Enables come from registered requests, and the search loop only steers the last address select.
+  assign rebuild_address[1] = rebuild_read_row[9:1];
+  assign rebuild_address[0] = rebuild_read_row[9:1] + 9'(rebuild_read_row[0]);
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      read_enable[b] = search_request || (scrub_read_valid && scrub_read_bank == 1'(b)) || rebuild_read_valid;
+      maintenance_address[b] = scrub_selected ? scrub_read_address : rebuild_address[b];
+      if (search_start)
+        read_address[b] = search_start_address[b];
+      else if (search_continue)
+        read_address[b] = search_continue_address[b];
+      else
+        read_address[b] = maintenance_address[b];
+    end
+  end
+
+  // Detect a read of the row being written
+  // Each candidate address is compared early, so the loop only picks one of the results.
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (search_start)
+        collision[b] = search_start_address[b] == write_address[b];
+      else if (search_continue)
+        collision[b] = search_continue_address[b] == write_address[b];
+      else
+        collision[b] = maintenance_address[b] == write_address[b];
+      collision[b] = collision[b] && read_enable[b] && write_enable[b];
+    end
+  end
+
+  // Place the macros
+  // Port A only reads and port B only writes, so port B's read data is left open.
+  /* verilator lint_off PINCONNECTEMPTY */
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    logic [15:0] check_din;
+
+    assign check_din = {8'h00, stored_codeword[b][71:64]};
+
+    mf_sram_512x32 u_data_low (
+      .a_clk(clk),
+      .a_men(read_enable[b]),
+      .a_wen(1'b0),
+      .a_ren(read_enable[b]),
+      .a_addr(read_address[b]),
+      .a_din(32'h0),
+      .a_dout(low_dout[b]),
+      .b_clk(clk),
+      .b_men(write_enable[b]),
+      .b_wen(write_enable[b]),
+      .b_ren(1'b0),
+      .b_addr(write_address[b]),
+      .b_din(stored_codeword[b][31:0]),
+      .b_dout()
+    );
+
+    mf_sram_512x32 u_data_high (
+      .a_clk(clk),
+      .a_men(read_enable[b]),
+      .a_wen(1'b0),
+      .a_ren(read_enable[b]),
+      .a_addr(read_address[b]),
+      .a_din(32'h0),
+      .a_dout(high_dout[b]),
+      .b_clk(clk),
+      .b_men(write_enable[b]),
+      .b_wen(write_enable[b]),
+      .b_ren(1'b0),
+      .b_addr(write_address[b]),
+      .b_din(stored_codeword[b][63:32]),
+      .b_dout()
+    );
+
+    mf_sram_512x16 u_check (
+      .a_clk(clk),
+      .a_men(read_enable[b]),
+      .a_wen(1'b0),
+      .a_ren(read_enable[b]),
+      .a_addr(read_address[b]),
+      .a_din(16'h0),
+      .a_dout(check_dout[b]),
+      .b_clk(clk),
+      .b_men(write_enable[b]),
+      .b_wen(write_enable[b]),
+      .b_ren(1'b0),
+      .b_addr(write_address[b]),
+      .b_din(check_din),
+      .b_dout()
+    );
+  end
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // Capture port A every cycle
+  // The macro holds its output between reads, so the capture needs no enable and no logic sits before it.
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++)
+      capture[b] <= {check_dout[b][7:0], high_dout[b], low_dout[b]};
+  end
+
+  // Keep the written codeword of a collision for two cycles
+  // The read data of a collision is undefined, so the clean codeword stands in for it when the capture is used.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      collision_early <= '0;
+      collision_late <= '0;
+    end else begin
+      collision_early <= collision;
+      collision_late <= collision_early;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (collision[b])
+        collision_codeword_early[b] <= write_codeword[b];
+      if (collision_early[b])
+        collision_codeword_late[b] <= collision_codeword_early[b];
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++)
+      fresh[b] = collision_late[b] ? collision_codeword_late[b] : capture[b];
+  end
+
+  // Track where the search rows are held
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      search_in_flight <= 1'b0;
+      search_fresh <= 1'b0;
+      compare_fresh <= 1'b0;
+    end else if (advance) begin
+      search_in_flight <= datapath_read;
+      search_fresh <= 1'b0;
+      compare_fresh <= search_in_flight;
+    end else begin
+      search_in_flight <= 1'b0;
+      search_fresh <= search_in_flight;
+      compare_fresh <= 1'b0;
+    end
+  end
+
+  // Park search rows over a hold
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      if (search_fresh)
+        compare_park <= fresh;
+      else if (!search_in_flight)
+        compare_park <= search_park;
+    end else begin
+      if (compare_fresh)
+        compare_park <= fresh;
+      if (search_fresh)
+        search_park <= fresh;
+    end
+  end
+
+  assign compare_codeword = compare_fresh ? fresh : compare_park;
+
+  // Decode the compared rows
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      row_decode_t decoded;
+      decoded = decode_row(compare_codeword[b]);
+      row_data[b] = decoded.data;
+      row_single_error[b] = decoded.single_error;
+      row_double_error[b] = decoded.double_error;
+    end
+  end
+
+  // Track scrub and rebuild reads
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scrub_in_flight <= 1'b0;
+      scrub_fresh <= 1'b0;
+      scrub_bank_early <= 1'b0;
+      scrub_bank_late <= 1'b0;
+      rebuild_in_flight <= 1'b0;
+      rebuild_fresh <= 1'b0;
+      rebuild_odd_early <= 1'b0;
+      rebuild_odd_late <= 1'b0;
+    end else begin
+      scrub_in_flight <= scrub_read_grant;
+      scrub_fresh <= scrub_in_flight;
+      scrub_bank_early <= scrub_read_bank;
+      scrub_bank_late <= scrub_bank_early;
+      rebuild_in_flight <= rebuild_read_grant;
+      rebuild_fresh <= rebuild_in_flight;
+      rebuild_odd_early <= rebuild_read_row[0];
+      rebuild_odd_late <= rebuild_odd_early;
+    end
+  end
+
+  // Hold maintenance reads until the next grant
+  assign rebuild_ordered = rebuild_odd_late ? {fresh[0], fresh[1]} : {fresh[1], fresh[0]};
+
+  always_ff @(posedge clk) begin
+    if (scrub_fresh)
+      scrub_park <= fresh[scrub_bank_late];
+    if (rebuild_fresh)
+      rebuild_park <= rebuild_ordered;
+  end
+
+  assign scrub_read_codeword = scrub_fresh ? fresh[scrub_bank_late] : scrub_park;
+  assign rebuild_read_codeword = rebuild_fresh ? rebuild_ordered : rebuild_park;
+
+  // Check the search handshake
+  /* verilator lint_off SYNCASYNCNET */
+  assert property (@(posedge clk) disable iff (!rst_n) datapath_read |-> search_request && advance);
+  assert property (@(posedge clk) disable iff (!rst_n) !(search_start && search_continue));
+  /* verilator lint_on SYNCASYNCNET */
+
+endmodule

@@ -26,6 +26,7 @@ module mf_selector
   output logic [1:0][8:0]        search_start_address,
   output logic [1:0][8:0]        search_continue_address,
   input  logic [1:0][63:0]       row_data,
+  input  logic [1:0][71:0]       row_word,
   input  logic [1:0]             row_single_error,
   input  logic [1:0]             row_double_error,
 
@@ -58,8 +59,10 @@ module mf_selector
   logic [15:0]           start_source;
   logic [15:0]           continue_source;
   logic                  select_word;
+  logic                  start_taken;
   logic                  going_stored;
-  logic                  going_before;
+  logic                  continue_early;
+  logic                  continue_late;
 
   // SEARCH
   logic                  search_valid;
@@ -78,6 +81,10 @@ module mf_selector
   logic [15:0]           search_lead;
   logic [7:0]            search_limit;
   logic                  search_going_limit;
+  logic [15:0][7:0]      search_expected_row;
+  logic [15:0]           search_relevant_row;
+  logic [1:0][63:0]      search_expected;
+  logic [1:0][7:0]       search_relevant;
 
   // COMPARE
   logic                  compare_valid;
@@ -86,13 +93,18 @@ module mf_selector
   logic [12:0]           compare_distance;
   logic [15:0]           compare_source;
   logic [63:0]           compare_bytes;
-  logic [7:0][7:0]       compare_input;
+  logic [1:0][63:0]      compare_expected;
+  logic [1:0][7:0]       compare_relevant;
   logic [7:0]            compare_limit;
-  logic                  compare_going_limit;
+  logic                  compare_full;
   logic [3:0]            compare_count;
   logic [3:0]            compare_next_count;
   logic                  compare_last;
-  logic [15:0][7:0]      source_bytes;
+  logic [1:0][7:0]       byte_equal;
+  logic [1:0]            row_equal;
+  logic [1:0]            row_clean;
+  logic [1:0]            row_one_flip;
+  logic [15:0]           source_equal;
   logic                  double_row;
   logic                  double_next_row;
   logic [7:0]            matched;
@@ -140,9 +152,22 @@ module mf_selector
   logic [3:0]            literal_end;
   logic [3:0]            leading_count;
   logic [3:0]            trailing_count;
-  logic [23:0]           match_token;
-  logic [23:0]           cut_token;
   logic [3:0]            match_slot;
+  logic [3:0]            word_token_count;
+  logic [12:0]           distance_field;
+
+  // PLACE
+  logic                  place_valid;
+  logic [3:0]            place_count;
+  logic                  place_cut;
+  logic                  place_emit;
+  logic [3:0]            place_match_slot;
+  logic [2:0]            place_literal_base;
+  logic [2:0]            place_trailing_base;
+  logic                  place_frame_end;
+  logic [9:0]            place_length_field;
+  logic [12:0]           place_distance_field;
+  logic [63:0]           place_bytes;
 
   function automatic logic [1:0][8:0] bank_addresses(input logic [9:0] row);
     logic [1:0][8:0] addresses;
@@ -155,6 +180,20 @@ module mf_selector
     logic [15:0] lead;
     lead = position - base;
     return !lead[15] && lead != '0;
+  endfunction
+
+  // Tell whether at most one bit is set, from the any and many flags of bit pairs
+  function automatic logic at_most_one(input logic [31:0] any_in, input logic [31:0] many_in);
+    logic [31:0] any_level;
+    logic [31:0] many_level;
+    any_level = any_in;
+    many_level = many_in;
+    for (int width = 16; width >= 1; width /= 2)
+      for (int i = 0; i < width; i++) begin
+        many_level[i] = many_level[2*i] || many_level[2*i + 1] || (any_level[2*i] && any_level[2*i + 1]);
+        any_level[i] = any_level[2*i] || any_level[2*i + 1];
+      end
+    return !many_level[0];
   endfunction
 
   // Find the lowest eligible lane
@@ -179,13 +218,18 @@ module mf_selector
 
   // Take the outcome of the word before last
   // It comes straight from COMPARE when no gap separates the words, which closes the two-cycle search loop.
+  // Everything but the two row results is gathered ahead of the last AND, which is all the loop passes.
   assign going_stored = (search_valid || compare_valid) ? going_last : going_prior;
-  assign going_before = (search_valid && compare_valid) ? compare_going : going_stored;
+  assign continue_early = search_kind == READ_START
+                          || (search_kind == READ_CONTINUE && !(search_valid && compare_valid) && going_stored);
+  assign continue_late = search_kind == READ_CONTINUE && search_valid && compare_valid
+                         && compare_active && compare_full;
 
   // Choose this word's read
   assign select_word = advance && return_valid && !return_first;
-  assign search_continue = select_word && (search_kind == READ_START || (search_kind == READ_CONTINUE && going_before));
-  assign search_start = select_word && start_found && !search_continue;
+  assign search_continue = select_word && (continue_early || (continue_late && &row_equal));
+  assign start_taken = select_word && start_found;
+  assign search_start = start_taken && !search_continue;
   assign search_request = select_word && (start_found || search_kind != READ_NONE);
 
   // Register the SEARCH stage
@@ -200,13 +244,14 @@ module mf_selector
     end else if (advance) begin
       search_valid <= return_valid;
       if (return_valid) begin
-        search_kind <= search_start ? READ_START : search_continue ? READ_CONTINUE : READ_NONE;
-        if (search_start) begin
+        search_kind <= search_continue ? READ_CONTINUE : start_taken ? READ_START : READ_NONE;
+        if (search_continue)
+          search_source <= continue_source;
+        else if (start_taken)
+          search_source <= start_source;
+        if (start_taken && !search_continue) begin
           search_lane <= start_lane;
           search_distance <= start_distance;
-          search_source <= start_source;
-        end else if (search_continue) begin
-          search_source <= continue_source;
         end
       end
     end
@@ -236,9 +281,36 @@ module mf_selector
   assign search_lead = search_source - dictionary_start;
   assign search_going_limit = 5'(search_lane) + 5'd8 < search_total;
 
+  // Take the sign of lead + j from the carry out of the low three bits
+  // This avoids a second 16-bit adder behind the subtraction and keeps its wrap exactly.
   always_comb begin
-    for (int j = 0; j < 8; j++)
-      search_limit[j] = 5'(search_lane) + 5'(j) < search_total && $signed(search_lead + 16'(j)) >= 16'sd0;
+    for (int j = 0; j < 8; j++) begin
+      logic low_carry;
+      logic sum_negative;
+      low_carry = 4'(search_lead[2:0]) + 4'(j) > 4'd7;
+      sum_negative = search_lead[15] ^ (low_carry && &search_lead[14:3]);
+      search_limit[j] = 5'(search_lane) + 5'(j) < search_total && !sum_negative;
+    end
+  end
+
+  // Place the input bytes over the source rows in bank order
+  // The compare then needs no byte alignment, which keeps it out of the search loop.
+  always_comb begin
+    for (int p = 0; p < 16; p++) begin
+      logic [3:0] index;
+      index = 4'(p) - 4'(search_source[2:0]);
+      search_relevant_row[p] = !index[3];
+      search_expected_row[p] = search_relevant_row[p] ? search_input[index[2:0]] : 8'h00;
+    end
+    for (int b = 0; b < 2; b++) begin
+      if (search_source[3] == 1'(b)) begin
+        search_expected[b] = search_expected_row[7:0];
+        search_relevant[b] = search_relevant_row[7:0];
+      end else begin
+        search_expected[b] = search_expected_row[15:8];
+        search_relevant[b] = search_relevant_row[15:8];
+      end
+    end
   end
 
   // Register the COMPARE stage
@@ -258,31 +330,80 @@ module mf_selector
       compare_distance <= search_distance;
       compare_source <= search_source;
       compare_bytes <= search_bytes;
-      compare_input <= search_input;
+      compare_expected <= search_expected;
+      compare_relevant <= search_relevant;
       compare_limit <= search_limit;
-      compare_going_limit <= search_going_limit;
+      compare_full <= &search_limit && search_going_limit;
       compare_count <= search_count;
       compare_next_count <= search_next_count;
       compare_last <= search_last;
     end
   end
 
-  // Align the source rows
+  // Compare byte by byte in bank order
+  always_comb begin
+    for (int b = 0; b < 2; b++)
+      for (int k = 0; k < 8; k++)
+        byte_equal[b][k] = row_data[b][8*k +: 8] == compare_expected[b][8*k +: 8];
+  end
+
+  // Decide row equality from the raw bits and the syndrome
+  // The raw difference is formed while the syndrome is computed, so only a few gates follow the XOR trees.
+  // With odd parity the decoder flips the bit the syndrome names, so a row still matches if the raw
+  // difference is exactly that bit, or if the raw bytes agree and the flip falls outside them.
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      logic [63:0] relevant_bits;
+      logic [63:0] difference;
+      logic [7:0]  named_byte;
+      logic [6:0]  syndrome;
+      logic        parity;
+      logic [6:0]  difference_position;
+      logic [31:0] pair_any;
+      logic [31:0] pair_many;
+      parity = row_word[b][71];
+      syndrome = row_word[b][70:64];
+      for (int k = 0; k < 64; k++)
+        relevant_bits[k] = compare_relevant[b][k / 8];
+      for (int k = 0; k < 8; k++)
+        named_byte[k] = syndrome >= 7'(data_position(8 * k)) && syndrome <= 7'(data_position(8 * k + 7))
+                        && (syndrome & (syndrome - 7'd1)) != '0;
+      difference = (row_word[b][63:0] ^ compare_expected[b]) & relevant_bits;
+      for (int j = 0; j < 7; j++) begin
+        logic [63:0] position_bit;
+        for (int k = 0; k < 64; k++)
+          position_bit[k] = ((data_position(k) >> j) & 1) != 0;
+        difference_position[j] = |(difference & position_bit);
+      end
+      for (int i = 0; i < 32; i++) begin
+        pair_any[i] = difference[2*i] || difference[2*i + 1];
+        pair_many[i] = difference[2*i] && difference[2*i + 1];
+      end
+      row_clean[b] = difference == '0 && (named_byte & compare_relevant[b]) == '0;
+      row_one_flip[b] = at_most_one(pair_any, pair_many) && difference != '0 && syndrome == difference_position;
+      if (parity)
+        row_equal[b] = compare_relevant[b] == '0 || row_clean[b] || row_one_flip[b];
+      else
+        row_equal[b] = compare_relevant[b] == '0 || (difference == '0 && syndrome == '0);
+    end
+  end
+
+  // Align the byte results to the match cursor
   // Row r sits in bank r mod 2 and row r+1 in the other bank.
-  assign source_bytes = compare_source[3] ? {row_data[0], row_data[1]} : {row_data[1], row_data[0]};
+  assign source_equal = compare_source[3] ? {byte_equal[0], byte_equal[1]} : {byte_equal[1], byte_equal[0]};
   assign double_row = row_double_error[compare_source[3]];
   assign double_next_row = row_double_error[!compare_source[3]];
 
-  // Compare byte by byte
   always_comb begin
     for (int j = 0; j < 8; j++) begin
       logic [3:0] offset;
       logic       verified;
       offset = 4'(compare_source[2:0]) + 4'(j);
       verified = offset[3] ? !double_next_row : !double_row;
-      matched[j] = source_bytes[offset] == compare_input[j] && verified && compare_limit[j];
+      matched[j] = source_equal[offset] && verified && compare_limit[j];
     end
   end
+
 
   // Count the leading equal bytes
   always_comb begin
@@ -293,8 +414,9 @@ module mf_selector
   end
 
   // Decide the outcome
+  // The decision takes the per-bank results, not the aligned count, to keep the search loop short.
   assign compare_active = compare_kind == READ_START || (compare_kind == READ_CONTINUE && going_last);
-  assign compare_going = compare_valid && compare_active && &matched && compare_going_limit;
+  assign compare_going = compare_valid && compare_active && compare_full && &row_equal;
   assign compare_exit = advance && compare_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -396,6 +518,7 @@ module mf_selector
   assign leading_count = literal_end > 4'(literal_start) ? literal_end - 4'(literal_start) : 4'd0;
   assign trailing_count = emit_match && match_end < token_word_count ? token_word_count - match_end : 4'd0;
   assign match_slot = 4'(cut) + leading_count;
+  assign word_token_count = match_slot + 4'(emit_match) + trailing_count;
 
   // Flag the token that covers the frame's last byte
   // A full lookahead leaves the frame end unknown, but then no token of this word can reach it.
@@ -439,33 +562,57 @@ module mf_selector
       length_field = match_field + 10'(token_length);
   end
 
+  assign distance_field = token_distance - 13'd1;
+
+  // Register the PLACE stage
+  // The word's token counts and byte offsets are registered here, so the slot muxes below start from flip-flops.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      place_valid <= 1'b0;
+    else if (advance)
+      place_valid <= token_stage_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance && token_stage_valid) begin
+      place_count <= word_token_count;
+      place_cut <= cut;
+      place_emit <= emit_match;
+      place_match_slot <= match_slot;
+      place_literal_base <= literal_start - 3'(cut);
+      place_trailing_base <= 3'(match_end - match_slot - 4'd1);
+      place_frame_end <= frame_end;
+      place_length_field <= length_field;
+      place_distance_field <= distance_field;
+      place_bytes <= token_bytes;
+    end
+  end
+
   // Place the tokens in position order
-  assign match_token = {1'b1, length_field, token_distance - 13'd1};
-  assign cut_token = {1'b1, 10'd1016, token_distance - 13'd1};
-  assign token_valid = token_stage_valid;
-  assign token_count = match_slot + 4'(emit_match) + trailing_count;
+  assign token_valid = place_valid;
+  assign token_count = place_count;
 
   always_comb begin
     for (int s = 0; s < 9; s++) begin
       logic [2:0] index;
-      if (4'(s) < match_slot)
-        index = 3'(4'(literal_start) + 4'(s) - 4'(cut));
+      if (4'(s) < place_match_slot)
+        index = place_literal_base + 3'(s);
       else
-        index = 3'(match_end + 4'(s) - match_slot - 4'd1);
-      if (cut && s == 0)
-        token_data[s] = cut_token;
-      else if (emit_match && 4'(s) == match_slot)
-        token_data[s] = match_token;
-      else if (4'(s) < token_count)
-        token_data[s] = {16'h0000, token_bytes[8*index +: 8]};
+        index = place_trailing_base + 3'(s);
+      if (place_cut && s == 0)
+        token_data[s] = {1'b1, 10'd1016, place_distance_field};
+      else if (place_emit && 4'(s) == place_match_slot)
+        token_data[s] = {1'b1, place_length_field, place_distance_field};
+      else if (4'(s) < place_count)
+        token_data[s] = {16'h0000, place_bytes[8*index +: 8]};
       else
         token_data[s] = '0;
-      token_frame_end[s] = frame_end && 4'(s) == token_count - 4'd1;
+      token_frame_end[s] = place_frame_end && 4'(s) == place_count - 4'd1;
     end
   end
 
   // Report activity
-  assign select_busy = search_valid || compare_valid || token_stage_valid;
+  assign select_busy = search_valid || compare_valid || token_stage_valid || place_valid;
   assign select_clock_enable = return_valid || select_busy || scrub_truncate_valid || own_truncate_valid
                                || window_corrected_count != '0 || window_uncorrectable_count != '0;
 

@@ -13,6 +13,7 @@ module mf_window
   input  logic [1:0][8:0]  search_start_address,
   input  logic [1:0][8:0]  search_continue_address,
   output logic [1:0][63:0] row_data,
+  output logic [1:0][71:0] row_word,
   output logic [1:0]       row_single_error,
   output logic [1:0]       row_double_error,
 
@@ -48,6 +49,17 @@ module mf_window
 
   localparam int BANKS = 2;
 
+  // Syndrome and parity of a row
+  function automatic logic [7:0] row_check(input logic [71:0] word);
+    logic [6:0] syndrome;
+    syndrome = word[70:64];
+    for (int k = 0; k < 64; k++)
+      for (int j = 0; j < 7; j++)
+        if (((data_position(k) >> j) & 1) != 0)
+          syndrome[j] ^= word[k];
+    return {^word, syndrome};
+  endfunction
+
   logic [BANKS-1:0]        input_write;
   logic [BANKS-1:0]        maintenance_write;
   logic [BANKS-1:0]        write_enable;
@@ -77,13 +89,18 @@ module mf_window
   logic [BANKS-1:0][71:0]  collision_codeword_early;
   logic [BANKS-1:0][71:0]  collision_codeword_late;
   logic [BANKS-1:0][71:0]  fresh;
+  logic [BANKS-1:0][7:0]   capture_check;
+  logic [BANKS-1:0][7:0]   collision_check_late;
+  logic [BANKS-1:0][71:0]  fresh_search;
 
   logic                    search_in_flight;
   logic                    search_fresh;
   logic                    compare_fresh;
+  logic [BANKS-1:0]        compare_capture;
+  logic [BANKS-1:0][71:0]  compare_held;
+  logic [BANKS-1:0][71:0]  compare_word;
   logic [BANKS-1:0][71:0]  search_park;
   logic [BANKS-1:0][71:0]  compare_park;
-  logic [BANKS-1:0][71:0]  compare_codeword;
 
   logic                    scrub_in_flight;
   logic                    scrub_fresh;
@@ -164,7 +181,7 @@ module mf_window
   );
 
   // Form the port A addresses
-  // Enables come from registered requests, and the search loop only steers the last address select.
+  // Enables come from registered requests. The continue select sits last, because it comes from the search loop.
   assign rebuild_address[1] = rebuild_read_row[9:1];
   assign rebuild_address[0] = rebuild_read_row[9:1] + 9'(rebuild_read_row[0]);
 
@@ -172,10 +189,10 @@ module mf_window
     for (int b = 0; b < BANKS; b++) begin
       read_enable[b] = search_request || (scrub_read_valid && scrub_read_bank == 1'(b)) || rebuild_read_valid;
       maintenance_address[b] = scrub_selected ? scrub_read_address : rebuild_address[b];
-      if (search_start)
-        read_address[b] = search_start_address[b];
-      else if (search_continue)
+      if (search_continue)
         read_address[b] = search_continue_address[b];
+      else if (search_start)
+        read_address[b] = search_start_address[b];
       else
         read_address[b] = maintenance_address[b];
     end
@@ -185,10 +202,10 @@ module mf_window
   // Each candidate address is compared early, so the loop only picks one of the results.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      if (search_start)
-        collision[b] = search_start_address[b] == write_address[b];
-      else if (search_continue)
+      if (search_continue)
         collision[b] = search_continue_address[b] == write_address[b];
+      else if (search_start)
+        collision[b] = search_start_address[b] == write_address[b];
       else
         collision[b] = maintenance_address[b] == write_address[b];
       collision[b] = collision[b] && read_enable[b] && write_enable[b];
@@ -275,12 +292,15 @@ module mf_window
     end
   end
 
+  // Load the early codeword in every cycle
+  // It is read only after a collision. Without an enable the search loop stays off its 144 enables.
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
-      if (collision[b])
-        collision_codeword_early[b] <= write_codeword[b];
-      if (collision_early[b])
+      collision_codeword_early[b] <= write_codeword[b];
+      if (collision_early[b]) begin
         collision_codeword_late[b] <= collision_codeword_early[b];
+        collision_check_late[b] <= row_check(collision_codeword_early[b]);
+      end
     end
   end
 
@@ -289,20 +309,35 @@ module mf_window
       fresh[b] = collision_late[b] ? collision_codeword_late[b] : capture[b];
   end
 
+  // Compute the syndrome before the source select
+  // Search rows carry syndrome and parity in place of their check bits, so the select follows the XOR trees
+  // and parked rows need no tree of their own.
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      capture_check[b] = row_check(capture[b]);
+      fresh_search[b][63:0] = fresh[b][63:0];
+      fresh_search[b][71:64] = collision_late[b] ? collision_check_late[b] : capture_check[b];
+    end
+  end
+
   // Track where the search rows are held
+  // The capture select of each bank has its own flip-flop, so the loop passes one AND-OR gate after the XOR trees.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       search_in_flight <= 1'b0;
       search_fresh <= 1'b0;
       compare_fresh <= 1'b0;
+      compare_capture <= '0;
     end else if (advance) begin
       search_in_flight <= datapath_read;
       search_fresh <= 1'b0;
       compare_fresh <= search_in_flight;
+      compare_capture <= search_in_flight ? ~collision_early : '0;
     end else begin
       search_in_flight <= 1'b0;
       search_fresh <= search_in_flight;
       compare_fresh <= 1'b0;
+      compare_capture <= '0;
     end
   end
 
@@ -310,27 +345,49 @@ module mf_window
   always_ff @(posedge clk) begin
     if (advance) begin
       if (search_fresh)
-        compare_park <= fresh;
+        compare_park <= fresh_search;
       else if (!search_in_flight)
         compare_park <= search_park;
     end else begin
       if (compare_fresh)
-        compare_park <= fresh;
+        compare_park <= fresh_search;
       if (search_fresh)
-        search_park <= fresh;
+        search_park <= fresh_search;
     end
   end
 
-  assign compare_codeword = compare_fresh ? fresh : compare_park;
-
-  // Decode the compared rows
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      row_decode_t decoded;
-      decoded = decode_row(compare_codeword[b]);
-      row_data[b] = decoded.data;
-      row_single_error[b] = decoded.single_error;
-      row_double_error[b] = decoded.double_error;
+      if (compare_capture[b])
+        compare_held[b] = '0;
+      else if (compare_fresh)
+        compare_held[b] = {collision_check_late[b], collision_codeword_late[b][63:0]};
+      else
+        compare_held[b] = compare_park[b];
+      compare_word[b] = ({72{compare_capture[b]}} & {capture_check[b], capture[b][63:0]}) | compare_held[b];
+    end
+  end
+
+  assign row_word = compare_word;
+
+  // Correct the compared rows
+  // The syndrome is decoded in two halves, so each data bit needs only one AND of two half matches.
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      logic        parity;
+      logic [6:0]  syndrome;
+      logic [7:0]  high_match;
+      logic [15:0] low_match;
+      parity = compare_word[b][71];
+      syndrome = compare_word[b][70:64];
+      for (int v = 0; v < 8; v++)
+        high_match[v] = parity && syndrome[6:4] == 3'(v);
+      for (int v = 0; v < 16; v++)
+        low_match[v] = syndrome[3:0] == 4'(v);
+      for (int k = 0; k < 64; k++)
+        row_data[b][k] = compare_word[b][k] ^ (high_match[data_position(k) / 16] && low_match[data_position(k) % 16]);
+      row_single_error[b] = parity;
+      row_double_error[b] = !parity && syndrome != '0;
     end
   end
 

@@ -5,18 +5,6 @@ package mf_pkg;
   // dictionary limit in bytes
   localparam int D_MAX = 8064;
 
-  // field sizes
-  localparam int POS_BITS = 16;
-  localparam int WORD_BITS = 13;
-  localparam int ROW_BITS = 10;
-  localparam int ADDR_BITS = 9;
-  localparam int TAG_BITS = 9;
-  localparam int DIST_BITS = 13;
-  localparam int TOKEN_BITS = 24;
-  localparam int ENTRY_BITS = 26;
-  localparam int HASH_CODE_BITS = 32;
-  localparam int ROW_CODE_BITS = 72;
-
   // hash of one four-byte string
   typedef struct packed {
     logic [8:0] tag;

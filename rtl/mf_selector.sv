@@ -119,6 +119,8 @@ module mf_selector
   logic [15:0]           dictionary_start;
   logic                  frame_start;
   logic [15:0]           start_base;
+  logic [15:0]           start_lag;
+  logic                  start_far;
   logic                  own_truncate_valid;
   logic [15:0]           own_truncate_position;
 
@@ -465,11 +467,19 @@ module mf_selector
   assign start_base = frame_start ? {return_number, 3'b000} : dictionary_start;
   assign truncation_event = truncate_valid && ahead(truncate_position, start_base);
 
+  // Keep the start within 8 KB behind the words
+  // A start further back changes no compare, since every source lies within D_MAX, and the
+  // clamp keeps the signed 16-bit lead right in frames longer than 32 KB.
+  assign start_lag = {return_number, 3'b000} - start_base;
+  assign start_far = return_valid && !start_lag[15] && start_lag[14:13] != 2'b00;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       dictionary_start <= '0;
     else if (truncation_event)
       dictionary_start <= truncate_position;
+    else if (start_far)
+      dictionary_start <= {return_number, 3'b000} - 16'd8192;
     else
       dictionary_start <= start_base;
   end

@@ -190,7 +190,7 @@ module mf_packer (
   end
 
   // Report activity
-  assign select_clock_enable = token_valid || arrival_valid || held_count != '0 || m_tvalid || skid_valid;
+  assign select_clock_enable = token_valid || arrival_valid || held_count != '0 || m_tvalid || skid_valid || !advance;
 
   // Check the buffer bounds
   /* verilator lint_off SYNCASYNCNET */

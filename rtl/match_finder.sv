@@ -41,7 +41,6 @@ module match_finder #(
   logic                   clk_lookup;
   logic                   clk_select;
   logic                   clk_rebuild;
-  logic                   input_clock_enable;
   logic                   hash_clock_enable;
   logic                   lookup_clock_enable;
   logic                   selector_clock_enable;
@@ -197,7 +196,7 @@ module match_finder #(
   // Clock gates
   mf_clock_gate u_gate_input (
     .clk(clk),
-    .enable(input_clock_enable || hash_clock_enable),
+    .enable(hash_clock_enable),
     .scan_en(scan_en),
     .gated_clk(clk_input)
   );
@@ -225,7 +224,7 @@ module match_finder #(
 
   // Input stage
   mf_stream_in u_stream_in (
-    .clk_input(clk_input),
+    .clk(clk),
     .rst_n(clk_rst_n),
     .s_tdata(s_tdata),
     .s_tkeep(s_tkeep),
@@ -247,11 +246,7 @@ module match_finder #(
     .window_write_row(stream_write_row),
     .window_write_data(stream_write_data),
     .written_number(written_number),
-    .keep_error(keep_error),
-    // verilator lint_off PINCONNECTEMPTY
-    .input_busy(),
-    // verilator lint_on PINCONNECTEMPTY
-    .input_clock_enable(input_clock_enable)
+    .keep_error(keep_error)
   );
 
   // Hash path

@@ -1,7 +1,7 @@
 // Stream input stage
 
 module mf_stream_in (
-  input  logic        clk_input,
+  input  logic        clk,
   input  logic        rst_n,
   input  logic [63:0] s_tdata,
   input  logic [7:0]  s_tkeep,
@@ -23,9 +23,7 @@ module mf_stream_in (
   output logic [9:0]  window_write_row,
   output logic [63:0] window_write_data,
   output logic [12:0] written_number,
-  output logic        keep_error,
-  output logic        input_busy,
-  output logic        input_clock_enable
+  output logic        keep_error
 );
 
   localparam int DEPTH = 4;
@@ -79,14 +77,14 @@ module mf_stream_in (
 
   // Load the free slot whatever the handshake does. Only the fill says what is
   // held, which keeps s_tvalid and advance off the enables of the buffer.
-  always_ff @(posedge clk_input) begin
+  always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
       if (!fill[2] && write_slot == 2'(i))
         entry[i] <= incoming;
     end
   end
 
-  always_ff @(posedge clk_input or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fill <= '0;
       read_slot <= '0;
@@ -99,7 +97,7 @@ module mf_stream_in (
   end
 
   // Frame tracking and word numbers
-  always_ff @(posedge clk_input or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_open <= 1'b0;
       written_number <= '1;
@@ -115,7 +113,7 @@ module mf_stream_in (
   end
 
   // Write each accepted word into its window row in the next cycle
-  always_ff @(posedge clk_input or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_write_valid <= 1'b0;
       keep_error <= 1'b0;
@@ -137,11 +135,9 @@ module mf_stream_in (
   assign word_next = entry[next_slot].data[55:0];
   assign word_next_count = head.last ? 4'd0 : (entry[next_slot].count[3] ? 4'd7 : entry[next_slot].count);
 
-  assign input_busy = fill != 3'd0 || window_write_valid;
-  assign input_clock_enable = accept || pop || window_write_valid || keep_error;
 
   // Check the buffer bounds
-  always_ff @(posedge clk_input or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (rst_n)
       assert (fill <= 3'(DEPTH));
   end

@@ -1,0 +1,317 @@
+// Error injection tests
+
+  localparam int PASS_WAIT = 14000;
+
+  // Find four bytes that hash to a bank and bucket
+  function automatic bit [31:0] string_for(int bank, int index);
+    for (int attempt = 0; attempt < 1_000_000; attempt++) begin
+      bit [31:0] value = draw();
+      bit [31:0] hashed = xorshift(value);
+      if (bank_of(hashed) == bank && index_of(hashed) == index) return value;
+    end
+    fail($sformatf("no string found for bank %0d bucket %0d", bank, index));
+    return 0;
+  endfunction
+
+  // Arm an injection and wait until the APB write is done
+  task automatic arm(int target, bit [31:0] mask);
+    reg_write(INJECT_MASK, mask);
+    reg_write(INJECT_CTRL, 32'h8000_0000 | target);
+  endtask
+
+  task automatic wait_injected();
+    bit [31:0] value;
+    for (int poll = 0; poll < 200; poll++) begin
+      reg_read(INJECT_CTRL, value);
+      if (!value[31]) return;
+      repeat (20) @(posedge clk);
+    end
+    fail("the armed injection never happened");
+  endtask
+
+  // Poll a counter until it reaches a value
+  task automatic wait_count(bit [11:0] address, int expected, string name, int limit = PASS_WAIT);
+    bit [31:0] value;
+    longint from = cycle;
+    while (1) begin
+      reg_read(address, value);
+      if (value == expected) begin
+        note($sformatf("%s reached %0d after %0d cycles", name, expected, cycle - from));
+        return;
+      end
+      if (value > expected) fail($sformatf("%s is %0d, expected %0d", name, value, expected));
+      if (cycle - from > limit) fail($sformatf("%s is still %0d after %0d cycles, expected %0d", name, value, limit, expected));
+      repeat (100) @(posedge clk);
+    end
+  endtask
+
+  // Check that a counter holds over a time
+  task automatic hold_count(bit [11:0] address, int expected, string name, int cycles = PASS_WAIT);
+    repeat (cycles) @(posedge clk);
+    reg_expect(address, expected, $sformatf(" (%s after another pass)", name));
+  endtask
+
+  // Send a string, filler that keeps off its bucket, and the string again
+  task automatic gap_frame(bit [31:0] value, int index, int words);
+    bit [7:0] bytes [$];
+    bit [31:0] upper = draw();
+    do begin
+      bytes.delete();
+      for (int k = 0; k < 4; k++) bytes.push_back(value[8*k +: 8]);
+      for (int k = 0; k < 4; k++) bytes.push_back(upper[8*k +: 8]);
+      random_bytes(bytes, 8 * words);
+      for (int k = 0; k < 8; k++) bytes.push_back(bytes[k]);
+    end while (touches_between(bytes, index, 1, bytes.size() - 8));
+    send_frame(bytes);
+    drain();
+  endtask
+
+  // Whether strings starting from first to before last hash to a bucket index in any bank
+  function automatic bit touches_between(const ref bit [7:0] bytes [$], input int index, input int first, input int last);
+    for (int k = first; k < last && k + 3 < bytes.size(); k++)
+      if (index_of(xorshift({bytes[k+3], bytes[k+2], bytes[k+1], bytes[k]})) == index) return 1;
+    return 0;
+  endfunction
+
+  task automatic send_bytes_word(bit [31:0] value);
+    send_word({draw(), value}, 8'h0f, 1);
+  endtask
+
+  task automatic expect_irq(int bits [$]);
+    bit [31:0] value;
+    reg_read(IRQ_STATUS, value);
+    foreach (bits[k])
+      if (!value[bits[k]]) fail($sformatf("IRQ_STATUS %02h lacks bit %0d", value, bits[k]));
+    if (irq !== 1'b1) fail("irq is low with enabled status bits set");
+  endtask
+
+  task automatic go_lossless();
+    drain();
+    scoreboard.exact = 0;
+    note("from here on only losslessness, rules and counts are checked");
+  endtask
+
+  // Hash bank errors through lookups and scrub reads, and the rebuild engine
+  task automatic test_hash_errors();
+    bit [7:0] bytes [$];
+    bit [31:0] value;
+    bit [31:0] done;
+    bit [31:0] dropped;
+    int hash_corrected = 0;
+    int hash_uncorrectable = 0;
+
+    start_run();
+    reg_write(IRQ_ENABLE, 32'hff);
+    reg_write(CTRL, 0);
+    reg_write(SCRUB_INTERVAL, 1);
+
+    // single error found by a lookup 20 words later; the tokens stay exact
+    value = string_for(3, 100);
+    arm(3, 32'h1);
+    gap_frame(value, 100, 20);
+    wait_injected();
+    wait_count(HASH_CORRECTED, ++hash_corrected, "HASH_CORRECTED", 200);
+    expect_irq('{IRQ_HASH_CORRECTED, IRQ_INJECTION_DONE});
+    reg_write(IRQ_STATUS, 32'hff);
+    reg_expect(IRQ_STATUS, 0, " (IRQ_STATUS after clearing)");
+    if (irq !== 1'b0) fail("irq stays high after IRQ_STATUS was cleared");
+    report_progress("hash single error by lookup");
+
+    // single error found by a scrub read, written back once
+    value = string_for(5, 200);
+    arm(5, 32'h80);
+    send_bytes_word(value);
+    wait_injected();
+    reg_write(CTRL, 1);
+    wait_count(HASH_CORRECTED, ++hash_corrected, "HASH_CORRECTED");
+    hold_count(HASH_CORRECTED, hash_corrected, "HASH_CORRECTED");
+    reg_write(CTRL, 0);
+    report_progress("hash single error by scrub");
+
+    go_lossless();
+
+    // double error found by a lookup: the candidate is dropped
+    value = string_for(2, 300);
+    arm(2, 32'h3);
+    gap_frame(value, 300, 20);
+    wait_injected();
+    wait_count(HASH_UNCORRECTABLE, ++hash_uncorrectable, "HASH_UNCORRECTABLE", 200);
+    report_progress("hash double error by lookup");
+
+    // double error found by a scrub read: invalidated and rebuilt
+    value = string_for(6, 50);
+    arm(6, 32'h30000);
+    send_bytes_word(value);
+    wait_injected();
+    do begin
+      bytes.delete();
+      mixed_bytes(bytes, 1024);
+    end while (touches_between(bytes, 50, 0, bytes.size()));
+    send_frame(bytes);
+    drain();
+    reg_write(CTRL, 1);
+    wait_count(HASH_UNCORRECTABLE, ++hash_uncorrectable, "HASH_UNCORRECTABLE");
+    wait_count(REBUILDS_DONE, 1, "REBUILDS_DONE", 4000);
+    reg_write(CTRL, 0);
+    report_progress("hash double error by scrub, rebuilt");
+
+    // one bucket index broken in all eight banks: the queue overflows
+    for (int bank = 0; bank < 8; bank++) begin
+      value = string_for(bank, 400);
+      arm(bank, 32'h11);
+      send_bytes_word(value);
+      wait_injected();
+    end
+    do begin
+      bytes.delete();
+      periodic_bytes(bytes, 4096, 8);
+    end while (touches_between(bytes, 400, 0, bytes.size()));
+    send_frame(bytes);
+    drain();
+    reg_write(CTRL, 1);
+    hash_uncorrectable += 8;
+    wait_count(HASH_UNCORRECTABLE, hash_uncorrectable, "HASH_UNCORRECTABLE");
+    for (int poll = 0; poll < 100; poll++) begin
+      reg_read(REBUILDS_DONE, done);
+      reg_read(REBUILDS_DROPPED, dropped);
+      reg_read(STATUS, value);
+      if (done + dropped == 9 && value[2:1] == 0) break;
+      repeat (100) @(posedge clk);
+    end
+    note($sformatf("rebuilds done %0d, dropped %0d, status %08h", done, dropped, value));
+    if (done + dropped != 9) fail($sformatf("%0d rebuilds done and %0d dropped, expected 9 in all", done, dropped));
+    if (dropped == 0) fail("no rebuild was dropped with eight buckets found at once");
+    if (value[2:1] != 0) fail($sformatf("STATUS %08h still shows the rebuild engine busy", value));
+    report_progress("rebuild queue overflow");
+
+    // the block still compresses losslessly
+    bytes.delete();
+    mixed_bytes(bytes, 4000);
+    send_frame(bytes);
+    drain();
+    expect_irq('{IRQ_HASH_CORRECTED, IRQ_HASH_UNCORRECTABLE, IRQ_REBUILD_DROPPED, IRQ_INJECTION_DONE});
+    reg_expect(WINDOW_CORRECTED, 0, " (WINDOW_CORRECTED)");
+    reg_expect(WINDOW_UNCORRECTABLE, 0, " (WINDOW_UNCORRECTABLE)");
+    reg_expect(TRUNCATIONS, 0, " (TRUNCATIONS)");
+  endtask
+
+  // Window target of the macro that the next word's row goes to
+  function automatic int window_target(int part);
+    return 8 + 3 * int'(words_since_reset % 2) + part;
+  endfunction
+
+  // Window errors through search and scrub reads, and truncation
+  task automatic test_window_errors();
+    bit [7:0] bytes [$];
+    bit [31:0] value;
+    int window_corrected = 0;
+    int window_uncorrectable = 0;
+    int truncations = 0;
+
+    start_run();
+    reg_write(IRQ_ENABLE, 32'hff);
+    reg_write(CTRL, 0);
+    reg_write(SCRUB_INTERVAL, 1);
+
+    // single error found by a search read; the tokens stay exact
+    arm(window_target(0), 32'h8);
+    periodic_bytes(bytes, 8 * 24, 8);
+    send_frame(bytes);
+    drain();
+    wait_injected();
+    reg_read(WINDOW_CORRECTED, value);
+    if (value < 1 || value > 2) fail($sformatf("WINDOW_CORRECTED is %0d after one search-read error", value));
+    window_corrected = value;
+    report_progress("window single error by search");
+
+    // the row is left to the scrubber, which writes it back once
+    reg_write(CTRL, 1);
+    wait_count(WINDOW_CORRECTED, ++window_corrected, "WINDOW_CORRECTED");
+    hold_count(WINDOW_CORRECTED, window_corrected, "WINDOW_CORRECTED");
+    reg_write(CTRL, 0);
+    report_progress("search-read error scrubbed");
+
+    // single error found by a scrub read
+    arm(window_target(1), 32'h10_0000);
+    send_word(draw_word(), 8'hff, 1);
+    wait_injected();
+    reg_write(CTRL, 1);
+    wait_count(WINDOW_CORRECTED, ++window_corrected, "WINDOW_CORRECTED");
+    reg_write(CTRL, 0);
+    report_progress("window single error by scrub");
+
+    go_lossless();
+
+    // double error in the check bits, then two idle passes: counted once
+    arm(window_target(2), 32'h3);
+    send_word(draw_word(), 8'hff, 1);
+    wait_injected();
+    reg_write(CTRL, 1);
+    wait_count(WINDOW_UNCORRECTABLE, ++window_uncorrectable, "WINDOW_UNCORRECTABLE");
+    hold_count(WINDOW_UNCORRECTABLE, window_uncorrectable, "WINDOW_UNCORRECTABLE");
+    reg_write(CTRL, 0);
+    reg_expect(TRUNCATIONS, ++truncations, " (TRUNCATIONS after a scrub double error)");
+    report_progress("window double error by scrub");
+
+    // double error found by a search read cuts the match and the dictionary
+    arm(window_target(0), 32'h101);
+    bytes.delete();
+    periodic_bytes(bytes, 8 * 40, 24);
+    send_frame(bytes);
+    drain();
+    wait_injected();
+    reg_read(WINDOW_UNCORRECTABLE, value);
+    if (value <= window_uncorrectable) fail("the search read's double error was not counted");
+    window_uncorrectable = value;
+    reg_read(TRUNCATIONS, value);
+    if (value <= truncations) fail("the search read's double error did not move the dictionary start");
+    report_progress("window double error by search");
+
+    // let the scrubber meet the row left behind, then take new counts
+    reg_write(CTRL, 1);
+    repeat (PASS_WAIT) @(posedge clk);
+    reg_write(CTRL, 0);
+    reg_read(WINDOW_UNCORRECTABLE, value);
+    window_uncorrectable = value;
+    reg_read(TRUNCATIONS, value);
+    truncations = value;
+    report_progress("search-read double error scrubbed");
+
+    // double error in a row written ahead of the compare, found while the output is held
+    bytes.delete();
+    random_bytes(bytes, 8 * 64);
+    for (int k = 0; k < 8 * 128; k++) bytes.push_back(bytes[k]);
+    ready_hold = 1;
+    fork
+      send_frame(bytes);
+      begin
+        int blocked = 0;
+        while (blocked < 16) begin
+          @(posedge clk);
+          blocked = (s_tvalid && s_tready !== 1'b1) ? blocked + 1 : 0;
+        end
+        note($sformatf("input full at word %0d, arming", words_since_reset));
+        arm(window_target(1), 32'h8000_0001);
+        ready_hold = 0;
+        repeat (2) @(posedge clk);
+        ready_hold = 1;
+        wait_injected();
+        reg_write(CTRL, 1);
+        wait_count(WINDOW_UNCORRECTABLE, ++window_uncorrectable, "WINDOW_UNCORRECTABLE");
+        reg_write(CTRL, 0);
+        ready_hold = 0;
+      end
+    join
+    drain();
+    reg_read(TRUNCATIONS, value);
+    if (value <= truncations) fail("the double error ahead of the compare did not move the dictionary start");
+    report_progress("window double error ahead of the compare");
+
+    bytes.delete();
+    mixed_bytes(bytes, 4000);
+    send_frame(bytes);
+    drain();
+    expect_irq('{IRQ_WINDOW_CORRECTED, IRQ_WINDOW_UNCORRECTABLE, IRQ_TRUNCATION, IRQ_INJECTION_DONE});
+    reg_expect(HASH_CORRECTED, 0, " (HASH_CORRECTED)");
+    reg_expect(HASH_UNCORRECTABLE, 0, " (HASH_UNCORRECTABLE)");
+  endtask

@@ -124,7 +124,7 @@ The token that covers the frame's last byte (position ``F - 1``) carries the fra
 
 A token is 24 bits. Bit 23 is 1 for a match. A literal carries its byte in bits 7:0 and zeros in bits 22:8. A match carries its length minus 4 in bits 22:13 and its distance minus 1 in bits 12:0. Matches are at least 4 bytes and at most 1027 bytes long.
 
-Tokens are packed in order into beats of eight slots, from slot 0. Slot *s* is ``m_tdata[24s+23:24s]`` and ``m_tkeep[3s+2:3s]`` is ``3'b111`` for a filled slot and ``3'b000`` for an empty one, whose data is zero. A beat is offered when it holds eight tokens, when it holds the token with the frame end (``m_tlast`` high, and that token is its last), or when no word is in the stages from HASH to COMPARE. A beat never holds tokens of two frames and is never empty. Where a beat ends, other than at eight tokens and at a frame end, depends on timing, so the testbench compares the token stream and the beats' rules, not the beats.
+Tokens are packed in order into beats of eight slots, from slot 0. Slot *s* is ``m_tdata[24s+23:24s]`` and ``m_tkeep[3s+2:3s]`` is ``3'b111`` for a filled slot and ``3'b000`` for an empty one, whose data is zero. A beat is offered when it holds eight tokens, when it holds the token with the frame end (``m_tlast`` high, and that token is its last), or when no word was in the stages from HASH to COMPARE in the cycle before (the stages' valid bits lie across the die, so the packer takes them through a register). A beat never holds tokens of two frames and is never empty. Where a beat ends, other than at eight tokens and at a frame end, depends on timing, so the testbench compares the token stream and the beats' rules, not the beats.
 
 The output register and its skid buffer lie outside the pipeline hold, so a beat once offered stays unchanged until ``m_tready`` takes it.
 

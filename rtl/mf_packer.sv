@@ -43,6 +43,7 @@ module mf_packer (
   logic                      end_found;
   logic [3:0]                end_slot;
   logic                      flush;
+  logic                      upstream_busy;
   logic [3:0]                beat_size;
   logic                      move_beat;
   logic [191:0]              beat_data;
@@ -83,9 +84,19 @@ module mf_packer (
     end
   end
 
+  // Register the upstream activity
+  // The stage valids lie across the die, so the flush decision takes them a cycle late. A word that has
+  // just entered HASH can then miss a short beat, which only moves where that beat ends.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      upstream_busy <= 1'b0;
+    else
+      upstream_busy <= lookup_busy || select_busy;
+  end
+
   // Size the next beat
   // A short beat leaves only at a frame end or once no word is left upstream.
-  assign flush = !lookup_busy && !select_busy && !arrival_valid && held_count != '0;
+  assign flush = !upstream_busy && !select_busy && !arrival_valid && held_count != '0;
 
   always_comb begin
     if (end_found)

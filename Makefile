@@ -1,0 +1,152 @@
+# Match finder build
+
+BUILD ?= build
+THREADS ?= 4
+DESIGN ?= design.json
+FLOW ?= $(BUILD)/flow
+PICTURE ?= runs/images/match_finder_placed.png
+CHECK_SETTINGS ?= flow/settings.tcl
+
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+include tools/tools.mk
+
+LAYOUT := $(FLOW)/layout
+FINAL := $(FLOW)/final
+REPORTS := $(FLOW)/reports
+design_key = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN)")); v = d.get("$(1)") or ""; print(" ".join(v) if isinstance(v, list) else v)')
+
+# Content stamps
+# A stamp is rewritten only when the hashes of its inputs change, so stages redo on content and not on dates.
+define stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(1) > $@.new
+	@echo "threads $(THREADS)" >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
+endef
+
+.PHONY: synth floorplan place clock route flow early bench model check-floorplan picture signoff clean-flow FORCE
+
+# Synthesis
+SYNTH_NETLIST := $(FLOW)/synth/match_finder.v
+
+synth: $(SYNTH_NETLIST)
+
+$(FLOW)/synth.stamp: FORCE
+	@test -f $(DESIGN) || { echo "synth: $(DESIGN) is missing"; exit 1; }
+	$(call stamp,$(DESIGN) $(call design_key,files) tools/synth.tcl constraints/flow.sdc constraints/func.sdc)
+
+$(SYNTH_NETLIST): $(FLOW)/synth.stamp
+	@mkdir -p $(dir $@)
+	@echo "synth: $(call design_key,top) from $(DESIGN)"
+	@SYNTH_TOP="$(call design_key,top)" SYNTH_FILES="$(call design_key,files)" SYNTH_INCLUDES="$(call design_key,inc)" \
+	SYNTH_SDC=constraints/flow.sdc SYNTH_OUTPUT=$(dir $@) SYNTH_THREADS=$(THREADS) \
+	$(call synthesize,$(dir $@)synth.log) || { tail -20 $(dir $@)synth.log; exit 1; }
+	@grep -E "^synth:|^cells|^area|^worst" $(dir $@)synth.log
+
+# Layout stages
+# Each stage reads the database of the one before and writes its own, with a DEF beside it.
+FLOW_SCRIPTS := flow/settings.tcl flow/load.tcl constraints/flow.sdc constraints/func.sdc
+layout_env = FLOW_OUTPUT=$(LAYOUT) FLOW_REPORTS=$(REPORTS) FLOW_SDC=constraints/flow.sdc FLOW_TOP=match_finder
+
+$(LAYOUT)/1_floorplan.stamp: $(SYNTH_NETLIST) FORCE
+	$(call stamp,$(FLOW_SCRIPTS) flow/floorplan.tcl $(SYNTH_NETLIST))
+$(LAYOUT)/1_floorplan.odb: $(LAYOUT)/1_floorplan.stamp
+	@$(layout_env) FLOW_NETLIST=$(SYNTH_NETLIST) $(call lay_out,flow/floorplan.tcl,$(LAYOUT)/1_floorplan.log)
+
+$(LAYOUT)/2_scan_swap.stamp: $(LAYOUT)/1_floorplan.odb FORCE
+	$(call stamp,$(FLOW_SCRIPTS) flow/scan_swap.tcl $(LAYOUT)/1_floorplan.odb)
+$(LAYOUT)/2_scan_swap.odb: $(LAYOUT)/2_scan_swap.stamp
+	@$(layout_env) FLOW_INPUT_DB=$(LAYOUT)/1_floorplan.odb $(call lay_out,flow/scan_swap.tcl,$(LAYOUT)/2_scan_swap.log)
+
+$(LAYOUT)/3_grid.stamp: $(LAYOUT)/2_scan_swap.odb FORCE
+	$(call stamp,$(FLOW_SCRIPTS) flow/grid.tcl $(LAYOUT)/2_scan_swap.odb)
+$(LAYOUT)/3_grid.odb: $(LAYOUT)/3_grid.stamp
+	@$(layout_env) FLOW_INPUT_DB=$(LAYOUT)/2_scan_swap.odb $(call lay_out,flow/grid.tcl,$(LAYOUT)/3_grid.log)
+
+$(LAYOUT)/4_global_place.stamp: $(LAYOUT)/3_grid.odb FORCE
+	$(call stamp,$(FLOW_SCRIPTS) flow/global_place.tcl $(LAYOUT)/3_grid.odb)
+$(LAYOUT)/4_global_place.odb: $(LAYOUT)/4_global_place.stamp
+	@$(layout_env) FLOW_INPUT_DB=$(LAYOUT)/3_grid.odb $(call lay_out,flow/global_place.tcl,$(LAYOUT)/4_global_place.log)
+
+$(LAYOUT)/5_scan_stitch.stamp: $(LAYOUT)/4_global_place.odb FORCE
+	$(call stamp,$(FLOW_SCRIPTS) flow/scan_stitch.tcl $(LAYOUT)/4_global_place.odb)
+$(LAYOUT)/5_scan_stitch.odb: $(LAYOUT)/5_scan_stitch.stamp
+	@$(layout_env) FLOW_INPUT_DB=$(LAYOUT)/4_global_place.odb $(call lay_out,flow/scan_stitch.tcl,$(LAYOUT)/5_scan_stitch.log)
+
+$(LAYOUT)/6_detail_place.stamp: $(LAYOUT)/5_scan_stitch.odb FORCE
+	$(call stamp,$(FLOW_SCRIPTS) flow/detail_place.tcl $(LAYOUT)/5_scan_stitch.odb)
+$(LAYOUT)/6_detail_place.odb: $(LAYOUT)/6_detail_place.stamp
+	@$(layout_env) FLOW_INPUT_DB=$(LAYOUT)/5_scan_stitch.odb $(call lay_out,flow/detail_place.tcl,$(LAYOUT)/6_detail_place.log)
+
+$(LAYOUT)/7_clock_tree.stamp: $(LAYOUT)/6_detail_place.odb FORCE
+	$(call stamp,$(FLOW_SCRIPTS) flow/clock_tree.tcl $(LAYOUT)/6_detail_place.odb)
+$(LAYOUT)/7_clock_tree.odb: $(LAYOUT)/7_clock_tree.stamp
+	@$(layout_env) FLOW_CORNERS="slow fast" FLOW_INPUT_DB=$(LAYOUT)/6_detail_place.odb \
+	$(call lay_out,flow/clock_tree.tcl,$(LAYOUT)/7_clock_tree.log)
+
+# The SDC is read again behind the tree, so that port budgets count from its mean arrival.
+$(LAYOUT)/8_clock_repair.stamp: $(LAYOUT)/7_clock_tree.odb FORCE
+	$(call stamp,$(FLOW_SCRIPTS) flow/clock_repair.tcl $(LAYOUT)/7_clock_tree.odb)
+$(LAYOUT)/8_clock_repair.odb: $(LAYOUT)/8_clock_repair.stamp
+	@$(layout_env) FLOW_CORNERS="slow fast" FLOW_CLOCK_TREE=1 FLOW_INPUT_DB=$(LAYOUT)/7_clock_tree.odb \
+	$(call lay_out,flow/clock_repair.tcl,$(LAYOUT)/8_clock_repair.log)
+
+$(LAYOUT)/9_route.stamp: $(LAYOUT)/8_clock_repair.odb FORCE
+	$(call stamp,$(FLOW_SCRIPTS) flow/route.tcl $(LAYOUT)/8_clock_repair.odb)
+$(LAYOUT)/9_route.odb: $(LAYOUT)/9_route.stamp
+	@$(layout_env) FLOW_CORNERS="slow fast" FLOW_CLOCK_TREE=1 FLOW_INPUT_DB=$(LAYOUT)/8_clock_repair.odb \
+	$(call lay_out,flow/route.tcl,$(LAYOUT)/9_route.log)
+
+$(FINAL)/match_finder.stamp: $(LAYOUT)/9_route.odb FORCE
+	$(call stamp,$(FLOW_SCRIPTS) flow/finish.tcl $(LAYOUT)/9_route.odb)
+$(FINAL)/match_finder.def: $(FINAL)/match_finder.stamp
+	@$(layout_env) FLOW_FINAL=$(FINAL) FLOW_CLOCK_TREE=1 FLOW_INPUT_DB=$(LAYOUT)/9_route.odb \
+	$(call lay_out,flow/finish.tcl,$(LAYOUT)/10_finish.log)
+
+$(FINAL)/match_finder.gds: $(FINAL)/match_finder.def flow/gds.py
+	@klayout -zz -rd DEF=$(FINAL)/match_finder.def -rd GDS=$@ -r flow/gds.py
+
+# Placed timing, with the sign-off constraints of function mode
+$(REPORTS)/placed.stamp: $(LAYOUT)/6_detail_place.odb FORCE
+	$(call stamp,$(FLOW_SCRIPTS) flow/report_placed.tcl $(LAYOUT)/6_detail_place.odb)
+$(REPORTS)/placed_timing.rpt: $(REPORTS)/placed.stamp
+	@$(layout_env) FLOW_SDC=constraints/func.sdc FLOW_INPUT_DB=$(LAYOUT)/6_detail_place.odb \
+	$(call lay_out,flow/report_placed.tcl,$(REPORTS)/placed.log)
+	@head -3 $@
+
+floorplan: $(LAYOUT)/1_floorplan.odb
+place: $(REPORTS)/placed_timing.rpt
+clock: $(LAYOUT)/8_clock_repair.odb
+route: $(FINAL)/match_finder.gds
+flow: place route
+
+# Checks
+early: $(LAYOUT)/6_detail_place.odb
+	signoff run signoff/match_finder.toml --early $(LAYOUT)/6_detail_place.def
+
+bench:
+	signoff run signoff/match_finder.toml --only lock,design,bench
+
+model:
+	$(MAKE) -f model/model.mk
+
+check-floorplan: $(LAYOUT)/6_detail_place.odb
+	@CHECK_DEF=$(LAYOUT)/6_detail_place.def CHECK_SETTINGS=$(CHECK_SETTINGS) \
+	openroad -exit -no_splash -threads $(THREADS) scripts/check_floorplan.tcl 2>&1 | sed -n -u '/^check_floorplan:\|ERROR\|^Error/p'
+
+picture: $(LAYOUT)/6_detail_place.odb
+	@mkdir -p $(dir $(PICTURE))
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT)/6_detail_place.def PICTURE=$(PICTURE) \
+	openroad -gui -no_splash -threads $(THREADS) flow/picture.tcl 2>&1 | sed -n -u '/^picture:\|ERROR\|^Error/p'
+
+# Full sign-off of the routed layout, which takes most of an hour
+signoff:
+	signoff run signoff/match_finder.toml
+
+clean-flow:
+	rm -rf $(FLOW)/synth $(LAYOUT) $(REPORTS) $(FINAL) $(FLOW)/*.stamp

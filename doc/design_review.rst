@@ -1,0 +1,115 @@
+Design review
+=============
+
+The plan of the match finder was reviewed against its requirements by reading only, in two rounds, for three kinds of failure: ordinary operation; limits, errors and mode changes; and the budgets. Each row gives the failing case, its severity, the fix now in the specification (or the reason for none), and the test or run that covers it. Bench runs are named by their ``+test=`` plusarg in the testbench (``tb/tb_match_finder.sv``). Where a row names a run that is not yet passing, the README lists it as open.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A hold or forced slot while a search read is in flight: the window output changes before the capture register takes it, so the next compare uses the wrong row, and a distance-8 run of zeros followed by another word is extended over bytes never compared.
+     - serious
+     - A read in flight at a hold is parked in its capture register; scrub reads have capture registers of their own; a forced slot is a bubble made at the input stage and never holds the search loop.
+     - ``backpressure`` (random ``m_tready`` and ``s_tvalid`` gaps at every cycle of a match) and ``forced`` (forced slots during matches); the token stream must equal the model's.
+   * - R2
+     - A lockstep pipeline cannot drain frame A while frame B's first word waits for its second: either B's high lanes hash absent bytes, or A's last tokens wait for B without bound.
+     - serious
+     - Per-stage valid bits; a word leaves the input stage only with the next word of its frame or as the frame's last word, carrying its lookahead; bytes of another frame count as absent.
+     - ``frames``: back-to-back frames with a gap after B's first word; A's ``m_tlast`` leaves within a fixed number of cycles and B's tokens equal the model's.
+   * - R3
+     - Port A (scrub or rebuild read) and port B (input write) of the window address one row in one cycle about once per scrub pass; the read data is undefined, so a false double error truncates the dictionary or a false single error writes mis-corrected data back. The same race exists on the hash banks.
+     - serious
+     - Changed in the second round (S2): a port-A read of the row that port B writes in the same cycle takes the data being written, with no error; write-backs are cancelled when the row was written in or after the scrub read's cycle; every write to a hash bank is forwarded to lookups by snooping.
+     - Memory protocol models (pipeline model); ``collision`` with a bench SRAM model that corrupts a colliding read; ``workload`` at full rate checks that no error is counted without injection.
+   * - R4
+     - An uncorrectable window row is never rewritten, so the scrubber finds it every pass, and a later finding in a row older than the frame start moves the dictionary start backwards.
+     - serious
+     - The row is written back with a valid code; the dictionary start only moves forward; a row behind it moves nothing.
+     - ``errors``: a window double error, then two idle scrub passes; the count rises once and later frames never refer before their start.
+   * - R5
+     - A dictionary check on 16-bit positions accepts an entry from the previous frame when a frame starts within 8 KB after a position wrap.
+     - serious
+     - Eligibility is ``1 <= d <= min(D_max, age)``, with age counted from the dictionary start and saturating; absolute positions are never compared.
+     - ``frames``: frames across the 64 KB wrap with repeated content between them; every distance lies within its own frame.
+   * - R6
+     - The search-loop budget took the best rising address setup at small slews and 0.9 mm of wire where the row gather and the address return take about 1.9 mm; built to 8.49 ns, the loop misses by about 1 ns.
+     - serious
+     - Budget restated at 7.96 ns for about 6.3 ns of logic and 1.9 mm of wire; macro clocks balanced with their capture flip-flops; decoders at the middle of the rows; ``MEN`` and ``REN`` from registered state.
+     - Placed timing at the slow corner of the loop from the window capture registers through COMPARE to the window address pins, recorded in runs/.
+   * - R7
+     - Cutting a long match at the field maximum leaves a remainder below the minimum length, whose length field wraps.
+     - serious
+     - A match that outgrows the field (1,027 bytes) is cut at 1,020 bytes, leaving at least 8.
+     - ``long_matches``: lengths 1,027 to 1,036 and 2,047 to 2,060 at distances below and above 4,096.
+   * - R8
+     - The plan gave this block the whole 3% of IR drop, but the chip grid's drop adds at the cells.
+     - serious
+     - This block takes 2% from its TopMetal1 pins fed at the chip grid's crossings, and the chip grid keeps 1%; the locked limit is 2%.
+     - The sign-off IR check with sources at the assumed crossings (after routing).
+   * - R9
+     - CHECK held decode, forwarding, distance checks, 2.8 mm of return wire and the lane-side mux in one cycle: about 7.74 ns against 7.51 ns.
+     - serious
+     - A RETURN stage of its own carries the return crossbar and the eligibility check.
+     - Placed timing at the slow corner of the lane-to-bank and bank-to-lane paths, recorded in runs/.
+   * - R10
+     - Fixed channel heights do not fit the die that 55% utilization gives below about 1.6 mm2 of cells.
+     - minor
+     - Channels share the height left by the macro rows in the ratio 37:40:37; the floorplan is redrawn below 250 um of channel or 150 um of west strip.
+     - The floorplan check in CI.
+   * - R11
+     - A hold of PACK with ``m_tvalid`` and ``m_tready`` both high would offer a beat twice or drop ``m_tvalid``.
+     - minor
+     - The output register and skid buffer lie outside the hold.
+     - AXI stability checks in every run; ``backpressure``.
+   * - R12
+     - The SRAM capture margin was taken from the lightest table entry; at real slews and scan setup it is about 0.45 ns, and data pins need 1.03 ns of hold at the slow corner.
+     - minor
+     - Budgets restated.
+     - Placed and routed timing of the macro output paths and hold at macro inputs at both corners.
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - With the output stalled, a double error in a row written ahead of the compare is found by the scrubber; the row lies ahead of the dictionary, so nothing moves and it is rewritten with a valid code. A later word whose hash finds that row then matches the corrupted bytes and the decoder copies the original ones. A candidate that passed RETURN before the finding has the same fault.
+     - serious
+     - The dictionary start moves past any bad row, rows written ahead included (age is zero until words pass it), and the compare counts no source byte before the dictionary start, so candidates past RETURN are checked again.
+     - ``errors``: a double error injected into a row written ahead of the compare during an output stall; the output stays lossless.
+   * - S2
+     - Port A can read a row in the same cycle that port B writes it: a search read against a scrub write-back, or a hash lookup against the insert of the word two ahead (every word with an all-zero payload). The address is settled too late to make either access wait, and an SRAM model that returns old data hides the fault.
+     - serious
+     - A colliding port-A read takes the data being written and no error flags: forwarded in a hash bank, loaded into the capture register in the window. No read waits for the row rule.
+     - ``collision`` with the bench's corrupting SRAM model; memory protocol models.
+   * - S3
+     - A frame's last word can have no token when the previous word's compare ends a match at the frame end; the beat before may have left without ``m_tlast``.
+     - serious
+     - The token that covers the frame's last byte carries the frame end, so its beat carries ``m_tlast``.
+     - ``frames``: a frame whose last word is covered by the previous word's match.
+   * - S4
+     - A reset of one clock domain alone leaves the other domain's copy of the controls and half of a handshake inconsistent, and the plan gave no minimum reset length.
+     - serious
+     - Either reset, synchronized into the other domain, clears both halves of every handshake; the ``pclk`` side then sends every control to ``clk`` again while APB accesses wait. Each reset is held for at least 4 ``pclk`` periods.
+     - ``resets``: each reset alone mid-traffic and mid-access, at minimum length, together, and in each cycle of a control transfer.
+   * - S5
+     - A forced slot makes no bubble when the input buffer holds words: the input stage passes a buffered word in the slot, so the scrubber either collides with the datapath or waits another 1,024 cycles.
+     - serious
+     - In a forced slot the input stage neither accepts nor passes a word, whatever its buffer holds.
+     - ``forced``: forced slots with a non-empty input buffer after an output stall; stall cycles equal forced slots.

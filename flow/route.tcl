@@ -1,0 +1,37 @@
+# Match finder routing
+
+source [file join [file dirname [info script]] load.tcl]
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+set_dont_touch [get_cells -filter "ref_name == sg13g2_slgcp_1" *]
+
+# Route globally
+# Metal2 and Metal3 are eased most, because the SRAM pins and the cells' pins crowd them.
+dict for {layer adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 50
+puts "flow: global routes done"
+
+# Repair on global routes
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# Reroute the repaired nets
+global_route -start_incremental
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+# Report the worst paths
+report_checks -path_delay max -sort_by_slack -group_path_count 5 -fields {slew cap fanout} -digits 3 > $::env(FLOW_REPORTS)/9_route_global_setup.rpt
+report_checks -path_delay min -sort_by_slack -group_path_count 5 -digits 3 > $::env(FLOW_REPORTS)/9_route_global_hold.rpt
+puts [format "flow: on global routes, setup %.3f ns, hold %.3f ns" [sta::worst_slack -max] [sta::worst_slack -min]]
+
+# Route in detail
+detailed_route -output_drc $::output/9_route_drc.rpt
+puts "flow: detailed routes done"
+
+save_stage 9_route

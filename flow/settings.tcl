@@ -1,0 +1,73 @@
+# Match finder layout settings
+
+# Kit
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
+set cell_lib_dir $platform/lib
+set macro_masters {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist}
+set corner slow_1p08V_125C
+set corners {slow {slow_1p08V_125C slow_1p08V_125C} fast {fast_1p32V_m40C fast_1p32V_m55C}}
+set site CoreSite
+set min_signal_layer Metal2
+set max_signal_layer Metal5
+
+# Floorplan
+set utilization 0.55
+set max_placed_utilization 0.70
+set aspect_ratio 1.6
+set core_margin 10.08
+set max_die_area 7.0e6
+set channel_shares {37 40 37}
+set min_channel 250.0
+set min_west_strip 150.0
+set macro_gap 20.0
+set macro_halo 10.0
+set hash_pattern {g_bank\[([0-7])\].*hash_ram}
+set window_pattern {u_window.*g_bank\[([01])\].*u_(data_lo|check|data_hi)}
+
+# Pins
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal4
+set west_pins {s_tdata[*] s_tkeep[*] s_tlast s_tvalid s_tready clk}
+set east_pins {m_tdata[*] m_tkeep[*] m_tlast m_tvalid m_tready}
+set south_pins {paddr[*] psel penable pwrite pwdata[*] prdata[*] pready pslverr irq
+                scan_en test_mode scan_in[*] scan_out[*] rst_n pclk preset_n}
+
+# Scan swap
+set scan_swap {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+               sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
+
+# Power grid
+set rail_width 0.44
+set strap_width 4.0
+set strap_pitch 50.0
+set macro_strap_width 2.0
+set macro_strap_pitch 15.0
+
+# Global placement
+set place_density 0.65
+
+# Scan stitching
+set scan_chains {clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14} pclk {15}}
+set sync_first_stage {*.stage1*}
+
+# Placed timing
+set report_paths 20
+
+# Clock tree
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts_root_buffer sg13g2_buf_16
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+
+# Timing repair behind the tree
+# Hold into the SRAMs needs a margin of 0.1 ns before sign-off's extraction.
+set hold_margin 0.1
+
+# Routing
+set routing_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.1}
+
+# Fill
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

@@ -71,7 +71,7 @@ module mf_regs (
   logic        is_interrupt;
   logic        needs_clk;
   logic        error;
-  logic        setup;
+  logic        accept;
 
   controls_t   controls;
   controls_t   written;
@@ -130,7 +130,6 @@ module mf_regs (
   assign is_interrupt = mapped && (word == IRQ_STATUS || word == IRQ_ENABLE);
   assign needs_clk = is_control || (is_status && !pwrite);
   assign error = !(is_control || is_status || is_interrupt) || (is_status && pwrite);
-  assign setup = psel && !penable;
 
   // Apply a write to the control copies
   always_comb begin
@@ -209,7 +208,11 @@ module mf_regs (
   end
 
   // Answer the APB access
+  // An access is taken in any cycle with psel high and nothing pending or completing, not only in its setup
+  // phase, because a setup phase in the last two edges of the preset_n synchronizer would otherwise be lost.
   // An access that needs clk stays pending across a reset of clk alone and is issued again after the resend.
+  assign accept = psel && !access_pending && !pready_q;
+
   always_ff @(posedge pclk or negedge preset_n) begin
     if (!preset_n) begin
       access_pending <= 1'b0;
@@ -220,9 +223,9 @@ module mf_regs (
       pready_q <= 1'b0;
       pslverr_q <= 1'b0;
       prdata_q <= '0;
-      if (setup && needs_clk) begin
+      if (accept && needs_clk) begin
         access_pending <= 1'b1;
-      end else if (setup) begin
+      end else if (accept) begin
         pready_q <= 1'b1;
         pslverr_q <= error;
         if (!error && !pwrite) begin

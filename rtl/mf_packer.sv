@@ -21,8 +21,7 @@ module mf_packer (
   output logic             select_clock_enable
 );
 
-  // Room for a word of nine tokens on top of fifteen held ones
-  // Up to seven tokens are left over after a beat, so a word of eight tokens then arrives without a hold.
+  // Room for a word of nine tokens on top of fifteen kept ones
   localparam int CAPACITY = 24;
   localparam int TAKE_LIMIT = CAPACITY - 9;
 
@@ -39,6 +38,9 @@ module mf_packer (
   logic [4:0]                kept;
   logic [4:0]                taken;
   logic                      arriving;
+  logic                      next_skid;
+  logic                      next_beat_fits;
+  logic                      next_room;
 
   logic                      end_found;
   logic [3:0]                end_slot;
@@ -145,6 +147,20 @@ module mf_packer (
     end
   end
 
+  // Decide the next advance
+  // The fill is counted after the beat that goes out beside the next word, because eight tokens leave as
+  // nine arrive. A frame end in the first eight slots shortens that beat, and a full skid buffer stops it.
+  assign next_skid = !output_free && (skid_valid || move_beat);
+
+  always_comb begin
+    next_beat_fits = next_count <= 5'(TAKE_LIMIT + 8);
+    for (int s = 0; s < 8; s++)
+      if (next_end[s] && next_count > 5'(TAKE_LIMIT + 1 + s))
+        next_beat_fits = 1'b0;
+  end
+
+  assign next_room = next_count <= 5'(TAKE_LIMIT) || (!next_skid && next_beat_fits);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       held_end <= '0;
@@ -153,7 +169,7 @@ module mf_packer (
     end else begin
       held_end <= next_end;
       held_count <= next_count;
-      advance <= next_count <= 5'(TAKE_LIMIT);
+      advance <= next_room;
     end
   end
 
@@ -162,7 +178,7 @@ module mf_packer (
   end
 
   // Drive the output register and its skid buffer
-  // Only these registers see m_tready, so the pipeline advance stays registered.
+  // Besides these registers only the D input of advance sees m_tready, so the pipeline advance stays registered.
   assign output_free = !m_tvalid || m_tready;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -206,6 +222,7 @@ module mf_packer (
   // Check the buffer bounds
   /* verilator lint_off SYNCASYNCNET */
   assert property (@(posedge clk) disable iff (!rst_n) held_count <= 5'(CAPACITY));
+  assert property (@(posedge clk) disable iff (!rst_n) !advance || kept <= 5'(TAKE_LIMIT));
   assert property (@(posedge clk) disable iff (!rst_n) m_tvalid && !m_tready |=> m_tvalid && $stable(m_tdata) && $stable(m_tlast));
   /* verilator lint_on SYNCASYNCNET */
 

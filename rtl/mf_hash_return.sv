@@ -162,11 +162,8 @@ module mf_hash_return #(
     end
   end
 
-  always_ff @(posedge clk_lookup or negedge rst_n) begin
-    if (rst_n) begin
-      for (int i = 0; i < LANES; i++)
-        assert ((lane_routes[i] & (lane_routes[i] - 1'b1)) == '0);
-    end
+  for (genvar i = 0; i < LANES; i++) begin : g_route_check
+    assert property (@(posedge clk_lookup) disable iff (!rst_n) (lane_routes[i] & (lane_routes[i] - 1'b1)) == '0);
   end
 
 endmodule

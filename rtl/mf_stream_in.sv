@@ -137,9 +137,6 @@ module mf_stream_in (
 
 
   // Check the buffer bounds
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (rst_n)
-      assert (fill <= 3'(DEPTH));
-  end
+  assert property (@(posedge clk) disable iff (!rst_n) fill <= 3'(DEPTH));
 
 endmodule

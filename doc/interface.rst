@@ -170,7 +170,7 @@ After the init sweep the block takes one word per cycle while ``s_tvalid`` is hi
 Registers
 ---------
 
-Registers are 32 bits at word-aligned byte addresses. Reads of unused bits return 0. An access to an address that is not listed, or a write to a read-only register, completes with ``pslverr`` high and changes nothing. Every access that needs the ``clk`` domain (all but ``IRQ_STATUS`` and ``IRQ_ENABLE``) waits with ``pready`` low until the ``clk`` domain has answered.
+Registers are 32 bits at word-aligned byte addresses. Reads of unused bits return 0. An access to an address that is not listed or not word-aligned, or a write to a read-only register, completes at once with ``pslverr`` high and changes nothing. Every access that needs the ``clk`` domain (all but ``IRQ_STATUS`` and ``IRQ_ENABLE``) waits with ``pready`` low until the ``clk`` domain has answered.
 
 .. list-table::
    :header-rows: 1
@@ -263,7 +263,7 @@ Registers are 32 bits at word-aligned byte addresses. Reads of unused bits retur
 
 The counters are 16 bits, saturate at 0xFFFF, and are cleared only by ``rst_n``. The ``IRQ_STATUS`` bits are: [0] hash corrected, [1] hash uncorrectable, [2] window corrected, [3] window uncorrectable, [4] truncation, [5] rebuild dropped, [6] keep error, [7] injection done. An event sets its bit within 8 ``pclk`` cycles.
 
-The injection targets are 0 to 7 for hash banks 0 to 7, and 8 + 3b + k for window bank *b*, where *k* is 0 for the data-low macro (row bytes 0 to 3), 1 for data high (bytes 4 to 7) and 2 for the check macro (mask bits 7:0 act on the check bits). Targets 14 and 15 never match a write. A write through port B to the target (an insert, an input word, a scrub write-back, an invalidation, a rebuild write or the init sweep) takes the mask, exclusive-ORed into its data, and disarms the injection. One bit flipped gives a single error at the next read of that row, two bits a double error.
+The injection targets are 0 to 7 for hash banks 0 to 7, and 8 + 3b + k for window bank *b*, where *k* is 0 for the data-low macro (row bytes 0 to 3), 1 for data high (bytes 4 to 7) and 2 for the check macro (mask bits 7:0 act on the check bits). Targets 14 and 15 never match a write. Writing ``INJECT_CTRL`` with bit 31 low leaves an armed injection armed, and a new target or mask written while armed takes effect for the same injection. A reset of either domain disarms it. A write through port B to the target (an insert, an input word, a scrub write-back, an invalidation, a rebuild write or the init sweep) takes the mask, exclusive-ORed into its data, and disarms the injection. One bit flipped gives a single error at the next read of that row, two bits a double error.
 
 Where requests meet
 -------------------

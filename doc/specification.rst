@@ -149,11 +149,11 @@ The window row holds the row's 8 bytes as 64 data bits (byte *j* in bits ``8j+7:
    * - rebuild
      - rescans the dictionary through the search port and writes each queued bucket with the newest position that selects it, unless a write reached the bucket since the rebuild began
 
-The scrubber takes one step every ``SCRUB_INTERVAL`` cycles (a register, default 4, where 0 counts as 1). Step *k* reads address ``(k div (LANES + 2)) mod 512`` of target ``k mod (LANES + 2)``: targets 0 to 7 are the hash banks, 8 and 9 the window banks (all three macros of a bank at once). A pass takes ``10 x 512 = 5120`` steps, 20,480 cycles at the default interval. A step becomes due ``SCRUB_INTERVAL`` cycles after the previous step's read was served. Hash banks are read through port B in a cycle that has no other write to that bank, and the window through the search port in a cycle that the selector yields. A write-back waits for a free cycle of its port B.
+The scrubber takes one step every ``SCRUB_INTERVAL`` cycles (a register, default 4, where 0 counts as 1). Step *k* reads address ``(k div (LANES + 2)) mod 512`` of target ``k mod (LANES + 2)``: targets 0 to 7 are the hash banks, 8 and 9 the window banks (all three macros of a bank at once). A pass takes ``10 x 512 = 5120`` steps, 20,480 cycles at the default interval. A step becomes due ``SCRUB_INTERVAL`` cycles after the previous step's read was served. Hash banks are read through port B in a cycle that has no other write to that bank, and the window through the search port in a cycle that the selector yields. A write-back waits for a free cycle of its port B, and no new step is read while a write-back waits, so a step can come later than ``SCRUB_INTERVAL`` cycles, bounded by the forced slot.
 
 A port refuses the scrubber in a cycle when the scrubber has a read or write-back pending on it and does not get it. When any pending operation has been refused for 1,024 consecutive cycles (the forced-slot threshold), the scrubber takes a forced slot: for one cycle the input stage neither accepts a word (``s_tready`` low) nor passes one down the pipeline, whatever its buffer holds. The bubble frees each datapath port as it passes, and the scrubber serves every operation that it has pending in the bubble's cycle at that port. All refusal counts then restart, so forced slots come at most once in 1,025 cycles and each costs exactly one input cycle. The forced-slot counter counts them.
 
-The rebuild engine queues up to four buckets, and a fifth is dropped and counted. It takes the queued buckets together, reads the rows from the dictionary start to the last row written when it began, two rows at a time through the search port in cycles that the selector and the scrubber yield, hashes every string of four bytes in them, and keeps for each queued bucket the newest position that selects it. At the end it writes each bucket that no write has reached since it began, and counts each bucket as done.
+The rebuild engine queues up to four buckets, and a fifth is dropped and counted. It takes the queued buckets together, reads the last 1,008 rows (D_max / 8) up to the last row written when it began, two rows at a time through the search port in cycles that the selector and the scrubber yield, hashes every string of four bytes in them, and keeps for each queued bucket the newest position that selects it. Rows before the dictionary start are read too, because the age check of every lookup drops what they give, and a string that crosses a frame end can be written, which costs compression only, since every match is compared. At the end it writes each bucket that no write has reached since it began, and counts each bucket as done.
 
 After ``rst_n`` is released, the init sweep writes every address of every macro with a valid code in 512 cycles (hash entries invalid, window rows zero), and ``s_tready`` stays low until it ends.
 

@@ -1,0 +1,156 @@
+# Own sign-off checks
+
+# Keep the including Makefile's default goal
+checks_default_goal := $(.DEFAULT_GOAL)
+
+BUILD ?= build
+FLOW ?= $(BUILD)/flow
+THREADS ?= 4
+DESIGN ?= design.json
+CHECKS := $(BUILD)/checks
+CHECK_FINAL := $(FLOW)/final
+CHECK_PYTHON ?= $(or $(PYTHON_EXE),python3)
+CHECK_TIMEOUT ?= 1800
+
+include tools/simulate.mk tools/measure.mk
+
+.PHONY: checks check-topmetal2 check-scan check-xcheck check-clock-tree check-power
+.PHONY: checks-cases check-topmetal2-case check-scan-case check-xcheck-case check-clock-tree-case check-power-case
+
+checks: check-topmetal2 check-scan check-xcheck check-clock-tree check-power
+
+checks-cases: check-topmetal2-case check-scan-case check-xcheck-case check-clock-tree-case check-power-case
+
+# Kit models for simulation
+kit_views := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+cell_models := -v $(kit_views)/sg13g2_stdcell/verilog/sg13g2_udp.v -v $(kit_views)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+sram_models := $(foreach size,512x32 512x16,-v $(kit_views)/sg13g2_sram/verilog/RM_IHPSG13_2P_$(size)_c2_bm_bist.v) \
+	-v $(kit_views)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+design_list = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))$(1)))')
+
+# Expect a check to fail on a bad input: $(call expect_failure,COMMAND,LOG,MESSAGE)
+# A case passes only when the check fails and says why, so that a crash or a missing tool is never taken for it.
+define expect_failure
+	@if $(1); then echo "checks: FAIL the check passed on the bad input"; exit 1; fi
+	@grep -q -- '$(3)' $(2) || { echo "checks: FAIL the check did not say '$(3)', see $(2)"; exit 1; }
+	@echo "checks: the check failed on the bad input, as it must"
+endef
+
+# TopMetal2 spacing
+TOPMETAL2_CASE := tests/cases/topmetal2_close_lines.gds
+
+check-topmetal2:
+	@echo "checks: TopMetal2 spacing in $(CHECK_FINAL)/match_finder.gds"
+	@timeout 600 $(CHECK_PYTHON) scripts/check_topmetal2.py $(CHECK_FINAL)/match_finder.gds
+
+check-topmetal2-case:
+	@mkdir -p $(CHECKS)
+	@echo "checks: TopMetal2 spacing in $(TOPMETAL2_CASE)"
+	$(call expect_failure,timeout 600 $(CHECK_PYTHON) scripts/check_topmetal2.py $(TOPMETAL2_CASE) | tee $(CHECKS)/topmetal2_case.log,$(CHECKS)/topmetal2_case.log,FAIL 1 TM2.bR violations)
+
+# Scan shift on the routed netlist
+SCAN := $(CHECKS)/scan
+scan_files = printf '%s\n' $(cell_models) $(sram_models) $(1) scripts/scan_shift_tb.sv > $(2)
+scan_flops = $$(grep -c '^ *sg13g2_sdf' $(1))
+
+check-scan:
+	@mkdir -p $(SCAN)
+	@$(call scan_files,$(CHECK_FINAL)/match_finder.v,$(SCAN)/files.f)
+	@echo "checks: scan shift of $(CHECK_FINAL)/match_finder.v"
+	@flops=$(call scan_flops,$(CHECK_FINAL)/match_finder.v) && \
+	timeout $(CHECK_TIMEOUT) $(call simulate,$(SCAN)/files.f,scan_shift_tb,$(SCAN)/run.log,+flops=$$flops)
+	@grep -q '^SCAN PASS' $(SCAN)/run.log
+
+check-scan-case:
+	@mkdir -p $(SCAN)_case
+	@python3 tests/cases/scan_broken_link.py $(CHECK_FINAL)/match_finder.v $(SCAN)_case/match_finder.v
+	@$(call scan_files,$(SCAN)_case/match_finder.v,$(SCAN)_case/files.f)
+	$(call expect_failure,flops=$(call scan_flops,$(SCAN)_case/match_finder.v) && \
+	timeout $(CHECK_TIMEOUT) $(call simulate,$(SCAN)_case/files.f,scan_shift_tb,$(SCAN)_case/run.log,+flops=$$flops),$(SCAN)_case/run.log,^SCAN FAIL)
+
+# Unknown control outputs of the RTL after reset
+XCHECK := $(CHECKS)/xcheck
+XCHECK_FAULT := tests/faults/stream_in_fill_reset.patch
+xcheck_files = printf '%s\n' $(cell_models) $(sram_models) $(addprefix $(1)/,$(call design_list,["files"])) scripts/xcheck_tb.sv > $(2)
+
+check-xcheck:
+	@mkdir -p $(XCHECK)
+	@$(call xcheck_files,.,$(XCHECK)/files.f)
+	@echo "checks: control outputs of the RTL after reset"
+	@timeout $(CHECK_TIMEOUT) $(call simulate,$(XCHECK)/files.f,xcheck_tb,$(XCHECK)/run.log,)
+	@grep -q '^XCHECK PASS' $(XCHECK)/run.log
+
+check-xcheck-case:
+	@rm -rf $(XCHECK)_case && mkdir -p $(XCHECK)_case
+	@cp -r rtl $(XCHECK)_case/
+	@patch -s -p1 -d $(XCHECK)_case < $(XCHECK_FAULT)
+	@$(call xcheck_files,$(XCHECK)_case,$(XCHECK)_case/files.f)
+	@echo "checks: control outputs of the RTL with $(XCHECK_FAULT)"
+	$(call expect_failure,timeout $(CHECK_TIMEOUT) $(call simulate,$(XCHECK)_case/files.f,xcheck_tb,$(XCHECK)_case/run.log,),$(XCHECK)_case/run.log,^XCHECK FAIL)
+
+# Clock trees and utilization
+CLOCK := $(CHECKS)/clock_tree
+CLOCK_MODES ?= func shift
+CLOCK_CORNERS ?= slow fast
+CLOCK_MAX_INSERTION_NS ?= 2.5
+CLOCK_MAX_SKEW_NS ?= 0.35
+CLOCK_CASE_SDC := tests/cases/clock_slew_limit.sdc
+clock_env = CHECK_DB=$(CHECK_FINAL)/match_finder.odb CHECK_MAX_INSERTION=$(CLOCK_MAX_INSERTION_NS) CHECK_MAX_SKEW=$(CLOCK_MAX_SKEW_NS)
+
+check-clock-tree:
+	@status=0; \
+	for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
+	  mkdir -p $(CLOCK)/$$mode; \
+	  $(clock_env) CHECK_SDC=constraints/$$mode.sdc CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_OUTPUT=$(CLOCK)/$$mode \
+	  timeout 900 $(call measure_layout,scripts/layout_figures.tcl,$(CLOCK)/$$mode/$$corner.log) || status=1; \
+	done; done; \
+	exit $$status
+
+check-clock-tree-case:
+	@mkdir -p $(CLOCK)_case
+	$(call expect_failure,$(clock_env) CHECK_SDC=$(CLOCK_CASE_SDC) CHECK_MODE=func CHECK_CORNER=fast CHECK_OUTPUT=$(CLOCK)_case \
+	timeout 900 $(call measure_layout,scripts/layout_figures.tcl,$(CLOCK)_case/fast.log),$(CLOCK)_case/fast.log,over the clock-path slew limit)
+
+# Idle power against the workload's
+POWER := $(CHECKS)/power
+POWER_IDLE_NS ?= 10000 50000
+POWER_WORKLOAD_NS ?= 40000 60000
+POWER_MAX_RATIO ?= 0.15
+POWER_CASE_LOG := tests/cases/power_busy_idle.log
+# Cut a dump at its $dumpoff, because the reader averages activity up to the last time stamp, which the
+# simulator writes at the end of the run.
+cut_dump = sed -i '/^\$$dumpoff/,$$d' $(1)
+power_env = CHECK_DB=$(CHECK_FINAL)/match_finder.odb CHECK_SDC=constraints/func.sdc CHECK_MAX_RATIO=$(POWER_MAX_RATIO)
+
+$(POWER)/files.f: FORCE
+	@mkdir -p $(POWER)
+	@printf '%s\n' $(cell_models) $(addprefix +incdir+,$(call design_list,["bench"]["inc"])) \
+	  $(call design_list,["bench"]["files"]) $(CHECK_FINAL)/match_finder.v scripts/power_window.sv > $@
+
+$(POWER)/idle.log: $(POWER)/files.f
+	@echo "checks: idle run on $(CHECK_FINAL)/match_finder.v, dumped from $(word 1,$(POWER_IDLE_NS)) to $(word 2,$(POWER_IDLE_NS)) ns"
+	@timeout $(CHECK_TIMEOUT) $(call simulate,$<,tb_match_finder power_window,$@,+test=idle +vcd=$(POWER)/idle.vcd \
+	  +dump_from_ns=$(word 1,$(POWER_IDLE_NS)) +dump_to_ns=$(word 2,$(POWER_IDLE_NS)))
+	@$(call cut_dump,$(POWER)/idle.vcd)
+
+$(POWER)/workload.log: $(POWER)/files.f
+	@echo "checks: workload run on $(CHECK_FINAL)/match_finder.v, dumped from $(word 1,$(POWER_WORKLOAD_NS)) to $(word 2,$(POWER_WORKLOAD_NS)) ns"
+	@timeout $(CHECK_TIMEOUT) $(call simulate,$<,tb_match_finder power_window,$@,+test=workload +vcd=$(POWER)/workload.vcd \
+	  +dump_from_ns=$(word 1,$(POWER_WORKLOAD_NS)) +dump_to_ns=$(word 2,$(POWER_WORKLOAD_NS))) | grep --line-buffered -v 's_tready low'
+	@$(call cut_dump,$(POWER)/workload.vcd)
+
+check-power: $(POWER)/idle.log $(POWER)/workload.log
+	@$(power_env) CHECK_OUTPUT=$(POWER) CHECK_IDLE_VCD=$(POWER)/idle.vcd CHECK_IDLE_LOG=$(POWER)/idle.log \
+	CHECK_WORKLOAD_VCD=$(POWER)/workload.vcd CHECK_WORKLOAD_LOG=$(POWER)/workload.log \
+	timeout $(CHECK_TIMEOUT) $(call measure_layout,scripts/power_ratio.tcl,$(POWER)/power_ratio.log)
+
+# The case gives the workload's dump as the idle run, which leaves the input busy through the idle window.
+check-power-case: $(POWER)/workload.log
+	@mkdir -p $(POWER)_case
+	$(call expect_failure,$(power_env) CHECK_OUTPUT=$(POWER)_case CHECK_IDLE_VCD=$(POWER)/workload.vcd CHECK_IDLE_LOG=$(POWER_CASE_LOG) \
+	CHECK_WORKLOAD_VCD=$(POWER)/workload.vcd CHECK_WORKLOAD_LOG=$(POWER)/workload.log \
+	timeout $(CHECK_TIMEOUT) $(call measure_layout,scripts/power_ratio.tcl,$(POWER)_case/power_ratio.log),$(POWER)_case/power_ratio.log,FAIL idle cell power)
+
+FORCE:
+
+.DEFAULT_GOAL := $(checks_default_goal)

@@ -19,7 +19,7 @@ First round
      - A hold or forced slot while a search read is in flight: the window output changes before the capture register takes it, so the next compare uses the wrong row, and a distance-8 run of zeros followed by another word is extended over bytes never compared.
      - serious
      - A read in flight at a hold is parked in its capture register; scrub reads have capture registers of their own; a forced slot is a bubble made at the input stage and never holds the search loop.
-     - ``backpressure`` (random ``m_tready`` and ``s_tvalid`` gaps at every cycle of a match) and ``forced`` (forced slots during matches); the token stream must equal the model's.
+     - ``stalls`` (random ``m_tready`` and ``s_tvalid`` gaps, a one-cycle gap swept over every word of a match) and ``forced`` (forced slots during matches with a full input buffer); the token stream must equal the model's.
    * - R2
      - A lockstep pipeline cannot drain frame A while frame B's first word waits for its second: either B's high lanes hash absent bytes, or A's last tokens wait for B without bound.
      - serious
@@ -29,12 +29,12 @@ First round
      - Port A (scrub or rebuild read) and port B (input write) of the window address one row in one cycle about once per scrub pass; the read data is undefined, so a false double error truncates the dictionary or a false single error writes mis-corrected data back. The same race exists on the hash banks.
      - serious
      - Changed in the second round (S2): a port-A read of the row that port B writes in the same cycle takes the data being written, with no error; write-backs are cancelled when the row was written in or after the scrub read's cycle; every write to a hash bank is forwarded to lookups by snooping.
-     - Memory protocol models (pipeline model); ``collision`` with a bench SRAM model that corrupts a colliding read; ``workload`` at full rate checks that no error is counted without injection.
+     - Memory protocol models (pipeline model); ``collision`` with a bench SRAM model that corrupts a colliding read, at ``SCRUB_INTERVAL`` 1, with clean counters.
    * - R4
      - An uncorrectable window row is never rewritten, so the scrubber finds it every pass, and a later finding in a row older than the frame start moves the dictionary start backwards.
      - serious
      - The row is written back with a valid code; the dictionary start only moves forward; a row behind it moves nothing.
-     - ``errors``: a window double error, then two idle scrub passes; the count rises once and later frames never refer before their start.
+     - ``window_errors``: a window double error, then two idle scrub passes; the count rises once. ``frames`` checks that later frames never refer before their start.
    * - R5
      - A dictionary check on 16-bit positions accepts an entry from the previous frame when a frame starts within 8 KB after a position wrap.
      - serious
@@ -69,7 +69,7 @@ First round
      - A hold of PACK with ``m_tvalid`` and ``m_tready`` both high would offer a beat twice or drop ``m_tvalid``.
      - minor
      - The output register and skid buffer lie outside the hold.
-     - AXI stability checks in every run; ``backpressure``.
+     - AXI stability checks in every run; ``stalls``.
    * - R12
      - The SRAM capture margin was taken from the lightest table entry; at real slews and scan setup it is about 0.45 ns, and data pins need 1.03 ns of hold at the slow corner.
      - minor
@@ -92,7 +92,7 @@ Second round
      - With the output stalled, a double error in a row written ahead of the compare is found by the scrubber; the row lies ahead of the dictionary, so nothing moves and it is rewritten with a valid code. A later word whose hash finds that row then matches the corrupted bytes and the decoder copies the original ones. A candidate that passed RETURN before the finding has the same fault.
      - serious
      - The dictionary start moves past any bad row, rows written ahead included (age is zero until words pass it), and the compare counts no source byte before the dictionary start, so candidates past RETURN are checked again.
-     - ``errors``: a double error injected into a row written ahead of the compare during an output stall; the output stays lossless.
+     - ``window_errors``: a double error injected into a row written ahead of the compare; the output stays lossless.
    * - S2
      - Port A can read a row in the same cycle that port B writes it: a search read against a scrub write-back, or a hash lookup against the insert of the word two ahead (every word with an all-zero payload). The address is settled too late to make either access wait, and an SRAM model that returns old data hides the fault.
      - serious
@@ -107,9 +107,52 @@ Second round
      - A reset of one clock domain alone leaves the other domain's copy of the controls and half of a handshake inconsistent, and the plan gave no minimum reset length.
      - serious
      - Either reset, synchronized into the other domain, clears both halves of every handshake; the ``pclk`` side then sends every control to ``clk`` again while APB accesses wait. Each reset is held for at least 4 ``pclk`` periods.
-     - ``resets``: each reset alone mid-traffic and mid-access, at minimum length, together, and in each cycle of a control transfer.
+     - ``resets`` (each reset alone mid-traffic and mid-access, at minimum length, together) and ``reset_sweep`` (a reset in each cycle of a control transfer).
    * - S5
      - A forced slot makes no bubble when the input buffer holds words: the input stage passes a buffered word in the slot, so the scrubber either collides with the datapath or waits another 1,024 cycles.
      - serious
      - In a forced slot the input stage neither accepts nor passes a word, whatever its buffer holds.
      - ``forced``: forced slots with a non-empty input buffer after an output stall; stall cycles equal forced slots.
+
+Later findings
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - At the trial area (0.91 mm2 of cells with scan) a 1.6:1 die at 55% is about 2,900 um wide, which leaves about 100 um west of the 2,802 um hash rows, under the plan's 150 um.
+     - minor
+     - None to the outline, which the requirements fix at 1.6:1. The channels meet west of the window rows, where more than 1,000 um is free, and the strip beside the hash rows carries no unit of its own. The strip is reported by the floorplan script and judged by routing.
+     - Floorplan script output and the routed runs in runs/.
+   * - L2
+     - The age was defined as a signed 16-bit difference of positions, which turns negative 32 KB into a frame, so every candidate would be dropped.
+     - serious
+     - The age is a saturating count, and the selector keeps its dictionary start within 8 KB behind the words.
+     - Reasoning only: the bench keeps frames under 32 KB, so no run reaches it (listed as open in the README).
+   * - L3
+     - An insert lands between a hash scrub read and its invalidating write; the rebuild then skips the bucket and the newest entry is lost (memory protocol pipeline model).
+     - serious
+     - The bucket is queued for rebuild when its invalidating write is made, and the invalidation is cancelled by any write since the scrub read.
+     - Pipeline model; bench case ``collision_scrub_invalidate_insert`` not written yet (open).
+   * - L4
+     - A scrub write-back overwrites a rebuild write, or an insert lands after the rebuild engine checks a bucket but before its write is granted (memory protocol messages model).
+     - serious
+     - Every writer counts for the cancel rules, and the datapath check for an insert is made when the rebuild write is granted.
+     - Messages model; bench cases ``collision_scrub_writeback_rebuild`` and ``collision_rebuild_write_insert`` not written yet (open).
+   * - L5
+     - The selector never yields the search port, and nothing forces a slot for the rebuild engine, so a queued rebuild can wait without bound (memory protocol messages model).
+     - minor
+     - None in this revision: a rebuild only waits for idle search-port cycles, which every frame end and every word without a candidate give. The late change that ranks rebuild above scrub does not bound it either.
+     - Listed as open; bench case ``rebuild_starved_by_search`` not written yet.
+   * - L6
+     - The recode of a bad window row is written before the dictionary start moves, so a compare can read the recoded row (memory protocol messages model).
+     - serious
+     - The dictionary start moves before the recode is written.
+     - Messages model; ``window_errors``.

@@ -87,7 +87,7 @@ package mf_model_pkg;
     longint frame_start;
     longint emitted_to;
     int     frame_tokens;
-    bit [15:0] dictionary_start;
+    longint dictionary_start;
 
     // selection state
     read_kind_t last_read;
@@ -147,7 +147,7 @@ package mf_model_pkg;
         in_frame = 1;
         frame_start = word.number * 8;
         emitted_to = frame_start;
-        dictionary_start = 16'(frame_start);
+        dictionary_start = frame_start;
         frame_tokens = 0;
       end
 
@@ -168,6 +168,11 @@ package mf_model_pkg;
         pending = word;
         have_pending = 1;
       end
+    endfunction
+
+    // Move the dictionary start forward, as a window double error does
+    function void truncate(longint position);
+      if (position > dictionary_start) dictionary_start = position;
     endfunction
 
     // byte at an absolute position of the current word or its lookahead
@@ -202,11 +207,10 @@ package mf_model_pkg;
       int count = 0;
       for (int j = 0; j < 8; j++) begin
         longint position = cursor + j;
-        bit [15:0] source = 16'(position - distance);
-        bit [15:0] behind = source - dictionary_start;
+        longint source = position - distance;
         if (position >= frame_end) break;
-        if (behind[15]) break;
-        if (input_byte(word, next, position) != window[source]) break;
+        if (source < dictionary_start) break;
+        if (input_byte(word, next, position) != window[16'(source)]) break;
         count++;
       end
       return count;
@@ -252,18 +256,17 @@ package mf_model_pkg;
         int lane = winner[bank];
         bit [25:0] entry;
         bit [15:0] position;
-        bit [15:0] difference;
-        int age;
+        longint age;
         int limit;
         if (lane < 0) continue;
         position = 16'(base + lane);
         entry = table_entry[bank][index_of(hashed[lane])];
         table_entry[bank][index_of(hashed[lane])] = {1'b1, tag_of(hashed[lane]), position};
 
-        difference = position - dictionary_start;
-        age = difference[15] ? 0 : int'(difference);
+        age = base + lane - dictionary_start;
+        if (age < 0) age = 0;
         if (age > D_MAX) age = D_MAX;
-        limit = age;
+        limit = int'(age);
         lane_distance[lane] = int'(16'(position - entry[15:0]));
         eligible[lane] = entry[25] && entry[24:16] == tag_of(hashed[lane])
                          && lane_distance[lane] >= 1 && lane_distance[lane] <= limit;

@@ -322,6 +322,15 @@ module tb_match_finder;
     end
   endtask
 
+  // Send whole words of a frame from bytes; the frame stays open unless it ends here
+  task automatic send_words(const ref bit [7:0] bytes [$], input int first, input int count, input bit ends = 0);
+    for (int word = first; word < first + count; word++) begin
+      bit [63:0] data;
+      for (int lane = 0; lane < 8; lane++) data[8*lane +: 8] = bytes[8*word + lane];
+      send_word(data, 8'hff, ends && word == first + count - 1);
+    end
+  endtask
+
   // Wait until every accepted word has come out
   task automatic drain(int limit = 20000);
     int waited = 0;

@@ -91,6 +91,124 @@
     note("from here on only losslessness, rules and counts are checked");
   endtask
 
+  // Poll STATUS until the rebuild engine holds a bucket
+  task automatic wait_rebuild_start();
+    bit [31:0] value;
+    longint from = cycle;
+    do begin
+      reg_read(STATUS, value);
+      if (cycle - from > PASS_WAIT) fail("the scrubber queued no rebuild within a pass");
+    end while (value[2:1] == 0);
+    note($sformatf("rebuild started after %0d cycles", cycle - from));
+  endtask
+
+  // Wait until the rebuild engine is idle with its queue empty
+  task automatic wait_rebuild_idle(int done_expected);
+    bit [31:0] value;
+    wait_count(REBUILDS_DONE, done_expected, "REBUILDS_DONE", 4000);
+    reg_read(STATUS, value);
+    if (value[2:1] != 0) fail($sformatf("STATUS %08h shows the rebuild engine busy after its bucket was done", value));
+  endtask
+
+  function automatic void copy_words(ref bit [7:0] bytes [$], input int first, input int words);
+    for (int k = 8 * first; k < 8 * (first + words); k++) bytes.push_back(bytes[k]);
+  endfunction
+
+  // Whether a string that starts from first to before last hashes to a bucket
+  function automatic bit hits_bucket(const ref bit [7:0] bytes [$], input int bank, input int index,
+                                     input int first, input int last);
+    for (int k = first; k < last && k + 3 < bytes.size(); k++) begin
+      bit [31:0] hashed = xorshift({bytes[k+3], bytes[k+2], bytes[k+1], bytes[k]});
+      if (bank_of(hashed) == bank && index_of(hashed) == index) return 1;
+    end
+    return 0;
+  endfunction
+
+  // Append random words that put no string on a bucket; lead_bank >= 0 makes lane 0 hash
+  // to that bank, and avoid_bank >= 0 keeps lanes 0 to 4 off that bank
+  function automatic void clean_words(ref bit [7:0] bytes [$], input int words, input int bank, input int index,
+                                      input int lead_bank = -1, input int avoid_bank = -1);
+    for (int word = 0; word < words; word++) begin
+      bit retry;
+      do begin
+        bit [31:0] lead = draw();
+        if (lead_bank >= 0) while (bank_of(xorshift(lead)) != lead_bank) lead = draw();
+        for (int k = 0; k < 4; k++) bytes.push_back(lead[8*k +: 8]);
+        random_bytes(bytes, 4);
+        retry = hits_bucket(bytes, bank, index, bytes.size() - 11, bytes.size());
+        if (avoid_bank >= 0)
+          for (int lane = 0; lane < 5; lane++) begin
+            int k = bytes.size() - 8 + lane;
+            if (bank_of(xorshift({bytes[k+3], bytes[k+2], bytes[k+1], bytes[k]})) == avoid_bank) retry = 1;
+          end
+        if (retry) repeat (8) void'(bytes.pop_back());
+      end while (retry);
+    end
+  endfunction
+
+  // Whether any lane of a word hashes to a bank
+  function automatic bit word_hits_bank(const ref bit [7:0] bytes [$], input int word, input int bank);
+    for (int lane = 0; lane < 8; lane++) begin
+      int k = 8 * word + lane;
+      if (bank_of(xorshift({bytes[k+3], bytes[k+2], bytes[k+1], bytes[k]})) == bank) return 1;
+    end
+    return 0;
+  endfunction
+
+  // Rebuild a bucket while the frame that holds its string is open, then look
+  // it up again. The head string is the newest for its bucket, so the rebuilt
+  // entry equals the model's and the tokens stay exact.
+  task automatic rebuilt_lookup(int bank, int index, bit busy, int done_expected);
+    bit [7:0] bytes [$];
+    bit [31:0] value = string_for(bank, index);
+    int middle = busy ? 700 : 520;
+    int probe;
+
+    do begin
+      bytes.delete();
+      for (int k = 0; k < 4; k++) bytes.push_back(value[8*k +: 8]);
+      random_bytes(bytes, 4);
+      clean_words(bytes, 3, bank, index);
+      if (busy) begin
+        // every word wins the bank with lane 0, and the last word before the
+        // probe leaves it free, so the waiting rebuild write meets the probe's lookup
+        clean_words(bytes, middle, bank, index, bank);
+        clean_words(bytes, 1, bank, index, -1, bank);
+      end else begin
+        // identical words, so matches hold the search port in every cycle
+        bit [7:0] pattern [$];
+        do begin
+          pattern.delete();
+          random_bytes(pattern, 8);
+          for (int k = 0; k < 8; k++) pattern.push_back(pattern[k]);
+        end while (hits_bucket(pattern, bank, index, 0, 16));
+        for (int k = 0; k < 8 * middle; k++) bytes.push_back(pattern[k % 8]);
+        clean_words(bytes, 3, bank, index);
+      end
+      probe = bytes.size();
+      copy_words(bytes, 0, 4);
+    end while (hits_bucket(bytes, bank, index, 1, probe) || hits_bucket(bytes, bank, index, probe + 1, bytes.size())
+               || (busy && word_hits_bank(bytes, probe / 8 - 1, bank)));
+
+    arm(bank, 32'h0000_0300);
+    send_words(bytes, 0, 4);
+    wait_injected();
+    reg_write(CTRL, 1);
+    wait_rebuild_start();
+
+    fork
+      reg_write(CTRL, 0);
+      if (busy) send_words(bytes, 4, bytes.size() / 8 - 4, 1);
+      else send_words(bytes, 4, middle);
+    join
+    if (!busy) begin
+      wait_rebuild_idle(done_expected);
+      send_words(bytes, 4 + middle, bytes.size() / 8 - 4 - middle, 1);
+    end
+    drain();
+    if (busy) wait_rebuild_idle(done_expected);
+  endtask
+
   // Hash bank errors through lookups and scrub reads, and the rebuild engine
   task automatic test_hash_errors();
     bit [7:0] bytes [$];
@@ -99,6 +217,7 @@
     bit [31:0] dropped;
     int hash_corrected = 0;
     int hash_uncorrectable = 0;
+    int rebuilds_done = 0;
 
     start_run();
     reg_write(IRQ_ENABLE, 32'hff);
@@ -128,6 +247,17 @@
     reg_write(CTRL, 0);
     report_progress("hash single error by scrub");
 
+    // double error found by a scrub read, rebuilt while matches hold the search port
+    rebuilt_lookup(5, 60, 0, ++rebuilds_done);
+    reg_expect(HASH_UNCORRECTABLE, ++hash_uncorrectable, " (HASH_UNCORRECTABLE after a rebuild under matches)");
+    report_progress("rebuild under matches");
+
+    // the rebuild write waits for a busy bank and lands beside a lookup of its bucket
+    rebuilt_lookup(2, 70, 1, ++rebuilds_done);
+    reg_expect(HASH_UNCORRECTABLE, ++hash_uncorrectable, " (HASH_UNCORRECTABLE after a rebuild on a busy bank)");
+    reg_expect(HASH_CORRECTED, hash_corrected, " (HASH_CORRECTED after the rebuilds)");
+    report_progress("rebuild beside a lookup");
+
     go_lossless();
 
     // double error found by a lookup: the candidate is dropped
@@ -151,7 +281,7 @@
     drain();
     reg_write(CTRL, 1);
     wait_count(HASH_UNCORRECTABLE, ++hash_uncorrectable, "HASH_UNCORRECTABLE");
-    wait_count(REBUILDS_DONE, 1, "REBUILDS_DONE", 4000);
+    wait_count(REBUILDS_DONE, ++rebuilds_done, "REBUILDS_DONE", 4000);
     reg_write(CTRL, 0);
     report_progress("hash double error by scrub, rebuilt");
 
@@ -175,11 +305,12 @@
       reg_read(REBUILDS_DONE, done);
       reg_read(REBUILDS_DROPPED, dropped);
       reg_read(STATUS, value);
-      if (done + dropped == 9 && value[2:1] == 0) break;
+      if (done + dropped == rebuilds_done + 8 && value[2:1] == 0) break;
       repeat (100) @(posedge clk);
     end
     note($sformatf("rebuilds done %0d, dropped %0d, status %08h", done, dropped, value));
-    if (done + dropped != 9) fail($sformatf("%0d rebuilds done and %0d dropped, expected 9 in all", done, dropped));
+    if (done + dropped != rebuilds_done + 8)
+      fail($sformatf("%0d rebuilds done and %0d dropped, expected %0d in all", done, dropped, rebuilds_done + 8));
     if (dropped == 0) fail("no rebuild was dropped with eight buckets found at once");
     if (value[2:1] != 0) fail($sformatf("STATUS %08h still shows the rebuild engine busy", value));
     report_progress("rebuild queue overflow");
@@ -207,6 +338,9 @@
     int window_corrected = 0;
     int window_uncorrectable = 0;
     int truncations = 0;
+    int injected;
+    int words;
+    longint bad_word;
 
     start_run();
     reg_write(IRQ_ENABLE, 32'hff);
@@ -240,6 +374,61 @@
     reg_write(CTRL, 0);
     report_progress("window single error by scrub");
 
+    // single errors at every bit of all six macros, scrubbed, then compared as match sources
+    bytes.delete();
+    random_bytes(bytes, 8 * 16);
+    send_words(bytes, 0, 16);
+    injected = 0;
+    for (int part = 0; part < 3; part++) begin
+      for (int position = 0; position < (part == 2 ? 8 : 32); position++) begin
+        reg_write(INJECT_MASK, 32'h1 << position);
+        repeat (2) begin
+          reg_write(INJECT_CTRL, 32'h8000_0000 | window_target(part));
+          random_bytes(bytes, 8);
+          send_words(bytes, bytes.size() / 8 - 1, 1);
+          wait_injected();
+          injected++;
+        end
+      end
+      report_progress($sformatf("single errors in every bit of part %0d", part));
+    end
+    reg_write(CTRL, 1);
+    window_corrected += injected;
+    wait_count(WINDOW_CORRECTED, window_corrected, "WINDOW_CORRECTED");
+    reg_write(CTRL, 0);
+    words = bytes.size() / 8;
+    copy_words(bytes, 0, words);
+    send_words(bytes, words, words, 1);
+    drain();
+    reg_expect(WINDOW_CORRECTED, window_corrected, " (WINDOW_CORRECTED after comparing the scrubbed rows)");
+    report_progress("scrubbed rows compared");
+
+    // double error found by a scrub read in an open frame: no candidate behind the row may start a match
+    bytes.delete();
+    random_bytes(bytes, 8 * 40);
+    send_words(bytes, 0, 20);
+    bad_word = model.word_number;
+    arm(window_target(0), 32'h0000_0101);
+    send_words(bytes, 20, 20);
+    wait_injected();
+    reg_write(CTRL, 1);
+    wait_count(WINDOW_UNCORRECTABLE, ++window_uncorrectable, "WINDOW_UNCORRECTABLE");
+    reg_write(CTRL, 0);
+    reg_expect(TRUNCATIONS, ++truncations, " (TRUNCATIONS after a scrub double error in an open frame)");
+    model.truncate(8 * (bad_word + 1));
+
+    // follow a copy of an early row with copies of later rows, three times
+    for (int k = 0; k < 3; k++) begin
+      copy_words(bytes, 2 + 3 * k, 1);
+      copy_words(bytes, 24 + 4 * k, 3);
+    end
+    copy_words(bytes, 38, 1);
+    send_words(bytes, 40, bytes.size() / 8 - 40, 1);
+    drain();
+    reg_expect(WINDOW_UNCORRECTABLE, window_uncorrectable, " (WINDOW_UNCORRECTABLE after the frame)");
+    reg_expect(TRUNCATIONS, truncations, " (TRUNCATIONS after the frame)");
+    report_progress("truncation in an open frame");
+
     go_lossless();
 
     // double error in the check bits, then two idle passes: counted once
@@ -253,19 +442,22 @@
     reg_expect(TRUNCATIONS, ++truncations, " (TRUNCATIONS after a scrub double error)");
     report_progress("window double error by scrub");
 
-    // double error found by a search read cuts the match and the dictionary
-    arm(window_target(0), 32'h101);
-    bytes.delete();
-    periodic_bytes(bytes, 8 * 40, 24);
-    send_frame(bytes);
-    drain();
-    wait_injected();
-    reg_read(WINDOW_UNCORRECTABLE, value);
-    if (value <= window_uncorrectable) fail("the search read's double error was not counted");
-    window_uncorrectable = value;
-    reg_read(TRUNCATIONS, value);
-    if (value <= truncations) fail("the search read's double error did not move the dictionary start");
-    report_progress("window double error by search");
+    // double error found by a search read cuts the match and the dictionary, in each bank
+    for (int bank = 0; bank < 2; bank++) begin
+      arm(8 + 3 * bank, 32'h101);
+      bytes.delete();
+      periodic_bytes(bytes, 8 * 40, 24);
+      send_frame(bytes);
+      drain();
+      wait_injected();
+      reg_read(WINDOW_UNCORRECTABLE, value);
+      if (value <= window_uncorrectable) fail($sformatf("the search read's double error in bank %0d was not counted", bank));
+      window_uncorrectable = value;
+      reg_read(TRUNCATIONS, value);
+      if (value <= truncations) fail($sformatf("the search read's double error in bank %0d did not move the dictionary start", bank));
+      truncations = value;
+      report_progress($sformatf("window double error by search in bank %0d", bank));
+    end
 
     // let the scrubber meet the row left behind, then take new counts
     reg_write(CTRL, 1);

@@ -224,6 +224,17 @@
           if (!seen) fail($sformatf("no match of %0d bytes at distance %0d was made", groups[g][t], distances[k]));
         end
     note($sformatf("%0d cut pieces, longest token %0d", model.cut_tokens, scoreboard.longest));
+
+    // Send a frame past 32 KB, where the 16-bit lead from the frame start turns
+    // negative while the age must stay saturated
+    begin
+      bit [7:0] bytes [$];
+      int matches_before = model.match_tokens;
+      mixed_bytes(bytes, 40 * 1024);
+      send_frame(bytes);
+      drain();
+      report_progress($sformatf("40 KB frame, %0d match tokens", model.match_tokens - matches_before));
+    end
     expect_clean();
   endtask
 
@@ -287,6 +298,7 @@
   task automatic test_forced();
     bit [31:0] forced;
     bit [7:0] bytes [$];
+    int busy_banks [2] = '{5, 0};
     start_run();
     stall_counting = 0;
 
@@ -315,6 +327,35 @@
     if (min_stall_gap != 0 && min_stall_gap < FORCED_THRESHOLD + 1)
       fail($sformatf("forced slots only %0d cycles apart", min_stall_gap));
     expect_clean(forced);
+
+    // Keep one hash bank busy with inserts while the other ports stay mostly free.
+    // Random strings give no matches, so only that bank's scrub reads are refused.
+    foreach (busy_banks[k]) begin
+      bit [31:0] forced_before = forced;
+      longint stalls_before = stall_cycles;
+      busy_bank_frame(busy_banks[k], 1400);
+      drain();
+      reg_read(FORCED_SLOTS, forced);
+      note($sformatf("bank %0d busy: %0d forced slots, %0d stall cycles", busy_banks[k],
+                     forced - forced_before, stall_cycles - stalls_before));
+      if (forced == forced_before) fail($sformatf("no forced slot while bank %0d took an insert in every cycle", busy_banks[k]));
+      if (stall_cycles - stalls_before != forced - forced_before)
+        fail($sformatf("%0d stall cycles but %0d forced slots with bank %0d busy",
+                       stall_cycles - stalls_before, forced - forced_before, busy_banks[k]));
+    end
+    expect_clean(forced);
+  endtask
+
+  // Send a frame whose lane 0 hashes to one bank in every word
+  task automatic busy_bank_frame(int bank, int words);
+    bit [7:0] bytes [$];
+    for (int word = 0; word < words; word++) begin
+      bit [31:0] value;
+      do value = draw(); while (bank_of(xorshift(value)) != bank);
+      for (int k = 0; k < 4; k++) bytes.push_back(value[8*k +: 8]);
+      random_bytes(bytes, 4);
+    end
+    send_frame(bytes);
   endtask
 
   // Scrub reads meet input writes on one row, and lookups meet inserts. Gaps

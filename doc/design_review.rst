@@ -135,7 +135,7 @@ Later findings
      - The age was defined as a signed 16-bit difference of positions, which turns negative 32 KB into a frame, so every candidate would be dropped.
      - serious
      - The age is a saturating count, and the selector keeps its dictionary start within 8 KB behind the words.
-     - Reasoning only: the bench keeps frames under 32 KB, so no run reaches it (listed as open in the README).
+     - ``long_matches``: a 40 KB frame with exact tokens.
    * - L3
      - An insert lands between a hash scrub read and its invalidating write; the rebuild then skips the bucket and the newest entry is lost (memory protocol pipeline model).
      - serious

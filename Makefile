@@ -14,6 +14,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
 include tools/tools.mk
+include scripts/checks.mk
 
 LAYOUT := $(FLOW)/layout
 FINAL := $(FLOW)/final
@@ -29,7 +30,8 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
 endef
 
-.PHONY: synth floorplan place clock route flow early bench model check-floorplan picture signoff clean-flow FORCE
+.PHONY: synth floorplan place clock route flow early bench ci-bench model check-floorplan check-floorplan-bad check-routed
+.PHONY: equivalence picture signoff ci clean-flow FORCE
 
 # Synthesis
 SYNTH_NETLIST := $(FLOW)/synth/match_finder.v
@@ -50,7 +52,7 @@ $(SYNTH_NETLIST): $(FLOW)/synth.stamp
 
 # Layout stages
 # Each stage reads the database of the one before and writes its own, with a DEF beside it.
-FLOW_SCRIPTS := flow/settings.tcl flow/load.tcl constraints/flow.sdc constraints/func.sdc
+FLOW_SCRIPTS := flow/settings.tcl flow/load.tcl constraints/flow.sdc constraints/func.sdc $(LAYOUT_HOOKS)
 layout_env = FLOW_OUTPUT=$(LAYOUT) FLOW_REPORTS=$(REPORTS) FLOW_SDC=constraints/flow.sdc FLOW_TOP=match_finder
 
 $(LAYOUT)/1_floorplan.stamp: $(SYNTH_NETLIST) FORCE
@@ -119,10 +121,18 @@ $(REPORTS)/placed_timing.rpt: $(REPORTS)/placed.stamp
 	$(call lay_out,flow/report_placed.tcl,$(REPORTS)/placed.log)
 	@head -3 $@
 
+# Routed timing, with the sign-off constraints of function mode
+$(REPORTS)/routed.stamp: $(FINAL)/match_finder.def FORCE
+	$(call stamp,$(FLOW_SCRIPTS) flow/report_routed.tcl $(FINAL)/match_finder.def)
+$(REPORTS)/routed_timing.rpt: $(REPORTS)/routed.stamp
+	@$(layout_env) FLOW_SDC=constraints/func.sdc FLOW_CORNERS="slow fast" FLOW_CLOCK_TREE=1 \
+	FLOW_INPUT_DB=$(FINAL)/match_finder.odb $(call lay_out,flow/report_routed.tcl,$(REPORTS)/routed.log)
+	@cat $@
+
 floorplan: $(LAYOUT)/1_floorplan.odb
 place: $(REPORTS)/placed_timing.rpt
 clock: $(LAYOUT)/8_clock_repair.odb
-route: $(FINAL)/match_finder.gds
+route: $(FINAL)/match_finder.gds $(REPORTS)/routed_timing.rpt
 flow: place route
 
 # Checks
@@ -132,6 +142,9 @@ early: $(LAYOUT)/6_detail_place.odb
 bench:
 	signoff run signoff/match_finder.toml --only lock,design,bench
 
+ci-bench:
+	signoff run signoff/match_finder.toml --only lock,design,bench --out $(BUILD)/signoff/ci_bench
+
 model:
 	$(MAKE) -f model/model.mk
 
@@ -139,14 +152,49 @@ check-floorplan: $(LAYOUT)/6_detail_place.odb
 	@CHECK_DEF=$(LAYOUT)/6_detail_place.def CHECK_SETTINGS=$(CHECK_SETTINGS) \
 	openroad -exit -no_splash -threads $(THREADS) scripts/check_floorplan.tcl 2>&1 | sed -n -u '/^check_floorplan:\|ERROR\|^Error/p'
 
+# Failing case of the floorplan check
+# The bad settings ask for wider gaps and channels and another chain plan than the layout has. The target
+# passes only if the check fails on those points, and not on a read error.
+BAD_SETTINGS := tests/cases/floorplan_bad_settings.tcl
+
+check-floorplan-bad: $(LAYOUT)/6_detail_place.odb
+	@mkdir -p $(REPORTS)
+	@status=0; CHECK_DEF=$(LAYOUT)/6_detail_place.def CHECK_SETTINGS=$(BAD_SETTINGS) \
+	openroad -exit -no_splash -threads $(THREADS) scripts/check_floorplan.tcl > $(REPORTS)/floorplan_bad.log 2>&1 || status=$$?; \
+	grep '^check_floorplan: FAIL' $(REPORTS)/floorplan_bad.log; \
+	if [ $$status -ne 1 ]; then echo "check-floorplan-bad: FAIL the check ended with exit $$status, not 1"; exit 1; fi; \
+	for name in macro_gap channel_width chain_plan; do \
+	  grep -q "^check_floorplan: FAIL $$name " $(REPORTS)/floorplan_bad.log || { echo "check-floorplan-bad: FAIL $$name was not caught"; exit 1; }; \
+	done; \
+	echo "check-floorplan-bad: the check failed on $(BAD_SETTINGS), as it should"
+
+# Routed layout against the flow's own final report and the open rows
+check-routed: $(REPORTS)/routed_timing.rpt
+	@CHECK_REPORT=$(REPORTS)/routed_timing.rpt CHECK_PENDING=signoff/pending tclsh flow/check_routed.tcl
+
+equivalence: $(FINAL)/match_finder.def
+	@$(call prove_equal,$(FLOW)/equivalence,$(FLOW)/synth,$(FINAL)/match_finder.v)
+
 picture: $(LAYOUT)/6_detail_place.odb
 	@mkdir -p $(dir $(PICTURE))
 	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT)/6_detail_place.def PICTURE=$(PICTURE) \
 	openroad -gui -no_splash -threads $(THREADS) flow/picture.tcl 2>&1 | sed -n -u '/^picture:\|ERROR\|^Error/p'
 
-# Full sign-off of the routed layout, which takes most of an hour
-signoff:
-	signoff run signoff/match_finder.toml
+# Full sign-off of the routed layout, which takes most of an hour, then the own checks
+# Both run whatever the other gives, and the target fails if either fails.
+signoff: route
+	@status=0; signoff run signoff/match_finder.toml || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; exit $$status
+
+# Continuous integration
+# Every step runs whatever the ones before gave, and the target fails if any of them failed.
+CI_STEPS := ci-bench route early check-floorplan check-floorplan-bad check-routed equivalence
+
+ci:
+	@status=0; for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; $(MAKE) --no-print-directory $$step || { echo "ci: $$step failed"; status=1; }; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "ci: all steps passed"; fi; exit $$status
 
 clean-flow:
-	rm -rf $(FLOW)/synth $(LAYOUT) $(REPORTS) $(FINAL) $(FLOW)/*.stamp
+	rm -rf $(FLOW)/synth $(LAYOUT) $(REPORTS) $(FINAL) $(FLOW)/equivalence $(FLOW)/*.stamp

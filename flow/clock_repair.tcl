@@ -6,10 +6,10 @@ set_dont_touch [get_cells -filter "ref_name == sg13g2_slgcp_1" *]
 estimate_parasitics -placement
 puts [format "flow: before repair, setup %.3f ns, hold %.3f ns" [sta::worst_slack -max] [sta::worst_slack -min]]
 
-# Repair slew and load, then setup, then hold
-repair_design
+# Repair slew and load, then setup
+# Hold waits for the global routes, because delay cells added here stay on paths that the routes make long.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
 
 # Report the worst paths
 report_checks -path_delay max -sort_by_slack -group_path_count 5 -fields {slew cap fanout} -digits 3 > $::env(FLOW_REPORTS)/8_clock_repair_setup.rpt

@@ -22,7 +22,7 @@ puts "flow: ports buffered, $held port nets held"
 # Repair slew, load and fanout
 # This also builds the buffer tree of the scan enable, which reaches every scan flip-flop and clock gate.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set scan_enable_loads [llength [[[$block findBTerm scan_en] getNet] getITerms]]
 puts "flow: design repaired, scan_en drives $scan_enable_loads pins at its port"
 

@@ -29,6 +29,7 @@ puts [format "flow: cells %.0f um2 with %.0f um2 for scan, macros %.0f um2" $cel
 
 # Size the die
 # The die is 1.6 times as wide as it is high, and the core holds cells and macros at the starting utilization.
+# The height snaps to whole rows and the width follows it, so the ratio holds to the manufacturing grid.
 set core_target [expr {($cell_area + $macro_area) / $utilization}]
 set margin $core_margin
 set a $aspect_ratio
@@ -38,27 +39,14 @@ set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
 foreach lib [$db getLibs] { if {[$lib findSite $site] ne "NULL"} { set site_master [$lib findSite $site] } }
 set site_width [microns [$site_master getWidth]]
 set row_height [microns [$site_master getHeight]]
-set core_width [expr {ceil(($a * $die_height - 2.0 * $margin) / $site_width) * $site_width}]
 set core_height [expr {ceil(($die_height - 2.0 * $margin) / $row_height) * $row_height}]
-
-# Redraw a narrow die at the same area
-# Where the hash rows leave too narrow a west strip, the core is widened at the same area and utilization,
-# and the channels lose height instead.
-# Macros in a row step by whole sites, so a row spans a little more than its macros and gaps.
-proc row_steps {widths} { lmap width $widths { expr {ceil(($width + $::macro_gap) / $::site_width) * $::site_width} } }
-proc row_span {widths} { expr {[tcl::mathop::+ {*}[lrange [row_steps $widths] 0 end-1]] + [lindex $widths end]} }
-set large [$db findMaster RM_IHPSG13_2P_512x32_c2_bm_bist]
-set hash_row_width [row_span [lrepeat 4 [microns [$large getWidth]]]]
-if {$core_width - $hash_row_width < $min_west_strip} {
-    set core_width [expr {ceil(($hash_row_width + $min_west_strip) / $site_width + 1.0) * $site_width}]
-    set core_height [expr {ceil($core_target / $core_width / $row_height) * $row_height}]
-    puts [format "flow: redrawn at %.3f:1 for a west strip of %.0f um" \
-        [expr {($core_width + 2.0 * $margin) / ($core_height + 2.0 * $margin)}] $min_west_strip]
-}
-set die_width [expr {$core_width + 2.0 * $margin}]
 set die_height [expr {$core_height + 2.0 * $margin}]
-puts [format "flow: die %.2f x %.2f um (%.3f mm2), core %.2f x %.2f um" $die_width $die_height \
-    [expr {$die_width * $die_height / 1e6}] $core_width $core_height]
+set grid [expr {[[$db getTech] getManufacturingGrid] / double($dbu)}]
+set die_width [expr {round($a * $die_height / $grid) * $grid}]
+set core_width [expr {$die_width - 2.0 * $margin}]
+
+puts [format "flow: die %.2f x %.2f um (%.3f:1, %.3f mm2), core %.2f x %.2f um" $die_width $die_height \
+    [expr {$die_width / $die_height}] [expr {$die_width * $die_height / 1e6}] $core_width $core_height]
 if {$die_width * $die_height > $max_die_area} {
     error "floorplan: die of [expr {$die_width * $die_height / 1e6}] mm2 exceeds [expr {$max_die_area / 1e6}] mm2"
 }
@@ -105,6 +93,13 @@ foreach bank {0 1} {
 }
 puts "flow: found 8 hash banks and 2 window banks"
 
+# Measure the hash rows
+# Macros in a row step by whole sites, so a row spans a little more than its macros and gaps.
+proc row_steps {widths} { lmap width $widths { expr {ceil(($width + $::macro_gap) / $::site_width) * $::site_width} } }
+proc row_span {widths} { expr {[tcl::mathop::+ {*}[lrange [row_steps $widths] 0 end-1]] + [lindex $widths end]} }
+set large [$db findMaster RM_IHPSG13_2P_512x32_c2_bm_bist]
+set hash_row_width [row_span [lrepeat 4 [microns [$large getWidth]]]]
+
 # Share the height between channels
 set macro_height [microns [$large getHeight]]
 set free_height [expr {$core_height - 4.0 * $macro_height}]
@@ -115,7 +110,6 @@ puts [format "flow: channels %.1f %.1f %.1f um, west strip %.1f um" {*}$channels
 foreach width $channels name {north search south} {
     if {$width < $min_channel} { error [format "floorplan: %s channel of %.1f um is under %.0f um; redraw the floorplan" $name $width $min_channel] }
 }
-if {$west_strip < $min_west_strip} { error [format "floorplan: west strip of %.1f um is under %.0f um; redraw the floorplan" $west_strip $min_west_strip] }
 
 # Place the macro rows from north to south
 # Window rows snap to the placement rows and macros to the sites, so that rows cut cleanly beside them.
@@ -151,7 +145,8 @@ set search_high [expr {$north_window_y - $macro_halo}]
 set_io_pin_constraint -pin_names [port_names $west_pins] -region left:*
 set_io_pin_constraint -pin_names [port_names $east_pins] -region right:$search_low-$search_high
 set_io_pin_constraint -pin_names [port_names $south_pins] -region bottom:0-[expr {$core_left + $west_strip - $macro_halo}]
+# The south pins share the west strip, about 100 um wide, so pins stand one track apart.
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 20 \
-    -min_distance 2 -min_distance_in_tracks
+    -min_distance 1 -min_distance_in_tracks
 
 save_stage 1_floorplan

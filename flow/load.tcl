@@ -21,6 +21,13 @@ if {[info exists ::env(FLOW_CORNERS)]} {
     foreach macro $macro_masters { read_liberty $kit/sg13g2_sram/lib/${macro}_$corner.lib }
 }
 
+# Apply the layout tool's own settings
+if {[info exists ::env(FLOW_HOOKS)]} { source $::env(FLOW_HOOKS)/layout_settings.tcl }
+
+# Keep delay cells for hold repair
+# Repair for slew and setup would otherwise take them for buffers, at 0.8 ns a stage on the slow corner.
+set_dont_use $delay_cells
+
 # Read the netlist or the previous stage
 if {[info exists ::env(FLOW_INPUT_DB)]} {
     puts "flow: reading $::env(FLOW_INPUT_DB)"
@@ -38,7 +45,23 @@ if {[info exists ::env(FLOW_CLOCK_TREE)]} {
     set ::clock_tree_built 1
 }
 read_sdc $::env(FLOW_SDC)
-source $platform/setRC.tcl
+
+# Read the wire values, scaled by corner
+# Sign-off scales the extracted capacitance by corner, so the platform's estimates are scaled alike. A stage
+# with one corner takes the slow scale.
+set rc_file [open $platform/setRC.tcl]
+set rc_lines [lsearch -all -inline -regexp [split [read $rc_file] \n] {^set_(layer|wire)_rc }]
+close $rc_file
+set rc_corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : "slow"}]
+foreach rc_corner $rc_corners {
+    set scale [dict get $capacitance_scales $rc_corner]
+    foreach line $rc_lines {
+        set at [lsearch $line -capacitance]
+        if {$at >= 0} { lset line $at+1 [expr {[lindex $line $at+1] * $scale}] }
+        if {[info exists ::env(FLOW_CORNERS)]} { lappend line -corner $rc_corner }
+        {*}$line
+    }
+}
 
 proc save_stage {name} {
     puts "flow: writing $::output/$name.odb and .def"

@@ -14,8 +14,9 @@ puts "flow: global routes done"
 
 # Repair on global routes
 estimate_parasitics -global_routing
-repair_design
-repair_timing -setup
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
@@ -33,5 +34,9 @@ puts [format "flow: on global routes, setup %.3f ns, hold %.3f ns" [sta::worst_s
 # Route in detail
 detailed_route -output_drc $::output/9_route_drc.rpt
 puts "flow: detailed routes done"
+
+# Repair on the routed wires, where the layout tool has a step for it
+# The step routes again what it changed, and writes the router's markers anew.
+if {[info exists ::env(FLOW_HOOKS)]} { source $::env(FLOW_HOOKS)/after_route.tcl }
 
 save_stage 9_route

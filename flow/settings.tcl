@@ -9,6 +9,7 @@ set cell_lib_dir $platform/lib
 set macro_masters {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist}
 set corner slow_1p08V_125C
 set corners {slow {slow_1p08V_125C slow_1p08V_125C} fast {fast_1p32V_m40C fast_1p32V_m55C}}
+set capacitance_scales {slow 1.12 fast 0.88}
 set site CoreSite
 set min_signal_layer Metal2
 set max_signal_layer Metal5
@@ -21,7 +22,6 @@ set core_margin 10.08
 set max_die_area 7.0e6
 set channel_shares {37 40 37}
 set min_channel 250.0
-set min_west_strip 150.0
 set macro_gap 20.0
 set macro_halo 10.0
 set hash_pattern {g_bank\[([0-7])\].*hash_ram}
@@ -46,8 +46,16 @@ set strap_pitch 50.0
 set macro_strap_width 2.0
 set macro_strap_pitch 15.0
 
+# Repair in every stage
+# Slew and load keep a fifth of their limits in hand for the difference between estimated and routed wires.
+set slew_margin 20
+set cap_margin 20
+set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+
 # Global placement
 set place_density 0.65
+set capture_rows 5
+set capture_reach 40.0
 
 # Scan stitching
 set scan_chains {clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14} pclk {15}}
@@ -62,12 +70,12 @@ set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 
-# Timing repair behind the tree
-# Hold into the SRAMs needs a margin of 0.1 ns before sign-off's extraction.
-set hold_margin 0.1
-
 # Routing
 set routing_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.1}
+# The SRAMs ask up to 0.95 ns of hold at the slow corner, and routing moves those ends by up to 0.1 ns, so
+# hold keeps 0.15 ns in hand on the global routes.
+set hold_margin 0.15
+set setup_margin 0.1
 
 # Fill
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

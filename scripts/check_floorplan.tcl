@@ -98,13 +98,9 @@ if {[dict size $bottoms] == 4} {
     set unit [expr {[tcl::mathop::+ {*}$channels] / [tcl::mathop::+ {*}$channel_shares]}]
     check channel_shares [expr {[tcl::mathfunc::max {*}[lmap width $channels share $channel_shares { expr {abs($width - $share * $unit)} }]] < 4.0}] "shares $channel_shares"
     set west_strip [expr {[dict get $wests north_hash] - [microns [$core xMin]]}]
-    check west_strip [expr {$west_strip >= $min_west_strip - 0.5}] [format "%.1f um" $west_strip]
-
-    # A die narrower than the strip allows is redrawn wider at the same area.
+    puts [format "check_floorplan: figure west_strip %.1f um" $west_strip]
     set ratio [expr {$die_width / $die_height}]
-    set redrawn [expr {$ratio > $aspect_ratio && $west_strip < $min_west_strip + 1.0}]
-    check aspect_ratio [expr {abs($ratio - $aspect_ratio) < 0.02 || $redrawn}] \
-        [format "%.3f:1%s" $ratio [expr {$redrawn ? ", redrawn for the west strip" : ""}]]
+    check aspect_ratio [expr {abs($ratio - $aspect_ratio) < 0.001}] [format "%.4f:1" $ratio]
 }
 
 # Keep-outs around macros
@@ -120,6 +116,39 @@ foreach macro $macros {
     }
 }
 check macro_halo [expr {$intruders == 0}] "$intruders cells within $macro_halo um of a macro"
+
+# Capture registers at their macros
+# Read data is followed through buffers that repair put in, up to the first register.
+set captures 0
+set far 0
+set farthest 0.0
+foreach macro $macros {
+    foreach iterm [$macro getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        lassign [$iterm getAvgXY] -> pin_x pin_y
+        set nets [list [$iterm getNet]]
+        while {[llength $nets]} {
+            set net [lindex $nets 0]
+            set nets [lrange $nets 1 end]
+            foreach load [$net getITerms] {
+                set inst [$load getInst]
+                if {$inst eq $macro || ![$load isInputSignal]} continue
+                set master [$inst getMaster]
+                if {[regexp {^sg13g2_s?df} [$master getName]] && [[$load getMTerm] getName] eq "D"} {
+                    lassign [$load getAvgXY] -> x y
+                    set distance [expr {hypot($x - $pin_x, $y - $pin_y) / $dbu}]
+                    incr captures
+                    if {$distance > $capture_reach} { incr far }
+                    set farthest [expr {max($farthest, $distance)}]
+                } elseif {[regexp {^sg13g2_(buf|inv)} [$master getName]]} {
+                    foreach output [$inst getITerms] { if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] } }
+                }
+            }
+        }
+    }
+}
+check capture_reach [expr {$captures > 0 && $far == 0}] \
+    [format "%d capture registers, %d beyond %.0f um of their macro pins, farthest %.1f um" $captures $far $capture_reach $farthest]
 
 # Pins by edge
 proc pin_sides {patterns} {

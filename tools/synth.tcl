@@ -42,8 +42,10 @@ set clock_gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
 puts "synth: [llength $clock_gates] clock gates kept"
 set_dont_touch $clock_gates
 
-synthesize -effort medium
+# Keep the inner stages and the RTL as a reference for the equivalence check
+synthesize -effort medium -stages $output/stages
 report_results
+write_reference -findings $output/reference.findings $output/reference.v
 
 write_netlist -flat $output/$::env(SYNTH_TOP).v
 report_cell_usage -flat > $output/cells.rpt

@@ -2,17 +2,24 @@
 
 SYNTH_TOOL := gatesyn
 LAYOUT_TOOL := laypnr
+EQUIV_TOOL := eqcheck
 
 # Synthesis: $(call synthesize,LOG), with SYNTH_* in the environment
 synthesize = $(SYNTH_TOOL) tools/synth.tcl > $(1) 2>&1
 
 # Layout stage: $(call lay_out,SCRIPT,LOG), with FLOW_* in the environment
-# The full log goes to LOG, and the flow's own progress lines and errors to the terminal.
-lay_out = $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) -log $(2) $(1) 2>&1 | sed -n -u '/^flow:\|ERROR\|^Error/p'
+# The full log goes to LOG, and the flow's own progress lines and errors to the terminal. Every stage sources
+# the tool's own settings from the hooks, and routing adds the tool's own repair.
+LAYOUT_HOOKS := tools/hooks/layout_settings.tcl tools/hooks/after_route.tcl
+lay_out = FLOW_HOOKS=tools/hooks $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) -log $(2) $(1) 2>&1 | sed -n -u '/^flow:\|ERROR\|^Error/p'
+
+# Equivalence of the final netlist with the RTL: $(call prove_equal,FOLDER,SYNTH_FOLDER,NETLIST)
+prove_equal = THREADS=$(THREADS) EQUIV_TOOL=$(EQUIV_TOOL) tools/equivalence.sh $(1) $(2) $(3)
 
 # Versions of the tools, for the run records
 tool-versions:
 	@$(SYNTH_TOOL) --version
 	@$(LAYOUT_TOOL) -version
+	@$(EQUIV_TOOL) --version
 
 .PHONY: tool-versions

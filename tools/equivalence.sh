@@ -1,0 +1,93 @@
+#!/bin/bash
+# Equivalence of the final netlist with the RTL
+set -euo pipefail
+
+if [ $# -ne 3 ]; then
+  echo "equivalence: FAIL usage: $0 FOLDER SYNTH_FOLDER NETLIST"
+  exit 2
+fi
+folder=$1
+synth=$2
+netlist=$3
+for input in "${synth}/reference.v" "${synth}/reference.v.boxes" "${synth}/match_finder.v" "${synth}/stages/hints.lec" "${netlist}"; do
+  if [ ! -s "${input}" ]; then
+    echo "equivalence: FAIL cannot read ${input}"
+    exit 2
+  fi
+done
+
+# Copy the inputs one folder below a real working folder
+# eqcheck refuses a path through a symbolic link and inputs in its own working folder.
+mkdir -p "${folder}"
+work=$(realpath "${folder}")
+rm -rf "${work}/in" "${work}"/*.yaml "${work}"/*.log "${work}"/*.json
+mkdir -p "${work}/in"
+cp "${synth}/reference.v" "${synth}/reference.v.boxes" "${work}/in/"
+cp "${synth}/match_finder.v" "${work}/in/synthesized.v"
+cp "${netlist}" "${work}/in/final.v"
+cp -r "${synth}/stages" "${work}/in/stages"
+cd "${work}"
+
+libraries="'${FLOW_HOME}/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib'"
+for macro in RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist; do
+  libraries="${libraries}, '${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib'"
+done
+
+# Write the two jobs
+# The RTL is proved against the synthesized netlist with the stages of synthesis as hints, and that netlist
+# against the final one register by register, since layout keeps every register name. Scan is held off, and
+# glitches on the two clocks are not looked for.
+cat > rtl_to_synthesized.yaml <<EOF
+input_paths:
+  - ['in/reference.v', 'in/reference.v.boxes']
+  - ['in/synthesized.v', 'in/reference.v.boxes']
+verilog_design1_top: 'match_finder'
+verilog_design2_top: 'match_finder'
+liberty_files: [${libraries}]
+mode: replace
+golden_x: dont_care
+coarse_cells: true
+clock: ['clk', 'pclk']
+control_rule: off
+constants: {scan_en: 0}
+hints: ['in/stages']
+budget_wall_s: 900
+threads: ${THREADS:-4}
+report_json: 'rtl_to_synthesized.json'
+log_file: 'rtl_to_synthesized.log'
+EOF
+cat > synthesized_to_final.yaml <<EOF
+input_paths:
+  - ['in/synthesized.v', 'in/reference.v.boxes']
+  - ['in/final.v', 'in/reference.v.boxes']
+verilog_design1_top: 'match_finder'
+verilog_design2_top: 'match_finder'
+liberty_files: [${libraries}]
+registers: paired
+clock: ['clk', 'pclk']
+control_rule: off
+constants: {scan_en: 0}
+budget_wall_s: 900
+threads: ${THREADS:-4}
+report_json: 'synthesized_to_final.json'
+log_file: 'synthesized_to_final.log'
+EOF
+
+# Run both, and pass only on exit 0
+status=0
+for job in rtl_to_synthesized synthesized_to_final; do
+  echo "equivalence: ${job}"
+  set +e
+  "${EQUIV_TOOL:-eqcheck}" --config "${job}.yaml" > "${job}.out" 2>&1
+  code=$?
+  set -e
+  grep -o 'Verdict: .*' "${job}.out" | cut -c1-240 | sed 's/^/equivalence: /' || true
+  if [ "${code}" -ne 0 ]; then
+    echo "equivalence: FAIL ${job} ended with exit ${code}"
+    status=1
+  fi
+done
+if [ "${status}" -eq 0 ]; then
+  echo "equivalence: the final netlist is equal to the RTL"
+fi
+exit "${status}"

@@ -1,0 +1,7 @@
+# Layout tool repair on the routed wires
+
+# Repair hold and limits on the extracted wires, and route again what moved
+# The tool extracts without the capacitance scale of the slow corner (1.12), so setup keeps 0.3 ns in hand and
+# slew and load 15% of their limits.
+repair_routed_timing -setup_margin 0.3 -hold_margin 0.05 -design_args [list -slew_margin 15 -cap_margin 15] \
+    -extract_args [list -ext_model_file $::platform/rcx_patterns.rules] -route_args [list -output_drc $::output/9_route_drc.rpt]

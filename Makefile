@@ -143,7 +143,7 @@ bench:
 	signoff run signoff/match_finder.toml --only lock,design,bench
 
 ci-bench:
-	signoff run signoff/match_finder.toml --only lock,design,bench --out $(BUILD)/signoff/ci_bench
+	signoff run signoff/match_finder.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_bench
 
 model:
 	$(MAKE) -f model/model.mk
@@ -191,10 +191,11 @@ signoff: route
 CI_STEPS := ci-bench route early check-floorplan check-floorplan-bad check-routed equivalence
 
 ci:
-	@status=0; for step in $(CI_STEPS); do \
-	  echo "ci: $$step"; $(MAKE) --no-print-directory $$step || { echo "ci: $$step failed"; status=1; }; \
+	@passed=0; failed=0; for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else echo "ci: $$step failed"; failed=$$((failed + 1)); fi; \
 	done; \
-	if [ $$status -eq 0 ]; then echo "ci: all steps passed"; fi; exit $$status
+	echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
 
 clean-flow:
 	rm -rf $(FLOW)/synth $(LAYOUT) $(REPORTS) $(FINAL) $(FLOW)/equivalence $(FLOW)/*.stamp

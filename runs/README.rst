@@ -1,0 +1,82 @@
+Runs
+====
+
+Each row is a run that decided something. The records beside this table give the paths, the cause and the fix. Slack is at the slow corner for setup and the fast corner for hold, with 5% OCV and 250 ps of setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - run
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area
+   * - 001
+     - stand-in netlist, flow bring-up
+     - GDS
+     - -0.64
+     - -133
+     - +0.058
+     - 0
+     - 0
+     - 94,873 cells, die 5.90 mm2
+   * - 002
+     - first full RTL, 1.648:1
+     - detailed placement
+     - +0.178
+     - 0
+     - +0.044
+     - not routed
+     - not routed
+     - 53,575 cells, 0.909 mm2 with scan, die 5.364 mm2
+   * - 003
+     - first routing (run E)
+     - GDS, sign-off timing
+     - -1.30
+     - -13.2
+     - +0.077
+     - 0
+     - 0
+     - die 5.364 mm2
+   * - 004, 005
+     - 1.6:1, run A
+     - GDS, sign-off timing
+     - -0.452
+     - -6.24
+     - +0.044
+     - 0
+     - 0
+     - die 5.363 mm2
+   * - 005
+     - run C, hold repaired on global routes
+     - GDS, sign-off timing
+     - +0.053
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - die 5.363 mm2
+   * - 005
+     - run M3, kept
+     - GDS, full sign-off
+     - +0.225
+     - 0
+     - +0.120
+     - 0
+     - 0
+     - 66,310 cells, 1.016 mm2 of cells, die 5.363 mm2
+   * - 006
+     - ``make ci`` from an empty build folder
+     - GDS, equivalence
+     - +0.164 (flow's own report)
+     - 0
+     - +0.122
+     - 0
+     - 0
+     - as M3
+
+The full sign-off of run M3 (commit f5bfc67, 47 minutes) passed 28 checks and failed ``crossings`` (no crossing was listed) and ``record`` (no ``runs/signoff.csv`` yet). Its figures: power 115 mW in the workload (49.5 mW of it in the macros), static IR drop 0.96 mV fed at every TopMetal1 pin, coverage 99.2% of lines and 97.8% of branches, mutants 27 of 30 and 17 of 20, DRC and LVS clean.

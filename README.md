@@ -34,7 +34,7 @@ The synthesized netlist holds 53,721 cells (7,419 flip-flops, 0.909 mm2 with sca
 
 ## Status
 
-The design is **not signed off**. The last full sign-off run of the layout at f5bfc67 gave SIGNOFF FAIL on two checks only: `crossings`, because the configuration listed no crossing (fixed at 2380721, where the check alone passes 8 of 8 items), and `record`, because `runs/signoff.csv` did not exist yet. A full run with `--record` on the same layout was started after that fix; its verdict is RECORD_VERDICT. Every miss stands in [signoff/pending](signoff/pending).
+The design is **not signed off**. The full sign-off run of the layout built from commit f5bfc67, with the configuration of 2380721, gave **SIGNOFF PASS** (29 checks passed, 48 minutes, recorded in `runs/signoff.csv`; its summary is `runs/reports/signoff_full_2380721.txt`). Two of the project's own scripts still fail, so the block is not signed off. Every miss stands in [signoff/pending](signoff/pending).
 
 Open:
 - The clk tree skew of 0.405 ns at the slow corner is over the specification's 0.35 ns, counted over the registers and the SRAM clock pins together, across the gated branches. Sign-off's own skew figure (0.458 ns, path-based) has no limit of its own and its clocks check passes.

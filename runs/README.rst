@@ -80,3 +80,5 @@ Each row is a run that decided something. The records beside this table give the
      - as M3
 
 The full sign-off of run M3 (commit f5bfc67, 47 minutes) passed 28 checks and failed ``crossings`` (no crossing was listed) and ``record`` (no ``runs/signoff.csv`` yet). Its figures: power 115 mW in the workload (49.5 mW of it in the macros), static IR drop 0.96 mV fed at every TopMetal1 pin, coverage 99.2% of lines and 97.8% of branches, mutants 27 of 30 and 17 of 20, DRC and LVS clean.
+
+With the crossings listed (commit 2380721), the full sign-off of the same layout gave SIGNOFF PASS on all 29 checks in 48 minutes, run with ``--record``; ``runs/signoff.csv`` holds its figures and ``runs/reports/signoff_full_2380721.txt`` its summary lines.

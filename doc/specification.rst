@@ -211,7 +211,43 @@ The search loop is two cycles. SEARCH reads rows registered at the macro. In the
 8. Clocks, resets and test
 --------------------------
 
-``clk`` enters on the west edge. Clock gates (``sg13g2_slgcp_1``) sit near the root, one per gated group: input and lanes, the banks' lookup ports, selector and packer, rebuild engine. The scrubber, its capture registers and the clock pins of the macro ports that it uses (hash port B, window ports A and B) stay on an ungated branch, so scrubbing goes on while the input is idle. ``pclk`` has its own small tree. The ``clk`` tree is held to at most 2.5 ns of insertion delay and 0.35 ns of skew at the slow corner, over the registers and the SRAM clock pins together: the search-loop budget counts 0.25 ns of variation on about 2.4 ns of unshared latency, and the SRAM capture budget leaves 0.45 ns for wire and skew between a macro and its capture flip-flops. The project's own clock-tree script measures both. The modes are ``func`` (``clk`` 8 ns, ``pclk`` 20 ns) and ``shift`` (both 40 ns).
+``clk`` enters on the west edge. Clock gates (``sg13g2_slgcp_1``) sit near the root, one per gated group, and each opens only in the cycles in which its registers can change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - registers
+     - open when
+   * - ``u_gate_input``
+     - HASH stage and lanes
+     - a word is hashed
+   * - ``u_gate_lookup``
+     - the banks' lookup ports, CHECK and RETURN
+     - a lookup or a truncation is in flight
+   * - ``u_gate_select``
+     - selector and packer
+     - a word, a token or a held beat is in the search side, or the output stalls
+   * - ``u_gate_rebuild``
+     - rebuild engine
+     - a bucket is queued or rebuilt
+   * - ``u_gate_buffer``
+     - the input buffer's four entries
+     - ``s_tvalid`` is high
+   * - ``u_gate_capture``
+     - the window's capture, collision and parking registers
+     - a window read was made in the cycle before, a window port B write or a collision is pending, or a parked row moves
+   * - ``u_gate_maintenance``
+     - the hash banks' port B capture registers
+     - a port B read was made in the cycle before
+   * - ``u_gate_scrub_data``
+     - the scrubber's capture, result and write-back words
+     - one of them loads
+   * - ``u_gate_count``
+     - the nine event counters
+     - a counter has an increment
+
+The capture registers of the macros need no enable of their own, because a macro holds its output between reads, so a capture clocked only after a read holds exactly what an ungated one would. The scrubber's control, its interval count, the reset and crossing synchronizers, the register file's ``clk`` side and the clock pins of all macro ports that the scrubber uses (hash port B, window ports A and B) stay on the ungated branch, so scrubbing goes on while the input is idle. About 450 of the 7,400 ``clk`` flip-flops stay ungated. ``pclk`` has its own small tree. The ``clk`` tree is held to at most 2.5 ns of insertion delay and 0.35 ns of skew at the slow corner, over the registers and the SRAM clock pins together: the search-loop budget counts 0.25 ns of variation on about 2.4 ns of unshared latency, and the SRAM capture budget leaves 0.45 ns for wire and skew between a macro and its capture flip-flops. The project's own clock-tree script measures both. The modes are ``func`` (``clk`` 8 ns, ``pclk`` 20 ns) and ``shift`` (both 40 ns).
 
 Each reset is asserted asynchronously and released through a two-stage synchronizer in its domain. Crossings between ``clk`` and ``pclk`` use synchronizers for single bits and a request-acknowledge handshake for words, each bounded by ``set_max_delay`` of 8 ns. What a reset of one domain alone does, and the minimum reset lengths, are given in the interface description.
 

@@ -41,6 +41,16 @@ module match_finder #(
   logic                   clk_lookup;
   logic                   clk_select;
   logic                   clk_rebuild;
+  logic                   clk_buffer;
+  logic                   clk_capture;
+  logic                   clk_maintenance;
+  logic                   clk_count;
+  logic                   clk_scrub_data;
+  logic                   maintenance_clock_enable;
+  logic                   count_clock_enable;
+  logic                   scrub_data_clock_enable;
+  logic                   buffer_clock_enable;
+  logic                   capture_clock_enable;
   logic                   hash_clock_enable;
   logic                   lookup_clock_enable;
   logic                   selector_clock_enable;
@@ -222,9 +232,45 @@ module match_finder #(
     .gated_clk(clk_rebuild)
   );
 
+  mf_clock_gate u_gate_buffer (
+    .clk(clk),
+    .enable(buffer_clock_enable),
+    .scan_en(scan_en),
+    .gated_clk(clk_buffer)
+  );
+
+  mf_clock_gate u_gate_capture (
+    .clk(clk),
+    .enable(capture_clock_enable),
+    .scan_en(scan_en),
+    .gated_clk(clk_capture)
+  );
+
+  mf_clock_gate u_gate_maintenance (
+    .clk(clk),
+    .enable(maintenance_clock_enable),
+    .scan_en(scan_en),
+    .gated_clk(clk_maintenance)
+  );
+
+  mf_clock_gate u_gate_scrub_data (
+    .clk(clk),
+    .enable(scrub_data_clock_enable),
+    .scan_en(scan_en),
+    .gated_clk(clk_scrub_data)
+  );
+
+  mf_clock_gate u_gate_count (
+    .clk(clk),
+    .enable(count_clock_enable),
+    .scan_en(scan_en),
+    .gated_clk(clk_count)
+  );
+
   // Input stage
   mf_stream_in u_stream_in (
     .clk(clk),
+    .clk_buffer(clk_buffer),
     .rst_n(clk_rst_n),
     .s_tdata(s_tdata),
     .s_tkeep(s_tkeep),
@@ -246,7 +292,8 @@ module match_finder #(
     .window_write_row(stream_write_row),
     .window_write_data(stream_write_data),
     .written_number(written_number),
-    .keep_error(keep_error)
+    .keep_error(keep_error),
+    .buffer_clock_enable(buffer_clock_enable)
   );
 
   // Hash path
@@ -256,6 +303,7 @@ module match_finder #(
     .clk(clk),
     .clk_input(clk_input),
     .clk_lookup(clk_lookup),
+    .clk_maintenance(clk_maintenance),
     .rst_n(clk_rst_n),
     .advance(advance),
     .word_valid(word_valid),
@@ -294,7 +342,8 @@ module match_finder #(
     .inject_hit(hash_inject_hit),
     .lookup_busy(lookup_busy),
     .lookup_clock_enable(lookup_clock_enable),
-    .hash_clock_enable(hash_clock_enable)
+    .hash_clock_enable(hash_clock_enable),
+    .maintenance_clock_enable(maintenance_clock_enable)
   );
 
   // Match selector
@@ -341,6 +390,7 @@ module match_finder #(
   // Window
   mf_window u_window (
     .clk(clk),
+    .clk_capture(clk_capture),
     .rst_n(clk_rst_n),
     .advance(advance),
     .search_request(search_request),
@@ -374,7 +424,8 @@ module match_finder #(
     .inject_armed(inject_armed),
     .inject_target(inject_target),
     .inject_mask(inject_mask),
-    .inject_hit(window_inject_hit)
+    .inject_hit(window_inject_hit),
+    .capture_clock_enable(capture_clock_enable)
   );
 
   // Token packer
@@ -401,6 +452,7 @@ module match_finder #(
     .LANES(LANES)
   ) u_scrubber (
     .clk(clk),
+    .clk_data(clk_scrub_data),
     .rst_n(clk_rst_n),
     .scrub_enable(scrub_enable),
     .scrub_interval(scrub_interval),
@@ -442,7 +494,8 @@ module match_finder #(
     .scrub_hash_corrected(scrub_hash_corrected),
     .scrub_hash_uncorrectable(scrub_hash_uncorrectable),
     .scrub_window_corrected(scrub_window_corrected),
-    .scrub_window_uncorrectable(scrub_window_uncorrectable)
+    .scrub_window_uncorrectable(scrub_window_uncorrectable),
+    .data_clock_enable(scrub_data_clock_enable)
   );
 
   // Maintenance ports
@@ -520,6 +573,7 @@ module match_finder #(
   // Counters
   mf_counters u_counters (
     .clk(clk),
+    .clk_count(clk_count),
     .rst_n(clk_rst_n),
     .hash_corrected_count(hash_corrected_count),
     .hash_uncorrectable_count(hash_uncorrectable_count),
@@ -535,7 +589,8 @@ module match_finder #(
     .forced_slot(forced_slot),
     .keep_error(keep_error),
     .counter_values(counter_values),
-    .count_events(count_events)
+    .count_events(count_events),
+    .count_clock_enable(count_clock_enable)
   );
 
   // Register file

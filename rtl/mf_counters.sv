@@ -2,6 +2,7 @@
 
 module mf_counters (
   input  logic            clk,
+  input  logic            clk_count,
   input  logic            rst_n,
   input  logic [3:0]      hash_corrected_count,
   input  logic [3:0]      hash_uncorrectable_count,
@@ -17,7 +18,8 @@ module mf_counters (
   input  logic            forced_slot,
   input  logic            keep_error,
   output logic [8:0][15:0] counter_values,
-  output logic [6:0]      count_events
+  output logic [6:0]      count_events,
+  output logic            count_clock_enable
 );
 
   localparam int COUNTERS = 9;
@@ -71,13 +73,16 @@ module mf_counters (
   assign increment[8] = 4'(keep_error_add);
 
   // Add and saturate
+  // The counters take a clock only in cycles with an increment.
+  assign count_clock_enable = increment != '0;
+
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
 
     logic [16:0] sum;
 
     assign sum = {1'b0, counter_values[i]} + 17'(increment[i]);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_count or negedge rst_n) begin
       if (!rst_n) begin
         counter_values[i] <= '0;
       end else if (sum[16]) begin

@@ -5,6 +5,7 @@ module mf_hash_banks #(
 ) (
   input  logic                   clk,
   input  logic                   clk_lookup,
+  input  logic                   clk_maintenance,
   input  logic                   rst_n,
   input  logic                   advance,
   input  logic                   lookup_valid,
@@ -30,7 +31,8 @@ module mf_hash_banks #(
   input  logic                   inject_armed,
   input  logic [3:0]             inject_target,
   input  logic [31:0]            inject_mask,
-  output logic                   inject_hit
+  output logic                   inject_hit,
+  output logic                   maintenance_clock_enable
 );
 
   logic [LANES-1:0] check_single_error;
@@ -38,6 +40,8 @@ module mf_hash_banks #(
   logic [LANES-1:0] inject_bank;
   logic [LANES-1:0] single_flag;
   logic [LANES-1:0] double_flag;
+  logic [LANES-1:0] bank_read;
+  logic             maintenance_read_issued;
 
   for (genvar b = 0; b < LANES; b++) begin : g_bank
 
@@ -121,9 +125,11 @@ module mf_hash_banks #(
     assign bank_write[b] = port_write;
     assign bank_write_address[b] = port_address;
 
-    // Capture port B on every edge as well. Writes go with REN low, so the
+    // Capture port B in the cycle after a read. Writes go with REN low, so the
     // output keeps the last maintenance read.
-    always_ff @(posedge clk)
+    assign bank_read[b] = port_read;
+
+    always_ff @(posedge clk_maintenance)
       maintenance_read_data[b] <= port_read_data;
 
     // Snoop port B for the lookups in flight
@@ -216,6 +222,16 @@ module mf_hash_banks #(
   end
 
   assign inject_hit = inject_bank != '0;
+
+  // Open the maintenance capture clock after a port B read
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      maintenance_read_issued <= 1'b0;
+    else
+      maintenance_read_issued <= bank_read != '0;
+  end
+
+  assign maintenance_clock_enable = maintenance_read_issued;
 
   // Count lookup errors from registered flags
   always_ff @(posedge clk or negedge rst_n) begin

@@ -6,6 +6,7 @@ module mf_hash_path #(
   input  logic                   clk,
   input  logic                   clk_input,
   input  logic                   clk_lookup,
+  input  logic                   clk_maintenance,
   input  logic                   rst_n,
   input  logic                   advance,
   input  logic                   word_valid,
@@ -44,7 +45,8 @@ module mf_hash_path #(
   output logic                   inject_hit,
   output logic                   lookup_busy,
   output logic                   lookup_clock_enable,
-  output logic                   hash_clock_enable
+  output logic                   hash_clock_enable,
+  output logic                   maintenance_clock_enable
 );
 
   typedef struct packed {
@@ -142,6 +144,7 @@ module mf_hash_path #(
   mf_hash_banks #(.LANES(LANES)) u_banks (
     .clk(clk),
     .clk_lookup(clk_lookup),
+    .clk_maintenance(clk_maintenance),
     .rst_n(rst_n),
     .advance(advance),
     .lookup_valid(arb_valid),
@@ -167,7 +170,8 @@ module mf_hash_path #(
     .inject_armed(inject_armed),
     .inject_target(inject_target),
     .inject_mask(inject_mask),
-    .inject_hit(inject_hit)
+    .inject_hit(inject_hit),
+    .maintenance_clock_enable(maintenance_clock_enable)
   );
 
   // RETURN

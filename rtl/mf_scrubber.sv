@@ -4,6 +4,7 @@ module mf_scrubber #(
   parameter int LANES = 8
 ) (
   input  logic                   clk,
+  input  logic                   clk_data,
   input  logic                   rst_n,
   input  logic                   scrub_enable,
   input  logic [15:0]            scrub_interval,
@@ -49,7 +50,8 @@ module mf_scrubber #(
   output logic                   scrub_hash_corrected,
   output logic                   scrub_hash_uncorrectable,
   output logic                   scrub_window_corrected,
-  output logic                   scrub_window_uncorrectable
+  output logic                   scrub_window_uncorrectable,
+  output logic                   data_clock_enable
 );
 
   localparam int TARGETS = LANES + 2;
@@ -262,8 +264,11 @@ module mf_scrubber #(
 
   // Capture the read data
   // The memories hold their capture register until the next granted read of the same port, so the data can
-  // wait here for as long as the steps ahead are stalled.
-  always_ff @(posedge clk) begin
+  // wait here for as long as the steps ahead are stalled. The data registers take a clock only in cycles in
+  // which one of them loads.
+  assign data_clock_enable = land_move || capture_move || (result_move && result_repair);
+
+  always_ff @(posedge clk_data) begin
     if (land_move) begin
       if (land.target >= 4'(LANES)) begin
         capture_codeword <= scrub_read_codeword;
@@ -280,7 +285,7 @@ module mf_scrubber #(
   assign capture_single = capture_window ? row_decode.single_error : entry_decode.single_error;
   assign capture_double = capture_window ? row_decode.double_error : entry_decode.double_error;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_data) begin
     if (capture_move) begin
       result_window <= capture_window;
       result_single <= capture_single;
@@ -313,7 +318,7 @@ module mf_scrubber #(
   // Encode the write-back
   // A hash double error is written back as an invalid entry and the bucket goes to the rebuild queue. A window
   // double error is written back as its uncorrected data with a valid code, behind the truncation.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_data) begin
     if (result_move && result_repair) begin
       write_window <= result_window;
       write_invalidate <= !result_window && result_double;

@@ -2,6 +2,7 @@
 
 module mf_stream_in (
   input  logic        clk,
+  input  logic        clk_buffer,
   input  logic        rst_n,
   input  logic [63:0] s_tdata,
   input  logic [7:0]  s_tkeep,
@@ -23,7 +24,8 @@ module mf_stream_in (
   output logic [9:0]  window_write_row,
   output logic [63:0] window_write_data,
   output logic [12:0] written_number,
-  output logic        keep_error
+  output logic        keep_error,
+  output logic        buffer_clock_enable
 );
 
   localparam int DEPTH = 4;
@@ -76,8 +78,11 @@ module mf_stream_in (
   assign pop = word_valid && advance;
 
   // Load the free slot whatever the handshake does. Only the fill says what is
-  // held, which keeps s_tvalid and advance off the enables of the buffer.
-  always_ff @(posedge clk) begin
+  // held, which keeps s_tready and advance off the enables of the buffer. The
+  // buffer's clock runs only while a word is offered.
+  assign buffer_clock_enable = s_tvalid;
+
+  always_ff @(posedge clk_buffer) begin
     for (int i = 0; i < DEPTH; i++) begin
       if (!fill[2] && write_slot == 2'(i))
         entry[i] <= incoming;

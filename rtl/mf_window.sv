@@ -4,6 +4,7 @@ module mf_window
   import mf_pkg::*;
 (
   input  logic             clk,
+  input  logic             clk_capture,
   input  logic             rst_n,
   input  logic             advance,
 
@@ -44,7 +45,8 @@ module mf_window
   input  logic             inject_armed,
   input  logic [3:0]       inject_target,
   input  logic [31:0]      inject_mask,
-  output logic             inject_hit
+  output logic             inject_hit,
+  output logic             capture_clock_enable
 );
 
   localparam int BANKS = 2;
@@ -101,6 +103,9 @@ module mf_window
   logic [BANKS-1:0][71:0]  compare_word;
   logic [BANKS-1:0][71:0]  search_park;
   logic [BANKS-1:0][71:0]  compare_park;
+  logic                    park_copy;
+  logic                    parks_equal;
+  logic                    read_issued;
 
   logic                    scrub_in_flight;
   logic                    scrub_fresh;
@@ -273,9 +278,17 @@ module mf_window
   end
   /* verilator lint_on PINCONNECTEMPTY */
 
-  // Capture port A every cycle
-  // The macro holds its output between reads, so the capture needs no enable and no logic sits before it.
-  always_ff @(posedge clk) begin
+  // Capture port A after each read
+  // The macro holds its output between reads, so the capture needs no enable of its own and no logic sits
+  // before it. Its clock runs only in the cycle after a read.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      read_issued <= 1'b0;
+    else
+      read_issued <= |read_enable;
+  end
+
+  always_ff @(posedge clk_capture) begin
     for (int b = 0; b < BANKS; b++)
       capture[b] <= {check_dout[b][7:0], high_dout[b], low_dout[b]};
   end
@@ -292,9 +305,9 @@ module mf_window
     end
   end
 
-  // Load the early codeword in every cycle
-  // It is read only after a collision. Without an enable the search loop stays off its 144 enables.
-  always_ff @(posedge clk) begin
+  // Load the early codeword in every write cycle
+  // It is read only after a collision. Without an enable of its own the search loop stays off its 144 enables.
+  always_ff @(posedge clk_capture) begin
     for (int b = 0; b < BANKS; b++) begin
       collision_codeword_early[b] <= write_codeword[b];
       if (collision_early[b]) begin
@@ -342,7 +355,22 @@ module mf_window
   end
 
   // Park search rows over a hold
-  always_ff @(posedge clk) begin
+  // The compare park copies the search park in every free cycle. Once both are equal, the copy changes
+  // nothing, so the clock of the parks stops.
+  assign park_copy = advance && !search_fresh && !search_in_flight;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      parks_equal <= 1'b0;
+    else if (!advance && search_fresh)
+      parks_equal <= 1'b0;
+    else if (park_copy)
+      parks_equal <= 1'b1;
+    else if (search_fresh || compare_fresh)
+      parks_equal <= 1'b0;
+  end
+
+  always_ff @(posedge clk_capture) begin
     if (advance) begin
       if (search_fresh)
         compare_park <= fresh_search;
@@ -417,7 +445,7 @@ module mf_window
   // Hold maintenance reads until the next grant
   assign rebuild_ordered = rebuild_odd_late ? {fresh[0], fresh[1]} : {fresh[1], fresh[0]};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_capture) begin
     if (scrub_fresh)
       scrub_park <= fresh[scrub_bank_late];
     if (rebuild_fresh)
@@ -426,6 +454,11 @@ module mf_window
 
   assign scrub_read_codeword = scrub_fresh ? fresh[scrub_bank_late] : scrub_park;
   assign rebuild_read_codeword = rebuild_fresh ? rebuild_ordered : rebuild_park;
+
+  // Open the capture clock for reads, writes and parking
+  assign capture_clock_enable = read_issued || |write_enable || |collision_early || search_fresh
+                                || (compare_fresh && !advance) || (park_copy && !parks_equal)
+                                || scrub_fresh || rebuild_fresh;
 
   // Check the search handshake
   /* verilator lint_off SYNCASYNCNET */

@@ -310,4 +310,4 @@ Each reset must be held low for at least 4 ``pclk`` periods (80 ns, 10 ``clk`` p
 Test
 ----
 
-``scan_en``, ``test_mode`` and ``scan_in`` must be held low in function. In ``shift`` both clocks run at 40 ns, ``test_mode`` and ``scan_en`` are high, and chain *i* shifts from ``scan_in[i]`` to ``scan_out[i]``. With ``test_mode`` high the reset synchronizers are bypassed, so ``rst_n`` and ``preset_n`` act directly.
+``scan_en``, ``test_mode`` and ``scan_in`` must be held low in function. In ``shift`` both clocks run at 40 ns, ``test_mode`` and ``scan_en`` are high, and chain *i* shifts from ``scan_in[i]`` to ``scan_out[i]``. With ``test_mode`` high the reset synchronizers are bypassed, so ``rst_n`` and ``preset_n`` act directly. Because the bypass selects between the raw and the synchronized reset, ``test_mode`` must change only while ``rst_n`` and ``preset_n`` are both asserted, or the selected reset can pulse.

@@ -321,8 +321,9 @@ module mf_regs (
       INJECT_CTRL: reply = {armed, 27'd0, clk_controls.inject_target};
       INJECT_MASK: reply = clk_controls.inject_mask;
       default: begin
-        if (received.word >= FIRST_COUNTER && received.word <= LAST_COUNTER) begin
-          reply[15:0] = counter_values[4'(received.word - FIRST_COUNTER)];
+        for (int i = 0; i <= LAST_COUNTER - FIRST_COUNTER; i++) begin
+          if (received.word == 5'(FIRST_COUNTER + i))
+            reply[15:0] = counter_values[i];
         end
       end
     endcase

@@ -132,16 +132,29 @@ module mf_scrubber #(
   assign target_write = {window_bank_write, bank_write};
   assign target_write_address = {window_bank_write_address, bank_write_address};
 
-  function automatic logic written_since(input logic [3:0] target, input logic [8:0] address);
-    return target_write[target] && target_write_address[target] == address;
+  function automatic logic written_since(input logic [TARGETS-1:0] writes, input logic [TARGETS-1:0][8:0] addresses,
+                                         input logic [3:0] target, input logic [8:0] address);
+    logic       write;
+    logic [8:0] write_address;
+    write = 1'b0;
+    write_address = '0;
+    for (int t = 0; t < TARGETS; t++) begin
+      if (target == 4'(t)) begin
+        write = writes[t];
+        write_address = addresses[t];
+      end
+    end
+    return write && write_address == address;
   endfunction
 
-  assign read_written = written_since(read_target, read_address);
-  assign fetch_conflict = fetch.conflict || written_since(fetch.target, fetch.address);
-  assign land_conflict = land.conflict || written_since(land.target, land.address);
-  assign capture_conflict = capture.conflict || written_since(capture.target, capture.address);
-  assign result_conflict = result.conflict || written_since(result.target, result.address);
-  assign write_conflict = write.conflict || written_since(write.target, write.address);
+  assign read_written = written_since(target_write, target_write_address, read_target, read_address);
+  assign fetch_conflict = fetch.conflict || written_since(target_write, target_write_address, fetch.target, fetch.address);
+  assign land_conflict = land.conflict || written_since(target_write, target_write_address, land.target, land.address);
+  assign capture_conflict = capture.conflict
+                            || written_since(target_write, target_write_address, capture.target, capture.address);
+  assign result_conflict = result.conflict
+                           || written_since(target_write, target_write_address, result.target, result.address);
+  assign write_conflict = write.conflict || written_since(target_write, target_write_address, write.target, write.address);
 
   // Sweep every address after reset
   always_ff @(posedge clk or negedge rst_n) begin

@@ -516,7 +516,7 @@ module mf_selector
   // Extend the match and cut it above 1027 bytes
   assign in_match = token_start ? token_length >= min_length : token_active;
   assign length_sum = token_start ? 11'(token_length) : match_length + 11'(token_length);
-  assign cut = token_active && !token_start && match_over[token_length[3] ? 4'd8 : token_length];
+  assign cut = token_active && !token_start && (token_length[3] ? match_over[8] : match_over[token_length[2:0]]);
   assign length_out = cut ? length_sum - 11'd1020 : length_sum;
   assign emit_match = in_match && !token_going;
   assign match_end = 4'(token_lane) + token_length;

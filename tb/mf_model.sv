@@ -210,7 +210,7 @@ package mf_model_pkg;
         longint source = position - distance;
         if (position >= frame_end) break;
         if (source < dictionary_start) break;
-        if (input_byte(word, next, position) != window[16'(source)]) break;
+        if (input_byte(word, next, position) != window[16'(unsigned'(source))]) break;
         count++;
       end
       return count;

@@ -120,6 +120,7 @@ POWER_CASE_LOG := tests/cases/power_busy_idle.log
 # Cut a dump at its $dumpoff, because the reader averages activity up to the last time stamp, which the
 # simulator writes at the end of the run.
 cut_dump = sed -i '/^\$$dumpoff/,$$d' $(1)
+bench_passed = grep -q '^BENCH PASS' $(1) || { echo "checks: FAIL the run in $(1) did not pass"; exit 1; }
 power_env = CHECK_DB=$(CHECK_FINAL)/match_finder.odb CHECK_SDC=constraints/func.sdc CHECK_MAX_RATIO=$(POWER_MAX_RATIO)
 
 $(POWER)/files.f: FORCE
@@ -131,12 +132,14 @@ $(POWER)/idle.log: $(POWER)/files.f
 	@echo "checks: idle run on $(CHECK_FINAL)/match_finder.v, dumped from $(word 1,$(POWER_IDLE_NS)) to $(word 2,$(POWER_IDLE_NS)) ns"
 	@timeout $(CHECK_TIMEOUT) $(call simulate,$<,tb_match_finder power_window,$@,+test=idle +vcd=$(POWER)/idle.vcd \
 	  +dump_from_ns=$(word 1,$(POWER_IDLE_NS)) +dump_to_ns=$(word 2,$(POWER_IDLE_NS)))
+	@$(call bench_passed,$@)
 	@$(call cut_dump,$(POWER)/idle.vcd)
 
 $(POWER)/workload.log: $(POWER)/files.f
 	@echo "checks: workload run on $(CHECK_FINAL)/match_finder.v, dumped from $(word 1,$(POWER_WORKLOAD_NS)) to $(word 2,$(POWER_WORKLOAD_NS)) ns"
 	@timeout $(CHECK_TIMEOUT) $(call simulate,$<,tb_match_finder power_window,$@,+test=workload +vcd=$(POWER)/workload.vcd \
 	  +dump_from_ns=$(word 1,$(POWER_WORKLOAD_NS)) +dump_to_ns=$(word 2,$(POWER_WORKLOAD_NS))) | grep --line-buffered -v 's_tready low'
+	@$(call bench_passed,$@)
 	@$(call cut_dump,$(POWER)/workload.vcd)
 
 check-power: $(POWER)/idle.log $(POWER)/workload.log

@@ -2,11 +2,15 @@
 
 source [file join [file dirname [info script]] load.tcl]
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
-set_dont_touch [get_cells -filter "ref_name == sg13g2_slgcp_1" *]
+set clock_gates [get_cells -filter "ref_name == sg13g2_slgcp_1" *]
 
 # Buffer the ports
-# Sign-off wants a buffer behind every port that switches. The clocks are left to the tree.
+# Sign-off wants a buffer behind every port that switches. The clocks are left to the tree. The clock gates
+# are held only after this step, because the buffering skips a port whose loads include a held cell, and
+# s_tvalid drives the enable of the input buffer's gate.
+unset_dont_touch $clock_gates
 buffer_ports -inputs -outputs
+set_dont_touch $clock_gates
 
 # Hold the port nets
 # Later repairs may hang a load straight on a port, which sign-off counts as a port without a buffer.

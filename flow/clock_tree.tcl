@@ -4,12 +4,66 @@ source [file join [file dirname [info script]] load.tcl]
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 set_dont_touch [get_cells -filter "ref_name == sg13g2_slgcp_1" *]
 
+# Find the inner macro rows
+# Rows clear of the core's top and bottom edges have a channel on either side, and no signal layer crosses them.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set halo [expr {round($macro_halo * $dbu)}]
+set row_centers {}
+set row_west [$core xMax]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box yMin] - [$core yMin] < $halo || [$core yMax] - [$box yMax] < $halo} continue
+    lappend row_centers [expr {([$box yMin] + [$box yMax]) / 2}]
+    set row_west [expr {min($row_west, [$box xMin])}]
+}
+set row_centers [lsort -integer -unique $row_centers]
+set mouth_x [expr {$row_west - 2 * $halo}]
+puts "flow: [llength $row_centers] inner macro rows, channel mouths at x [expr {$mouth_x / double($dbu)}] um"
+
+# Feed each channel through its mouth
+# The tree builder joins clusters across a macro row as if a wire could cross it, and the router then leads that
+# wire round the end of the row, up to 1.3 mm more. So the sinks of every clock net east of the mouths get one
+# buffer for each channel, held at the channel's mouth while the trees are built, and no tree net below it
+# crosses a row. This covers the port's net and every clock gate's output alike.
+set channel_buffers {}
+foreach net [$block getNets] {
+    set source [expr {[llength [$net getBTerms]] && [[lindex [$net getBTerms] 0] getName] eq "clk"}]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1"} { set source 1 }
+    }
+    if {!$source} continue
+    set channels {}
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isOutputSignal] || !([$master isBlock] || ([$master isSequential] && [$master getName] ne "sg13g2_slgcp_1"))} continue
+        lassign [$iterm getAvgXY] -> x y
+        if {$x < $row_west} continue
+        set channel 0
+        foreach center $row_centers { if {$y > $center} { incr channel } }
+        dict lappend channels $channel [list $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    dict for {channel sinks} $channels {
+        set sinks [lsort -integer -index 0 $sinks]
+        set y [lindex $sinks [expr {[llength $sinks] / 2}] 0]
+        set name channel_${channel}_[string trim [$net getName] _]
+        lappend channel_buffers [insert_buffer -buffer_cell $cts_root_buffer -load_pins [get_pins [lmap sink $sinks { lindex $sink 1 }]] \
+            -location [list [expr {$mouth_x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $name -net_name $name]
+    }
+}
+detailed_placement
+foreach buffer $channel_buffers { [$block findInst [get_full_name $buffer]] setPlacementStatus FIRM }
+set_dont_touch $channel_buffers
+puts "flow: [llength $channel_buffers] channel buffers at the mouths"
+
 # Build the trees
 # The kit's fanout limit of 8 binds the leaves, so clusters hold 8 sinks at most.
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
     -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
 puts "flow: clock trees built"
+foreach buffer $channel_buffers { [$block findInst [get_full_name $buffer]] setPlacementStatus PLACED }
 
 # Legalize the tree's cells
 detailed_placement

@@ -69,6 +69,9 @@ set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
 set cts_cluster_diameter 60
+# Routed trees are evened out to 0.30 ns of skew, under the 0.35 ns target, because sign-off's slow corner scales
+# wire capacitance by 1.12 and read 0.017 ns more skew than the nominal wires of the project's own figures.
+set cts_max_skew 0.30
 
 # Routing
 set routing_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.1}

@@ -48,7 +48,8 @@ read_sdc $::env(FLOW_SDC)
 
 # Read the wire values, scaled by corner
 # Sign-off scales the extracted capacitance by corner, so the platform's estimates are scaled alike. A stage
-# with one corner takes the slow scale.
+# with one corner takes the slow scale. Via resistance comes from the technology LEF, as in sign-off's
+# extraction, because the platform's values are a tenth of it.
 set rc_file [open $platform/setRC.tcl]
 set rc_lines [lsearch -all -inline -regexp [split [read $rc_file] \n] {^set_(layer|wire)_rc }]
 close $rc_file
@@ -58,6 +59,9 @@ foreach rc_corner $rc_corners {
     foreach line $rc_lines {
         set at [lsearch $line -capacitance]
         if {$at >= 0} { lset line $at+1 [expr {[lindex $line $at+1] * $scale}] }
+        if {[lindex $line 1] eq "-via"} {
+            lset line 4 [expr {[[[ord::get_db_tech] findLayer [lindex $line 2]] getResistance] * 1.0e-3}]
+        }
         if {[info exists ::env(FLOW_CORNERS)]} { lappend line -corner $rc_corner }
         {*}$line
     }

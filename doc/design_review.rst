@@ -156,3 +156,38 @@ Later findings
      - serious
      - The dictionary start moves before the recode is written.
      - Messages model; ``window_errors``.
+
+Clock-gating review
+-------------------
+
+Five gates were added to bring the idle power under its limit (Clocks, resets and test in the specification). The change was reviewed against the requirements and the specification alone, by working each gate's enable against every load of the registers behind it, a lockstep simulation of the gated window against the ungated one (four seeds of 200,000 cycles, collision-heavy addresses, 0 mismatches, and a broken park flag caught at cycle 641), the routed timing of the gate enables, and the scan controls.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The window's capture gate drives 952 flip-flops from one point near the root. On the layout of the change alone its subtree made the ``clk`` tree 2.690 ns deep with 0.723 ns of skew, over the limits of 2.5 and 0.35 ns.
+     - serious
+     - The tree is fed into each channel through a buffer at the channel's mouth for every clock net, gated ones included, so no tree net crosses a macro row (run record 007). The layout with both measures 2.123 ns and 0.160 ns.
+     - ``make check-clock-tree`` in ``make signoff``; run record 008.
+   * - G2
+     - The input buffer's gate opens whenever ``s_tvalid`` is high, also while the buffer is full or a forced slot refuses the word, so it clocks 280 flip-flops that cannot load.
+     - minor
+     - None. The gate saves its power where it matters, with the input idle. An enable of ``s_tvalid && s_tready`` would take the ready logic onto the gate's enable path for no gain in the idle figure.
+     - ``make check-power`` (idle ratio).
+   * - G3
+     - The banks' port B captures share one gate, so a capture of bank X reloads after a read of bank X+1. If an insert wrote bank X in between and the real macro did not hold its output through a write with REN low, a waiting scrub step of bank X would see the write's data. The kit's model holds the output, and its datasheet shows a hold through idle cycles but no diagram of a read after a plain write.
+     - minor
+     - None. The waiting step has its conflict flag set by the insert, so its data is never written back, and only the scrub error counters could count a false error. The ungated design relied on the same hold in every cycle.
+     - Kit model; no bench case can reach a real macro's behaviour.
+   * - G4
+     - Neither mode times ``scan_en`` to the gates' test pins, because function mode holds it at 0 and shift mode at 1; the change into and out of shift is not timed.
+     - minor
+     - None in this revision. A capture mode with ``scan_en`` as a timed input would cover it.
+     - Not covered; listed as open in the README.

@@ -211,7 +211,7 @@ The search loop is two cycles. SEARCH reads rows registered at the macro. In the
 8. Clocks, resets and test
 --------------------------
 
-``clk`` enters on the west edge. Clock gates (``sg13g2_slgcp_1``) sit near the root, one per gated group, and each opens only in the cycles in which its registers can change:
+``clk`` enters on the west edge. Clock gates (``sg13g2_slgcp_1``) sit near the root, one per gated group, and each opens in the cycles in which its registers can change and in few others:
 
 .. list-table::
    :header-rows: 1
@@ -247,7 +247,7 @@ The search loop is two cycles. SEARCH reads rows registered at the macro. In the
      - the nine event counters
      - a counter has an increment
 
-The capture registers of the macros need no enable of their own, because a macro holds its output between reads, so a capture clocked only after a read holds exactly what an ungated one would. The scrubber's control, its interval count, the reset and crossing synchronizers, the register file's ``clk`` side and the clock pins of all macro ports that the scrubber uses (hash port B, window ports A and B) stay on the ungated branch, so scrubbing goes on while the input is idle. About 450 of the 7,400 ``clk`` flip-flops stay ungated. ``pclk`` has its own small tree. The ``clk`` tree is held to at most 2.5 ns of insertion delay and 0.35 ns of skew at the slow corner, over the registers and the SRAM clock pins together: the search-loop budget counts 0.25 ns of variation on about 2.4 ns of unshared latency, and the SRAM capture budget leaves 0.45 ns for wire and skew between a macro and its capture flip-flops. The project's own clock-tree script measures both. The modes are ``func`` (``clk`` 8 ns, ``pclk`` 20 ns) and ``shift`` (both 40 ns).
+The capture registers of the macros need no enable of their own, because a macro holds its output between reads, so a capture clocked only after a read holds exactly what an ungated one would. The scrubber's control, its interval count, the reset and crossing synchronizers, the register file's ``clk`` side and the clock pins of all macro ports that the scrubber uses (hash port B, window ports A and B) stay on the ungated branch, so scrubbing goes on while the input is idle. 448 of the 7,189 ``clk`` flip-flops stay ungated. ``pclk`` has its own small tree. The ``clk`` tree is held to at most 2.5 ns of insertion delay and 0.35 ns of skew at the slow corner, over the registers and the SRAM clock pins together: the search-loop budget counts 0.25 ns of variation on about 2.4 ns of unshared latency, and the SRAM capture budget leaves 0.45 ns for wire and skew between a macro and its capture flip-flops. The project's own clock-tree script measures both. The modes are ``func`` (``clk`` 8 ns, ``pclk`` 20 ns) and ``shift`` (both 40 ns).
 
 Each reset is asserted asynchronously and released through a two-stage synchronizer in its domain. Crossings between ``clk`` and ``pclk`` use synchronizers for single bits and a request-acknowledge handshake for words, each bounded by ``set_max_delay`` of 8 ns. What a reset of one domain alone does, and the minimum reset lengths, are given in the interface description.
 

@@ -78,6 +78,24 @@ Each row is a run that decided something. The records beside this table give the
      - 0
      - 0
      - as M3
+   * - 007
+     - channel feeds of the clock tree, on the layout of 3cda305
+     - GDS, sign-off slack
+     - -0.065 (sign-off), +0.099 (flow)
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - as M3
+   * - 008
+     - five more clock gates, channel feeds, LEF via resistance
+     - GDS, sign-off slack
+     - +0.277
+     - 0
+     - +0.104
+     - 0
+     - 0
+     - 53,192 cells synthesized, 66,477 placed and routed, die 5.363 mm2
 
 The full sign-off of run M3 (commit f5bfc67, 47 minutes) passed 28 checks and failed ``crossings`` (no crossing was listed) and ``record`` (no ``runs/signoff.csv`` yet). Its figures: power 115 mW in the workload (49.5 mW of it in the macros), static IR drop 0.96 mV fed at every TopMetal1 pin, coverage 99.2% of lines and 97.8% of branches, mutants 27 of 30 and 17 of 20, DRC and LVS clean.
 

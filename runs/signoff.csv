@@ -5,17 +5,17 @@ match_finder,bench_forced_slots,10
 match_finder,bench_idle_end_ns,54420
 match_finder,bench_idle_start_ns,6420
 match_finder,bench_stall_cycles,10
-match_finder,cell_area_um2,1.01587e+06
+match_finder,cell_area_um2,1.01276e+06
 match_finder,core_area_um2,5.25574e+06
 match_finder,die_area_um2,5.36281e+06
 match_finder,excepted_endpoints,460
 match_finder,exceptions,16
-match_finder,hold_slack_ns,0.120145
+match_finder,hold_slack_ns,0.103521
 match_finder,max_delays_ns,8
 match_finder,period_ns,8
-match_finder,power_mw,114.95
-match_finder,setup_slack_ns,0.22539
-match_finder,synth_cells,53707
-match_finder,timed_endpoints,32760
+match_finder,power_mw,110.585
+match_finder,setup_slack_ns,0.277369
+match_finder,synth_cells,53178
+match_finder,timed_endpoints,32785
 match_finder,unforced_stalls,0
-match_finder,wire_length_um,5.72863e+06
+match_finder,wire_length_um,5.63189e+06

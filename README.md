@@ -6,45 +6,47 @@ The match finder is the history memory and match finder of one channel of the No
 
 ## Targets and results
 
-Figures come from commit f5bfc67 (the layout) and d94da57 (the bench), with the full sign-off run of that layout (`signoff run signoff/match_finder.toml`, 47 minutes) and the project's own scripts (`make checks`) unless the row says otherwise. Slow is 1.08 V and 125 C, fast 1.32 V and -40 C.
+Figures come from the layout built from commit 9c3abae, with the full sign-off run of that layout (`signoff run signoff/match_finder.toml --record`, 56 minutes, summary in `runs/reports/signoff_full_9c3abae.txt`) and the project's own scripts (`make checks`) on the same build, unless the row says otherwise. Slow is 1.08 V and 125 C, fast 1.32 V and -40 C.
 
 | target | required | measured | met |
 |---|---|---|---|
-| clk period, setup slack (func, slow) | 8 ns, >= 0 | +0.225 ns | yes |
-| hold slack (func and shift, fast) | >= 0 | +0.120 ns | yes |
-| shift mode (40 ns), setup and hold | >= 0 | passes at every corner | yes |
-| port budgets, port skew | 3.2 / 4.0 / 9 ns | sign-off clocks check passes, port skew 0.131 ns | yes |
+| clk period, setup slack (func, slow) | 8 ns, >= 0 | +0.277 ns, TNS 0 | yes |
+| hold slack (func and shift, fast) | >= 0 | +0.104 ns | yes |
+| shift mode (40 ns), setup and hold | >= 0 | +6.78 ns and +0.104 ns | yes |
+| port budgets, port skew | 3.2 / 4.0 / 9 ns | sign-off clocks check passes, port skew 0.070 ns | yes |
 | slew, capacitance, fanout | Liberty and SDC | 19 of 19 items pass | yes |
 | outline | 1.6:1, 55% start, under 7 mm2 | 2929.25 x 1830.78 um, 5.363 mm2 | yes |
 | routing layers, router markers | Metal1 to Metal5, 0 | 0 markers | yes |
 | DRC, LVS, antennas | clean | clean | yes |
-| static IR drop | 2% per rail | 0.08% (fed at every TopMetal1 pin, see Status) | yes, with a caveat |
+| static IR drop | 2% per rail (the block's share of 3%) | 0.069% VDD, 0.074% VSS, fed at a 200 um grid of TopMetal2 crossings | yes |
 | TopMetal2 spacing (TM2.bR) | clean | no TopMetal2 shape | yes |
 | sustained throughput | >= 7.96 bytes per cycle | 7.996 (`workload` run) | yes |
 | stalls that are not forced slots | 0 | 0 (10 stalls, 10 forced slots) | yes |
-| clk tree insertion (own target) | <= 2.5 ns, slow | 2.267 ns | yes |
-| clk tree skew (own target) | <= 0.35 ns, slow | 0.405 ns | no |
-| idle standard-cell power | <= 15% of the workload's | not measured on this layout (see Status); 26.2% on an earlier layout | no |
-| scan shift through 16 chains | every chain flushes | 7,419 flip-flops in 16 chains (15 of 479 or 480 on clk, 233 on pclk) | yes |
+| clk tree insertion (own target) | <= 2.5 ns, slow | 2.123 ns | yes |
+| clk tree skew (own target) | <= 0.35 ns, slow | 0.160 ns | yes |
+| idle standard-cell power | <= 15% of the workload's | 12.2% (5.98 of 48.84 mW) | yes |
+| scan shift through 16 chains | every chain flushes | 7,422 flip-flops in 16 chains (15 of 479 or 480 on clk, 233 on pclk) | yes |
 | no control output unknown after reset | none | none in 1,168 samples | yes |
 | equivalence, final netlist to RTL | proved | proved in two steps (`make equivalence`) | yes |
-| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.2% and 97.8%; 27 of 30, 17 of 20 | yes |
+| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.2% and 98.1%; 28 of 30, 18 of 20 | yes |
 
-The synthesized netlist holds 53,721 cells (7,419 flip-flops, 0.909 mm2 with scan flip-flops) at `LANES = 8`, the largest value the architecture allows, about half the 100,000 cells that were planned. The routed layout holds 66,310 cells.
+The synthesized netlist holds 53,192 cells (7,422 flip-flops, 0.798 mm2 of cells, 0.906 mm2 with scan flip-flops) at `LANES = 8`, the largest value the architecture allows, about half the 100,000 cells that were planned. The routed layout holds 66,477 cells (1.013 mm2), 32.9% of the core's rows.
 
 ## Status
 
-The design is **not signed off**. The full sign-off run of the layout built from commit f5bfc67, with the configuration of 2380721, gave **SIGNOFF PASS** (29 checks passed, 48 minutes, recorded in `runs/signoff.csv`; its summary is `runs/reports/signoff_full_2380721.txt`). Two of the project's own scripts still fail, so the block is not signed off. Every miss stands in [signoff/pending](signoff/pending).
+The base revision's layout, built from commit 9c3abae, gave **SIGNOFF PASS** in the full sign-off (29 checks, recorded in `runs/signoff.csv`), and the own scripts of `make checks` pass (TopMetal2, scan shift, reset X check, clock-tree figures in both modes at both corners, idle power). Those scripts ran on the same build, not from a clean checkout through `make signoff`. The two late changes are not yet delivered, so the work as a whole is not signed off. [signoff/pending](signoff/pending) has no open row.
+
+The RTL is frozen at commit cdec83f. From then on an RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
 Open:
-- The clk tree skew of 0.405 ns at the slow corner is over the specification's 0.35 ns, counted over the registers and the SRAM clock pins together, across the gated branches. Sign-off's own skew figure (0.458 ns, path-based) has no limit of its own and its clocks check passes.
-- Idle standard-cell power is over 15% of the workload's on the earlier layout (26.2%), and could not be measured on the final one: the four-state netlist simulation that gives its activity diverges from the model at word 4,099 of the workload, while sign-off's gate simulation passes every run on the same netlist, so a zero-delay race in the clock tree of that simulation is suspected and not yet shown. About 2,000 of the 7,400 flip-flops sit on the ungated branch (the scrubber, the counters, the input stage and the capture and parking registers beside the window macros, which load in every cycle without an enable), so their clock pins and the ungated tree toggle while the input is idle. Enables on the capture registers and inferred clock gates are the planned fix.
-- The IR drop was computed with the supply fed at every TopMetal1 pin of the block. The specification assumes feeds only at the chip grid's TopMetal2 crossings every 200 um; that run has not been made.
+- The two late changes (forced-slot threshold 256 with rebuild ahead of scrub, and the five-byte minimum beyond 4 KB), their sign-off and equivalence proofs.
 - The memory-protocol models found cases that have no bench test yet (`collision_scrub_invalidate_insert`, `collision_scrub_writeback_rebuild`, `collision_rebuild_write_insert`, `rebuild_starved_by_search`; see the design review). A queued rebuild has no bound on its wait for an idle search port.
-- Six mutants survive: five registers whose missing reset cannot be seen at the ports, and one collision path (`u_window.collision_early`) that no planned test can reach. Both mutant bars are met.
-- The two late changes (forced-slot threshold 256 and rebuild ahead of scrub; five-byte minimum beyond 4 KB) and their equivalence proofs are not started, and the RTL is not yet declared frozen.
+- Hand-off views (LEF, Liberty, SPEF, SDC) have no make target yet.
+- The change of `scan_en` between shift and capture is not timed in either mode (design review G4).
+- Four mutants survive, all registers whose missing reset cannot be seen at the ports (`u_stream_in.window_write_valid`, `u_hash.u_return.truncate_pending`, `u_regs.u_access_handshake.acknowledged`, `u_scrubber.rebuild_push_valid`). Both mutant bars are met.
+- Synthesis still warns (SV-265) that `test_mode` reaches reset pins through the reset bypass in two ways; the interface requires `test_mode` to change only while both resets are asserted.
 
-Closed: specification, interface, design review, memory-protocol models (`make model`), reference model and bench (12 runs, all passing), the full RTL at `LANES = 8`, constraints for `func` and `shift`, the flow from synthesis to GDS with scan and clock gating, the own sign-off scripts, and CI.
+Closed: specification, interface, design review (with the review of the clock gates), memory-protocol models (`make model`), reference model and bench (12 runs, all passing in Verilator and in the four-state simulator), the full RTL at `LANES = 8` with nine clock gates, constraints for `func` and `shift`, the flow from synthesis to GDS with scan, clock gating and a clock tree fed through the channel mouths, the own sign-off scripts, the full sign-off of the base, and CI.
 
 ## Using the repository
 

@@ -31,7 +31,7 @@ define stamp
 endef
 
 .PHONY: synth floorplan place clock route flow early bench ci-bench model check-floorplan check-floorplan-bad check-routed
-.PHONY: equivalence picture signoff ci clean-flow FORCE
+.PHONY: equivalence picture views signoff ci clean-flow FORCE
 
 # Synthesis
 SYNTH_NETLIST := $(FLOW)/synth/match_finder.v
@@ -179,6 +179,21 @@ picture: $(LAYOUT)/6_detail_place.odb
 	@mkdir -p $(dir $(PICTURE))
 	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT)/6_detail_place.def PICTURE=$(PICTURE) \
 	openroad -gui -no_splash -threads $(THREADS) flow/picture.tcl 2>&1 | sed -n -u '/^picture:\|ERROR\|^Error/p'
+
+# Hand-off views
+# GDS, abstract LEF, netlist and the function-mode SDC as timed, with a timing model and parasitics for each corner.
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := slow typ fast
+
+views: $(FINAL)/match_finder.gds
+	@mkdir -p $(VIEWS)
+	@for corner in $(VIEW_CORNERS); do \
+	  VIEW_CORNER=$$corner VIEW_OUTPUT=$(VIEWS) VIEW_DB=$(FINAL)/match_finder.odb \
+	  $(call measure_layout,flow/views.tcl,$(VIEWS)/views_$$corner.log) || exit 1; \
+	  grep -q "^views: wrote match_finder_$$corner.lib" $(VIEWS)/views_$$corner.log || { echo "views: no $$corner model"; exit 1; }; \
+	done
+	@cp $(FINAL)/match_finder.gds $(VIEWS)/match_finder.gds
+	@ls $(VIEWS)
 
 # Full sign-off of the routed layout, which takes most of an hour, then the own checks
 # Both run whatever the other gives, and the target fails if either fails.

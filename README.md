@@ -41,12 +41,11 @@ The RTL is frozen at commit cdec83f. From then on an RTL change needs a reason f
 Open:
 - The two late changes (forced-slot threshold 256 with rebuild ahead of scrub, and the five-byte minimum beyond 4 KB), their sign-off and equivalence proofs.
 - The memory-protocol models found cases that have no bench test yet (`collision_scrub_invalidate_insert`, `collision_scrub_writeback_rebuild`, `collision_rebuild_write_insert`, `rebuild_starved_by_search`; see the design review). A queued rebuild has no bound on its wait for an idle search port.
-- Hand-off views (LEF, Liberty, SPEF, SDC) have no make target yet.
 - The change of `scan_en` between shift and capture is not timed in either mode (design review G4).
 - Four mutants survive, all registers whose missing reset cannot be seen at the ports (`u_stream_in.window_write_valid`, `u_hash.u_return.truncate_pending`, `u_regs.u_access_handshake.acknowledged`, `u_scrubber.rebuild_push_valid`). Both mutant bars are met.
 - Synthesis still warns (SV-265) that `test_mode` reaches reset pins through the reset bypass in two ways; the interface requires `test_mode` to change only while both resets are asserted.
 
-Closed: specification, interface, design review (with the review of the clock gates), memory-protocol models (`make model`), reference model and bench (12 runs, all passing in Verilator and in the four-state simulator), the full RTL at `LANES = 8` with nine clock gates, constraints for `func` and `shift`, the flow from synthesis to GDS with scan, clock gating and a clock tree fed through the channel mouths, the own sign-off scripts, the full sign-off of the base, and CI.
+Closed: specification, interface, design review (with the review of the clock gates), memory-protocol models (`make model`), reference model and bench (12 runs, all passing in Verilator and in the four-state simulator), the full RTL at `LANES = 8` with nine clock gates, constraints for `func` and `shift`, the flow from synthesis to GDS with scan, clock gating and a clock tree fed through the channel mouths, the own sign-off scripts, the full sign-off of the base, the hand-off views (`make views`), and CI.
 
 ## Using the repository
 
@@ -62,6 +61,7 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks, 
 | `make synth`, `make place`, `make route` | the flow up to that stage, into `build/flow/` |
 | `make early` | constraint checks on the placed layout |
 | `make check-floorplan` | utilization, halos, pin sides, macro rows, chains and layers of the placed layout |
+| `make views` | the hand-off views into `build/views/`: GDS, abstract LEF, netlist, function-mode SDC, and a Liberty timing model and SPEF for the slow, typical and fast corners, each corner in a session of its own |
 | `make model` | the Murphi models of the memory protocol (outside CI; needs the `rumur` package) |
 | `make signoff` | the full sign-off on the routed layout and the own checks (outside CI, about an hour) |
 | `make checks`, `make checks-cases` | the own checks, and each of them failing on its bad input |

@@ -474,6 +474,7 @@ module tb_match_finder;
 
   `include "tb_tests_stream.svh"
   `include "tb_tests_errors.svh"
+  `include "tb_tests_protocol.svh"
   `include "tb_tests_control.svh"
 
   // Watchdog and heartbeat

@@ -258,6 +258,13 @@
     reg_expect(HASH_CORRECTED, hash_corrected, " (HASH_CORRECTED after the rebuilds)");
     report_progress("rebuild beside a lookup");
 
+    // memory protocol cases of the rebuild engine
+    rebuild_starved_by_search(4, 80, ++rebuilds_done);
+    reg_expect(HASH_UNCORRECTABLE, ++hash_uncorrectable, " (HASH_UNCORRECTABLE after a starved rebuild)");
+    collision_rebuild_write_insert(1, 90, ++rebuilds_done);
+    reg_expect(HASH_UNCORRECTABLE, ++hash_uncorrectable, " (HASH_UNCORRECTABLE after a dropped rebuild write)");
+    reg_expect(HASH_CORRECTED, hash_corrected, " (HASH_CORRECTED after the rebuild cases)");
+
     go_lossless();
 
     // double error found by a lookup: the candidate is dropped

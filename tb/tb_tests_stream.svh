@@ -381,4 +381,7 @@
     if (tb_sram_pkg::collisions_narrow == 0) fail("no port-A read met a port-B write on a window check macro");
     if (tb_sram_pkg::collisions_wide == 0) fail("no port-A read met a port-B write on a 512x32 macro");
     expect_clean();
+
+    collision_scrub_invalidate_insert();
+    collision_scrub_writeback_rebuild();
   endtask

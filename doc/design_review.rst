@@ -140,17 +140,17 @@ Later findings
      - An insert lands between a hash scrub read and its invalidating write; the rebuild then skips the bucket and the newest entry is lost (memory protocol pipeline model).
      - serious
      - The bucket is queued for rebuild when its invalidating write is made, and the invalidation is cancelled by any write since the scrub read.
-     - Pipeline model; bench case ``collision_scrub_invalidate_insert`` not written yet (open).
+     - Pipeline model; phase ``collision_scrub_invalidate_insert`` of ``collision``: a scrub read and a lookup meet on a bucket with a double error, both count it, no rebuild is queued, and the bucket keeps the lookup's insert.
    * - L4
      - A scrub write-back overwrites a rebuild write, or an insert lands after the rebuild engine checks a bucket but before its write is granted (memory protocol messages model).
      - serious
      - Every writer counts for the cancel rules, and the datapath check for an insert is made when the rebuild write is granted.
-     - Messages model; bench cases ``collision_scrub_writeback_rebuild`` and ``collision_rebuild_write_insert`` not written yet (open).
+     - Messages model; phase ``collision_rebuild_write_insert`` of ``hash_errors``: an insert drops a rebuild write that waits for a busy bank, with exact tokens after. Phase ``collision_scrub_writeback_rebuild`` of ``collision`` reaches only the start of the other case, a queued bucket read again by the scrubber a pass later. The ports cannot place the rebuild write between that read and its write-back, so that order is covered by the model alone (open).
    * - L5
      - The selector never yields the search port, and nothing forces a slot for the rebuild engine, so a queued rebuild can wait without bound (memory protocol messages model).
      - minor
      - None in this revision: a rebuild only waits for idle search-port cycles, which every frame end and every word without a candidate give. The late change that ranks rebuild above scrub does not bound it either.
-     - Listed as open; bench case ``rebuild_starved_by_search`` not written yet.
+     - Phase ``rebuild_starved_by_search`` of ``hash_errors``: a rebuild still waits after 750 words of matches and finishes once the search port is free, with exact tokens. The wait has no bound (open).
    * - L6
      - The recode of a bad window row is written before the dictionary start moves, so a compare can read the recoded row (memory protocol messages model).
      - serious

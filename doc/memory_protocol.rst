@@ -254,8 +254,10 @@ The plan left these points open. The models were run with the choices below.
 Counterexamples
 ---------------
 
-Each case below was found by a model, then removed by the decision named. Each
-is a bench test to add to the testbench, under the name given.
+Each case below was found by a model, then removed by the decision named. The
+four cases that the design review lists as L3 to L5 are phases of the testbench
+runs under the names given, and the testbench description says what the ports
+show of each.
 
 ``collision_scrub_invalidate_insert`` (pipeline.m, "newest insert lost")
    Bucket 0 holds a double error. The scrubber reads bucket 0 through port B in
@@ -266,6 +268,7 @@ is a bench test to add to the testbench, under the name given.
    the insert. The rebuild skips bucket 0 because of the insert, so the bucket
    stays invalid while its newest position is in the dictionary. Fixed by the
    cancel rule and the late push.
+   Bench: the ``collision`` run.
 
 ``collision_compare_repair_in_write`` (pipeline.m, "wrong data in the dictionary")
    The oldest window row holds a double error, and a search read captures it.
@@ -287,16 +290,21 @@ is a bench test to add to the testbench, under the name given.
    then the scrubber's write-back of the invalid entry overwrites it, and no
    rebuild is queued any more. Fixed by counting rebuild writes as writers for
    the cancel rule.
+   Bench: the ``collision`` run reaches the re-read of the queued bucket, but
+   not the rebuild write between that read and its write-back.
 
 ``rebuild_starved_by_search`` (messages.m, "rebuild engine not served")
    A bucket is queued and the rebuild asks for a scan read. The selector never
    yields, and the rebuild request does not count toward a forced slot, so the
    rebuild waits for ever. Fixed by counting rebuild refusals.
+   The RTL does not count rebuild refusals yet (design review, L5). Bench: the
+   ``hash_errors`` run shows the wait and the rebuild that follows.
 
 ``collision_rebuild_write_insert`` (messages.m, "stale entry in a bucket")
    The rebuild engine sees no insert and sends its write. An insert to the same
    bucket comes before the write is granted, and the rebuild write then puts
    the older position over it. Fixed by the check at the grant.
+   Bench: the ``hash_errors`` run.
 
 ``scrub_double_window_order`` (messages.m, "garbage row compared")
    The scrubber finds a double error in a window row and sends the truncation

@@ -222,10 +222,11 @@
   // A queued bucket with a single error in its invalid entry is read again by
   // the scrubber a whole pass later, while its rebuild still waits.
   // Identical words keep the search port busy, and an idle cycle after every
-  // ninth word gives a free cycle on each port. The busy bank is 6 or 7, so
+  // ninth word gives a free cycle on each port. Only bank 7 takes inserts, so
   // the scrubber is waiting on its next window step whenever the free cycle
   // reaches the search port, and the rebuild engine, which ranks behind it,
-  // gets no read.
+  // gets no read. The order of the case itself, a rebuild write between the
+  // second read and its write-back, is not reached.
   task automatic collision_scrub_writeback_rebuild();
     localparam int FRAME_WORDS = 6000;
     localparam int RUN = 9;

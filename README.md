@@ -40,7 +40,7 @@ Open:
 - The clk tree skew of 0.405 ns at the slow corner is over the specification's 0.35 ns, counted over the registers and the SRAM clock pins together, across the gated branches. Sign-off's own skew figure (0.458 ns, path-based) has no limit of its own and its clocks check passes.
 - Idle standard-cell power is over 15% of the workload's on the earlier layout (26.2%), and could not be measured on the final one: the four-state netlist simulation that gives its activity diverges from the model at word 4,099 of the workload, while sign-off's gate simulation passes every run on the same netlist, so a zero-delay race in the clock tree of that simulation is suspected and not yet shown. About 2,000 of the 7,400 flip-flops sit on the ungated branch (the scrubber, the counters, the input stage and the capture and parking registers beside the window macros, which load in every cycle without an enable), so their clock pins and the ungated tree toggle while the input is idle. Enables on the capture registers and inferred clock gates are the planned fix.
 - The IR drop was computed with the supply fed at every TopMetal1 pin of the block. The specification assumes feeds only at the chip grid's TopMetal2 crossings every 200 um; that run has not been made.
-- The memory-protocol models found cases that have no bench test yet (`collision_scrub_invalidate_insert`, `collision_scrub_writeback_rebuild`, `collision_rebuild_write_insert`, `rebuild_starved_by_search`; see the design review). A queued rebuild has no bound on its wait for an idle search port.
+- The four memory-protocol cases of the design review (L3 to L5) are bench phases now, but `collision_scrub_writeback_rebuild` reaches only the re-read of a queued bucket a pass later, not a rebuild write between that read and its write-back, which the ports cannot place. That order is covered by the messages model alone. A queued rebuild still has no bound on its wait for an idle search port, and `rebuild_starved_by_search` shows the wait. Two phases are aimed by this revision's pipeline depths and arbitration order, and `collision_scrub_writeback_rebuild` must be redone with the late change that ranks the rebuild read first (see the testbench description, Limits of the bench).
 - Six mutants survive: five registers whose missing reset cannot be seen at the ports, and one collision path (`u_window.collision_early`) that no planned test can reach. Both mutant bars are met.
 - The two late changes (forced-slot threshold 256 and rebuild ahead of scrub; five-byte minimum beyond 4 KB) and their equivalence proofs are not started, and the RTL is not yet declared frozen.
 

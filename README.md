@@ -40,8 +40,9 @@ The RTL is frozen at commit cdec83f. From then on an RTL change needs a reason f
 
 Open:
 - The two late changes (forced-slot threshold 256 with rebuild ahead of scrub, and the five-byte minimum beyond 4 KB), their sign-off and equivalence proofs.
-- The memory-protocol models found cases that have no bench test yet (`collision_scrub_invalidate_insert`, `collision_scrub_writeback_rebuild`, `collision_rebuild_write_insert`, `rebuild_starved_by_search`; see the design review). A queued rebuild has no bound on its wait for an idle search port.
+- The four memory-protocol cases of the design review (L3 to L5) are bench phases now, but `collision_scrub_writeback_rebuild` reaches only the re-read of a queued bucket a pass later, not a rebuild write between that read and its write-back, which the ports cannot place. That order is covered by the messages model alone. A queued rebuild still has no bound on its wait for an idle search port, and `rebuild_starved_by_search` shows the wait. Two phases are aimed by this revision's pipeline depths and arbitration order, and `collision_scrub_writeback_rebuild` must be redone with the late change that ranks the rebuild read first (see the testbench description, Limits of the bench).
 - The change of `scan_en` between shift and capture is not timed in either mode (design review G4).
+- Weaknesses seen while writing the bench, by reading and with a monitor outside the bench, not tested: the rebuild engine takes any write to a bucket as a conflict, the scrubber's own write-back included, and then skips the bucket; a rebuild scan that is starved for more than about 16 words reads rows that have since been overwritten and pairs them with old word numbers, which can only cost compression because those entries are out of reach; `REBUILDS_DONE` counts skipped buckets as done. The `collision` run finds no check-macro collision within 40 frames with `+seed=11` (the bench's seeds pass).
 - Four mutants survive, all registers whose missing reset cannot be seen at the ports (`u_stream_in.window_write_valid`, `u_hash.u_return.truncate_pending`, `u_regs.u_access_handshake.acknowledged`, `u_scrubber.rebuild_push_valid`). Both mutant bars are met.
 - Synthesis still warns (SV-265) that `test_mode` reaches reset pins through the reset bypass in two ways; the interface requires `test_mode` to change only while both resets are asserted.
 

@@ -199,3 +199,101 @@ ci:
 
 clean-flow:
 	rm -rf $(FLOW)/synth $(LAYOUT) $(REPORTS) $(FINAL) $(FLOW)/equivalence $(FLOW)/*.stamp
+
+# ECO revisions
+# Each revision patches a copy of the sources, synthesizes it and brings the routed layout before it to the new
+# netlist: ECO 1 starts from the base and ECO 2 from ECO 1. The base's RTL, scripts and layout stay as they are.
+ECO1 := $(BUILD)/eco1
+ECO2 := $(BUILD)/eco2
+ECO_SOURCES := design.json $(wildcard rtl/*.sv tb/*.sv tb/*.svh tb/*.rst)
+ECO_SCRIPTS := $(FLOW_SCRIPTS) flow/eco_chains.tcl flow/eco_netlist.tcl flow/eco.tcl
+
+.PHONY: eco eco1 eco2 signoff-eco1 signoff-eco2 equivalence-eco1 equivalence-eco2
+
+# Patched sources and their design description
+$(ECO1)/source.stamp: FORCE
+	$(call stamp,scripts/eco_sources.py eco/eco1_arbitration.patch $(ECO_SOURCES))
+$(ECO1)/design.json: $(ECO1)/source.stamp
+	@python3 scripts/eco_sources.py . eco/eco1_arbitration.patch $(ECO1)
+
+$(ECO2)/source.stamp: $(ECO1)/design.json FORCE
+	$(call stamp,scripts/eco_sources.py eco/eco2_min_length.patch $(ECO1)/source.stamp)
+$(ECO2)/design.json: $(ECO2)/source.stamp
+	@python3 scripts/eco_sources.py $(ECO1)/source eco/eco2_min_length.patch $(ECO2)
+
+# Synthesis of the patched copy: $(call eco_synth,REVISION)
+eco_key = $(shell python3 -c 'import json; d = json.load(open("$(1)/design.json")); v = d.get("$(2)") or ""; print(" ".join(v) if isinstance(v, list) else v)')
+define eco_synth
+	@mkdir -p $(1)/synth
+	@echo "synth: $(call eco_key,$(1),top) from $(1)/design.json"
+	@SYNTH_TOP="$(call eco_key,$(1),top)" SYNTH_FILES="$(call eco_key,$(1),files)" SYNTH_INCLUDES="$(call eco_key,$(1),inc)" \
+	SYNTH_SDC=constraints/flow.sdc SYNTH_OUTPUT=$(1)/synth/ SYNTH_THREADS=$(THREADS) \
+	$(call synthesize,$(1)/synth/synth.log) || { tail -20 $(1)/synth/synth.log; exit 1; }
+	@grep -E "^synth:|^cells|^area|^worst" $(1)/synth/synth.log
+endef
+SYNTH_INPUTS := tools/synth.tcl constraints/flow.sdc constraints/func.sdc
+
+$(ECO1)/synth.stamp: $(ECO1)/design.json FORCE
+	$(call stamp,$(ECO1)/source.stamp $(SYNTH_INPUTS))
+$(ECO1)/synth/match_finder.v: $(ECO1)/synth.stamp
+	$(call eco_synth,$(ECO1))
+
+$(ECO2)/synth.stamp: $(ECO2)/design.json FORCE
+	$(call stamp,$(ECO2)/source.stamp $(SYNTH_INPUTS))
+$(ECO2)/synth/match_finder.v: $(ECO2)/synth.stamp
+	$(call eco_synth,$(ECO2))
+
+# Layout of a revision
+# ECO 1 gives the synthesized netlist to the layout tool's netlist step, after the base's scan chains are read and
+# stitched into it. ECO 2 is made by edits at the match flag, because the netlist step brought 229 cells for it.
+layout_env_of = FLOW_OUTPUT=$(1)/layout FLOW_REPORTS=$(1)/reports FLOW_SDC=constraints/flow.sdc FLOW_TOP=match_finder
+eco_env_of = $(call layout_env_of,$(1)) FLOW_CORNERS="slow fast" FLOW_CLOCK_TREE=1 FLOW_FINAL=$(1)/final
+
+# Final views and routed timing: $(call eco_finish,REVISION)
+define eco_finish
+	@cat $(1)/reports/eco_cells.rpt
+	@klayout -zz -rd DEF=$(1)/final/match_finder.def -rd GDS=$(1)/final/match_finder.gds -r flow/gds.py
+	@$(call layout_env_of,$(1)) FLOW_SDC=constraints/func.sdc FLOW_CORNERS="slow fast" FLOW_CLOCK_TREE=1 \
+	FLOW_INPUT_DB=$(1)/final/match_finder.odb $(call lay_out,flow/report_routed.tcl,$(1)/reports/routed.log)
+	@cat $(1)/reports/routed_timing.rpt
+endef
+
+$(ECO1)/layout.stamp: $(ECO1)/synth/match_finder.v route FORCE
+	$(call stamp,$(ECO_SCRIPTS) $(ECO_HOOKS) flow/report_routed.tcl flow/gds.py $(ECO1)/synth/match_finder.v $(FINAL)/match_finder.odb)
+$(ECO1)/final/match_finder.gds: $(ECO1)/layout.stamp
+	@mkdir -p $(ECO1)/layout $(ECO1)/reports
+	@$(call layout_env_of,$(ECO1)) FLOW_INPUT_DB=$(FINAL)/match_finder.odb FLOW_CHAINS=$(ECO1)/layout/chains.txt \
+	$(call lay_out,flow/eco_chains.tcl,$(ECO1)/layout/1_chains.log)
+	@$(call layout_env_of,$(ECO1)) FLOW_NETLIST=$(ECO1)/synth/match_finder.v FLOW_CHAINS=$(ECO1)/layout/chains.txt \
+	FLOW_ECO_NETLIST=$(ECO1)/layout/scan_netlist.v $(call lay_out,flow/eco_netlist.tcl,$(ECO1)/layout/2_netlist.log)
+	@$(call eco_env_of,$(ECO1)) FLOW_INPUT_DB=$(FINAL)/match_finder.odb FLOW_ECO_NETLIST=$(ECO1)/layout/scan_netlist.v \
+	$(call lay_out,flow/eco.tcl,$(ECO1)/layout/3_eco.log)
+	$(call eco_finish,$(ECO1))
+
+$(ECO2)/layout.stamp: $(ECO2)/synth/match_finder.v eco1 FORCE
+	$(call stamp,$(ECO_SCRIPTS) eco/eco2_min_length.py eco/eco2_min_length.tcl flow/report_routed.tcl flow/gds.py \
+	$(ECO2)/synth/match_finder.v $(ECO1)/final/match_finder.odb)
+$(ECO2)/final/match_finder.gds: $(ECO2)/layout.stamp
+	@mkdir -p $(ECO2)/layout $(ECO2)/reports
+	@python3 eco/eco2_min_length.py $(ECO1)/final/match_finder.v $(ECO2)/layout/match_flag.tcl
+	@$(call eco_env_of,$(ECO2)) FLOW_INPUT_DB=$(ECO1)/final/match_finder.odb FLOW_ECO_EDITS=eco/eco2_min_length.tcl \
+	FLOW_ECO_FLAG=$(ECO2)/layout/match_flag.tcl $(call lay_out,flow/eco.tcl,$(ECO2)/layout/3_eco.log)
+	$(call eco_finish,$(ECO2))
+
+eco1: $(ECO1)/final/match_finder.gds
+eco2: $(ECO2)/final/match_finder.gds
+eco: eco1 eco2
+
+# Equivalence of each revision's final netlist with its patched RTL
+equivalence-eco1: eco1
+	@$(call prove_equal,$(ECO1)/equivalence,$(ECO1)/synth,$(ECO1)/final/match_finder.v)
+equivalence-eco2: eco2
+	@$(call prove_equal,$(ECO2)/equivalence,$(ECO2)/synth,$(ECO2)/final/match_finder.v)
+
+# Sign-off of each revision, the checks that follow an ECO
+ECO_CHECKS ?= design,bench,equiv,rtl,frozen,slack,electrical,routing
+
+signoff-eco1: eco1
+	signoff run signoff/match_finder_eco1.toml --only $(ECO_CHECKS) --out $(BUILD)/signoff/eco1
+signoff-eco2: eco2
+	signoff run signoff/match_finder_eco2.toml --only $(ECO_CHECKS) --out $(BUILD)/signoff/eco2

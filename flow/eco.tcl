@@ -1,0 +1,158 @@
+# Match finder ECO on the routed layout
+
+source [file join [file dirname [info script]] load.tcl]
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+set_dont_touch [get_cells -filter "ref_name == sg13g2_slgcp_1" *]
+if {![info exists ::env(FLOW_ECO_EDITS)] && ![info exists ::env(FLOW_HOOKS)]} {
+    error "eco: the netlist step is a hook of the layout tool, and FLOW_HOOKS is unset"
+}
+
+proc net_pins {net} {
+    set pins [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+    foreach bterm [$net getBTerms] { lappend pins [list PORT [$bterm getName]] }
+    return [lsort $pins]
+}
+
+# Take the fill out
+remove_fillers
+
+# Record the start
+set start_cells {}
+foreach inst [$block getInsts] {
+    dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+}
+set start_nets {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set start_nets [$net getName] [net_pins $net]
+}
+puts "flow: start with [dict size $start_cells] cells and [dict size $start_nets] signal nets"
+
+# Open an incremental global route
+dict for {layer adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# Take on the new netlist, or make the edits by hand
+# Edits by hand serve where the netlist step would bring more cells than the ECO may add.
+if {[info exists ::env(FLOW_ECO_EDITS)]} {
+    source $::env(FLOW_ECO_EDITS)
+} else {
+    source $::env(FLOW_HOOKS)/eco_netlist.tcl
+}
+
+# Sort the cells into kept, resized, added and removed
+set kept {}
+set resized {}
+set added {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start_cells $name]} {
+        lappend added $inst
+    } elseif {[lindex [dict get $start_cells $name] 0] ne [[$inst getMaster] getName]} {
+        lappend resized $inst
+    } else {
+        lappend kept $inst
+    }
+}
+set removed [expr {[dict size $start_cells] - [llength $kept] - [llength $resized]}]
+puts "flow: [llength $added] cells added, $removed removed, [llength $resized] resized"
+
+# Pull each added cell to the middle of the pins it connects
+# The netlist step puts a new cell near one of its nets, which can be far from the others. Medians are taken a
+# few times over, because added cells also connect to each other. Nets of over 16 pins are left out.
+for {set round 0} {$round < 4} {incr round} {
+    foreach inst $added {
+        set xs {}
+        set ys {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 16} continue
+            foreach other [$net getITerms] {
+                if {[$other getInst] eq $inst} continue
+                lassign [[$other getInst] getLocation] x y
+                lappend xs $x
+                lappend ys $y
+            }
+            foreach bterm [$net getBTerms] {
+                lassign [$bterm getFirstPinLocation] found x y
+                if {$found} {
+                    lappend xs $x
+                    lappend ys $y
+                }
+            }
+        }
+        if {[llength $xs] == 0} continue
+        set middle [expr {[llength $xs] / 2}]
+        $inst setLocation [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]
+    }
+}
+
+# Legalize the added and resized cells alone
+# Every kept cell is locked where it stands, so that legalization moves only what the netlist step brought.
+foreach inst $kept {
+    if {[$inst getPlacementStatus] ni {LOCKED FIRM COVER}} { $inst setPlacementStatus LOCKED }
+}
+detailed_placement
+foreach inst $kept {
+    $inst setPlacementStatus [lindex [dict get $start_cells [$inst getName]] 3]
+}
+check_placement
+
+# Count the kept cells that moved
+set moved 0
+foreach inst $kept {
+    lassign [dict get $start_cells [$inst getName]] master location orient
+    if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} { incr moved }
+}
+puts "flow: cells legalized, $moved kept cells moved"
+
+# Take the wires off every net whose pins changed or moved
+set touched {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $start_nets $name] || [dict get $start_nets $name] ne [net_pins $net]} { dict set touched $name $net }
+}
+foreach inst [concat $added $resized] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    }
+}
+set unwired 0
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr unwired
+    }
+}
+puts "flow: [dict size $touched] nets touched, wires taken off $unwired of them"
+
+# Route what changed
+global_route -end_incremental
+puts "flow: global routes done"
+detailed_route -output_drc $::output/9_route_drc.rpt
+puts "flow: detailed routes done"
+
+# Fill the rows
+filler_placement $fill_cells
+global_connect
+check_placement
+puts "flow: rows filled"
+
+# Write the figures and the final views
+set figures [open $::env(FLOW_REPORTS)/eco_cells.rpt w]
+puts $figures "cells_added [llength $added]"
+puts $figures "cells_removed $removed"
+puts $figures "cells_resized [llength $resized]"
+puts $figures "cells_moved $moved"
+puts $figures "nets_touched [dict size $touched]"
+close $figures
+file mkdir $::env(FLOW_FINAL)
+write_def $::env(FLOW_FINAL)/match_finder.def
+write_db $::env(FLOW_FINAL)/match_finder.odb
+write_verilog $::env(FLOW_FINAL)/match_finder.v
+puts "flow: final views in $::env(FLOW_FINAL)"

@@ -1,0 +1,52 @@
+# Scan chains of the routed base
+
+source [file join [file dirname [info script]] load.tcl]
+
+proc plain_name {name} { string map {\\ ""} $name }
+
+# Follow a scan net back through buffers, delay cells and inverter pairs to a flip-flop or a port
+proc scan_source {net {inverted 0}} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} { return [list port [plain_name [$bterm getName]] $inverted] }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_sdf* $master] && [[$iterm getMTerm] getName] eq "Q"} {
+            return [list flop [plain_name [$driver getName]] $inverted]
+        }
+        if {[regexp {^sg13g2_(buf_|dlygate)} $master]} {
+            return [scan_source [[$driver findITerm A] getNet] $inverted]
+        }
+        if {[regexp {^sg13g2_inv_} $master]} {
+            return [scan_source [[$driver findITerm A] getNet] [expr {!$inverted}]]
+        }
+        error "eco_chains: scan net [$net getName] is driven by [$driver getName] ($master)"
+    }
+    error "eco_chains: scan net [$net getName] has no driver"
+}
+
+proc chain_link {kind name net} {
+    lassign [scan_source $net] source_kind source_name inverted
+    if {$inverted} { error "eco_chains: the scan path into $name inverts" }
+    return [list $kind $name $source_kind $source_name]
+}
+
+# Write the source of each scan input and of each scan output gate
+set chains [open $::env(FLOW_CHAINS) w]
+set flops 0
+set gates 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set name [plain_name [$inst getName]]
+    if {[string match sg13g2_sdf* $master]} {
+        puts $chains [chain_link flop $name [[$inst findITerm SCD] getNet]]
+        incr flops
+    } elseif {[string match scan_out_gate_* $name]} {
+        puts $chains [chain_link gate $name [[$inst findITerm A] getNet]]
+        incr gates
+    }
+}
+close $chains
+puts "flow: $flops scan flip-flops and $gates scan output gates written to $::env(FLOW_CHAINS)"

@@ -311,3 +311,12 @@ Test
 ----
 
 ``scan_en``, ``test_mode`` and ``scan_in`` must be held low in function. In ``shift`` both clocks run at 40 ns, ``test_mode`` and ``scan_en`` are high, and chain *i* shifts from ``scan_in[i]`` to ``scan_out[i]``. With ``test_mode`` high the reset synchronizers are bypassed, so ``rst_n`` and ``preset_n`` act directly. Because the bypass selects between the raw and the synchronized reset, ``test_mode`` must change only while ``rst_n`` and ``preset_n`` are both asserted, or the selected reset can pulse.
+
+Revisions
+---------
+
+Neither revision changes a port, a register or the token format.
+
+In ECO 1, the scrubber forces a slot after 256 refused cycles, so ``s_tready`` is low for a forced slot at most once in 257 cycles, and ``FORCED_SLOTS`` can count up to four times as fast as in the base while a port is kept busy. On the search port the datapath is served first, then the rebuild engine, then the scrubber. A forced slot can come while the input is idle, when a rebuild scan keeps a window scrub read waiting for 256 cycles.
+
+In ECO 2, a match token whose distance field is 4096 or more (a distance over 4096) has a length field of at least 1, that is 5 bytes or more. Matches at shorter distances keep their minimum of 4 bytes.

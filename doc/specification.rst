@@ -275,3 +275,20 @@ Signals are routed on Metal1 to Metal5. Metal5 and TopMetal1 carry the block's g
 Static IR drop is held within 3% per rail at the cells, of which this block takes 2% from its TopMetal1 pins, fed at the chip grid's TopMetal2 crossings (assumed every 200 um), and the chip grid keeps 1%, because the two drops add at the cells.
 
 With the input idle and the scrubber at its default interval, standard-cell power must be at most 15% of the sustained workload's. The gated groups stop, and only the scrubber's branch, the macro port clocks it uses and the ``pclk`` domain toggle.
+
+10. Revisions
+-------------
+
+Two late changes are made after netlist freeze, each as its own revision of the routed layout. ECO 1 is made on the base, and ECO 2 on ECO 1, so ECO 2 carries both. Each waits for an approval that the base does not need. Everything not named here is as in the base.
+
+ECO 1: arbitration
+~~~~~~~~~~~~~~~~~~
+
+The forced-slot threshold is 256 refused cycles in place of 1,024, so forced slots come at most once in 257 cycles. Each still costs exactly one input cycle.
+
+On the search port, a pending rebuild read ranks above a scrub read: the datapath is served first, then the rebuild engine, then the scrubber. A window scrub step that falls due while the rebuild engine scans therefore waits for the scan to end. Its refusals are counted as before, so a scan that keeps it waiting for 256 cycles brings a forced slot. That slot serves the scrubber's operations on the hash banks' port B and on the window's port B, but not its window read, because the rebuild engine takes the search port in the bubble too.
+
+ECO 2: minimum match length
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A match at a distance of more than 4096 bytes must be at least 5 bytes long. In section 4, a ``START`` at such a distance with ``m = 4`` gives literals from *E* to ``W - 1``, as one with ``m < 4`` does, and its outcome is ``NONE``. The minimum of 4 bytes holds at distances up to 4096. A match that continues began with ``m = 8`` and a cut leaves at least 8 bytes, so no other rule changes. The token format is unchanged.

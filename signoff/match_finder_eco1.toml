@@ -1,0 +1,22 @@
+include = ["signoff/match_finder.limits.toml", "signoff/match_finder_eco.toml"]
+design = "build/eco1/design.json"
+
+[files]
+synth = "build/eco1/synth/match_finder.v"
+def = "build/eco1/final/match_finder.def"
+gds = "build/eco1/final/match_finder.gds"
+
+# Macros, pins, power grid and clock tree stay as in the base
+[frozen]
+start = "build/flow/final/match_finder.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["TopMetal1", "TopMetal2"]
+reason = "a late change after netlist freeze, made on the routed layout of the base"
+
+[[goal]]
+figure = "cells_added"
+max = 150
+
+[[goal]]
+figure = "cells_moved"
+max = 500

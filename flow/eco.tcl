@@ -42,6 +42,40 @@ if {[info exists ::env(FLOW_ECO_EDITS)]} {
     source $::env(FLOW_HOOKS)/eco_netlist.tcl
 }
 
+# Split the loads of changed nets over the fanout limit
+# The netlist step can hang a whole group of loads on one new gate. Liberty's limit is 8, and each buffer here
+# takes a run of loads sorted by place.
+set max_fanout 8
+set split_buffer [[ord::get_db] findMaster sg13g2_buf_2]
+set splits 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $start_nets [$net getName]] && [dict get $start_nets [$net getName]] eq [net_pins $net]} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {[llength $loads] <= $max_fanout || [llength [$net getBTerms]] > 0} continue
+    set loads [lsort -command {apply {{a b} { expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]} }}} $loads]
+    set groups [expr {([llength $loads] + $max_fanout - 1) / $max_fanout}]
+    for {set group 0} {$group < $groups} {incr group} {
+        set members [lrange $loads [expr {$group * [llength $loads] / $groups}] [expr {($group + 1) * [llength $loads] / $groups - 1}]]
+        set name "[$net getName]_split_$group"
+        set buffer [odb::dbInst_create $block $split_buffer $name]
+        set branch [odb::dbNet_create $block $name]
+        foreach iterm $members {
+            $iterm disconnect
+            $iterm connect $branch
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $branch
+        lassign [[[lindex $members [expr {[llength $members] / 2}]] getInst] getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr splits
+    }
+}
+puts "flow: $splits buffers split changed nets over a fanout of $max_fanout"
+
 # Sort the cells into kept, resized, added and removed
 set kept {}
 set resized {}

@@ -17,8 +17,10 @@ proc register_net {name} {
     return [[[dict get $::registers $name] findITerm Q] getNet]
 }
 
+# Add a gate named after its output
+# The cell takes the suffix _gate, since sign-off's netlist reader refuses a cell and a net of one name.
 proc add_gate {master name pins} {
-    set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+    set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] ${name}_gate]
     dict for {pin net} $pins {
         if {[llength $net] == 1 && [string match eco2_* $net]} {
             set found [$::block findNet $net]

@@ -44,7 +44,8 @@ if {[info exists ::env(FLOW_ECO_EDITS)]} {
 
 # Split the loads of changed nets over the fanout limit
 # The netlist step can hang a whole group of loads on one new gate. Liberty's limit is 8, and each buffer here
-# takes a run of loads sorted by place.
+# takes a run of loads sorted by place. Cells and nets never share a name, because sign-off's netlist reader
+# refuses that.
 set max_fanout 8
 set split_buffer [[ord::get_db] findMaster sg13g2_buf_2]
 set splits 0
@@ -60,7 +61,7 @@ foreach net [$block getNets] {
     for {set group 0} {$group < $groups} {incr group} {
         set members [lrange $loads [expr {$group * [llength $loads] / $groups}] [expr {($group + 1) * [llength $loads] / $groups - 1}]]
         set name "[$net getName]_split_$group"
-        set buffer [odb::dbInst_create $block $split_buffer $name]
+        set buffer [odb::dbInst_create $block $split_buffer ${name}_buffer]
         set branch [odb::dbNet_create $block $name]
         foreach iterm $members {
             $iterm disconnect

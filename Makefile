@@ -291,7 +291,7 @@ equivalence-eco2: eco2
 	@$(call prove_equal,$(ECO2)/equivalence,$(ECO2)/synth,$(ECO2)/final/match_finder.v)
 
 # Sign-off of each revision, the checks that follow an ECO
-ECO_CHECKS ?= design,bench,equiv,rtl,frozen,goals,slack,electrical,routing
+ECO_CHECKS ?= design,bench,equiv,rtl,frozen,placement,goals,slack,electrical,routing
 
 signoff-eco1: eco1
 	signoff run signoff/match_finder_eco1.toml --only $(ECO_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/eco1

@@ -96,6 +96,15 @@ Each row is a run that decided something. The records beside this table give the
      - 0
      - 0
      - 53,192 cells synthesized, 66,477 placed and routed, die 5.363 mm2
+   * - 009
+     - ECO 1 and ECO 2 on the routed base of fcad4e5
+     - GDS, sign-off's ECO subset
+     - +0.193 (sign-off, both)
+     - 0
+     - +0.104
+     - 0
+     - 0
+     - ECO 1 39 cells added and 10 removed, ECO 2 8 added, none moved
 
 The full sign-off of run M3 (commit f5bfc67, 47 minutes) passed 28 checks and failed ``crossings`` (no crossing was listed) and ``record`` (no ``runs/signoff.csv`` yet). Its figures: power 115 mW in the workload (49.5 mW of it in the macros), static IR drop 0.96 mV fed at every TopMetal1 pin, coverage 99.2% of lines and 97.8% of branches, mutants 27 of 30 and 17 of 20, DRC and LVS clean.
 

@@ -1,0 +1,122 @@
+The two late changes as ECOs on the routed base
+===============================================
+
+Both late changes of the statement of work are now revisions of the routed base, each with its own layout,
+equivalence proof and sign-off configuration. ECO 1 forces a scrub slot after 256 refused cycles and ranks a
+pending rebuild above scrub on the search port. ECO 2 asks 5 bytes of a match more than 4096 back. The base
+was rebuilt with ``make route THREADS=4`` from commit fcad4e5 (its RTL and stage scripts are unchanged), and
+``make eco`` builds both revisions from it in under two minutes. Build folder: ``build/`` linked to
+``/var/cache/match_finder/wt-eco``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (slow corner unless named)
+     - base
+     - ECO 1
+     - ECO 2
+   * - cells added, removed, resized (sign-off's frozen check)
+     - 
+     - 39, 10, 0
+     - 8, 0, 0
+   * - kept cells moved
+     - 
+     - 0
+     - 0
+   * - nets rerouted (sign-off's frozen check)
+     - 
+     - 112
+     - 39
+   * - flow setup, hold after routing (hold at the fast corner)
+     - +0.175, +0.105 ns
+     - +0.146, +0.106 ns
+     - +0.146, +0.106 ns
+   * - sign-off setup, hold
+     - not run on this build (+0.277, +0.104 ns in run record 008)
+     - +0.193, +0.104 ns
+     - +0.193, +0.104 ns
+   * - router markers
+     - 0
+     - 0
+     - 0
+   * - equivalence with the patched RTL (``make equivalence-eco1``, ``-eco2``)
+     - 
+     - proved, both jobs exit 0
+     - proved, both jobs exit 0
+
+How each revision is made
+-------------------------
+
+Each patch in ``eco/`` is applied with ``patch -p1`` to a copy of ``rtl/`` and ``tb/`` under the revision's
+build folder, ECO 2 on top of ECO 1, and a copy of the design description names the patched files. The copy
+is synthesized with the project's script, as the base is. The ECO stage (``flow/eco.tcl``) reads the start
+layout, takes the fill out, opens an incremental global route, brings the netlist in, locks every kept cell,
+legalizes the rest, takes the wires off every net whose pins changed, routes those nets globally and in
+detail, and fills the rows again. Macros, pins, the power grid and the clock tree are left alone, and sign-off's
+frozen check confirms it.
+
+ECO 1 gives the synthesized netlist to the layout tool's netlist step (``tools/hooks/eco_netlist.tcl``). That
+step refuses to change a net under ``dont_touch``, such as the ``scan_in`` port nets, so the new netlist first
+takes the base's scan swap and the base's chains, read flop by flop from the routed base through its buffers,
+delay cells and inverter pairs. A check run with the base's own netlist changed nothing (0 cells, 0 nets).
+ECO 1 brought 34 cells and removed 10. It paired every register by name and changed none, so every flip-flop
+kept its chain place.
+
+Two faults showed on the way. The netlist step put a new XNOR of the refusal compare 125 um from its loads, and
+setup fell to -1.676 ns on a 0.162 pF wire. Each added cell is now pulled to the median of the pins it
+connects before legalization, which gave +0.140 ns. Sign-off's electrical check then failed on fanout: one new
+inverter drove 24 loads (the new scrub select) and a kept gate 16, against Liberty's limit of 8::
+
+    fail fanout/func/slow_1p08V_125C: 2 pins over; worst eco42512/Y 24 (at most 8), _065990_/X 16 (at most 8)
+
+The stage now splits every changed net over a fanout of 8 with buffers on runs of loads sorted by place. Five
+buffers mended both nets, and setup rose to +0.146 ns.
+
+ECO 2 could not go the same way. On the synthesized netlist the netlist step added 229 cells (over 40 of them
+XNOR gates) and removed 44, over the limit of 150, and setup was -0.946 ns. Given the start netlist with the
+change patched in, it added only 5 cells, but it took the new "distance over 4096" term from a ripple chain of
+ten gates on the distance bits, and setup was -0.719 ns. ECO 2 is therefore made by edits (``eco/eco2_min_length.tcl``):
+``eco/eco2_min_length.py`` finds the net of the TOKEN stage's match flag in the start netlist by its function
+(``token_start ? token_length >= 4 : token_active``, 256 random cycles), and eight gates clear it for a
+4-byte start more than 4096 back. Both equivalence jobs prove the result equal to the patched RTL, so no other
+copy of the flag was missed.
+
+Sign-off
+--------
+
+``make signoff-eco1`` and ``make signoff-eco2`` run design, bench, equiv, rtl, frozen, goals, slack,
+electrical and routing into ``build/signoff/eco1`` and ``build/signoff/eco2``. The bench runs on the patched
+RTL and bench, through the revision's own design description.
+
+Each run passed design, bench (16 of 16), equiv, rtl (7 of 7, by proof), frozen (7 of 7), slack (36 of 36),
+electrical (19 of 19) and routing (6 of 6), and failed only ``goals``, because the locked goal on the die area
+needs the placement check, which the subset left out::
+
+    PASS  rtl          7 of 7 items passed, 713 s
+    ERROR goals        4 of 5 items passed, 0 s
+            error die_area_um2: this run measured no figure die_area_um2; ...
+
+The targets now run ``placement`` too. A second run of bench, frozen, placement and goals on each revision
+(``--out build/signoff/eco1_goals`` and ``eco2_goals``) passed all four, goals 5 of 5, with
+``SIGNOFF PARTIAL``. The whole target subset with ``placement`` in it was not run again.
+
+The bench patches change the forced run, because the base bench read 31 stall cycles against 32 forced slots
+with a threshold of 256: a slot came while the output was held, where no stall is counted. The run now reads
+the count just after its first counted slot, and bounds the closest gap from above too (512 cycles), so that
+it fails on the base's threshold (closest 1,033 cycles). The patched bench failed on the unpatched RTL of each
+revision, in ``forced`` and in ``long_matches``, and passed all twelve runs on its own, in the simulator and in
+sign-off's bench. The scan shift check (``make check-scan`` with ``CHECK_FINAL`` set) passed on both final
+netlists, 7,422 flip-flops in 16 chains.
+
+Not checked
+-----------
+
+- No full sign-off was run on either revision. DRC, LVS, antenna, power, IR drop, gate simulation,
+  coverage, mutants, crossings, structure and the clock checks are left to it. The routed check
+  (``make check-routed``) and the clock-tree and power scripts were not run on the revisions.
+- No bench run shows the new rank of rebuild over scrub at the ports. A forced slot while the input is idle
+  during a rebuild scan would show it, and no test makes one.
+- ECO 2's edits hold for this start netlist only: the match flag is found by its function, but the gates that
+  clear it are written for this change. A new flip-flop in an ECO stops the netlist step, because the stage
+  has no rule for its chain place. Neither revision needed one.
+- The figures of ECO 2 are against ECO 1. Against the base the two add 47 cells.

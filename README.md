@@ -42,7 +42,7 @@ Open:
 - The IR drop was computed with the supply fed at every TopMetal1 pin of the block. The specification assumes feeds only at the chip grid's TopMetal2 crossings every 200 um; that run has not been made.
 - The memory-protocol models found cases that have no bench test yet (`collision_scrub_invalidate_insert`, `collision_scrub_writeback_rebuild`, `collision_rebuild_write_insert`, `rebuild_starved_by_search`; see the design review). A queued rebuild has no bound on its wait for an idle search port.
 - Six mutants survive: five registers whose missing reset cannot be seen at the ports, and one collision path (`u_window.collision_early`) that no planned test can reach. Both mutant bars are met.
-- The two late changes (forced-slot threshold 256 and rebuild ahead of scrub; five-byte minimum beyond 4 KB) and their equivalence proofs are not started, and the RTL is not yet declared frozen.
+- The two late changes (forced-slot threshold 256 and rebuild ahead of scrub; five-byte minimum beyond 4 KB) are ECO revisions of the routed base, each proved equal to its patched RTL and run through the ECO subset of sign-off (run record 009). Neither has had a full sign-off run, and no bench run shows the new rank of rebuild over scrub at the ports.
 
 Closed: specification, interface, design review, memory-protocol models (`make model`), reference model and bench (12 runs, all passing), the full RTL at `LANES = 8`, constraints for `func` and `shift`, the flow from synthesis to GDS with scan and clock gating, the own sign-off scripts, and CI.
 
@@ -63,6 +63,9 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks, 
 | `make model` | the Murphi models of the memory protocol (outside CI; needs the `rumur` package) |
 | `make signoff` | the full sign-off on the routed layout and the own checks (outside CI, about an hour) |
 | `make checks`, `make checks-cases` | the own checks, and each of them failing on its bad input |
+| `make eco1`, `make eco2`, `make eco` | the ECO revisions on the routed base, into `build/eco1/` and `build/eco2/` (ECO 2 on ECO 1) |
+| `make equivalence-eco1`, `make equivalence-eco2` | the equivalence of each revision's final netlist with its patched RTL |
+| `make signoff-eco1`, `make signoff-eco2` | the sign-off checks that follow an ECO, on each revision (outside CI, about 15 minutes each) |
 
 `build/` should be a link to a folder outside the checkout (for example under `/var/cache`). Every stage reruns when the content of its inputs changes.
 

@@ -39,7 +39,7 @@ The base revision's layout, built from commit 9c3abae, gave **SIGNOFF PASS** in 
 The RTL is frozen at commit cdec83f. From then on an RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
 Open:
-- The two late changes (forced-slot threshold 256 with rebuild ahead of scrub, and the five-byte minimum beyond 4 KB), their sign-off and equivalence proofs.
+- The two late changes (forced-slot threshold 256 and rebuild ahead of scrub; five-byte minimum beyond 4 KB) are ECO revisions of the routed base, each proved equal to its patched RTL and run through the ECO subset of sign-off (run record 009). Neither has had a full sign-off run, and no bench run shows the new rank of rebuild over scrub at the ports.
 - The four memory-protocol cases of the design review (L3 to L5) are bench phases now, but `collision_scrub_writeback_rebuild` reaches only the re-read of a queued bucket a pass later, not a rebuild write between that read and its write-back, which the ports cannot place. That order is covered by the messages model alone. A queued rebuild still has no bound on its wait for an idle search port, and `rebuild_starved_by_search` shows the wait. Two phases are aimed by this revision's pipeline depths and arbitration order, and `collision_scrub_writeback_rebuild` must be redone with the late change that ranks the rebuild read first (see the testbench description, Limits of the bench).
 - The change of `scan_en` between shift and capture is not timed in either mode (design review G4).
 - Weaknesses seen while writing the bench, by reading and with a monitor outside the bench, not tested: the rebuild engine takes any write to a bucket as a conflict, the scrubber's own write-back included, and then skips the bucket; a rebuild scan that is starved for more than about 16 words reads rows that have since been overwritten and pairs them with old word numbers, which can only cost compression because those entries are out of reach; `REBUILDS_DONE` counts skipped buckets as done. The `collision` run finds no check-macro collision within 40 frames with `+seed=11` (the bench's seeds pass).
@@ -66,6 +66,9 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks, 
 | `make model` | the Murphi models of the memory protocol (outside CI; needs the `rumur` package) |
 | `make signoff` | the full sign-off on the routed layout and the own checks (outside CI, about an hour) |
 | `make checks`, `make checks-cases` | the own checks, and each of them failing on its bad input |
+| `make eco1`, `make eco2`, `make eco` | the ECO revisions on the routed base, into `build/eco1/` and `build/eco2/` (ECO 2 on ECO 1) |
+| `make equivalence-eco1`, `make equivalence-eco2` | the equivalence of each revision's final netlist with its patched RTL |
+| `make signoff-eco1`, `make signoff-eco2` | the sign-off checks that follow an ECO, on each revision (outside CI, about 15 minutes each) |
 
 `build/` should be a link to a folder outside the checkout (for example under `/var/cache`). Every stage reruns when the content of its inputs changes.
 

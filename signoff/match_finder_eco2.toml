@@ -1,4 +1,4 @@
-include = ["signoff/match_finder.limits.toml", "signoff/match_finder_eco.toml"]
+include = ["signoff/match_finder.limits.toml", "signoff/match_finder_common.toml"]
 design = "build/eco2/design.json"
 
 [files]

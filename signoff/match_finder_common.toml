@@ -1,4 +1,4 @@
-# Match finder ECO revisions: what both share with the base
+# Match finder: what the base and the ECO revisions share
 
 [[mode]]
 name = "func"

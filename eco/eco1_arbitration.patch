@@ -30,7 +30,7 @@ index 93999e2..b09a978 100644
  
  endmodule
 diff --git a/tb/README.rst b/tb/README.rst
-index eba163a..24f5e03 100644
+index 0bacd73..806f146 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -63,7 +63,7 @@ Runs
@@ -40,10 +40,28 @@ index eba163a..24f5e03 100644
 -     - exact tokens, stall cycles equal to ``FORCED_SLOTS``, slots at least 1,025 cycles apart, at least one forced slot for each busy bank
 +     - exact tokens, stall cycles equal to ``FORCED_SLOTS``, slots at least 257 and at most 512 cycles apart at the closest, at least one forced slot for each busy bank
     * - ``collision``
-      - random and periodic frames with ``SCRUB_INTERVAL`` at 1
-      - exact tokens, clean counters, at least one collision on each macro size
+      - random and periodic frames with ``SCRUB_INTERVAL`` at 1, then the phases ``collision_scrub_invalidate_insert`` and ``collision_scrub_writeback_rebuild`` (see the memory protocol cases below)
+      - exact tokens, clean counters, at least one collision on each macro size, and the counts of each phase
+@@ -104,7 +104,7 @@ Two phases need the scrubber at a known step. They write ``CTRL`` to 0 and reset
+    * - ``collision_scrub_writeback_rebuild``
+      - ``collision``
+      - An injection of one bit is armed for the invalidating write. Words of one repeated byte that hashes to bank 7, with an idle cycle after every ninth word, hold the search port. The scrubber waits on a window step whenever a free cycle reaches the search port, so it takes every one, and the rebuild engine gets none while the scrubber goes once round all memories (about 10,250 cycles).
+-     - ``HASH_CORRECTED`` rises while ``STATUS`` still shows the rebuild busy and ``REBUILDS_DONE`` is 0, so the scrubber read the invalid entry again, with its single error, before any rebuild write. The rebuild finishes once the input stops.
++     - In the ECO 1 revision, which ranks the rebuild read above the scrub read, the rebuild takes the free cycles instead: ``REBUILDS_DONE`` rises while ``HASH_CORRECTED`` is still 0, so the rebuild finished before the scrubber's next pass reached the bucket.
+    * - ``rebuild_starved_by_search``
+      - ``hash_errors``
+      - A bucket invalidated by the scrubber at the head of a frame, then 900 identical words, which continue one match with a search read in every cycle, with scrubbing off.
+@@ -123,7 +123,7 @@ Frames are kept under 64 KB, because the model takes the distance of a hash entr
+ 
+ The rebuild on the busy bank assumes that the scan ends within the 700 words sent after it starts. Those words have no matches, so the search port is free in every cycle and the 504 reads fit with about 200 cycles to spare. A rebuild that is slower than that fails the test. The rebuild under matches starts its words as soon as ``STATUS`` shows the rebuild, and it only exercises the contention if the scan is still running by then.
+ 
+-The memory protocol phases are aimed by the pipeline depths and the arbitration order of this revision, which no port shows. Each checks a count that fails when its aim is lost, rather than passing without the case: ``collision_scrub_invalidate_insert`` reads ``HASH_UNCORRECTABLE`` at 1 if the scrub read and the probe's lookup no longer overlap, and ``collision_scrub_writeback_rebuild`` fails if the rebuild finishes first, which it will once the late change ranks the rebuild read ahead of the scrub read.
++The memory protocol phases are aimed by the pipeline depths and the arbitration order of this revision, which no port shows. Each checks a count that fails when its aim is lost, rather than passing without the case: ``collision_scrub_invalidate_insert`` reads ``HASH_UNCORRECTABLE`` at 1 if the scrub read and the probe's lookup no longer overlap, and ``collision_scrub_writeback_rebuild`` fails in this revision if the scrubber reads the bucket before the rebuild finishes, which the base's order of scrub ahead of rebuild gives.
+ 
+ ``collision_scrub_writeback_rebuild`` reaches only the state that its case starts from, not the case. The case needs the rebuild write to land between the scrubber's second read of the bucket and its write-back, which follows the read within a few cycles. The phase cannot place the rebuild write in those cycles, and the ports cannot show where it fell. They cannot show either whether the rebuild then wrote the bucket or skipped it, because ``REBUILDS_DONE`` counts both. By the design's rule the rebuild skips it, since the write-back reached the bucket after the scan began. The bucket's content is also invisible in the tokens, because a rebuild that waits for a whole pass takes a position that lies far more than D_max behind every later word.
+ 
 diff --git a/tb/tb_match_finder.sv b/tb/tb_match_finder.sv
-index c208948..539a258 100644
+index 5efe3ea..921fde7 100644
 --- a/tb/tb_match_finder.sv
 +++ b/tb/tb_match_finder.sv
 @@ -8,7 +8,7 @@ module tb_match_finder;
@@ -55,8 +73,44 @@ index c208948..539a258 100644
    localparam int FRAME_END_LATENCY = 32;
    localparam int APB_TIMEOUT = 4000;
  
+diff --git a/tb/tb_tests_protocol.svh b/tb/tb_tests_protocol.svh
+index c9384e9..2743449 100644
+--- a/tb/tb_tests_protocol.svh
++++ b/tb/tb_tests_protocol.svh
+@@ -258,25 +258,25 @@
+         wait_injected();
+         wait_rebuild_start();
+         reg_expect(HASH_UNCORRECTABLE, 1, " (HASH_UNCORRECTABLE after the invalidation)");
++        // With the rebuild ranked above scrub, the rebuild takes the idle cycles and ends before the scrubber's
++        // next pass reaches the bucket.
+         from = cycle;
+         do begin
+           repeat (200) @(posedge clk);
+-          reg_read(REBUILDS_DONE, value);
+-          if (value != 0) fail("the rebuild finished before the scrubber read its bucket again");
+           reg_read(HASH_CORRECTED, value);
+-          if (cycle - from > 2 * PASS_WAIT) fail("the scrubber did not read the invalidated bucket again");
++          if (value != 0) fail("the scrubber read the bucket again before the rebuild finished");
++          reg_read(REBUILDS_DONE, value);
++          if (cycle - from > 2 * PASS_WAIT) fail("the rebuild did not finish within two scrub passes");
+         end while (value == 0);
+         reg_read(STATUS, status);
+-        note($sformatf("single error in the invalid entry found %0d cycles after the invalidation, STATUS %08h",
++        note($sformatf("rebuild done %0d cycles after the invalidation, ahead of the scrubber, STATUS %08h",
+                        cycle - from, status));
+-        if (status[2:1] == 0) fail("the rebuild engine was idle when the scrubber read its bucket again");
+         reread = 1;
+       end
+     join
+     drain();
+ 
+     wait_rebuild_idle(1);
+-    reg_expect(HASH_CORRECTED, 1, " (HASH_CORRECTED)");
+     reg_expect(HASH_UNCORRECTABLE, 1, " (HASH_UNCORRECTABLE)");
+     report_progress("collision_scrub_writeback_rebuild");
+   endtask
 diff --git a/tb/tb_tests_stream.svh b/tb/tb_tests_stream.svh
-index 0fb8993..7fafd28 100644
+index 5217d8c..95719ac 100644
 --- a/tb/tb_tests_stream.svh
 +++ b/tb/tb_tests_stream.svh
 @@ -297,6 +297,7 @@

@@ -195,15 +195,19 @@ views: $(FINAL)/match_finder.gds
 	@cp $(FINAL)/match_finder.gds $(VIEWS)/match_finder.gds
 	@ls $(VIEWS)
 
-# Full sign-off of the routed layout, which takes most of an hour, then the own checks
-# Both run whatever the other gives, and the target fails if either fails.
-signoff: route
+# Full sign-off of the base and of the revision with both ECOs, each followed by the own checks
+# Each step runs whatever the others give, and the target fails if any of them fails. It takes about two hours.
+signoff: route eco
 	@status=0; signoff run signoff/match_finder.toml || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; exit $$status
+	$(MAKE) --no-print-directory checks || status=1; \
+	signoff run signoff/match_finder_eco2.toml || status=1; \
+	$(MAKE) --no-print-directory checks CHECK_FINAL=$(ECO2)/final DESIGN=$(ECO2)/design.json CHECKS=$(BUILD)/checks_eco2 \
+	  || status=1; \
+	exit $$status
 
 # Continuous integration
 # Every step runs whatever the ones before gave, and the target fails if any of them failed.
-CI_STEPS := ci-bench route early check-floorplan check-floorplan-bad check-routed equivalence
+CI_STEPS := ci-bench route early check-floorplan check-floorplan-bad check-routed equivalence eco equivalence-eco1 equivalence-eco2
 
 ci:
 	@passed=0; failed=0; for step in $(CI_STEPS); do \

@@ -54,7 +54,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks, the flow at full size through routing and GDS, the early constraint checks on the placed layout, the floorplan check and its failing case, a routed check against `signoff/pending`, and the equivalence of the final netlist with the RTL, and ends with `ci: N passed, N failed`. It takes about 15 minutes on 4 threads. The project needs these tools on the machine: the `signoff` command (the project's sign-off), Verilator, OpenROAD, KLayout, Python 3 and GNU make, plus the synthesis, layout, simulation and equivalence tools listed with their versions in [tools/README.rst](tools/README.rst). Only `SIGNOFF PASS` from `signoff run signoff/match_finder.toml` counts as signed off.
+It runs the sign-off command's lock, design, bench, coverage and mutant checks, the flow at full size through routing and GDS, the early constraint checks on the placed layout, the floorplan check and its failing case, a routed check against `signoff/pending`, the equivalence of the final netlist with the RTL, and both ECO revisions with the equivalence of each with its patched RTL, and ends with `ci: N passed, N failed`. It takes about 25 minutes on 4 threads from an empty build folder. The project needs these tools on the machine: the `signoff` command (the project's sign-off), Verilator, OpenROAD, KLayout, Python 3 and GNU make, plus the synthesis, layout, simulation and equivalence tools listed with their versions in [tools/README.rst](tools/README.rst). Only `SIGNOFF PASS` from `signoff run signoff/match_finder.toml` counts as signed off.
 
 | command | what it does |
 |---|---|
@@ -64,7 +64,7 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks, 
 | `make check-floorplan` | utilization, halos, pin sides, macro rows, chains and layers of the placed layout |
 | `make views` | the hand-off views into `build/views/`: GDS, abstract LEF, netlist, function-mode SDC, and a Liberty timing model and SPEF for the slow, typical and fast corners, each corner in a session of its own |
 | `make model` | the Murphi models of the memory protocol (outside CI; needs the `rumur` package) |
-| `make signoff` | the full sign-off on the routed layout and the own checks (outside CI, about an hour) |
+| `make signoff` | the full sign-off of the base and of the revision with both ECOs, each followed by the own checks (outside CI, about two hours) |
 | `make checks`, `make checks-cases` | the own checks, and each of them failing on its bad input |
 | `make eco1`, `make eco2`, `make eco` | the ECO revisions on the routed base, into `build/eco1/` and `build/eco2/` (ECO 2 on ECO 1) |
 | `make equivalence-eco1`, `make equivalence-eco2` | the equivalence of each revision's final netlist with its patched RTL |

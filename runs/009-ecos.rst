@@ -108,14 +108,68 @@ revision, in ``forced`` and in ``long_matches``, and passed all twelve runs on i
 sign-off's bench. The scan shift check (``make check-scan`` with ``CHECK_FINAL`` set) passed on both final
 netlists, 7,422 flip-flops in 16 chains.
 
+Full sign-off of the revision with both ECOs
+--------------------------------------------
+
+The bench of the base gained the memory-protocol phases after these patches were written. The ECO 1 patch no
+longer applied without fuzz, and in the ECO 1 revision ``collision_scrub_writeback_rebuild`` failed as its
+description said it would::
+
+    fail run/test=collision,seed=5: BENCH FAIL ... collision: the rebuild finished before the scrubber read its bucket again
+
+The patch was made again against the merged bench (commit 87ad788), and in the ECO revisions the phase now
+checks the opposite order: ``REBUILDS_DONE`` must rise while ``HASH_CORRECTED`` is still 0. This is the first
+bench run that shows the new rank of rebuild over scrub at the ports, and it fails on the base's order. The
+synthesized netlists did not change, so neither layout did.
+
+``signoff run signoff/match_finder_eco2.toml --record`` on that build gave **SIGNOFF PASS** with 30 checks in
+67 minutes (summary in ``runs/reports/signoff_full_eco2_87ad788.txt``, figures in ``runs/signoff.csv``)::
+
+    PASS  frozen       7 of 7 items passed, 412 s
+    PASS  drc          3 of 3 items passed, 3991 s
+    SIGNOFF PASS match_finder_eco2: 30 passed; not applicable: rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - base (run record 008)
+     - both ECOs
+   * - sign-off setup, func slow
+     - +0.277 ns
+     - +0.193 ns
+   * - sign-off hold, fast
+     - +0.104 ns
+     - +0.104 ns
+   * - cells added, moved (against ECO 1), frozen items
+     - 
+     - 8, 0, 7 of 7 unchanged
+   * - IR drop, VDD and VSS
+     - 0.069%, 0.074%
+     - 0.069%, 0.074%
+   * - bytes per cycle, stalls, forced slots
+     - 7.996, 10, 10
+     - 7.981, 50, 50
+   * - coverage, lines and branches
+     - 99.2%, 98.1%
+     - 99.2%, 98.1%
+   * - mutants (bars 26 of 30, 14 of 20)
+     - 28, 18
+     - 26, 18
+   * - idle power, clk skew and insertion (``make checks``)
+     - 12.2%, 0.160 ns, 2.123 ns
+     - 12.2%, 0.159 ns, 2.123 ns
+
+The own checks (``make checks`` with ``CHECK_FINAL=build/eco2/final`` and the revision's design description)
+passed too: scan shift through 16 chains of 7,422 flip-flops, no unknown control output of the patched RTL
+after reset, no TopMetal2 shape. The mutant score of the revision meets its bar of 26 with nothing to spare.
+
 Not checked
 -----------
 
-- No full sign-off was run on either revision. DRC, LVS, antenna, power, IR drop, gate simulation,
-  coverage, mutants, crossings, structure and the clock checks are left to it. The routed check
-  (``make check-routed``) and the clock-tree and power scripts were not run on the revisions.
-- No bench run shows the new rank of rebuild over scrub at the ports. A forced slot while the input is idle
-  during a rebuild scan would show it, and no test makes one.
+- ECO 1 alone had only the ECO subset of sign-off, not a full run. The revision with both ECOs had the full run.
+- The ECO netlist step repeats the base's scan swap and port lookup, because the base's stage scripts stay as
+  they were at the freeze.
 - ECO 2's edits hold for this start netlist only: the match flag is found by its function, but the gates that
   clear it are written for this change. A new flip-flop in an ECO stops the netlist step, because the stage
   has no rule for its chain place. Neither revision needed one.

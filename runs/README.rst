@@ -105,6 +105,15 @@ Each row is a run that decided something. The records beside this table give the
      - 0
      - 0
      - ECO 1 39 cells added and 10 removed, ECO 2 8 added, none moved
+   * - 008, 009
+     - full sign-off of the base (9c3abae) and of both ECOs (87ad788)
+     - GDS, full sign-off, SIGNOFF PASS for each
+     - +0.277 base, +0.193 ECOs
+     - 0
+     - +0.104
+     - 0
+     - 0
+     - as 008 and 009
 
 The full sign-off of run M3 (commit f5bfc67, 47 minutes) passed 28 checks and failed ``crossings`` (no crossing was listed) and ``record`` (no ``runs/signoff.csv`` yet). Its figures: power 115 mW in the workload (49.5 mW of it in the macros), static IR drop 0.96 mV fed at every TopMetal1 pin, coverage 99.2% of lines and 97.8% of branches, mutants 27 of 30 and 17 of 20, DRC and LVS clean.
 

@@ -30,23 +30,36 @@ Figures come from the layout built from commit 9c3abae, with the full sign-off r
 | equivalence, final netlist to RTL | proved | proved in two steps (`make equivalence`) | yes |
 | coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.2% and 98.1%; 28 of 30, 18 of 20 | yes |
 
+The revision with both ECOs (forced scrub slot after 256 refusals with rebuild ranked above scrub, and five bytes for matches more than 4 KB back) was built on that routed base from commit 87ad788 and meets the same targets: its full sign-off (`signoff run signoff/match_finder_eco2.toml --record`, 67 minutes, summary in `runs/reports/signoff_full_eco2_87ad788.txt`) and `make checks` on it give these figures where they differ.
+
+| target | required | measured, both ECOs | met |
+|---|---|---|---|
+| setup slack (func, slow), hold (fast) | >= 0 | +0.193 ns, +0.104 ns | yes |
+| frozen base: ports, pins, outline, clock tree, TopMetal1 and TopMetal2 | unchanged | 7 of 7 unchanged | yes |
+| cells added, moved, per ECO | <= 150, <= 500 | ECO 1: 39 added, 10 removed, 0 moved; ECO 2: 8 added, 0 moved | yes |
+| equivalence with the patched RTL | proved | proved for each revision (`make equivalence-eco1`, `-eco2`) | yes |
+| sustained throughput, unforced stalls | >= 7.96, 0 | 7.981 (50 stalls, 50 forced slots), 0 | yes |
+| idle power, clk skew | <= 15%, <= 0.35 ns | 12.2%, 0.159 ns | yes |
+| mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | yes |
+
 The synthesized netlist holds 53,192 cells (7,422 flip-flops, 0.798 mm2 of cells, 0.906 mm2 with scan flip-flops) at `LANES = 8`, the largest value the architecture allows, about half the 100,000 cells that were planned. The routed layout holds 66,477 cells (1.013 mm2), 32.9% of the core's rows.
 
 ## Status
 
-The base revision's layout, built from commit 9c3abae, gave **SIGNOFF PASS** in the full sign-off (29 checks, recorded in `runs/signoff.csv`), and the own scripts of `make checks` pass (TopMetal2, scan shift, reset X check, clock-tree figures in both modes at both corners, idle power). Those scripts ran on the same build, not from a clean checkout through `make signoff`. The two late changes are not yet delivered, so the work as a whole is not signed off. [signoff/pending](signoff/pending) has no open row.
+Both revisions pass sign-off. The base's layout, built from commit 9c3abae, gave **SIGNOFF PASS** in the full sign-off (29 checks), and the revision with both ECOs, built from commit 87ad788, gave **SIGNOFF PASS** (30 checks, the frozen-base check included); both runs are recorded in `runs/signoff.csv`. The own scripts of `make checks` pass on each (TopMetal2, scan shift, reset X check, clock-tree figures in both modes at both corners, idle power). Each sign-off and its scripts ran on the build that `make` made from the commit named, one after the other, and not as one `make signoff` from a clean checkout. [signoff/pending](signoff/pending) has no open row.
 
 The RTL is frozen at commit cdec83f. From then on an RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
 Open:
-- The two late changes (forced-slot threshold 256 and rebuild ahead of scrub; five-byte minimum beyond 4 KB) are ECO revisions of the routed base, each proved equal to its patched RTL and run through the ECO subset of sign-off (run record 009). Neither has had a full sign-off run, and no bench run shows the new rank of rebuild over scrub at the ports.
-- The four memory-protocol cases of the design review (L3 to L5) are bench phases now, but `collision_scrub_writeback_rebuild` reaches only the re-read of a queued bucket a pass later, not a rebuild write between that read and its write-back, which the ports cannot place. That order is covered by the messages model alone. A queued rebuild still has no bound on its wait for an idle search port, and `rebuild_starved_by_search` shows the wait. Two phases are aimed by this revision's pipeline depths and arbitration order, and `collision_scrub_writeback_rebuild` must be redone with the late change that ranks the rebuild read first (see the testbench description, Limits of the bench).
+- ECO 1 alone had the ECO subset of sign-off (design, bench, equivalence, frozen, placement, goals, slack, electrical, routing), not a full run; the revision with both ECOs had the full run. ECO 2 is made by gate edits that hold for this start netlist only (run record 009).
+- The four memory-protocol cases of the design review (L3 to L5) are bench phases now, but `collision_scrub_writeback_rebuild` reaches only the re-read of a queued bucket a pass later, not a rebuild write between that read and its write-back, which the ports cannot place. That order is covered by the messages model alone. A queued rebuild still has no bound on its wait for an idle search port, and `rebuild_starved_by_search` shows the wait. Two phases are aimed by this revision's pipeline depths and arbitration order; in the ECO revisions `collision_scrub_writeback_rebuild` checks the opposite order, which shows the new rank of rebuild over scrub at the ports (see the testbench description, Limits of the bench).
 - The change of `scan_en` between shift and capture is not timed in either mode (design review G4).
 - Weaknesses seen while writing the bench, by reading and with a monitor outside the bench, not tested: the rebuild engine takes any write to a bucket as a conflict, the scrubber's own write-back included, and then skips the bucket; a rebuild scan that is starved for more than about 16 words reads rows that have since been overwritten and pairs them with old word numbers, which can only cost compression because those entries are out of reach; `REBUILDS_DONE` counts skipped buckets as done. The `collision` run finds no check-macro collision within 40 frames with `+seed=11` (the bench's seeds pass).
-- Four mutants survive, all registers whose missing reset cannot be seen at the ports (`u_stream_in.window_write_valid`, `u_hash.u_return.truncate_pending`, `u_regs.u_access_handshake.acknowledged`, `u_scrubber.rebuild_push_valid`). Both mutant bars are met.
+- In the revision with both ECOs, two mutants in the changed logic survive: bit 7 of the distance inverted in the compare against 4096 (no test has a match at exactly 4096 back), and the scrub grant stuck high while a rebuild is granted (no test reads a planted window error while a rebuild holds the port). The bar of 26 of 30 is met with nothing to spare.
+- Four mutants survive in the base, all registers whose missing reset cannot be seen at the ports (`u_stream_in.window_write_valid`, `u_hash.u_return.truncate_pending`, `u_regs.u_access_handshake.acknowledged`, `u_scrubber.rebuild_push_valid`). Both mutant bars are met.
 - Synthesis still warns (SV-265) that `test_mode` reaches reset pins through the reset bypass in two ways; the interface requires `test_mode` to change only while both resets are asserted.
 
-Closed: specification, interface, design review (with the review of the clock gates), memory-protocol models (`make model`), reference model and bench (12 runs, all passing in Verilator and in the four-state simulator), the full RTL at `LANES = 8` with nine clock gates, constraints for `func` and `shift`, the flow from synthesis to GDS with scan, clock gating and a clock tree fed through the channel mouths, the own sign-off scripts, the full sign-off of the base, the hand-off views (`make views`), and CI.
+Closed: specification, interface, design review (with the review of the clock gates), memory-protocol models (`make model`), reference model and bench (12 runs, all passing in Verilator and in the four-state simulator), the full RTL at `LANES = 8` with nine clock gates, constraints for `func` and `shift`, the flow from synthesis to GDS with scan, clock gating and a clock tree fed through the channel mouths, the own sign-off scripts, the full sign-off of the base and of the revision with both ECOs, the ECO scripts and patches (`make eco`), the hand-off views (`make views`), and CI.
 
 ## Using the repository
 

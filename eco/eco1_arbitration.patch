@@ -30,7 +30,7 @@ index 93999e2..b09a978 100644
  
  endmodule
 diff --git a/tb/README.rst b/tb/README.rst
-index 0bacd73..806f146 100644
+index 0bacd73..5f644c0 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -63,7 +63,7 @@ Runs
@@ -42,6 +42,24 @@ index 0bacd73..806f146 100644
     * - ``collision``
       - random and periodic frames with ``SCRUB_INTERVAL`` at 1, then the phases ``collision_scrub_invalidate_insert`` and ``collision_scrub_writeback_rebuild`` (see the memory protocol cases below)
       - exact tokens, clean counters, at least one collision on each macro size, and the counts of each phase
+@@ -71,7 +71,7 @@ Runs
+      - single and double errors in hash banks found by lookups and by scrub reads, two rebuilds inside an open frame (one while matches hold the search port, one whose write waits for a busy bank and lands beside a lookup of its bucket), the phases ``rebuild_starved_by_search`` and ``collision_rebuild_write_insert``, eight buckets broken at once
+      - exact tokens while errors are single and through the two rebuilds, then losslessness, with the counters, rebuilds done and dropped, ``STATUS`` and the interrupt bits
+    * - ``window_errors``
+-     - single and double window errors found by search and scrub reads (a search double error in each bank), a single error at every bit of all six window macros, a scrub double error inside an open frame, a double error in a row written ahead of the compare
++     - single and double window errors found by search and scrub reads (a search double error in each bank), a single error at every bit of all six window macros, a scrub double error inside an open frame, a double error in a row written ahead of the compare, then the phase ``window_scrub_behind_rebuild``
+      - as above with ``TRUNCATIONS``, exact tokens from the scrubbed rows and across the truncation, and a double error counted once over two idle passes
+    * - ``registers``
+      - reset values, read and write, refused accesses, the interrupt
+@@ -88,7 +88,7 @@ Memory protocol cases
+ 
+ The memory protocol models found four cases that the design review lists as L3 to L5. Each has a phase of that name in one run, driven through the ports like the rest of the bench, so a phase shows only what tokens, counters and ``STATUS`` can show. The progress lines of a run name each phase as it starts and ends.
+ 
+-Two phases need the scrubber at a known step. They write ``CTRL`` to 0 and reset the ``clk`` domain alone. The APB side keeps ``CTRL`` and sends it again long before the init sweep ends, so the scrubber waits at its first step (hash bank 0, bucket 0) until ``CTRL`` is written to 1. Both put a double error into that bucket with an all-zero word, whose strings all hash there.
++Three phases need the scrubber at a known step. They write ``CTRL`` to 0 and reset the ``clk`` domain alone. The APB side keeps ``CTRL`` and sends it again long before the init sweep ends, so the scrubber waits at its first step (hash bank 0, bucket 0) until ``CTRL`` is written to 1. All three put a double error into that bucket with an all-zero word, whose strings all hash there.
+ 
+ .. list-table::
+    :header-rows: 1
 @@ -104,7 +104,7 @@ Two phases need the scrubber at a known step. They write ``CTRL`` to 0 and reset
     * - ``collision_scrub_writeback_rebuild``
       - ``collision``
@@ -51,7 +69,16 @@ index 0bacd73..806f146 100644
     * - ``rebuild_starved_by_search``
       - ``hash_errors``
       - A bucket invalidated by the scrubber at the head of a frame, then 900 identical words, which continue one match with a search read in every cycle, with scrubbing off.
-@@ -123,7 +123,7 @@ Frames are kept under 64 KB, because the model takes the distance of a hash entr
+@@ -116,6 +116,8 @@ Two phases need the scrubber at a known step. They write ``CTRL`` to 0 and reset
+ 
+ Whether scrubbing is enabled on the ``clk`` side is seen from outside with all-zero payload: bank 0 takes an insert in every cycle, so an enabled scrubber must force a slot within 1,400 words and a disabled one never does.
+ 
++``window_scrub_behind_rebuild`` (in ``window_errors``) gives rows 4 to 19 one single error each, in a frame that keeps off bucket 0. When ``CTRL`` is written to 1, the invalidation of bucket 0 starts the rebuild scan before the scrubber reaches the window, so in this revision every scrub read of the window waits for the scan. ``WINDOW_CORRECTED`` must then reach 16 within 1,500 cycles of the rebuild's end, far less than the 5,120 cycles of a pass. A scrub read granted beside a rebuild read gets the rebuild's row, and the scrubber would pass rows 4 to 19 during the scan and count their errors only one pass later.
++
+ Limits of the bench
+ -------------------
+ 
+@@ -123,7 +125,7 @@ Frames are kept under 64 KB, because the model takes the distance of a hash entr
  
  The rebuild on the busy bank assumes that the scan ends within the 700 words sent after it starts. Those words have no matches, so the search port is free in every cycle and the 504 reads fit with about 200 cycles to spare. A rebuild that is slower than that fails the test. The rebuild under matches starts its words as soon as ``STATUS`` shows the rebuild, and it only exercises the contention if the scan is still running by then.
  
@@ -73,6 +100,70 @@ index 5efe3ea..921fde7 100644
    localparam int FRAME_END_LATENCY = 32;
    localparam int APB_TIMEOUT = 4000;
  
+diff --git a/tb/tb_tests_errors.svh b/tb/tb_tests_errors.svh
+index 992ab31..c2e3be1 100644
+--- a/tb/tb_tests_errors.svh
++++ b/tb/tb_tests_errors.svh
+@@ -338,6 +338,52 @@
+     return 8 + 3 * int'(words_since_reset % 2) + part;
+   endfunction
+ 
++  // Single errors in window rows that the scrubber reaches while a rebuild scan holds the search port.
++  // The scrubber starts at bank 0 bucket 0, whose double error queues the rebuild, so the scan begins
++  // before the scrubber reaches the rows. The scrub reads of the window must wait for the scan and then
++  // read their own rows, so every error is counted well within one pass.
++  task automatic window_scrub_behind_rebuild();
++    localparam int FIRST_ROW = 4;
++    localparam int ERROR_ROWS = 16;
++    localparam int SCRUB_LIMIT = 1500;
++    bit [7:0] bytes [$];
++    bit [31:0] value;
++    int words;
++
++    note("window_scrub_behind_rebuild: the scrubber waits at bank 0 bucket 0");
++    hold_scrubber_at_start();
++    arm(0, 32'h0000_0003);
++    send_word(64'd0, 8'hff, 1);
++    wait_injected();
++
++    // plant one error in each row from FIRST_ROW on, in a frame that keeps off bucket 0
++    clean_words(bytes, FIRST_ROW + ERROR_ROWS + 4, 0, 0);
++    words = bytes.size() / 8;
++    send_words(bytes, 0, FIRST_ROW - 1);
++    for (int row = FIRST_ROW; row < FIRST_ROW + ERROR_ROWS; row++) begin
++      reg_write(INJECT_MASK, 32'h1 << row);
++      reg_write(INJECT_CTRL, 32'h8000_0000 | window_target(row % 2));
++      send_words(bytes, row - 1, 1);
++      wait_injected();
++    end
++    send_words(bytes, FIRST_ROW + ERROR_ROWS - 1, words - FIRST_ROW - ERROR_ROWS + 1, 1);
++    drain();
++    reg_expect(WINDOW_CORRECTED, 0, " (WINDOW_CORRECTED before scrubbing)");
++
++    // scrub, which invalidates bucket 0 and starts the scan at once
++    reg_write(CTRL, 1);
++    wait_rebuild_start();
++    reg_expect(WINDOW_CORRECTED, 0, " (WINDOW_CORRECTED while the rebuild scans)");
++    wait_rebuild_idle(1);
++    wait_count(WINDOW_CORRECTED, ERROR_ROWS, "WINDOW_CORRECTED", SCRUB_LIMIT);
++    hold_count(WINDOW_CORRECTED, ERROR_ROWS, "WINDOW_CORRECTED", 2000);
++    reg_write(CTRL, 0);
++    reg_expect(HASH_UNCORRECTABLE, 1, " (HASH_UNCORRECTABLE)");
++    reg_expect(WINDOW_UNCORRECTABLE, 0, " (WINDOW_UNCORRECTABLE)");
++    reg_expect(TRUNCATIONS, 0, " (TRUNCATIONS)");
++    report_progress("window_scrub_behind_rebuild");
++  endtask
++
+   // Window errors through search and scrub reads, and truncation
+   task automatic test_window_errors();
+     bit [7:0] bytes [$];
+@@ -513,4 +559,6 @@
+     expect_irq('{IRQ_WINDOW_CORRECTED, IRQ_WINDOW_UNCORRECTABLE, IRQ_TRUNCATION, IRQ_INJECTION_DONE});
+     reg_expect(HASH_CORRECTED, 0, " (HASH_CORRECTED)");
+     reg_expect(HASH_UNCORRECTABLE, 0, " (HASH_UNCORRECTABLE)");
++
++    window_scrub_behind_rebuild();
+   endtask
 diff --git a/tb/tb_tests_protocol.svh b/tb/tb_tests_protocol.svh
 index c9384e9..2743449 100644
 --- a/tb/tb_tests_protocol.svh

@@ -164,6 +164,68 @@ The own checks (``make checks`` with ``CHECK_FINAL=build/eco2/final`` and the re
 passed too: scan shift through 16 chains of 7,422 flip-flops, no unknown control output of the patched RTL
 after reset, no TopMetal2 shape. The mutant score of the revision meets its bar of 26 with nothing to spare.
 
+Tests for the two surviving mutants
+-----------------------------------
+
+The mutant check of the full sign-off met its bar of 26 with nothing to spare. Two of its survivors sat
+in the logic that the ECOs changed, and each now has a test in the bench part of its patch. The RTL parts
+of both patches are unchanged, and both patches still apply with ``--fuzz=0``, ECO 2 on top of ECO 1.
+
+Survivor 20 inverts bit 7 of the distance in the 4 KB compare of ``mf_min_length.sv``, so the compare
+sees the distance XOR 128. That changes the minimum only at 4,096 (5 bytes instead of 4) and at 4,224
+(4 bytes instead of 5), and no test had a 4-byte copy at either. ``long_matches`` now sends copies of 5
+and 4 bytes at 3,968, 4,095, 4,096, 4,097, 4,224 and 4,225 bytes. Each copy starts at lane 0 of its
+word, the filler keeps off the bucket of its source, and the 5-byte frame must give a match in the
+model, so the 4-byte frame tests the minimum alone. With the mutant put into a copy of the ECO 2 RTL by
+hand, the run fails at the first 4-byte copy, and with 4,096 left out of the list it fails at 4,224::
+
+    long_matches: first difference at token 49327, word 7767: expected match L=4 d=4096 (800fff), got literal 0d (00000d)
+    long_matches: first difference at token 66164, word 1681: expected literal e3 (0000e3), got match L=4 d=4224 (80107f)
+
+Survivor 22 holds ``scrub_request && !rebuild_request`` at 1 in the scrub grant of
+``mf_search_priority.sv``. The scrubber is then granted beside a rebuild read and takes the rebuild's
+row. The new phase ``window_scrub_behind_rebuild`` at the end of ``window_errors`` holds the scrubber at
+bank 0 bucket 0, gives that bucket a double error and rows 4 to 19 one single error each, then enables
+scrubbing. The invalidation starts the rebuild scan before the scrubber reaches the window. In the ECO
+RTL the scrub reads wait for the scan, and all 16 errors are counted 150 cycles after the rebuild ends.
+With the mutant the scrubber passes the rows during the scan, and the count stays at 0::
+
+    window_errors: REBUILDS_DONE reached 1 after 520 cycles
+    window_errors: WINDOW_CORRECTED is still 0 after 1500 cycles, expected 16
+
+The two phases add 0.7 s to ``long_matches`` and 1.4 s to ``window_errors``, and the twelve runs took
+15.2 s together. ``signoff run signoff/match_finder_eco2.toml --only lock,design,bench,coverage,mutants
+-j 4 --out build/signoff/eco2_mutants`` gave:
+
+::
+
+    PASS  bench        16 of 16 items passed, 288 s
+    PASS  coverage     3 of 3 items passed, 337 s
+    PASS  mutants      2 of 2 items passed, 527 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - full sign-off (commit 87ad788)
+     - with the two tests
+   * - mutants over all modules (bar 26 of 30)
+     - 26
+     - 28, survivors 14 and 28 (a register that is never reset)
+   * - mutants in control logic (bar 14 of 20)
+     - 18
+     - 18, survivors 100 and 107 (a register that is never reset)
+   * - coverage, lines and branches
+     - 99.2%, 98.1%
+     - 99.2%, 98.1%
+
+Mutant 20 is now caught by ``long_matches`` and mutant 22 by ``window_errors``. The bench of the ECO 1
+patch passed all twelve runs on the ECO 1 RTL too (``--only lock,design,bench``, 16 of 16 items), with
+the 16 errors counted 150 cycles after the rebuild there as well. The four survivors left
+are lost resets, which the bench cannot see for the reason given in its limits. The RTL of both
+patches is unchanged, so the layouts, the equivalence proofs and the other checks of sign-off were not
+run again.
+
 Not checked
 -----------
 

@@ -223,8 +223,9 @@ Mutant 20 is now caught by ``long_matches`` and mutant 22 by ``window_errors``. 
 patch passed all twelve runs on the ECO 1 RTL too (``--only lock,design,bench``, 16 of 16 items), with
 the 16 errors counted 150 cycles after the rebuild there as well. The four survivors left
 are lost resets, which the bench cannot see for the reason given in its limits. The RTL of both
-patches is unchanged, so the layouts, the equivalence proofs and the other checks of sign-off were not
-run again.
+patches is unchanged. ``make eco THREADS=4`` synthesized both revisions again from the new patches
+(53,225 cells for ECO 2, as before) and found both layouts up to date, so the equivalence proofs and the
+other checks of sign-off were not run again.
 
 Not checked
 -----------

@@ -40,7 +40,7 @@ The revision with both ECOs (forced scrub slot after 256 refusals with rebuild r
 | equivalence with the patched RTL | proved | proved for each revision (`make equivalence-eco1`, `-eco2`) | yes |
 | sustained throughput, unforced stalls | >= 7.96, 0 | 7.981 (50 stalls, 50 forced slots), 0 | yes |
 | idle power, clk skew | <= 15%, <= 0.35 ns | 12.2%, 0.159 ns | yes |
-| mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | yes |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (26 of 30 in the full sign-off run, before two tests were added; see run record 009) | yes |
 
 The synthesized netlist holds 53,192 cells (7,422 flip-flops, 0.798 mm2 of cells, 0.906 mm2 with scan flip-flops) at `LANES = 8`, the largest value the architecture allows, about half the 100,000 cells that were planned. The routed layout holds 66,477 cells (1.013 mm2), 32.9% of the core's rows.
 
@@ -55,7 +55,7 @@ Open:
 - The four memory-protocol cases of the design review (L3 to L5) are bench phases now, but `collision_scrub_writeback_rebuild` reaches only the re-read of a queued bucket a pass later, not a rebuild write between that read and its write-back, which the ports cannot place. That order is covered by the messages model alone. A queued rebuild still has no bound on its wait for an idle search port, and `rebuild_starved_by_search` shows the wait. Two phases are aimed by this revision's pipeline depths and arbitration order; in the ECO revisions `collision_scrub_writeback_rebuild` checks the opposite order, which shows the new rank of rebuild over scrub at the ports (see the testbench description, Limits of the bench).
 - The change of `scan_en` between shift and capture is not timed in either mode (design review G4).
 - Weaknesses seen while writing the bench, by reading and with a monitor outside the bench, not tested: the rebuild engine takes any write to a bucket as a conflict, the scrubber's own write-back included, and then skips the bucket; a rebuild scan that is starved for more than about 16 words reads rows that have since been overwritten and pairs them with old word numbers, which can only cost compression because those entries are out of reach; `REBUILDS_DONE` counts skipped buckets as done. The `collision` run finds no check-macro collision within 40 frames with `+seed=11` (the bench's seeds pass).
-- In the revision with both ECOs, two mutants in the changed logic survive: bit 7 of the distance inverted in the compare against 4096 (no test has a match at exactly 4096 back), and the scrub grant stuck high while a rebuild is granted (no test reads a planted window error while a rebuild holds the port). The bar of 26 of 30 is met with nothing to spare.
+- In the revision with both ECOs, the full sign-off run left two mutants in the changed logic (bit 7 of the distance in the compare against 4096, and the scrub grant stuck high beside a rebuild grant). The ECO patches now carry a test for each (copies at 3968 to 4225 bytes back in `long_matches`, planted window errors behind a rebuild scan in `window_errors`), both catch their mutant, and the score is 28 of 30; the full run was not repeated.
 - Four mutants survive in the base, all registers whose missing reset cannot be seen at the ports (`u_stream_in.window_write_valid`, `u_hash.u_return.truncate_pending`, `u_regs.u_access_handshake.acknowledged`, `u_scrubber.rebuild_push_valid`). Both mutant bars are met.
 - Synthesis still warns (SV-265) that `test_mode` reaches reset pins through the reset bypass in two ways; the interface requires `test_mode` to change only while both resets are asserted.
 

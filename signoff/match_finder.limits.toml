@@ -3,8 +3,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned size, twice the estimate of about 100,000 cells
-cells = 200000
+# planned size, twice the 53,192 cells synthesized at LANES = 8, the largest lane count
+cells = 110000
 
 # 3% at the cells, of which 2% is this block's and 1% the chip grid's
 [limits]
@@ -73,10 +73,10 @@ output_ns = [0.0, 10.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
-# outline, macros included
+# outline at RTL freeze: 1.6:1, 55% starting utilization with the macros, 2929.25 x 1830.78 um
 [[goal]]
 figure = "die_area_um2"
-max = 7000000
+max = 5365000
 
 # sustained throughput at LANES = 8
 [[goal]]

@@ -33,6 +33,9 @@ read_sdc $views/match_finder_func_ports.sdc
 set_propagated_clock [all_clocks]
 
 # Extract the routed wires and scale them to the corner
+# The corners are made as sign-off makes its own: one extraction with the kit's nominal rules, then the unit of
+# capacitance scaled by 1.12 at slow and 0.88 at fast, with resistance left as extracted. The kit's maximum and
+# minimum rules are not read, because sign-off times with neither.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 set nominal_spef $views/match_finder_nominal.spef
 write_spef $nominal_spef

@@ -185,15 +185,20 @@ picture: $(LAYOUT)/6_detail_place.odb
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := slow typ fast
 
-views: $(FINAL)/match_finder.gds
-	@mkdir -p $(VIEWS)
+# Views of one revision: $(call write_views,FINAL,OUTPUT)
+define write_views
+	@mkdir -p $(2)
 	@for corner in $(VIEW_CORNERS); do \
-	  VIEW_CORNER=$$corner VIEW_OUTPUT=$(VIEWS) VIEW_DB=$(FINAL)/match_finder.odb \
-	  $(call measure_layout,flow/views.tcl,$(VIEWS)/views_$$corner.log) || exit 1; \
-	  grep -q "^views: wrote match_finder_$$corner.lib" $(VIEWS)/views_$$corner.log || { echo "views: no $$corner model"; exit 1; }; \
+	  VIEW_CORNER=$$corner VIEW_OUTPUT=$(2) VIEW_DB=$(1)/match_finder.odb \
+	  $(call measure_layout,flow/views.tcl,$(2)/views_$$corner.log) || exit 1; \
+	  grep -q "^views: wrote match_finder_$$corner.lib" $(2)/views_$$corner.log || { echo "views: no $$corner model"; exit 1; }; \
 	done
-	@cp $(FINAL)/match_finder.gds $(VIEWS)/match_finder.gds
-	@ls $(VIEWS)
+	@cp $(1)/match_finder.gds $(2)/match_finder.gds
+	@ls $(2)
+endef
+
+views: $(FINAL)/match_finder.gds
+	$(call write_views,$(FINAL),$(VIEWS))
 
 # Full sign-off of the base and of the revision with both ECOs, each followed by the own checks
 # Each step runs whatever the others give, and the target fails if any of them fails. It takes about two hours.
@@ -308,6 +313,12 @@ equivalence-eco1: eco1
 	@$(call prove_equal,$(ECO1)/equivalence,$(ECO1)/synth,$(ECO1)/final/match_finder.v)
 equivalence-eco2: eco2
 	@$(call prove_equal,$(ECO2)/equivalence,$(ECO2)/synth,$(ECO2)/final/match_finder.v)
+
+# Hand-off views of the revision with both ECOs
+.PHONY: views-eco2
+
+views-eco2: $(ECO2)/final/match_finder.gds
+	$(call write_views,$(ECO2)/final,$(ECO2)/views)
 
 # Sign-off of each revision, the checks that follow an ECO
 ECO_CHECKS ?= design,bench,equiv,rtl,frozen,placement,goals,slack,electrical,routing

@@ -197,8 +197,19 @@ define write_views
 	@ls $(2)
 endef
 
+# Timing model against the block's own timing at each corner: $(call compare_views,OUTPUT)
+define compare_views
+	@test -f $(1)/match_finder.v || { echo "compare_views: no views in $(1), make them first"; exit 1; }
+	@python3 scripts/compare_views.py $(1) $(THREADS)
+endef
+
+.PHONY: views-compare
+
 views: $(FINAL)/match_finder.gds
 	$(call write_views,$(FINAL),$(VIEWS))
+
+views-compare:
+	$(call compare_views,$(VIEWS))
 
 # Full sign-off of the base and of the revision with both ECOs, each followed by the own checks
 # Each step runs whatever the others give, and the target fails if any of them fails. It takes about two hours.
@@ -315,10 +326,13 @@ equivalence-eco2: eco2
 	@$(call prove_equal,$(ECO2)/equivalence,$(ECO2)/synth,$(ECO2)/final/match_finder.v)
 
 # Hand-off views of the revision with both ECOs
-.PHONY: views-eco2
+.PHONY: views-eco2 views-compare-eco2
 
 views-eco2: $(ECO2)/final/match_finder.gds
 	$(call write_views,$(ECO2)/final,$(ECO2)/views)
+
+views-compare-eco2:
+	$(call compare_views,$(ECO2)/views)
 
 # Sign-off of each revision, the checks that follow an ECO
 ECO_CHECKS ?= design,bench,equiv,rtl,frozen,placement,goals,slack,electrical,routing

@@ -114,6 +114,15 @@ Each row is a run that decided something. The records beside this table give the
      - 0
      - 0
      - as 008 and 009
+   * - 010
+     - hand-off views of the base (9c3abae) and of both ECOs (87ad788), on the build of 6957ef2
+     - views at three corners, model against the block
+     - as 008 and 009, model within 0.022 ns of the block
+     - as 008 and 009
+     - as 008 and 009
+     - as 008 and 009
+     - as 008 and 009
+     - as 008 and 009
 
 The full sign-off of run M3 (commit f5bfc67, 47 minutes) passed 28 checks and failed ``crossings`` (no crossing was listed) and ``record`` (no ``runs/signoff.csv`` yet). Its figures: power 115 mW in the workload (49.5 mW of it in the macros), static IR drop 0.96 mV fed at every TopMetal1 pin, coverage 99.2% of lines and 97.8% of branches, mutants 27 of 30 and 17 of 20, DRC and LVS clean.
 

@@ -1,0 +1,532 @@
+Match finder integration
+========================
+
+The match finder is a hard block of 2929.25 x 1830.78 um on IHP SG13G2. It holds 14 two-port SRAMs and 66,477 placed and routed cells (run record 008), is routed on Metal1 to Metal5, and takes its supply through TopMetal1 straps. The chip places two instances, one for each channel, and can take either of two revisions of the same layout, the base and the revision with both late changes (ECO 1 and ECO 2). This document gives what you need to place, power, time and verify an instance from the hand-off views. The function, ports and registers are in the *Match finder interface*, and the rules behind the budgets in the *Match finder specification*.
+
+The figures come from these runs, each named where it is used:
+
+* the base sign-off, ``signoff run signoff/match_finder.toml --record`` on the layout built from commit 9c3abae (SIGNOFF PASS, 29 checks);
+* the ECO sign-off, ``signoff run signoff/match_finder_eco2.toml --record`` on the revision with both ECOs built from commit 87ad788 (SIGNOFF PASS, 30 checks);
+* the own checks, ``make checks`` on each of these two builds;
+* the views run, ``make views`` at commit 09597ea on the base layout that the base sign-off read;
+* shapes and pin positions read from the routed DEF of each revision, the same files that the two sign-off runs read.
+
+The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). At the fast corner the SRAMs are taken from the kit's -55 C view, as in sign-off.
+
+Outline and pins
+----------------
+
+The outline is a 1.6:1 rectangle of 5.363 mm2 with its origin at the lower left. The core holds the rows and the SRAMs. In the routed DEF it starts 10.08 um inside the west edge and 11.34 um inside the south edge, and ends 10.37 um inside the east edge and 12.60 um inside the north edge.
+
+.. list-table:: Pins of both revisions (routed DEF)
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - ports
+     - position along the edge
+     - pins
+   * - west
+     - Metal3
+     - ``s_tdata``, ``s_tkeep``, ``s_tlast``, ``s_tready``, ``s_tvalid``
+     - y = 280.56 to 477.12 um
+     - 75
+   * - west
+     - Metal3
+     - ``clk``
+     - y = 652.26 um
+     - 1
+   * - east
+     - Metal3
+     - ``m_tdata``, ``m_tkeep``, ``m_tlast``, ``m_tvalid``, ``m_tready``
+     - y = 763.98 to 1062.18 um
+     - 219
+   * - south
+     - Metal4
+     - ``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``, ``prdata``, ``pready``, ``pslverr``, ``irq``, ``pclk``, ``preset_n``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - x = 20.64 to 106.56 um
+     - 119
+   * - north
+     - 
+     - none
+     - 
+     - 0
+
+Every pin is a 0.20 x 0.72 um rectangle centred on a routing track of the kit's pitch, counted from the block's origin (Metal3 every 0.42 um in y, Metal4 every 0.48 um in x). Pins stand at least one track apart. The south pins share the west strip beside the hash rows, which is about 106 um wide (run record 004), so all but three pairs of neighbours stand on consecutive Metal4 tracks. The abstract gives the antenna figures of every pin. The two revisions have the same pins, the same pin order and the same outline (ECO sign-off, frozen check, and identical PINS sections in the two DEFs).
+
+Keep-out
+~~~~~~~~
+
+The flow set no keep-out around the block, and none was checked in a chip. In the abstract of the views run, the block's rows, Metal1 and TopMetal1 straps stay at least 10 um inside the outline, so chip cells can abut it. On Metal2 to Metal5 the block's wires come to within 0.15 um of the west, south and east edges beside the pins. The abstract lists them as obstructions, so the chip router keeps its spacing from them. The north edge is clear on every layer for 11.97 um.
+
+In front of the south pins, keep the chip's cells and wires away until the Metal4 stubs have fanned out, because the pins stand on consecutive tracks and no other layer can reach them there.
+
+The abstract lists the obstructions of Metal1 to Metal5 shape by shape, so a chip router may thread wires through gaps in the block. Put a routing blockage on Metal1 to Metal5 over the outline to avoid it. TopMetal1 is one obstruction over the span of the straps (x = 18.08 to 2897.08 um), and TopMetal2 is free over the whole block.
+
+Orientation of the second instance
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Do not rotate the block by 90 or 270 degrees. Its TopMetal1 straps would then run east to west, parallel to the chip grid's TopMetal2 lines, and the crossings that feed it would be lost. Every routing layer of the block would also run against the kit's preferred direction.
+
+You can mirror the block. A mirrored instance keeps its straps north to south, and the kit's SRAM views allow the orientations that mirroring gives the macros inside (``SYMMETRY X Y R90``). Mirroring changes no wire's length or neighbours, so the timing models and parasitics apply unchanged.
+
+* Mirrored about its vertical axis (MY), the stream input and ``clk`` stand on the east side and the token output on the west. The width is 6,102 Metal4 tracks and 0.29 um, so choose the instance's x origin such that the origin plus 2929.25 um lies on the chip's Metal4 track grid. The south pins then stay on tracks.
+* Mirrored about its horizontal axis (MX), the APB, reset, test and ``pclk`` pins stand on the north edge. The height is exactly 4,359 Metal3 tracks, so the Metal3 pins keep their track grid.
+* R180 does both.
+
+Sign-off ran on the block as drawn. The IR drop of a mirrored instance against the chip grid's actual crossings was not measured.
+
+Supply
+------
+
+VDD and VSS enter only through TopMetal1 straps, which are the block's supply pins in the abstract. The straps run north to south over the full height of the core, and the two rails alternate 25 um apart.
+
+.. list-table:: TopMetal1 straps of both revisions (routed DEF)
+   :header-rows: 1
+
+   * - net
+     - straps
+     - width
+     - pitch
+     - centres
+     - extent
+   * - VDD
+     - 58
+     - 4.0 um
+     - 50 um
+     - x = 45.08 to 2895.08 um
+     - y = 11.12 to 1818.40 um
+   * - VSS
+     - 58
+     - 4.0 um
+     - 50 um
+     - x = 20.08 to 2870.08 um
+     - y = 11.12 to 1818.40 um (the two westmost 10.71 to 1818.81 um)
+
+Below the straps, Metal1 rails (0.44 um) follow the rows and drop straight to TopMetal1, and Metal5 straps (2.0 um on a 15 um pitch) cross the SRAMs' Metal4 supply pins and connect up to TopMetal1. No supply shape reaches an edge. The block draws nothing on TopMetal2, in either revision (own checks, and the ECO sign-off's frozen check of TopMetal1 and TopMetal2).
+
+The chip grid feeds the block where its TopMetal2 lines cross the straps. The sign-off IR check takes these feed points, a 200 um grid for each rail, with the VSS rows 100 um north of the VDD rows:
+
+.. list-table:: Feed points of the IR figure (block coordinates)
+   :header-rows: 1
+
+   * - rail
+     - x
+     - y
+     - points
+   * - VDD
+     - 45.08 + 200 i um, i = 0 to 14
+     - 100 + 200 j um, j = 0 to 8
+     - 135
+   * - VSS
+     - 120.08 + 200 i um, i = 0 to 13
+     - 200 + 200 j um, j = 0 to 8
+     - 126
+
+Your TopMetal2 grid must therefore cross the block with a VDD line at least every 200 um from south to north and a via onto a VDD strap at least every 200 um along it, and the same for VSS. A line crosses a strap of its own net every 50 um, so a via at every crossing feeds the block more densely than the figure assumes.
+
+Static IR drop must stay within 3% of the supply at the cells on each rail. The block takes 2% from its TopMetal1 pins, and the chip grid keeps 1% from the supply to the crossings, because the two drops add at the cells.
+
+.. list-table:: Static IR drop at the workload's power, typical corner
+   :header-rows: 1
+
+   * - rail
+     - base (base sign-off)
+     - both ECOs (ECO sign-off)
+     - limit
+   * - VDD
+     - 0.069% (0.822 mV)
+     - 0.069% (0.822 mV)
+     - 2%
+   * - VSS
+     - 0.074% (0.883 mV)
+     - 0.074% (0.884 mV)
+     - 2%
+
+A sparser feed than this grid was not measured.
+
+Clocks
+------
+
+``clk`` (125 MHz) enters at the west edge (Metal3, y = 652.26 um) and ``pclk`` (50 MHz) at the south edge (Metal4, x = 103.68 um), each into a tree of its own inside the block. ``clk`` reaches 7,189 register pins, the 28 clock pins of the 14 SRAMs and nine clock gates, and ``pclk`` reaches 233 register pins.
+
+.. list-table:: Clock trees (own checks, routed wires with the nominal extraction model, derates taken out)
+   :header-rows: 1
+
+   * - clock, corner
+     - base, at registers
+     - base, at SRAM clock pins
+     - base, skew
+     - both ECOs, at registers, skew
+     - mean arrival (sign-off, both)
+   * - ``clk``, slow
+     - 1.962 to 2.123 ns
+     - 1.963 to 2.112 ns
+     - 0.160 ns
+     - 1.964 to 2.123 ns, 0.159 ns
+     - 2.111 ns
+   * - ``clk``, typical
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - 1.337 ns
+   * - ``clk``, fast
+     - 0.868 to 0.986 ns
+     - 0.880 to 0.962 ns
+     - 0.117 ns
+     - 0.869 to 0.984 ns, 0.115 ns
+     - 0.890 ns
+   * - ``pclk``, slow
+     - 0.579 to 0.593 ns
+     - 
+     - 0.014 ns
+     - as the base
+     - 0.605 ns
+   * - ``pclk``, typical
+     - not measured
+     - 
+     - not measured
+     - not measured
+     - 0.380 ns
+   * - ``pclk``, fast
+     - 0.261 to 0.268 ns
+     - 
+     - 0.007 ns
+     - as the base
+     - 0.253 ns
+
+The own targets for ``clk`` are at most 2.5 ns of insertion and 0.35 ns of skew at the slow corner, over the registers and the SRAM clock pins together. The trees are the same in shift mode (own checks, shift), and the ECOs left them unchanged (ECO sign-off, frozen check).
+
+The port budgets count from the mean arrival of the port's clock at the block's registers. The registers on port paths lie within 0.070 ns (``clk``) and 0.008 ns (``pclk``) of that mean at the slow corner, 0.050 and 0.004 ns at the fast corner (base sign-off, clocks check, limits 0.5 and 0.6 ns). Balance the chip's clock to the block as if its clock pin were a sink with the mean arrival as insertion delay, so that your registers on port paths see the same edge as the block's. The timing model carries this delay as clock tree path arcs.
+
+The two clocks are asynchronous. Inside the block every path between them ends in a two-stage synchronizer or in the held word of a request-acknowledge handshake, bounded by ``set_max_delay`` of 8 ns without clock latency and with no hold check. Each port belongs to one clock, so declare ``clk`` and ``pclk`` asynchronous in the chip's constraints.
+
+Timing model
+~~~~~~~~~~~~
+
+The model of each corner was written from the routed netlist with that corner's parasitics, propagated clocks and the function-mode constraints without their input drivers. Its arcs therefore include the block's clock tree, its port buffers and its routed wires.
+
+.. list-table:: Arcs of the timing model (views run)
+   :header-rows: 1
+
+   * - pins
+     - arcs
+   * - ``s_tdata``, ``s_tkeep``, ``s_tlast``, ``s_tvalid``, ``m_tready``, APB inputs
+     - setup and hold against the port's clock
+   * - ``s_tready``, ``m_tdata``, ``m_tkeep``, ``m_tlast``, ``m_tvalid``, ``prdata``, ``pready``, ``pslverr``, ``irq``
+     - clock to output, early and late
+   * - ``clk``, ``pclk``
+     - minimum and maximum clock tree path, minimum period, minimum pulse width
+   * - ``rst_n``, ``preset_n``
+     - setup against their own clock, from the 8 ns bound, and no hold
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - none, because function mode holds the test inputs low
+
+The model has no shift mode. The model writer warned that it leaves out exceptions given with ``-through`` or ``-to``, which here are the bounds between ``clk`` and ``pclk``, so the model may be tighter than the block.
+
+Port budgets
+------------
+
+Every port of function mode is timed against one clock. Outside is the chip's part of the period. For an input it is the latest (max) and earliest (min) arrival at the pin after the clock edge. For an output it is the time that the chip needs after the pin before the next edge (max), and its hold need at the pin (min). Inside, the block owns the rest of the period. The block was timed with 0.25 ns of setup and 0.05 ns of hold uncertainty and with 5% early and late derates.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - clock
+     - outside, max
+     - outside, min
+     - inside
+   * - ``s_tdata``, ``s_tkeep``, ``s_tlast``, ``s_tvalid``
+     - in
+     - ``clk``, 8 ns
+     - 3.2 ns
+     - 0.1 ns
+     - 4.8 ns
+   * - ``s_tready``
+     - out
+     - ``clk``
+     - 3.2 ns
+     - 0 ns
+     - 4.8 ns
+   * - ``m_tready``
+     - in
+     - ``clk``
+     - 4.0 ns
+     - 0.1 ns
+     - 4.0 ns
+   * - ``m_tdata``, ``m_tkeep``, ``m_tlast``, ``m_tvalid``
+     - out
+     - ``clk``
+     - 4.0 ns
+     - 0 ns
+     - 4.0 ns
+   * - ``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``
+     - in
+     - ``pclk``, 20 ns
+     - 9.0 ns
+     - 0.1 ns
+     - 11.0 ns
+   * - ``prdata``, ``pready``, ``pslverr``, ``irq``
+     - out
+     - ``pclk``
+     - 9.0 ns
+     - 0 ns
+     - 11.0 ns
+   * - ``rst_n``, ``preset_n``
+     - in
+     - none
+     - asynchronous
+     - 
+     - 8 ns from the pin to the synchronizers
+   * - ``scan_en``, ``test_mode``, ``scan_in``, in function
+     - in
+     - none
+     - held low
+     - 
+     - 
+   * - every port of the ``clk`` domain, ``scan_in[0]`` to ``scan_in[14]``, ``scan_out[0]`` to ``scan_out[14]``, in shift
+     - in and out
+     - ``clk``, 40 ns
+     - 10 ns
+     - 0.1 ns in, 0 ns out
+     - 30 ns
+   * - every port of the ``pclk`` domain, ``scan_in[15]``, ``scan_out[15]``, in shift
+     - in and out
+     - ``pclk``, 40 ns
+     - 10 ns
+     - 0.1 ns in, 0 ns out
+     - 30 ns
+   * - ``scan_en``, in shift (being changed, see Resets and test)
+     - in
+     - ``clk`` and ``pclk``, 40 ns
+     - 10 ns
+     - 0.1 ns
+     - 30 ns
+   * - ``test_mode``, ``rst_n``, ``preset_n``, in shift
+     - in
+     - none
+     - held high
+     - 
+     - 
+
+Both revisions meet the budgets of the committed constraints at every corner in both modes (base and ECO sign-off, slack and clocks checks). The resets need no budget from the chip, because each is asserted asynchronously and released through a synchronizer inside. The setup arcs of the resets in the model come from the 8 ns bound, and you can leave them untimed for the same reason.
+
+The budgets assume that an ``sg13g2_buf_4`` drives every input and that every output drives 20 fF, in both modes. Your own drivers and loads change the inside part, so time the chip with the model, whose arcs take the real input slew and output load. The model allows up to 0.3 pF on an output. Its input pin capacitance at the slow corner is up to 153 fF on ``s_tdata`` and 60 fF on ``s_tvalid``, because it includes the wire from the pin to the port's buffer (views run).
+
+.. list-table:: What stands behind each pin (routed netlist of the base)
+   :header-rows: 1
+
+   * - ports
+     - behind the pin, past buffers
+   * - ``m_tdata``, ``m_tkeep``, ``m_tlast``, ``m_tvalid``, ``prdata``, ``pready``, ``pslverr``, ``irq``
+     - a flip-flop
+   * - ``s_tready``
+     - two gates after flip-flops (the input buffer's fill, the scrubber's forced-slot flag and its init-done flag)
+   * - ``scan_out``
+     - an AND gate of the chain's last flip-flop with ``scan_en``
+   * - ``s_tdata``
+     - an AOI gate and an inverter into each of the four input buffer entries
+   * - ``s_tkeep``, ``s_tlast``, ``m_tready``, APB inputs
+     - logic ahead of the first flip-flop
+   * - ``s_tvalid``
+     - logic, and the enable of the input buffer's clock gate
+   * - ``rst_n``, ``preset_n``
+     - the two stages of the reset synchronizer and the ``test_mode`` bypass multiplexer
+
+The outputs other than ``s_tready`` and ``scan_out`` are registered. No input goes straight into a flip-flop.
+
+Resets and test
+---------------
+
+Both resets are active low, asserted asynchronously and released through a two-stage synchronizer in their own domain. Either may be asserted at any time and in any order, and both may be asserted together. Each must stay low for at least 4 ``pclk`` periods (80 ns, 10 ``clk`` periods) with both clocks running. That covers the release synchronizers of both domains and the synchronizer that carries each reset into the other domain. After ``rst_n`` rises, two ``clk`` edges release the synchronizer, and the init sweep then runs for 512 cycles with ``s_tready`` low. What a reset of one domain alone does is given in the *Match finder interface* (Resets).
+
+``scan_en``, ``test_mode`` and ``scan_in`` must be held low in function. ``test_mode`` may change only while ``rst_n`` and ``preset_n`` are both asserted. With ``test_mode`` high the reset synchronizers are bypassed, and because the bypass selects between the raw and the synchronized reset, a change at any other time can pulse the selected reset.
+
+To shift the chains:
+
+* run both clocks at 40 ns (25 MHz);
+* hold ``test_mode`` high, and ``rst_n`` and ``preset_n`` high, because with the synchronizers bypassed a reset pin reaches every flip-flop of its domain directly;
+* drive ``scan_en`` high. It selects the scan input of every flip-flop and opens every clock gate, and ``scan_out`` is gated by it, so ``scan_out`` is low while ``scan_en`` is low;
+* chain *i* then shifts from ``scan_in[i]`` to ``scan_out[i]`` on the rising edge of its clock.
+
+The shift constraints time ``scan_en`` as a port, with 10 ns of the 40 ns period outside the block, against ``clk`` and against ``pclk``, while ``test_mode`` and both resets are held by case analysis. The change of ``scan_en`` between shift and capture is then timed at the shift period. Capture at the function-mode period is not timed. The committed shift constraints still hold ``scan_en`` high by case analysis, and the shift figures of both sign-off runs (setup +6.784 ns at the slow corner, hold +0.104 ns at the fast corner) come from them. No run has timed ``scan_en`` under the new constraints yet.
+
+.. list-table:: Scan chains (own checks, scan shift on the final netlist of each revision)
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flip-flops each
+   * - 0, 1, 2, 4, 5, 6, 8, 9, 10, 12, 13
+     - ``clk``
+     - 479
+   * - 3, 7, 11, 14
+     - ``clk``
+     - 480
+   * - 15
+     - ``pclk``
+     - 233
+
+The 16 chains hold 7,422 flip-flops, and every chain flushed in 1,500 shift cycles in both revisions. Each chain holds the flip-flops of one clock only, so no chain needs a lockup latch. The chains were stitched by placement, and no chain list is handed off. You can trace chain *i* in the netlist from ``scan_in[i]`` along the scan data inputs of its flip-flops. The SRAMs are in no chain, and their BIST ports are tied off inside the block, so the chip cannot run the macros' BIST.
+
+Power
+-----
+
+Power was computed at the typical corner only, from the activity of the testbench's workload and idle runs on the routed netlist.
+
+.. list-table:: Power, typical corner
+   :header-rows: 1
+
+   * - run
+     - base
+     - both ECOs
+     - source
+   * - workload, whole run (170 us)
+     - 110.6 mW: macros 49.5, sequential 34.9, clock 15.1, combinational 11.2, leakage 0.017
+     - 110.5 mW, macros 49.3
+     - base and ECO sign-off, power check
+   * - workload, 40 to 60 us
+     - standard cells 48.84 mW, macros 47.46 mW
+     - standard cells 48.88 mW, macros 47.32 mW
+     - own checks, idle power
+   * - idle input, scrubber at its default interval, 10 to 50 us
+     - standard cells 5.98 mW, macros 0.062 mW
+     - standard cells 5.98 mW, macros 0.062 mW
+     - own checks, idle power
+   * - idle over workload, standard cells
+     - 12.2% (limit 15%)
+     - 12.2%
+     - own checks, idle power
+
+The sign-off power check takes its activity from a run without cell delays, so glitch power is left out. Power at the slow and fast corners, and leakage at 125 C, were not measured.
+
+Revisions
+---------
+
+The base is the layout built from commit 9c3abae's sources, whose RTL was frozen at commit cdec83f. The revision with both ECOs was built on the routed base from commit 87ad788, ECO 1 on the base and ECO 2 on ECO 1. ECO 1 alone had only the sign-off checks that follow an ECO, not a full sign-off, and is not handed off.
+
+Take the base unless both late changes have been approved for your chip, since each waits for an approval that the base does not need. Once both are approved, take the revision with both ECOs. There is no revision with ECO 2 alone.
+
+.. list-table:: What the revisions change
+   :header-rows: 1
+
+   * - 
+     - base
+     - both ECOs
+   * - forced scrub slot
+     - after 1,024 refused cycles, at most once in 1,025 cycles
+     - after 256 refused cycles, at most once in 257 cycles
+   * - order on the search port
+     - datapath, scrubber, rebuild engine
+     - datapath, rebuild engine, scrubber
+   * - shortest match
+     - 4 bytes
+     - 4 bytes up to 4096 back, 5 bytes further back
+   * - ports, registers, token format
+     - 
+     - unchanged
+   * - outline, pins, pin order, clock tree, TopMetal1, TopMetal2
+     - 
+     - unchanged (ECO sign-off, frozen check, 7 of 7)
+   * - cells against the base
+     - 
+     - 47 added, 10 removed, none moved (run record 009)
+   * - setup slack (func, slow), hold slack (fast)
+     - +0.277 ns, +0.104 ns (base sign-off)
+     - +0.193 ns, +0.104 ns (ECO sign-off)
+   * - workload throughput
+     - 7.996 bytes per cycle, 10 forced slots (base sign-off)
+     - 7.981 bytes per cycle, 50 forced slots (ECO sign-off)
+
+At the ports of the ECO revision, ``s_tready`` can be low for a forced slot up to four times as often as in the base while a port is kept busy, and ``FORCED_SLOTS`` counts as fast. A forced slot can come while the input is idle, when a rebuild scan keeps a window scrub read waiting for 256 cycles. A match token with a distance field of 4096 or more has a length field of at least 1.
+
+The two revisions have the same pins and straps, but their obstructions on Metal1 to Metal5 can differ, because the ECOs rerouted 112 and 39 nets (run record 009). Take the abstract of the revision you place. Both revisions name their top ``match_finder`` in the layout and the netlist, so rename one of them if the chip holds both.
+
+Known limitations
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - weakness
+     - as stated
+     - outcome
+   * - rebuild wait
+     - A queued rebuild waits for idle search-port cycles, which every frame end and every word without a candidate give, and nothing bounds the wait. Ranking rebuild above scrub in ECO 1 does not bound it either (*Design review*, L5).
+     - Shown by ``rebuild_starved_by_search``, still without a bound.
+   * - rebuild write against a scrub write-back
+     - A rebuild write that lands between the scrubber's second read of a queued bucket and its write-back cannot be placed from the ports. ``collision_scrub_writeback_rebuild`` reaches only the re-read of the bucket a pass later (*Design review*, L4).
+     - Covered by the messages model alone.
+   * - rebuild conflicts
+     - The rebuild engine takes any write to a bucket as a conflict, the scrubber's own write-back included, and then skips the bucket.
+     - Seen while writing the bench, not tested.
+   * - starved rebuild scan
+     - A rebuild scan starved for more than about 16 words reads rows that have since been overwritten and pairs them with old word numbers. This can only cost compression, because those entries are out of reach.
+     - Seen while writing the bench, not tested.
+   * - ``REBUILDS_DONE``
+     - The counter counts skipped buckets as done.
+     - Seen while writing the bench, not tested.
+   * - check-macro collision
+     - The ``collision`` run with ``+seed=11`` finds no collision on a check macro within 40 frames.
+     - Open. The bench's own seeds pass.
+   * - lost resets
+     - Four registers have a reset whose loss the ports cannot show (``u_stream_in.window_write_valid``, ``u_hash.u_return.truncate_pending``, ``u_regs.u_access_handshake.acknowledged``, ``u_scrubber.rebuild_push_valid``), and their mutants survive.
+     - Not visible at the ports. Both mutant bars are met.
+   * - reset bypass
+     - ``test_mode`` reaches reset pins through the reset bypass in two ways, which synthesis warns about.
+     - Held by the rule on ``test_mode`` under Resets and test.
+   * - ``scan_en`` between shift and capture
+     - Neither mode timed the change of ``scan_en`` into and out of shift, because function mode held it at 0 and shift mode at 1 (*Design review*, G4).
+     - Shift constraints being changed to time it, not yet run.
+   * - one capture gate for the hash banks' port B
+     - The captures of the eight banks share one clock gate, which relies on a macro holding its output through a plain write. The kit's model holds it, but its datasheet shows a hold through idle cycles only. At worst the scrub error counters count a false error (*Design review*, G3).
+     - Kit model only. No bench case can reach it.
+   * - ECO 2 edits
+     - ECO 2 is made by gate edits that hold for this start netlist only.
+     - A further ECO needs new edits.
+   * - mutants of the ECO revision
+     - The ECO sign-off left two mutants in the changed logic.
+     - Each is caught by a test added since, score 28 of 30 (run record 009). The full run was not repeated.
+
+Hand-off views
+--------------
+
+``make views`` reads the final layout of the base (``build/flow/final``) and writes ``build/views``. Each corner runs in a session of its own, because a model written with several corners loaded takes the slow corner's delays into the fast one. The views that stand now were built by the views run.
+
+.. list-table:: Views of the base, in ``build/views``
+   :header-rows: 1
+
+   * - file
+     - content
+     - state
+   * - ``match_finder.gds``
+     - layout with the standard cells and SRAMs merged in, copied from the final layout
+     - built
+   * - ``match_finder.lef``
+     - abstract: outline, signal pins, VDD and VSS straps on TopMetal1, obstructions on Metal1 to TopMetal1
+     - built
+   * - ``match_finder.v``
+     - final netlist, with the scan chains, clock trees and buffers
+     - built
+   * - ``match_finder_func.sdc``
+     - function-mode constraints as timed: clocks, budgets against a reference register near the mean arrival of each clock (``u_window.capture[88]`` for ``clk``), the bounds of the resets and crossings, case analysis on the test inputs and the 20 fF loads. It holds no input drivers and no derates, so add the 5% early and late derates yourself when you time the block from its netlist.
+     - built
+   * - ``match_finder_func_ports.sdc``
+     - the function-mode constraints less their input drivers, as the views run read them. It sources a file of the sign-off command and cannot be read without it.
+     - built
+   * - ``match_finder_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing models of the three corners
+     - built
+   * - ``match_finder_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - parasitics of the three corners
+     - built from one extraction with the nominal rules, with capacitance scaled by 1.12, 1.0 and 0.88 and resistance not scaled. Slow and fast will be extracted for their own corner with the maximum and minimum RC rules, as sign-off extracts them. That change is not made yet.
+   * - ``views_slow.log``, ``_typ.log``, ``_fast.log``
+     - log of each corner's session
+     - built
+
+``make views-eco2`` is being added to write the same set for the revision with both ECOs, from ``build/eco2/final`` into ``build/eco2/views``. The target does not exist yet, and no view of the ECO revision has been built.
+
+The views hold no shift-mode constraints and no shift-mode model. Constrain shift by the rules under Resets and test and the shift rows of the port budgets.

@@ -91,4 +91,5 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks, 
 - [Interface](doc/interface.rst): ports, registers, outcomes where requests meet, resets
 - [Memory protocol](doc/memory_protocol.rst): the Murphi models and the rules they settled
 - [Design review](doc/design_review.rst): failing cases found in the plan, their fixes and the tests that cover them
+- [Integration](doc/integration.rst): outline, pins, supply, clocks, port budgets, test, power and the hand-off views for the chip
 - [Testbench](tb/README.rst) and the run records in [runs/](runs/)

@@ -15,7 +15,7 @@ Figures come from the layout built from commit 9c3abae, with the full sign-off r
 | shift mode (40 ns), setup and hold | >= 0 | +6.78 ns and +0.104 ns | yes |
 | port budgets, port skew | 3.2 / 4.0 / 9 ns | sign-off clocks check passes, port skew 0.070 ns | yes |
 | slew, capacitance, fanout | Liberty and SDC | 19 of 19 items pass | yes |
-| outline | 1.6:1, 55% start, under 7 mm2 | 2929.25 x 1830.78 um, 5.363 mm2 | yes |
+| outline | 1.6:1, 55% start, at most 5.365 mm2 | 2929.25 x 1830.78 um, 5.363 mm2 | yes |
 | routing layers, router markers | Metal1 to Metal5, 0 | 0 markers | yes |
 | DRC, LVS, antennas | clean | clean | yes |
 | static IR drop | 2% per rail (the block's share of 3%) | 0.069% VDD, 0.074% VSS, fed at a 200 um grid of TopMetal2 crossings | yes |
@@ -42,7 +42,7 @@ The revision with both ECOs (forced scrub slot after 256 refusals with rebuild r
 | idle power, clk skew | <= 15%, <= 0.35 ns | 12.2%, 0.159 ns | yes |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (26 of 30 in the full sign-off run, before two tests were added; see run record 009) | yes |
 
-The synthesized netlist holds 53,192 cells (7,422 flip-flops, 0.798 mm2 of cells, 0.906 mm2 with scan flip-flops) at `LANES = 8`, the largest value the architecture allows, about half the 100,000 cells that were planned. The routed layout holds 66,477 cells (1.013 mm2), 32.9% of the core's rows.
+The synthesized netlist holds 53,192 cells (7,422 flip-flops, 0.798 mm2 of cells, 0.906 mm2 with scan flip-flops) at `LANES = 8`, the largest value the architecture allows. The planned size is 110,000 cells, about twice that count, and nothing is added to reach it. The routed layout holds 66,477 cells (1.013 mm2), 32.9% of the core's rows.
 
 ## Status
 

@@ -11,9 +11,9 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# Test inputs held high
-# Shift holds the scan enable and the test mode high, which bypasses the reset synchronizers and opens the clock gates.
-set_case_analysis 1 [get_ports scan_en]
+# Test mode held high
+# The test mode bypasses the reset synchronizers. The scan enable stays free, so this mode times its tree to the
+# scan flip-flops and the clock gates' test pins, the shift paths and the capture paths at the tester's 40 ns.
 set_case_analysis 1 [get_ports test_mode]
 
 # Resets held inactive
@@ -51,10 +51,19 @@ set_input_delay {*}$pclk_arrival -min 0.1 $pclk_in
 set_output_delay {*}$pclk_arrival -max 10.0 $pclk_out
 set_output_delay {*}$pclk_arrival -min 0.0 $pclk_out
 
+# Scan enable
+# The tester drives scan_en to both domains, so it gets the shift budget against each clock.
+set_input_delay {*}$clk_arrival -max 10.0 [get_ports scan_en]
+set_input_delay {*}$clk_arrival -min 0.1 [get_ports scan_en]
+set_input_delay {*}$pclk_arrival -max 10.0 -add_delay [get_ports scan_en]
+set_input_delay {*}$pclk_arrival -min 0.1 -add_delay [get_ports scan_en]
+
 # Crossings between clk and pclk
 # No chain crosses between the clocks, and the functional crossings run into synchronizers or a handshake, so
-# they keep the bound of function mode and have no hold check.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# the paths that registers launch keep the bound of function mode and have no hold check. The tester runs both
+# clocks from one 40 ns cycle, so scan_en, which the budgets above give against each clock, is timed into the
+# other clock's flip-flops as a path of one cycle too.
+set_max_delay 8.0 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks pclk]
+set_max_delay 8.0 -ignore_clock_latency -from [all_registers -clock pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

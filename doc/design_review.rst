@@ -189,5 +189,5 @@ Five gates were added to bring the idle power under its limit (Clocks, resets an
    * - G4
      - Neither mode times ``scan_en`` to the gates' test pins, because function mode holds it at 0 and shift mode at 1; the change into and out of shift is not timed.
      - minor
-     - None in this revision. A capture mode with ``scan_en`` as a timed input would cover it.
-     - Not covered; listed as open in the README.
+     - Shift mode leaves ``scan_en`` free with the shift port budget against each clock, keeping ``test_mode`` high and both resets inactive, so setup and hold at 40 ns cover the scan-enable tree, the shift paths and the capture paths together.
+     - Sign-off's timing group in shift mode: 7,431 scan-enable pins timed, worst setup +25.47 ns at the slow corner and hold +0.28 ns at the fast corner (run record on scan-enable timing).

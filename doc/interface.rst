@@ -310,7 +310,7 @@ Each reset must be held low for at least 4 ``pclk`` periods (80 ns, 10 ``clk`` p
 Test
 ----
 
-``scan_en``, ``test_mode`` and ``scan_in`` must be held low in function. In ``shift`` both clocks run at 40 ns, ``test_mode`` and ``scan_en`` are high, and chain *i* shifts from ``scan_in[i]`` to ``scan_out[i]``. With ``test_mode`` high the reset synchronizers are bypassed, so ``rst_n`` and ``preset_n`` act directly. Because the bypass selects between the raw and the synchronized reset, ``test_mode`` must change only while ``rst_n`` and ``preset_n`` are both asserted, or the selected reset can pulse.
+``scan_en``, ``test_mode`` and ``scan_in`` must be held low in function. In ``shift`` both clocks run at 40 ns from one tester cycle and ``test_mode`` is high. Chain *i* shifts from ``scan_in[i]`` to ``scan_out[i]`` while ``scan_en`` is high, and the flip-flops capture their functional inputs at 40 ns while it is low. ``scan_en`` must settle within 10 ns of a clock edge at the port, against either clock, for the next edge to shift or capture. With ``test_mode`` high the reset synchronizers are bypassed, so ``rst_n`` and ``preset_n`` act directly. Because the bypass selects between the raw and the synchronized reset, ``test_mode`` must change only while ``rst_n`` and ``preset_n`` are both asserted, or the selected reset can pulse.
 
 Revisions
 ---------

@@ -251,7 +251,7 @@ The capture registers of the macros need no enable of their own, because a macro
 
 Each reset is asserted asynchronously and released through a two-stage synchronizer in its domain. Crossings between ``clk`` and ``pclk`` use synchronizers for single bits and a request-acknowledge handshake for words, each bounded by ``set_max_delay`` of 8 ns. What a reset of one domain alone does, and the minimum reset lengths, are given in the interface description.
 
-With ``test_mode`` high the synchronizers are bypassed and every clock gate is open while ``scan_en`` is high. Scan is mux-D, inserted after synthesis: flip-flops are swapped after the floorplan and stitched by location after global placement into sixteen chains, each holding the flip-flops of one clock domain with lengths balanced within the domain, so no chain needs a lockup latch. The scan ports stand in the RTL with outputs tied low.
+With ``test_mode`` high the synchronizers are bypassed and every clock gate is open while ``scan_en`` is high. Scan is mux-D, inserted after synthesis: flip-flops are swapped after the floorplan and stitched by location after global placement into sixteen chains, each holding the flip-flops of one clock domain with lengths balanced within the domain, so no chain needs a lockup latch. The scan ports stand in the RTL with outputs tied low. The ``shift`` mode times ``scan_en`` as a port with 10 ns of the 40 ns period outside the block, against both clocks, with ``test_mode`` high and both resets inactive, so it covers the scan-enable tree, the shift paths and the capture paths at 40 ns.
 
 9. Floorplan
 ------------

@@ -213,12 +213,24 @@ views-compare:
 
 # Full sign-off of the base and of the revision with both ECOs, each followed by the own checks
 # Each step runs whatever the others give, and the target fails if any of them fails. It takes about two hours.
+# SIGNOFF_ARGS=--release runs both sign-offs with the release bars.
+SIGNOFF_ARGS ?=
+
 signoff: route eco
-	@status=0; signoff run signoff/match_finder.toml || status=1; \
+	@status=0; signoff run signoff/match_finder.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
-	signoff run signoff/match_finder_eco2.toml || status=1; \
+	signoff run signoff/match_finder_eco2.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks CHECK_FINAL=$(ECO2)/final DESIGN=$(ECO2)/design.json CHECKS=$(BUILD)/checks_eco2 \
 	  || status=1; \
+	exit $$status
+
+# Release
+# Both revisions signed off with the release bars and followed by the own checks, then the views of each.
+.PHONY: release
+
+release:
+	@status=0; $(MAKE) --no-print-directory signoff SIGNOFF_ARGS=--release || status=1; \
+	$(MAKE) --no-print-directory views views-eco2 || status=1; \
 	exit $$status
 
 # Continuous integration

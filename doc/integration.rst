@@ -299,7 +299,7 @@ Every port of function mode is timed against one clock. Outside is the chip's pa
      - 10 ns
      - 0.1 ns in, 0 ns out
      - 30 ns
-   * - ``scan_en``, in shift (being changed, see Resets and test)
+   * - ``scan_en``, in shift
      - in
      - ``clk`` and ``pclk``, 40 ns
      - 10 ns
@@ -352,7 +352,7 @@ To shift the chains:
 * drive ``scan_en`` high. It selects the scan input of every flip-flop and opens every clock gate, and ``scan_out`` is gated by it, so ``scan_out`` is low while ``scan_en`` is low;
 * chain *i* then shifts from ``scan_in[i]`` to ``scan_out[i]`` on the rising edge of its clock.
 
-The shift constraints time ``scan_en`` as a port, with 10 ns of the 40 ns period outside the block, against ``clk`` and against ``pclk``, while ``test_mode`` and both resets are held by case analysis. The change of ``scan_en`` between shift and capture is then timed at the shift period. Capture at the function-mode period is not timed. The committed shift constraints still hold ``scan_en`` high by case analysis, and the shift figures of both sign-off runs (setup +6.784 ns at the slow corner, hold +0.104 ns at the fast corner) come from them. No run has timed ``scan_en`` under the new constraints yet.
+The shift constraints time ``scan_en`` as a port, with 10 ns of the 40 ns period outside the block, against ``clk`` and against ``pclk``, while ``test_mode`` and both resets are held by case analysis. The change of ``scan_en`` between shift and capture is then timed at the shift period, into the scan-enable pins of the 7,422 flip-flops and the nine clock gates. On the base layout its worst setup slack is +25.47 ns at the slow corner and its worst hold slack +0.277 ns at the fast corner (run record on scan-enable timing). Capture at the function-mode period with ``test_mode`` high is not timed, so capture at 40 ns.
 
 .. list-table:: Scan chains (own checks, scan shift on the final netlist of each revision)
    :header-rows: 1
@@ -480,7 +480,7 @@ Known limitations
      - Held by the rule on ``test_mode`` under Resets and test.
    * - ``scan_en`` between shift and capture
      - Neither mode timed the change of ``scan_en`` into and out of shift, because function mode held it at 0 and shift mode at 1 (*Design review*, G4).
-     - Shift constraints being changed to time it, not yet run.
+     - Closed. Shift mode now times it at 40 ns (run record on scan-enable timing). Capture at 8 ns is not timed.
    * - one capture gate for the hash banks' port B
      - The captures of the eight banks share one clock gate, which relies on a macro holding its output through a plain write. The kit's model holds it, but its datasheet shows a hold through idle cycles only. At worst the scrub error counters count a false error (*Design review*, G3).
      - Kit model only. No bench case can reach it.
@@ -512,7 +512,7 @@ Hand-off views
      - final netlist, with the scan chains, clock trees and buffers
      - built
    * - ``match_finder_func.sdc``
-     - function-mode constraints as timed: clocks, budgets against a reference register near the mean arrival of each clock (``u_window.capture[88]`` for ``clk``), the bounds of the resets and crossings, case analysis on the test inputs and the 20 fF loads. It holds no input drivers and no derates, so add the 5% early and late derates yourself when you time the block from its netlist.
+     - function-mode constraints as timed: clocks, budgets against a reference register near the mean arrival of each clock (``u_window.capture[88]`` for ``clk``), the bounds of the resets and crossings, case analysis on the test inputs and the 20 fF loads. It holds no input drivers, and it keeps the 5% early and late derates.
      - built
    * - ``match_finder_func_ports.sdc``
      - the function-mode constraints less their input drivers, as the views run read them. It sources a file of the sign-off command and cannot be read without it.
@@ -522,11 +522,11 @@ Hand-off views
      - built
    * - ``match_finder_slow.spef``, ``_typ.spef``, ``_fast.spef``
      - parasitics of the three corners
-     - built from one extraction with the nominal rules, with capacitance scaled by 1.12, 1.0 and 0.88 and resistance not scaled. Slow and fast will be extracted for their own corner with the maximum and minimum RC rules, as sign-off extracts them. That change is not made yet.
+     - built from one extraction with the kit's nominal rules and the technology LEF's via resistances, with the unit of capacitance set to 1.12, 1.0 and 0.88 pF and resistance as extracted. This is how the sign-off command makes its own three corners: it reads neither the kit's maximum nor its minimum rules. The typical SPEF holds 2.1% more capacitance than sign-off's own extraction of the same layout (run record on hand-off views).
    * - ``views_slow.log``, ``_typ.log``, ``_fast.log``
      - log of each corner's session
      - built
 
-``make views-eco2`` is being added to write the same set for the revision with both ECOs, from ``build/eco2/final`` into ``build/eco2/views``. The target does not exist yet, and no view of the ECO revision has been built.
+``make views-eco2`` writes the same set for the revision with both ECOs, from ``build/eco2/final`` into ``build/eco2/views``. ``make views-compare`` and ``make views-compare-eco2`` time the models against the block's own netlist and parasitics at each corner on the ``s_tdata``, ``pwdata``, ``m_tdata`` and ``prdata`` arcs. The ``clk`` arcs agree within 0.006 ns and the ``pclk`` arcs within 0.022 ns, once the SDC's 5% derate is applied to the model's delay arcs and not to its checks (run record on hand-off views).
 
 The views hold no shift-mode constraints and no shift-mode model. Constrain shift by the rules under Resets and test and the shift rows of the port budgets.

@@ -71,8 +71,10 @@ needed repair. The scan-enable tree that the flow builds has 25 ns to spare at t
 0.28 ns at the fast corner.
 
 Checks that passed in the same run: corners, parasitics, slack (36 items), clocks, electrical, sdc,
-constrained and exceptions. The revision with both ECOs reads the same constraints; its figures are in the
-sign-off runs of the release record.
+constrained and exceptions, and in a run of their own the crossings and structure checks in both modes. The
+revision with both ECOs, on its routed layout of run record 009, passes the same timing group with the same
+7,431 scan-enable pins: setup +25.473 ns at the slow corner and hold +0.277 ns at the fast corner
+(``--out build/signoff/shift_eco2``).
 
 Not covered
 -----------

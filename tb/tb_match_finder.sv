@@ -427,6 +427,8 @@ module tb_match_finder;
   // of its asynchronous reset, even one behind a clock gate that starts closed
   task automatic power_on();
     #1;
+    note($sformatf("ports before reset: s_tready %b, m_tvalid %b, m_tdata %h, pready %b, prdata %h, irq %b",
+                   s_tready, m_tvalid, m_tdata[63:0], pready, prdata, irq));
     rst_n = 0;
     preset_n = 0;
     s_tvalid = 0;

@@ -476,6 +476,7 @@ module tb_match_finder;
   `include "tb_tests_errors.svh"
   `include "tb_tests_protocol.svh"
   `include "tb_tests_control.svh"
+  `include "tb_tests_rebuild.svh"
 
   // Watchdog and heartbeat
   localparam int WATCHDOG_CYCLES = 250_000;

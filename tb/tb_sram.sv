@@ -3,6 +3,9 @@
 package tb_sram_pkg;
   int unsigned collisions_wide;
   int unsigned collisions_narrow;
+  int unsigned collisions_hash;
+  int unsigned collisions_data;
+  int unsigned collisions_check;
 endpackage
 
 // One-cycle read, output held until the next read. A port-A read of the
@@ -35,9 +38,21 @@ module tb_sram_2p #(parameter int WIDTH = 32, parameter int DEPTH = 512, paramet
   time                     b_write_time = -1;
   logic [$clog2(DEPTH)-1:0] b_write_addr;
 
+  // Tell the macro kinds apart by instance name, since hash banks and window
+  // data share the 512x32 macro
+  bit hash_bank = 0;
+  initial begin
+    string path = $sformatf("%m");
+    for (int k = 0; k + 10 <= path.len(); k++)
+      if (path.substr(k, k + 9) == "u_hash_ram") hash_bank = 1;
+  end
+
   function automatic void count_collision();
     if (NARROW) tb_sram_pkg::collisions_narrow++;
     else tb_sram_pkg::collisions_wide++;
+    if (NARROW) tb_sram_pkg::collisions_check++;
+    else if (hash_bank) tb_sram_pkg::collisions_hash++;
+    else tb_sram_pkg::collisions_data++;
   endfunction
 
   // port A

@@ -384,4 +384,6 @@
 
     collision_scrub_invalidate_insert();
     collision_scrub_writeback_rebuild();
+    rebuild_scan_overtaken();
+    rebuild_skips_written_bucket();
   endtask

@@ -76,8 +76,8 @@
       "+test=hash_errors +seed=6",
       "+test=window_errors +seed=7",
       "+test=registers",
-      "+test=resets +seed=8",
-      "+test=reset_sweep"
+      "+test=resets +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+12"
     ]
   },
   "spec": "doc/specification.rst",

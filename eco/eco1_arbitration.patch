@@ -240,3 +240,16 @@ index 5217d8c..95719ac 100644
      expect_clean(forced);
  
      // Keep one hash bank busy with inserts while the other ports stay mostly free.
+diff --git a/tb/tb_tests_rebuild.svh b/tb/tb_tests_rebuild.svh
+--- a/tb/tb_tests_rebuild.svh
++++ b/tb/tb_tests_rebuild.svh
+@@ -1,7 +1,7 @@
+ // Rebuild engine cases
+ 
+-  // The datapath ranks first on the search port, then the scrubber, then the rebuild engine
+-  localparam bit REBUILD_ABOVE_SCRUB = 0;
++  // The datapath ranks first on the search port, then the rebuild engine, then the scrubber
++  localparam bit REBUILD_ABOVE_SCRUB = 1;
+ 
+   // Whether any string that starts from first to before last hashes to a bank
+   function automatic bit hits_bank(const ref bit [7:0] bytes [$], input int bank, input int first, input int last);

@@ -148,10 +148,17 @@
       end
     join
 
-    // the frame stays open with the input idle, so the search port is free
+    // The frame stays open with the input idle, so the search port is free.
+    // A scan that got no read under the matches needs all its reads now.
     freed = cycle;
+    do begin
+      reg_read(STATUS, status);
+      if (cycle - freed > 4000) fail("the rebuild did not finish within 4,000 cycles of a free search port");
+    end while (status[2:1] != 0);
+    note($sformatf("rebuild done %0d cycles after the search port became free, for %0d scan reads",
+                   cycle - freed, D_MAX / 16));
+    if (cycle - freed < D_MAX / 16) fail("the scan made reads while matches held the search port");
     wait_rebuild_idle(done_expected);
-    note($sformatf("rebuild done %0d cycles after the search port became free", cycle - freed));
     send_words(bytes, 4 + HOLD, bytes.size() / 8 - 4 - HOLD, 1);
     drain();
     report_progress("rebuild_starved_by_search");

@@ -3,8 +3,6 @@
   // The datapath ranks first on the search port, then the scrubber, then the rebuild engine
   localparam bit REBUILD_ABOVE_SCRUB = 0;
 
-  localparam int SCAN_READS = D_MAX / 16;
-
   // Whether any string that starts from first to before last hashes to a bank
   function automatic bit hits_bank(const ref bit [7:0] bytes [$], input int bank, input int first, input int last);
     for (int k = (first < 0 ? 0 : first); k < last && k + 3 < bytes.size(); k++)

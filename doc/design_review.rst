@@ -150,7 +150,7 @@ Later findings
      - The selector never yields the search port, and nothing forces a slot for the rebuild engine, so a queued rebuild can wait without bound (memory protocol messages model).
      - minor
      - None in this revision: a rebuild only waits for idle search-port cycles, which every frame end and every word without a candidate give. The late change that ranks rebuild above scrub does not bound it either.
-     - Phase ``rebuild_starved_by_search`` of ``hash_errors``: a rebuild still waits after 750 words of matches and finishes once the search port is free, with exact tokens. The wait has no bound (open).
+     - Phase ``rebuild_starved_by_search`` of ``hash_errors``: a rebuild gets no read under 750 words of matches and needs at least its 504 scan reads once the search port is free, with exact tokens. The wait has no bound, and the specification gives what ends it (open).
    * - L6
      - The recode of a bad window row is written before the dictionary start moves, so a compare can read the recoded row (memory protocol messages model).
      - serious

@@ -224,7 +224,7 @@ Registers are 32 bits at word-aligned byte addresses. Reads of unused bits retur
      - ``REBUILDS_DONE``
      - ro
      - 0
-     - [15:0] queued buckets that a rebuild has finished
+     - [15:0] queued buckets that a rebuild has finished, whether written, skipped because a write reached them after the rebuild began, or left invalid with no string found
    * - 0x028
      - ``REBUILDS_DROPPED``
      - ro
@@ -282,7 +282,7 @@ Where requests meet
    * - scrub write-back or invalidation and a newer write on one bucket
      - the write-back or invalidation is cancelled if any write reached the row in or after the cycle of the scrub read
    * - rebuild write and a newer write on one bucket
-     - the rebuild write is cancelled if any write reached the bucket after the rebuild began
+     - the rebuild write is cancelled if any write reached the bucket after the rebuild began, the scrubber's write-back of the invalid entry included; the bucket still counts in ``REBUILDS_DONE``
    * - port A read and port B write on one window row in one cycle
      - the read takes the data being written, with no error; no read waits for the write
    * - search, scrub and rebuild on the search port

@@ -155,6 +155,12 @@ A port refuses the scrubber in a cycle when the scrubber has a read or write-bac
 
 The rebuild engine queues up to four buckets, and a fifth is dropped and counted. It takes the queued buckets together, reads the last 1,008 rows (D_max / 8) up to the last row written when it began, two rows at a time through the search port in cycles that the selector and the scrubber yield, hashes every string of four bytes in them, and keeps for each queued bucket the newest position that selects it. Rows before the dictionary start are read too, because the age check of every lookup drops what they give, and a string that crosses a frame end can be written, which costs compression only, since every match is compared. At the end it writes each bucket that no write has reached since it began, and counts each bucket as done.
 
+Any write to a queued bucket after the rebuild began makes the rebuild skip it, whatever its source: an insert, a scrub write-back, an invalidation or another rebuild's write. The scrubber's own write-back of the invalid entry therefore leaves the bucket invalid until inserts fill it again, which costs compression only. ``REBUILDS_DONE`` counts every bucket that a rebuild finishes, whether it was written, skipped for a write, or left invalid because no string in the scanned rows selects it.
+
+The rows to scan are fixed when the rebuild begins, and each row is paired with the word number that it held then. The input goes on writing rows during the scan, and only 16 rows lie between the last row written and the first row of the range. If the scan is held back for more than 16 words, it reads rows that have been overwritten since and pairs their strings with word numbers 1,024 words too old. Such a position lies more than D_max behind every later word, so the lookup never finds it eligible and no token is built from it. The bucket loses its entry, as it would with no string found, which costs compression only.
+
+A queued rebuild waits for idle cycles of the search port without bound. The selector reads in every cycle in which a word continues a match, and a match continues for as long as the input and the output take a word per cycle and the data repeats, across 1,020-byte cuts and the 64 KB position wrap, since a frame has no length limit. The run of reads ends only at an input cycle without a word, the first word of a frame, a word that starts no match after one ends, an output stall that holds the pipeline or, with scrubbing enabled, a forced slot, which comes after at most 1,024 refused cycles. The scrubber ranks above the rebuild engine for each of these cycles, so with scrubbing enabled a rebuild gets a cycle only when the scrubber has no window read waiting. Once the port is free, a scan takes 504 reads of two rows each, and a few cycles more to hash the last rows and write its buckets.
+
 After ``rst_n`` is released, the init sweep writes every address of every macro with a valid code in 512 cycles (hash entries invalid, window rows zero), and ``s_tready`` stays low until it ends.
 
 An error-injection register flips chosen bits of the next port-B write to a chosen macro, so that every error path can be reached through the ports (see the interface description).
@@ -286,7 +292,7 @@ ECO 1: arbitration
 
 The forced-slot threshold is 256 refused cycles in place of 1,024, so forced slots come at most once in 257 cycles. Each still costs exactly one input cycle.
 
-On the search port, a pending rebuild read ranks above a scrub read: the datapath is served first, then the rebuild engine, then the scrubber. A window scrub step that falls due while the rebuild engine scans therefore waits for the scan to end. Its refusals are counted as before, so a scan that keeps it waiting for 256 cycles brings a forced slot. That slot serves the scrubber's operations on the hash banks' port B and on the window's port B, but not its window read, because the rebuild engine takes the search port in the bubble too.
+On the search port, a pending rebuild read ranks above a scrub read: the datapath is served first, then the rebuild engine, then the scrubber. A window scrub step that falls due while the rebuild engine scans therefore waits for the scan to end. Its refusals are counted as before, so a scan that keeps it waiting for 256 cycles brings a forced slot. That slot serves the scrubber's operations on the hash banks' port B and on the window's port B, but not its window read, because the rebuild engine takes the search port in the bubble too. A rebuild that matches hold back still waits without bound while scrubbing is disabled. With scrubbing enabled, the window step that the matches refuse brings a forced slot every 257 cycles, and the rebuild engine takes the search port in each, so a scan needs at most about 504 x 257 = 129,528 cycles. The bench does not test this bound.
 
 ECO 2: minimum match length
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

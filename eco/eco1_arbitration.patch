@@ -30,7 +30,7 @@ index 93999e2..b09a978 100644
  
  endmodule
 diff --git a/tb/README.rst b/tb/README.rst
-index 0bacd73..5f644c0 100644
+index 463f3fd..6ef480e 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -63,7 +63,7 @@ Runs
@@ -40,8 +40,8 @@ index 0bacd73..5f644c0 100644
 -     - exact tokens, stall cycles equal to ``FORCED_SLOTS``, slots at least 1,025 cycles apart, at least one forced slot for each busy bank
 +     - exact tokens, stall cycles equal to ``FORCED_SLOTS``, slots at least 257 and at most 512 cycles apart at the closest, at least one forced slot for each busy bank
     * - ``collision``
-      - random and periodic frames with ``SCRUB_INTERVAL`` at 1, then the phases ``collision_scrub_invalidate_insert`` and ``collision_scrub_writeback_rebuild`` (see the memory protocol cases below)
-      - exact tokens, clean counters, at least one collision on each macro size, and the counts of each phase
+      - random and periodic frames with ``SCRUB_INTERVAL`` at 1, then the phases ``collision_scrub_invalidate_insert``, ``collision_scrub_writeback_rebuild``, ``rebuild_scan_overtaken`` and ``rebuild_skips_written_bucket`` (see the memory protocol and rebuild cases below)
+      - exact tokens, clean counters, at least one collision on each macro size from the random frames and on each macro kind from ``rebuild_scan_overtaken``, and the counts of each phase
 @@ -71,7 +71,7 @@ Runs
       - single and double errors in hash banks found by lookups and by scrub reads, two rebuilds inside an open frame (one while matches hold the search port, one whose write waits for a busy bank and lands beside a lookup of its bucket), the phases ``rebuild_starved_by_search`` and ``collision_rebuild_write_insert``, eight buckets broken at once
       - exact tokens while errors are single and through the two rebuilds, then losslessness, with the counters, rebuilds done and dropped, ``STATUS`` and the interrupt bits
@@ -55,12 +55,12 @@ index 0bacd73..5f644c0 100644
  
  The memory protocol models found four cases that the design review lists as L3 to L5. Each has a phase of that name in one run, driven through the ports like the rest of the bench, so a phase shows only what tokens, counters and ``STATUS`` can show. The progress lines of a run name each phase as it starts and ends.
  
--Two phases need the scrubber at a known step. They write ``CTRL`` to 0 and reset the ``clk`` domain alone. The APB side keeps ``CTRL`` and sends it again long before the init sweep ends, so the scrubber waits at its first step (hash bank 0, bucket 0) until ``CTRL`` is written to 1. Both put a double error into that bucket with an all-zero word, whose strings all hash there.
-+Three phases need the scrubber at a known step. They write ``CTRL`` to 0 and reset the ``clk`` domain alone. The APB side keeps ``CTRL`` and sends it again long before the init sweep ends, so the scrubber waits at its first step (hash bank 0, bucket 0) until ``CTRL`` is written to 1. All three put a double error into that bucket with an all-zero word, whose strings all hash there.
+-Four phases, the two rebuild cases below included, need the scrubber at a known step. They write ``CTRL`` to 0 and reset the ``clk`` domain alone. The APB side keeps ``CTRL`` and sends it again long before the init sweep ends, so the scrubber waits at its first step (hash bank 0, bucket 0) until ``CTRL`` is written to 1. All four put a double error into that bucket with an all-zero word, whose strings all hash there.
++Five phases, the two rebuild cases below and ``window_scrub_behind_rebuild`` included, need the scrubber at a known step. They write ``CTRL`` to 0 and reset the ``clk`` domain alone. The APB side keeps ``CTRL`` and sends it again long before the init sweep ends, so the scrubber waits at its first step (hash bank 0, bucket 0) until ``CTRL`` is written to 1. All five put a double error into that bucket with an all-zero word, whose strings all hash there.
  
  .. list-table::
     :header-rows: 1
-@@ -104,7 +104,7 @@ Two phases need the scrubber at a known step. They write ``CTRL`` to 0 and reset
+@@ -104,7 +104,7 @@ Four phases, the two rebuild cases below included, need the scrubber at a known
     * - ``collision_scrub_writeback_rebuild``
       - ``collision``
       - An injection of one bit is armed for the invalidating write. Words of one repeated byte that hashes to bank 7, with an idle cycle after every ninth word, hold the search port. The scrubber waits on a window step whenever a free cycle reaches the search port, so it takes every one, and the rebuild engine gets none while the scrubber goes once round all memories (about 10,250 cycles).
@@ -69,7 +69,12 @@ index 0bacd73..5f644c0 100644
     * - ``rebuild_starved_by_search``
       - ``hash_errors``
       - A bucket invalidated by the scrubber at the head of a frame, then 900 identical words, which continue one match with a search read in every cycle, with scrubbing off.
-@@ -116,6 +116,8 @@ Two phases need the scrubber at a known step. They write ``CTRL`` to 0 and reset
+@@ -120,10 +120,12 @@ Four phases, the two rebuild cases below included, need the scrubber at a known
+    * - ``rebuild_skips_written_bucket``
+      - ``collision``
+      - The start of ``collision_scrub_writeback_rebuild``, up to the scrubber's write-back of the queued bucket. Then eight words whose lane 4 carries the all-zero string and loses bank 0 to lane 0, 21 words apart, so that the scan finds the string, then 100 fill words. An injection of one bit is armed on bank 0 after the last of the eight words, and the input stops.
+-     - ``REBUILDS_DONE`` reaches 1 while ``INJECT_CTRL`` still reads armed (0x80000000), so the rebuild finished without writing the bucket. The same phase with no write-back (an empty mask for the invalidating write, tried by hand) gives a rebuild that takes the injection.
++     - In the ECO 1 revision the rebuild takes the free cycles first: ``REBUILDS_DONE`` reaches 1 while ``HASH_CORRECTED`` is still 0, so no write-back meets the scan, and the eight words and the second injection are left out.
  
  Whether scrubbing is enabled on the ``clk`` side is seen from outside with all-zero payload: bank 0 takes an insert in every cycle, so an enabled scrubber must force a slot within 1,400 words and a disabled one never does.
  
@@ -78,17 +83,17 @@ index 0bacd73..5f644c0 100644
  Limits of the bench
  -------------------
  
-@@ -123,7 +125,7 @@ Frames are kept under 64 KB, because the model takes the distance of a hash entr
+@@ -131,7 +133,7 @@ Frames are kept under 64 KB, because the model takes the distance of a hash entr
  
  The rebuild on the busy bank assumes that the scan ends within the 700 words sent after it starts. Those words have no matches, so the search port is free in every cycle and the 504 reads fit with about 200 cycles to spare. A rebuild that is slower than that fails the test. The rebuild under matches starts its words as soon as ``STATUS`` shows the rebuild, and it only exercises the contention if the scan is still running by then.
  
 -The memory protocol phases are aimed by the pipeline depths and the arbitration order of this revision, which no port shows. Each checks a count that fails when its aim is lost, rather than passing without the case: ``collision_scrub_invalidate_insert`` reads ``HASH_UNCORRECTABLE`` at 1 if the scrub read and the probe's lookup no longer overlap, and ``collision_scrub_writeback_rebuild`` fails if the rebuild finishes first, which it will once the late change ranks the rebuild read ahead of the scrub read.
 +The memory protocol phases are aimed by the pipeline depths and the arbitration order of this revision, which no port shows. Each checks a count that fails when its aim is lost, rather than passing without the case: ``collision_scrub_invalidate_insert`` reads ``HASH_UNCORRECTABLE`` at 1 if the scrub read and the probe's lookup no longer overlap, and ``collision_scrub_writeback_rebuild`` fails in this revision if the scrubber reads the bucket before the rebuild finishes, which the base's order of scrub ahead of rebuild gives.
  
- ``collision_scrub_writeback_rebuild`` reaches only the state that its case starts from, not the case. The case needs the rebuild write to land between the scrubber's second read of the bucket and its write-back, which follows the read within a few cycles. The phase cannot place the rebuild write in those cycles, and the ports cannot show where it fell. They cannot show either whether the rebuild then wrote the bucket or skipped it, because ``REBUILDS_DONE`` counts both. By the design's rule the rebuild skips it, since the write-back reached the bucket after the scan began. The bucket's content is also invisible in the tokens, because a rebuild that waits for a whole pass takes a position that lies far more than D_max behind every later word.
+ ``collision_scrub_writeback_rebuild`` reaches only the state that its case starts from, not the case. The case needs the rebuild write to land between the scrubber's second read of the bucket and its write-back, which follows the read within a few cycles. The phase cannot place the rebuild write in those cycles, and the ports cannot show where it fell. ``REBUILDS_DONE`` counts both outcomes, and the phase does not arm the injection that ``rebuild_skips_written_bucket`` uses to tell them apart. By the design's rule the rebuild skips it, since the write-back reached the bucket after the scan began. The bucket's content is also invisible in the tokens, because a rebuild that waits for a whole pass takes a position that lies far more than D_max behind every later word.
  
 diff --git a/tb/tb_match_finder.sv b/tb/tb_match_finder.sv
-index 5efe3ea..921fde7 100644
+index aa2c335..35cb2d2 100644
 --- a/tb/tb_match_finder.sv
 +++ b/tb/tb_match_finder.sv
 @@ -8,7 +8,7 @@ module tb_match_finder;
@@ -165,10 +170,10 @@ index 992ab31..c2e3be1 100644
 +    window_scrub_behind_rebuild();
    endtask
 diff --git a/tb/tb_tests_protocol.svh b/tb/tb_tests_protocol.svh
-index c9384e9..2743449 100644
+index 0c925bc..ef500f1 100644
 --- a/tb/tb_tests_protocol.svh
 +++ b/tb/tb_tests_protocol.svh
-@@ -258,25 +258,25 @@
+@@ -265,25 +265,25 @@
          wait_injected();
          wait_rebuild_start();
          reg_expect(HASH_UNCORRECTABLE, 1, " (HASH_UNCORRECTABLE after the invalidation)");
@@ -200,8 +205,22 @@ index c9384e9..2743449 100644
      reg_expect(HASH_UNCORRECTABLE, 1, " (HASH_UNCORRECTABLE)");
      report_progress("collision_scrub_writeback_rebuild");
    endtask
+diff --git a/tb/tb_tests_rebuild.svh b/tb/tb_tests_rebuild.svh
+index 90f6e9e..85fdcd3 100644
+--- a/tb/tb_tests_rebuild.svh
++++ b/tb/tb_tests_rebuild.svh
+@@ -1,7 +1,7 @@
+ // Rebuild engine cases
+ 
+-  // The datapath ranks first on the search port, then the scrubber, then the rebuild engine
+-  localparam bit REBUILD_ABOVE_SCRUB = 0;
++  // The datapath ranks first on the search port, then the rebuild engine, then the scrubber
++  localparam bit REBUILD_ABOVE_SCRUB = 1;
+ 
+   // Whether any string that starts from first to before last hashes to a bank
+   function automatic bit hits_bank(const ref bit [7:0] bytes [$], input int bank, input int first, input int last);
 diff --git a/tb/tb_tests_stream.svh b/tb/tb_tests_stream.svh
-index 5217d8c..95719ac 100644
+index 2529e6a..71c5c6f 100644
 --- a/tb/tb_tests_stream.svh
 +++ b/tb/tb_tests_stream.svh
 @@ -297,6 +297,7 @@
@@ -240,16 +259,3 @@ index 5217d8c..95719ac 100644
      expect_clean(forced);
  
      // Keep one hash bank busy with inserts while the other ports stay mostly free.
-diff --git a/tb/tb_tests_rebuild.svh b/tb/tb_tests_rebuild.svh
---- a/tb/tb_tests_rebuild.svh
-+++ b/tb/tb_tests_rebuild.svh
-@@ -1,7 +1,7 @@
- // Rebuild engine cases
- 
--  // The datapath ranks first on the search port, then the scrubber, then the rebuild engine
--  localparam bit REBUILD_ABOVE_SCRUB = 0;
-+  // The datapath ranks first on the search port, then the rebuild engine, then the scrubber
-+  localparam bit REBUILD_ABOVE_SCRUB = 1;
- 
-   // Whether any string that starts from first to before last hashes to a bank
-   function automatic bit hits_bank(const ref bit [7:0] bytes [$], input int bank, input int first, input int last);

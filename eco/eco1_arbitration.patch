@@ -30,7 +30,7 @@ index 93999e2..b09a978 100644
  
  endmodule
 diff --git a/tb/README.rst b/tb/README.rst
-index 463f3fd..6ef480e 100644
+index 463f3fd..44c63c1 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -63,7 +63,7 @@ Runs
@@ -60,7 +60,7 @@ index 463f3fd..6ef480e 100644
  
  .. list-table::
     :header-rows: 1
-@@ -104,7 +104,7 @@ Four phases, the two rebuild cases below included, need the scrubber at a known
+@@ -104,11 +104,11 @@ Four phases, the two rebuild cases below included, need the scrubber at a known
     * - ``collision_scrub_writeback_rebuild``
       - ``collision``
       - An injection of one bit is armed for the invalidating write. Words of one repeated byte that hashes to bank 7, with an idle cycle after every ninth word, hold the search port. The scrubber waits on a window step whenever a free cycle reaches the search port, so it takes every one, and the rebuild engine gets none while the scrubber goes once round all memories (about 10,250 cycles).
@@ -69,6 +69,11 @@ index 463f3fd..6ef480e 100644
     * - ``rebuild_starved_by_search``
       - ``hash_errors``
       - A bucket invalidated by the scrubber at the head of a frame, then 900 identical words, which continue one match with a search read in every cycle, with scrubbing off.
+-     - After 750 of the words ``STATUS`` shows the rebuild busy and ``REBUILDS_DONE`` is unchanged, although the scan needs about 520 cycles on a free port. With the frame left open and the input idle, the rebuild finishes no sooner than its 504 scan reads allow (517 cycles with seed 6), so it got no read under the matches, and a copy of the head words matches the rebuilt entry with exact tokens.
++     - After 750 of the words ``STATUS`` shows the rebuild busy and ``REBUILDS_DONE`` is unchanged, although the scan needs about 520 cycles on a free port. With the frame left open and the input idle, the rebuild finishes no sooner than 440 cycles (496 cycles with seed 6 in the ECO 1 revision, whose rebuild takes the free cycles before the first match ahead of the scrubber, up to 64 reads), and a copy of the head words matches the rebuilt entry with exact tokens.
+    * - ``collision_rebuild_write_insert``
+      - ``hash_errors``
+      - A bucket invalidated by the scrubber at the head of a frame, then 1,012 words whose lane 0 wins the bucket's bank, so that the rebuild write waits, then a word that inserts into the bucket itself while the bank stays busy, then a copy of that word.
 @@ -120,10 +120,12 @@ Four phases, the two rebuild cases below included, need the scrubber at a known
     * - ``rebuild_skips_written_bucket``
       - ``collision``
@@ -83,7 +88,7 @@ index 463f3fd..6ef480e 100644
  Limits of the bench
  -------------------
  
-@@ -131,7 +133,7 @@ Frames are kept under 64 KB, because the model takes the distance of a hash entr
+@@ -131,10 +133,10 @@ Frames are kept under 64 KB, because the model takes the distance of a hash entr
  
  The rebuild on the busy bank assumes that the scan ends within the 700 words sent after it starts. Those words have no matches, so the search port is free in every cycle and the 504 reads fit with about 200 cycles to spare. A rebuild that is slower than that fails the test. The rebuild under matches starts its words as soon as ``STATUS`` shows the rebuild, and it only exercises the contention if the scan is still running by then.
  
@@ -92,6 +97,10 @@ index 463f3fd..6ef480e 100644
  
  ``collision_scrub_writeback_rebuild`` reaches only the state that its case starts from, not the case. The case needs the rebuild write to land between the scrubber's second read of the bucket and its write-back, which follows the read within a few cycles. The phase cannot place the rebuild write in those cycles, and the ports cannot show where it fell. ``REBUILDS_DONE`` counts both outcomes, and the phase does not arm the injection that ``rebuild_skips_written_bucket`` uses to tell them apart. By the design's rule the rebuild skips it, since the write-back reached the bucket after the scan began. The bucket's content is also invisible in the tokens, because a rebuild that waits for a whole pass takes a position that lies far more than D_max behind every later word.
  
+-``rebuild_starved_by_search`` shows the wait against a time that the bench chose, because the revision sets no bound (see the rebuild engine in the specification). It fails when the rebuild finishes under the matches, which would mean it no longer shows the wait, when it finishes in fewer cycles after the port is freed than the scan's 504 reads, which would mean that a read was granted under the matches, or when it does not finish within 4,000 cycles of a free search port. ``STATUS`` is polled back to back for that measure, and seed 6 gave 517 cycles. ``collision_rebuild_write_insert`` cannot show that the scan had ended before the insert. The words have no matches and scrubbing is off, so the 504 scan reads fit in the 1,012 words with about 500 cycles to spare, and an insert during the scan would end in the same counts and tokens.
++``rebuild_starved_by_search`` shows the wait against a time that the bench chose, because the revision sets no bound (see the rebuild engine in the specification). It fails when the rebuild finishes under the matches, which would mean it no longer shows the wait, when it finishes in fewer cycles after the port is freed than the scan's 504 reads less the 64 it may take before the first match in the ECO 1 revision, or when it does not finish within 4,000 cycles of a free search port. ``STATUS`` is polled back to back for that measure, and seed 6 gave 496 cycles. ``collision_rebuild_write_insert`` cannot show that the scan had ended before the insert. The words have no matches and scrubbing is off, so the 504 scan reads fit in the 1,012 words with about 500 cycles to spare, and an insert during the scan would end in the same counts and tokens.
+ 
+ A register that loses its reset is invisible at the ports when other reset registers drive its input to the reset value, because the clock runs for at least 10 cycles during every reset. A random start does not change that, since the first edge in reset loads the reset value. The four registers of this kind (``u_stream_in.window_write_valid``, ``u_hash.u_return.truncate_pending``, ``u_regs.u_access_handshake.acknowledged``, ``u_scrubber.rebuild_push_valid``) survive as mutants with the ``resets`` and ``reset_sweep`` runs started at random values, as they did from all ones. A port-A read that meets a window write-back on the same row is also out of reach, because the scrubber reads the window only in cycles that the selector leaves free, and the row it reads is internal state.
 diff --git a/tb/tb_match_finder.sv b/tb/tb_match_finder.sv
 index aa2c335..35cb2d2 100644
 --- a/tb/tb_match_finder.sv
@@ -170,10 +179,21 @@ index 992ab31..c2e3be1 100644
 +    window_scrub_behind_rebuild();
    endtask
 diff --git a/tb/tb_tests_protocol.svh b/tb/tb_tests_protocol.svh
-index 0c925bc..ef500f1 100644
+index 0c925bc..2ffc9b7 100644
 --- a/tb/tb_tests_protocol.svh
 +++ b/tb/tb_tests_protocol.svh
-@@ -265,25 +265,25 @@
+@@ -157,7 +157,9 @@
+     end while (status[2:1] != 0);
+     note($sformatf("rebuild done %0d cycles after the search port became free, for %0d scan reads",
+                    cycle - freed, D_MAX / 16));
+-    if (cycle - freed < D_MAX / 16) fail("the scan made reads while matches held the search port");
++    // The rebuild ranks above the scrubber, so it also takes the free cycles between its start and the
++    // first match, which the scrubber's window step took in the base.
++    if (cycle - freed < D_MAX / 16 - 64) fail("the scan made reads while matches held the search port");
+     wait_rebuild_idle(done_expected);
+     send_words(bytes, 4 + HOLD, bytes.size() / 8 - 4 - HOLD, 1);
+     drain();
+@@ -265,25 +267,25 @@
          wait_injected();
          wait_rebuild_start();
          reg_expect(HASH_UNCORRECTABLE, 1, " (HASH_UNCORRECTABLE after the invalidation)");

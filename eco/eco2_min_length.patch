@@ -19,7 +19,7 @@ index 8184344..39bb399 100644
  
  endmodule
 diff --git a/tb/README.rst b/tb/README.rst
-index 6ef480e..e35f36f 100644
+index 44c63c1..5a39dbe 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -56,8 +56,8 @@ Runs

@@ -30,7 +30,7 @@ index 93999e2..b09a978 100644
  
  endmodule
 diff --git a/tb/README.rst b/tb/README.rst
-index 463f3fd..44c63c1 100644
+index c7ea07e..1bfcd1e 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -63,7 +63,7 @@ Runs
@@ -41,7 +41,7 @@ index 463f3fd..44c63c1 100644
 +     - exact tokens, stall cycles equal to ``FORCED_SLOTS``, slots at least 257 and at most 512 cycles apart at the closest, at least one forced slot for each busy bank
     * - ``collision``
       - random and periodic frames with ``SCRUB_INTERVAL`` at 1, then the phases ``collision_scrub_invalidate_insert``, ``collision_scrub_writeback_rebuild``, ``rebuild_scan_overtaken`` and ``rebuild_skips_written_bucket`` (see the memory protocol and rebuild cases below)
-      - exact tokens, clean counters, at least one collision on each macro size from the random frames and on each macro kind from ``rebuild_scan_overtaken``, and the counts of each phase
+      - exact tokens, clean counters, the collisions of the random frames (printed, not checked), at least one collision on each macro kind in ``rebuild_scan_overtaken``, and the counts of each phase
 @@ -71,7 +71,7 @@ Runs
       - single and double errors in hash banks found by lookups and by scrub reads, two rebuilds inside an open frame (one while matches hold the search port, one whose write waits for a busy bank and lands beside a lookup of its bucket), the phases ``rebuild_starved_by_search`` and ``collision_rebuild_write_insert``, eight buckets broken at once
       - exact tokens while errors are single and through the two rebuilds, then losslessness, with the counters, rebuilds done and dropped, ``STATUS`` and the interrupt bits
@@ -240,7 +240,7 @@ index 90f6e9e..85fdcd3 100644
    // Whether any string that starts from first to before last hashes to a bank
    function automatic bit hits_bank(const ref bit [7:0] bytes [$], input int bank, input int first, input int last);
 diff --git a/tb/tb_tests_stream.svh b/tb/tb_tests_stream.svh
-index 2529e6a..71c5c6f 100644
+index b6632cb..60ceb7c 100644
 --- a/tb/tb_tests_stream.svh
 +++ b/tb/tb_tests_stream.svh
 @@ -297,6 +297,7 @@

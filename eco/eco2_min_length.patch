@@ -19,7 +19,7 @@ index 8184344..39bb399 100644
  
  endmodule
 diff --git a/tb/README.rst b/tb/README.rst
-index 44c63c1..5a39dbe 100644
+index 1bfcd1e..08ae18f 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -56,8 +56,8 @@ Runs
@@ -56,7 +56,7 @@ index 5b0a420..0e46651 100644
  
    function automatic bit [31:0] xorshift(bit [31:0] value);
 diff --git a/tb/tb_tests_stream.svh b/tb/tb_tests_stream.svh
-index 71c5c6f..bd2581d 100644
+index 60ceb7c..c226b98 100644
 --- a/tb/tb_tests_stream.svh
 +++ b/tb/tb_tests_stream.svh
 @@ -198,12 +198,78 @@

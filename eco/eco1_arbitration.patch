@@ -1,8 +1,6 @@
-diff --git a/rtl/mf_forced_slot_threshold.sv b/rtl/mf_forced_slot_threshold.sv
-index 59d70d7..dd42c4e 100644
 --- a/rtl/mf_forced_slot_threshold.sv
 +++ b/rtl/mf_forced_slot_threshold.sv
-@@ -4,6 +4,6 @@ module mf_forced_slot_threshold (
+@@ -4,6 +4,6 @@
    output logic [10:0] threshold
  );
  
@@ -10,11 +8,9 @@ index 59d70d7..dd42c4e 100644
 +  assign threshold = 11'd256;
  
  endmodule
-diff --git a/rtl/mf_search_priority.sv b/rtl/mf_search_priority.sv
-index 93999e2..b09a978 100644
 --- a/rtl/mf_search_priority.sv
 +++ b/rtl/mf_search_priority.sv
-@@ -11,10 +11,10 @@ module mf_search_priority (
+@@ -11,10 +11,10 @@
  
    // Pick the maintenance reader apart from the search loop
    // The choice between scrub and rebuild depends on registered requests only, so the loop drives just the last select.
@@ -29,20 +25,18 @@ index 93999e2..b09a978 100644
 +  assign rebuild_grant = rebuild_request && !datapath_read;
  
  endmodule
-diff --git a/tb/README.rst b/tb/README.rst
-index 0bacd73..5f644c0 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -63,7 +63,7 @@ Runs
+@@ -73,7 +73,7 @@
       - exact tokens
     * - ``forced``
       - all-zero frames after an early output stall, so forced slots come with a full input buffer, then 1,400 words whose lane 0 hashes to one bank (5, then 0) with no matches
 -     - exact tokens, stall cycles equal to ``FORCED_SLOTS``, slots at least 1,025 cycles apart, at least one forced slot for each busy bank
 +     - exact tokens, stall cycles equal to ``FORCED_SLOTS``, slots at least 257 and at most 512 cycles apart at the closest, at least one forced slot for each busy bank
     * - ``collision``
-      - random and periodic frames with ``SCRUB_INTERVAL`` at 1, then the phases ``collision_scrub_invalidate_insert`` and ``collision_scrub_writeback_rebuild`` (see the memory protocol cases below)
-      - exact tokens, clean counters, at least one collision on each macro size, and the counts of each phase
-@@ -71,7 +71,7 @@ Runs
+      - random and periodic frames with ``SCRUB_INTERVAL`` at 1, then the phases ``collision_scrub_invalidate_insert``, ``collision_scrub_writeback_rebuild``, ``rebuild_scan_overtaken`` and ``rebuild_skips_written_bucket`` (see the memory protocol and rebuild cases below)
+      - exact tokens, clean counters, the collisions of the random frames (printed, not checked), at least one collision on each macro kind in ``rebuild_scan_overtaken``, and the counts of each phase
+@@ -81,7 +81,7 @@
       - single and double errors in hash banks found by lookups and by scrub reads, two rebuilds inside an open frame (one while matches hold the search port, one whose write waits for a busy bank and lands beside a lookup of its bucket), the phases ``rebuild_starved_by_search`` and ``collision_rebuild_write_insert``, eight buckets broken at once
       - exact tokens while errors are single and through the two rebuilds, then losslessness, with the counters, rebuilds done and dropped, ``STATUS`` and the interrupt bits
     * - ``window_errors``
@@ -51,16 +45,16 @@ index 0bacd73..5f644c0 100644
       - as above with ``TRUNCATIONS``, exact tokens from the scrubbed rows and across the truncation, and a double error counted once over two idle passes
     * - ``registers``
       - reset values, read and write, refused accesses, the interrupt
-@@ -88,7 +88,7 @@ Memory protocol cases
+@@ -100,7 +100,7 @@
  
  The memory protocol models found four cases that the design review lists as L3 to L5. Each has a phase of that name in one run, driven through the ports like the rest of the bench, so a phase shows only what tokens, counters and ``STATUS`` can show. The progress lines of a run name each phase as it starts and ends.
  
--Two phases need the scrubber at a known step. They write ``CTRL`` to 0 and reset the ``clk`` domain alone. The APB side keeps ``CTRL`` and sends it again long before the init sweep ends, so the scrubber waits at its first step (hash bank 0, bucket 0) until ``CTRL`` is written to 1. Both put a double error into that bucket with an all-zero word, whose strings all hash there.
-+Three phases need the scrubber at a known step. They write ``CTRL`` to 0 and reset the ``clk`` domain alone. The APB side keeps ``CTRL`` and sends it again long before the init sweep ends, so the scrubber waits at its first step (hash bank 0, bucket 0) until ``CTRL`` is written to 1. All three put a double error into that bucket with an all-zero word, whose strings all hash there.
+-Four phases, the two rebuild cases below included, need the scrubber at a known step. They write ``CTRL`` to 0 and reset the ``clk`` domain alone. The APB side keeps ``CTRL`` and sends it again long before the init sweep ends, so the scrubber waits at its first step (hash bank 0, bucket 0) until ``CTRL`` is written to 1. All four put a double error into that bucket with an all-zero word, whose strings all hash there.
++Five phases, the two rebuild cases below and ``window_scrub_behind_rebuild`` included, need the scrubber at a known step. They write ``CTRL`` to 0 and reset the ``clk`` domain alone. The APB side keeps ``CTRL`` and sends it again long before the init sweep ends, so the scrubber waits at its first step (hash bank 0, bucket 0) until ``CTRL`` is written to 1. All five put a double error into that bucket with an all-zero word, whose strings all hash there.
  
  .. list-table::
     :header-rows: 1
-@@ -104,7 +104,7 @@ Two phases need the scrubber at a known step. They write ``CTRL`` to 0 and reset
+@@ -116,11 +116,11 @@
     * - ``collision_scrub_writeback_rebuild``
       - ``collision``
       - An injection of one bit is armed for the invalidating write. Words of one repeated byte that hashes to bank 7, with an idle cycle after every ninth word, hold the search port. The scrubber waits on a window step whenever a free cycle reaches the search port, so it takes every one, and the rebuild engine gets none while the scrubber goes once round all memories (about 10,250 cycles).
@@ -69,7 +63,17 @@ index 0bacd73..5f644c0 100644
     * - ``rebuild_starved_by_search``
       - ``hash_errors``
       - A bucket invalidated by the scrubber at the head of a frame, then 900 identical words, which continue one match with a search read in every cycle, with scrubbing off.
-@@ -116,6 +116,8 @@ Two phases need the scrubber at a known step. They write ``CTRL`` to 0 and reset
+-     - After 750 of the words ``STATUS`` shows the rebuild busy and ``REBUILDS_DONE`` is unchanged, although the scan needs about 520 cycles on a free port. With the frame left open and the input idle, the rebuild finishes no sooner than its 504 scan reads allow (517 cycles with seed 6), so it got no read under the matches, and a copy of the head words matches the rebuilt entry with exact tokens.
++     - After 750 of the words ``STATUS`` shows the rebuild busy and ``REBUILDS_DONE`` is unchanged, although the scan needs about 520 cycles on a free port. With the frame left open and the input idle, the rebuild finishes no sooner than 440 cycles (496 cycles with seed 6 in the ECO 1 revision, whose rebuild takes the free cycles before the first match ahead of the scrubber, up to 64 reads), and a copy of the head words matches the rebuilt entry with exact tokens.
+    * - ``collision_rebuild_write_insert``
+      - ``hash_errors``
+      - A bucket invalidated by the scrubber at the head of a frame, then 1,012 words whose lane 0 wins the bucket's bank, so that the rebuild write waits, then a word that inserts into the bucket itself while the bank stays busy, then a copy of that word.
+@@ -132,10 +132,12 @@
+    * - ``rebuild_skips_written_bucket``
+      - ``collision``
+      - The start of ``collision_scrub_writeback_rebuild``, up to the scrubber's write-back of the queued bucket. Then eight words whose lane 4 carries the all-zero string and loses bank 0 to lane 0, 21 words apart, so that the scan finds the string, then 100 fill words. An injection of one bit is armed on bank 0 after the last of the eight words, and the input stops.
+-     - ``REBUILDS_DONE`` reaches 1 while ``INJECT_CTRL`` still reads armed (0x80000000), so the rebuild finished without writing the bucket. The same phase with no write-back (an empty mask for the invalidating write, tried by hand) gives a rebuild that takes the injection.
++     - In the ECO 1 revision the rebuild takes the free cycles first: ``REBUILDS_DONE`` reaches 1 while ``HASH_CORRECTED`` is still 0, so no write-back meets the scan, and the eight words and the second injection are left out.
  
  Whether scrubbing is enabled on the ``clk`` side is seen from outside with all-zero payload: bank 0 takes an insert in every cycle, so an enabled scrubber must force a slot within 1,400 words and a disabled one never does.
  
@@ -78,20 +82,23 @@ index 0bacd73..5f644c0 100644
  Limits of the bench
  -------------------
  
-@@ -123,7 +125,7 @@ Frames are kept under 64 KB, because the model takes the distance of a hash entr
+@@ -143,11 +145,11 @@
  
  The rebuild on the busy bank assumes that the scan ends within the 700 words sent after it starts. Those words have no matches, so the search port is free in every cycle and the 504 reads fit with about 200 cycles to spare. A rebuild that is slower than that fails the test. The rebuild under matches starts its words as soon as ``STATUS`` shows the rebuild, and it only exercises the contention if the scan is still running by then.
  
 -The memory protocol phases are aimed by the pipeline depths and the arbitration order of this revision, which no port shows. Each checks a count that fails when its aim is lost, rather than passing without the case: ``collision_scrub_invalidate_insert`` reads ``HASH_UNCORRECTABLE`` at 1 if the scrub read and the probe's lookup no longer overlap, and ``collision_scrub_writeback_rebuild`` fails if the rebuild finishes first, which it will once the late change ranks the rebuild read ahead of the scrub read.
 +The memory protocol phases are aimed by the pipeline depths and the arbitration order of this revision, which no port shows. Each checks a count that fails when its aim is lost, rather than passing without the case: ``collision_scrub_invalidate_insert`` reads ``HASH_UNCORRECTABLE`` at 1 if the scrub read and the probe's lookup no longer overlap, and ``collision_scrub_writeback_rebuild`` fails in this revision if the scrubber reads the bucket before the rebuild finishes, which the base's order of scrub ahead of rebuild gives.
  
- ``collision_scrub_writeback_rebuild`` reaches only the state that its case starts from, not the case. The case needs the rebuild write to land between the scrubber's second read of the bucket and its write-back, which follows the read within a few cycles. The phase cannot place the rebuild write in those cycles, and the ports cannot show where it fell. They cannot show either whether the rebuild then wrote the bucket or skipped it, because ``REBUILDS_DONE`` counts both. By the design's rule the rebuild skips it, since the write-back reached the bucket after the scan began. The bucket's content is also invisible in the tokens, because a rebuild that waits for a whole pass takes a position that lies far more than D_max behind every later word.
+ ``collision_scrub_writeback_rebuild`` reaches only the state that its case starts from, not the case. The case needs the rebuild write to land between the scrubber's second read of the bucket and its write-back, which follows the read within a few cycles. The phase cannot place the rebuild write in those cycles, and the ports cannot show where it fell. ``REBUILDS_DONE`` counts both outcomes, and the phase does not arm the injection that ``rebuild_skips_written_bucket`` uses to tell them apart. By the design's rule the rebuild skips it, since the write-back reached the bucket after the scan began. The bucket's content is also invisible in the tokens, because a rebuild that waits for a whole pass takes a position that lies far more than D_max behind every later word.
  
-diff --git a/tb/tb_match_finder.sv b/tb/tb_match_finder.sv
-index 5efe3ea..921fde7 100644
+-``rebuild_starved_by_search`` shows the wait against a time that the bench chose, because the revision sets no bound (see the rebuild engine in the specification). It fails when the rebuild finishes under the matches, which would mean it no longer shows the wait, when it finishes in fewer cycles after the port is freed than the scan's 504 reads, which would mean that a read was granted under the matches, or when it does not finish within 4,000 cycles of a free search port. ``STATUS`` is polled back to back for that measure, and seed 6 gave 517 cycles. ``collision_rebuild_write_insert`` cannot show that the scan had ended before the insert. The words have no matches and scrubbing is off, so the 504 scan reads fit in the 1,012 words with about 500 cycles to spare, and an insert during the scan would end in the same counts and tokens.
++``rebuild_starved_by_search`` shows the wait against a time that the bench chose, because the revision sets no bound (see the rebuild engine in the specification). It fails when the rebuild finishes under the matches, which would mean it no longer shows the wait, when it finishes in fewer cycles after the port is freed than the scan's 504 reads less the 64 it may take before the first match in the ECO 1 revision, or when it does not finish within 4,000 cycles of a free search port. ``STATUS`` is polled back to back for that measure, and seed 6 gave 496 cycles. ``collision_rebuild_write_insert`` cannot show that the scan had ended before the insert. The words have no matches and scrubbing is off, so the 504 scan reads fit in the 1,012 words with about 500 cycles to spare, and an insert during the scan would end in the same counts and tokens.
+ 
+ A register that loses its reset is invisible at the ports when other reset registers drive its input to the reset value, because the clock runs for at least 10 ``clk`` or 4 ``pclk`` cycles during every reset. The first edge in reset then loads the reset value, whatever the register held before, and a random start changes nothing. The mutants check leaves four such registers as survivors, with the two reset runs from random starts included. They also survive when both reset tests are repeated by hand from the starts of seeds 8, 9 and 21 to 23.
+ 
 --- a/tb/tb_match_finder.sv
 +++ b/tb/tb_match_finder.sv
-@@ -8,7 +8,7 @@ module tb_match_finder;
+@@ -8,7 +8,7 @@
    import mf_check_pkg::*;
  
    localparam int INIT_CYCLES = 512;
@@ -100,8 +107,6 @@ index 5efe3ea..921fde7 100644
    localparam int FRAME_END_LATENCY = 32;
    localparam int APB_TIMEOUT = 4000;
  
-diff --git a/tb/tb_tests_errors.svh b/tb/tb_tests_errors.svh
-index 992ab31..c2e3be1 100644
 --- a/tb/tb_tests_errors.svh
 +++ b/tb/tb_tests_errors.svh
 @@ -338,6 +338,52 @@
@@ -164,11 +169,20 @@ index 992ab31..c2e3be1 100644
 +
 +    window_scrub_behind_rebuild();
    endtask
-diff --git a/tb/tb_tests_protocol.svh b/tb/tb_tests_protocol.svh
-index c9384e9..2743449 100644
 --- a/tb/tb_tests_protocol.svh
 +++ b/tb/tb_tests_protocol.svh
-@@ -258,25 +258,25 @@
+@@ -157,7 +157,9 @@
+     end while (status[2:1] != 0);
+     note($sformatf("rebuild done %0d cycles after the search port became free, for %0d scan reads",
+                    cycle - freed, D_MAX / 16));
+-    if (cycle - freed < D_MAX / 16) fail("the scan made reads while matches held the search port");
++    // The rebuild ranks above the scrubber, so it also takes the free cycles between its start and the
++    // first match, which the scrubber's window step took in the base.
++    if (cycle - freed < D_MAX / 16 - 64) fail("the scan made reads while matches held the search port");
+     wait_rebuild_idle(done_expected);
+     send_words(bytes, 4 + HOLD, bytes.size() / 8 - 4 - HOLD, 1);
+     drain();
+@@ -265,25 +267,25 @@
          wait_injected();
          wait_rebuild_start();
          reg_expect(HASH_UNCORRECTABLE, 1, " (HASH_UNCORRECTABLE after the invalidation)");
@@ -200,8 +214,18 @@ index c9384e9..2743449 100644
      reg_expect(HASH_UNCORRECTABLE, 1, " (HASH_UNCORRECTABLE)");
      report_progress("collision_scrub_writeback_rebuild");
    endtask
-diff --git a/tb/tb_tests_stream.svh b/tb/tb_tests_stream.svh
-index 5217d8c..95719ac 100644
+--- a/tb/tb_tests_rebuild.svh
++++ b/tb/tb_tests_rebuild.svh
+@@ -1,7 +1,7 @@
+ // Rebuild engine cases
+ 
+-  // The datapath ranks first on the search port, then the scrubber, then the rebuild engine
+-  localparam bit REBUILD_ABOVE_SCRUB = 0;
++  // The datapath ranks first on the search port, then the rebuild engine, then the scrubber
++  localparam bit REBUILD_ABOVE_SCRUB = 1;
+ 
+   // Whether any string that starts from first to before last hashes to a bank
+   function automatic bit hits_bank(const ref bit [7:0] bytes [$], input int bank, input int first, input int last);
 --- a/tb/tb_tests_stream.svh
 +++ b/tb/tb_tests_stream.svh
 @@ -297,6 +297,7 @@

@@ -1,5 +1,3 @@
-diff --git a/rtl/mf_min_length.sv b/rtl/mf_min_length.sv
-index 8184344..39bb399 100644
 --- a/rtl/mf_min_length.sv
 +++ b/rtl/mf_min_length.sv
 @@ -1,13 +1,11 @@
@@ -18,11 +16,9 @@ index 8184344..39bb399 100644
 +  assign min_length = distance > 13'd4096 ? 4'd5 : 4'd4;
  
  endmodule
-diff --git a/tb/README.rst b/tb/README.rst
-index 5f644c0..97a4899 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -56,8 +56,8 @@ Runs
+@@ -66,8 +66,8 @@
       - partial last words, gaps after the first word, back-to-back frames, words with no valid byte, keep errors, a last word covered by the previous compare, repeated frames across the 64 KB position wrap
       - exact tokens, ``m_tlast`` within 32 cycles of the last word, ``KEEP_ERRORS`` and its interrupt bit
     * - ``long_matches``
@@ -33,20 +29,18 @@ index 5f644c0..97a4899 100644
     * - ``stalls``
       - random ``m_tready`` and ``s_tvalid`` gaps, a one-cycle gap swept over every word of a match, a long output stall
       - exact tokens
-@@ -83,6 +83,8 @@ Runs
-      - ``rst_n`` at each of 16 ``clk`` cycles of a ``CTRL`` write, ``preset_n`` at each of 8 ``pclk`` cycles, both during a counter read
-      - the access completes, register values, tokens, scrubbing state
+@@ -95,6 +95,8 @@
+ 
+ The sign-off allows at most twelve runs, and the bench uses all of them, so each reset test has one random start in the sign-off and the other ten runs start from zeros. The mutants check repeats a surviving mutant's runs from all ones, but the start of these two entries takes precedence there too. Both tests also pass by hand from the starts of ``+verilator+seed+21``, ``22`` and ``23``, on the build of the sign-off bench check.
  
 +Each copy around 4 KB in ``long_matches`` starts at lane 0 of its word and is sent twice, in frames that differ only in the fifth byte. The 5-byte frame must give a match in the model, which shows that the candidate reaches the compare, so the 4-byte frame tests the minimum length alone. A 4-byte copy is a match at 4,096 bytes and literals at 4,097 and 4,224 bytes, the nearest distances above the boundary with bit 7 of the distance clear and set.
 +
  Memory protocol cases
  ---------------------
  
-diff --git a/tb/mf_model.sv b/tb/mf_model.sv
-index 5b0a420..0e46651 100644
 --- a/tb/mf_model.sv
 +++ b/tb/mf_model.sv
-@@ -26,7 +26,7 @@ package mf_model_pkg;
+@@ -26,7 +26,7 @@
  
    // The only place that knows the shortest match
    function automatic int min_match(int distance);
@@ -55,8 +49,6 @@ index 5b0a420..0e46651 100644
    endfunction
  
    function automatic bit [31:0] xorshift(bit [31:0] value);
-diff --git a/tb/tb_tests_stream.svh b/tb/tb_tests_stream.svh
-index 95719ac..7998f24 100644
 --- a/tb/tb_tests_stream.svh
 +++ b/tb/tb_tests_stream.svh
 @@ -198,12 +198,78 @@

@@ -8,15 +8,15 @@ match_finder,bench_stall_cycles,10
 match_finder,cell_area_um2,1.01276e+06
 match_finder,core_area_um2,5.25574e+06
 match_finder,die_area_um2,5.36281e+06
-match_finder,excepted_endpoints,460
-match_finder,exceptions,16
+match_finder,excepted_endpoints,7907
+match_finder,exceptions,15
 match_finder,hold_slack_ns,0.103521
 match_finder,max_delays_ns,8
 match_finder,period_ns,8
 match_finder,power_mw,110.585
 match_finder,setup_slack_ns,0.277369
 match_finder,synth_cells,53178
-match_finder,timed_endpoints,32785
+match_finder,timed_endpoints,40216
 match_finder,unforced_stalls,0
 match_finder,wire_length_um,5.63189e+06
 match_finder_eco2,bench_bytes_per_cycle,7.9805
@@ -28,14 +28,14 @@ match_finder_eco2,bench_stall_cycles,50
 match_finder_eco2,cell_area_um2,1.01312e+06
 match_finder_eco2,core_area_um2,5.25574e+06
 match_finder_eco2,die_area_um2,5.36281e+06
-match_finder_eco2,excepted_endpoints,460
-match_finder_eco2,exceptions,16
+match_finder_eco2,excepted_endpoints,7907
+match_finder_eco2,exceptions,15
 match_finder_eco2,hold_slack_ns,0.10408
 match_finder_eco2,max_delays_ns,8
 match_finder_eco2,period_ns,8
 match_finder_eco2,power_mw,110.473
 match_finder_eco2,setup_slack_ns,0.193006
 match_finder_eco2,synth_cells,53211
-match_finder_eco2,timed_endpoints,32785
+match_finder_eco2,timed_endpoints,40216
 match_finder_eco2,unforced_stalls,0
 match_finder_eco2,wire_length_um,5.63453e+06

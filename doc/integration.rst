@@ -455,26 +455,26 @@ Known limitations
      - as stated
      - outcome
    * - rebuild wait
-     - A queued rebuild waits for idle search-port cycles, which every frame end and every word without a candidate give, and nothing bounds the wait. Ranking rebuild above scrub in ECO 1 does not bound it either (*Design review*, L5).
-     - Shown by ``rebuild_starved_by_search``, still without a bound.
+     - A queued rebuild waits for idle search-port cycles, and nothing bounds the wait. A run of search reads ends only at an input cycle without a word, the first word of a frame, a word that starts no match, an output stall or a forced slot (*Design review*, L5, and the specification's rebuild engine). In the ECO revision with scrubbing enabled, the forced slots bound a scan to about 129,528 cycles, which no test checks.
+     - Specified. ``rebuild_starved_by_search`` shows that a rebuild gets no read under 750 words of matches and then needs its whole scan of 504 reads (517 cycles in the base, 496 in the ECO revision).
    * - rebuild write against a scrub write-back
      - A rebuild write that lands between the scrubber's second read of a queued bucket and its write-back cannot be placed from the ports. ``collision_scrub_writeback_rebuild`` reaches only the re-read of the bucket a pass later (*Design review*, L4).
      - Covered by the messages model alone.
    * - rebuild conflicts
-     - The rebuild engine takes any write to a bucket as a conflict, the scrubber's own write-back included, and then skips the bucket.
-     - Seen while writing the bench, not tested.
+     - The rebuild engine skips a queued bucket that any write reached after it began, the scrubber's own write-back of the invalid entry included, and the bucket stays invalid until inserts fill it again.
+     - Specified, and a compression cost only. ``rebuild_skips_written_bucket`` shows the skip through an injection that the rebuild write would have taken.
    * - starved rebuild scan
-     - A rebuild scan starved for more than about 16 words reads rows that have since been overwritten and pairs them with old word numbers. This can only cost compression, because those entries are out of reach.
-     - Seen while writing the bench, not tested.
+     - A rebuild scan held back for more than 16 words reads rows that have since been overwritten and pairs them with word numbers 1,024 words too old.
+     - Specified, and a compression cost only. ``rebuild_scan_overtaken`` shows such an entry written and found by a lookup, with exact tokens, so no token is built from it.
    * - ``REBUILDS_DONE``
-     - The counter counts skipped buckets as done.
-     - Seen while writing the bench, not tested.
+     - The counter counts every bucket that a rebuild finishes, written, skipped for a write or left invalid.
+     - Specified in the interface, and checked after a rebuild that writes and one that skips.
    * - check-macro collision
-     - The ``collision`` run with ``+seed=11`` finds no collision on a check macro within 40 frames.
-     - Open. The bench's own seeds pass.
+     - The random frames of the ``collision`` run with ``+seed=11`` make no collision on a check macro.
+     - Closed. ``rebuild_scan_overtaken`` makes a collision on a hash bank, a window data and a window check macro from its stimulus, whatever the seed.
    * - lost resets
      - Four registers have a reset whose loss the ports cannot show (``u_stream_in.window_write_valid``, ``u_hash.u_return.truncate_pending``, ``u_regs.u_access_handshake.acknowledged``, ``u_scrubber.rebuild_push_valid``), and their mutants survive.
-     - Not visible at the ports. Both mutant bars are met.
+     - Not visible at the ports, also with the ``resets`` and ``reset_sweep`` runs started from random values, because the clock runs during every reset. Both mutant bars are met.
    * - reset bypass
      - ``test_mode`` reaches reset pins through the reset bypass in two ways, which synthesis warns about.
      - Held by the rule on ``test_mode`` under Resets and test.
@@ -489,7 +489,7 @@ Known limitations
      - A further ECO needs new edits.
    * - mutants of the ECO revision
      - The ECO sign-off left two mutants in the changed logic.
-     - Each is caught by a test added since, score 28 of 30 (run record 009). The full run was not repeated.
+     - Each is caught by a test added since, score 28 of 30 (run record 009).
 
 Hand-off views
 --------------

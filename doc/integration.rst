@@ -11,6 +11,8 @@ The figures come from these runs, each named where it is used:
 * the views run, ``make views`` at commit 09597ea on the base layout that the base sign-off read;
 * shapes and pin positions read from the routed DEF of each revision, the same files that the two sign-off runs read.
 
+Release 1.0 (commit 994bd3b, run record 012) rebuilt both layouts from a clean checkout, with final DEF files and netlists byte for byte equal to those that the two sign-offs above read, and signed off each with the release bars. Its sign-off and own-check figures equal those above, except where the shift mode now times ``scan_en`` (run record 011), and the views of both revisions that it wrote are the ones to hand off.
+
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). At the fast corner the SRAMs are taken from the kit's -55 C view, as in sign-off.
 
 Outline and pins

@@ -123,6 +123,24 @@ Each row is a run that decided something. The records beside this table give the
      - as 008 and 009
      - as 008 and 009
      - as 008 and 009
+   * - 011
+     - ``scan_en`` timed in shift, on the layouts of 008 and 009
+     - sign-off timing group, both revisions
+     - +0.277 base, +0.193 ECOs; shift +6.784, ``scan_en`` +25.47
+     - 0
+     - +0.104; ``scan_en`` +0.277
+     - as 008 and 009
+     - as 008 and 009
+     - 7,431 scan-enable pins more timed, 40,216 endpoints
+   * - 012
+     - release 1.0, ``make release`` from a clean checkout of 994bd3b
+     - GDS, release sign-off of both revisions, SIGNOFF PASS for each
+     - +0.277 base, +0.193 ECOs
+     - 0
+     - +0.104
+     - 0
+     - 0
+     - layouts byte for byte those of 008 and 009
 
 The full sign-off of run M3 (commit f5bfc67, 47 minutes) passed 28 checks and failed ``crossings`` (no crossing was listed) and ``record`` (no ``runs/signoff.csv`` yet). Its figures: power 115 mW in the workload (49.5 mW of it in the macros), static IR drop 0.96 mV fed at every TopMetal1 pin, coverage 99.2% of lines and 97.8% of branches, mutants 27 of 30 and 17 of 20, DRC and LVS clean.
 

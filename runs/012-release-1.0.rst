@@ -40,8 +40,11 @@ Verdicts
      - proved
      - proved for ECO 1 and for ECO 2 against their patched RTL
    * - standalone ``signoff run --release``
-     - see the end of this record
-     - see the end of this record
+     - SIGNOFF PASS, 30 checks, 13 minutes
+     - SIGNOFF PASS, 31 checks, 14 minutes
+   * - ``make views-compare``, ``make views-compare-eco2``
+     - largest difference of model and block 0.022 ns
+     - largest difference 0.022 ns
 
 Figures
 -------

@@ -6,7 +6,7 @@ The match finder is the history memory and match finder of one channel of the No
 
 ## Release 1.0
 
-Release 1.0 is commit **994bd3b**. A clean checkout of it with an empty build folder rebuilds both revisions, the base and the revision with both ECOs, with `make release THREADS=8`: synthesis, layout through GDS, both ECOs on the routed base, a sign-off run of each revision with the release bars (`signoff run ... --release`), the own checks on each, and the hand-off views of both. That run took 34 minutes and gave **SIGNOFF PASS** for the base (30 checks) and for the revision with both ECOs (31 checks, the frozen-base check included), with every own check passing and nothing open in `signoff/pending` or `tb/pending`. The equivalence of each final netlist with its RTL, standalone release runs of both configurations and the comparison of the timing models with the block were run on the same build afterwards. Run record 012 gives the commands, the figures and where each result is written, and `runs/reports/release_994bd3b.txt` the check lines.
+Release 1.0 is commit **994bd3b**. A clean checkout of it with an empty build folder rebuilds both revisions, the base and the revision with both ECOs, with `make release THREADS=8`: synthesis, layout through GDS, both ECOs on the routed base, a sign-off run of each revision with the release bars (`signoff run ... --release`), the own checks on each, and the hand-off views of both. That run took 34 minutes and gave **SIGNOFF PASS** for the base (30 checks) and for the revision with both ECOs (31 checks, the frozen-base check included), with every own check passing and nothing open in `signoff/pending` or `tb/pending`. On the same build afterwards, `make equivalence equivalence-eco1 equivalence-eco2` proved each final netlist equal to its RTL, the standalone runs `signoff run signoff/match_finder.toml --release` and `signoff run signoff/match_finder_eco2.toml --release` gave SIGNOFF PASS again (30 and 31 checks), and the timing models of both revisions came within 0.022 ns of the block (`make views-compare`, `make views-compare-eco2`). Run record 012 gives the commands, the figures and where each result is written, and `runs/reports/release_994bd3b.txt` the check lines.
 
 ### Targets
 

@@ -491,12 +491,12 @@ Known limitations
      - A further ECO needs new edits.
    * - mutants of the ECO revision
      - The ECO sign-off left two mutants in the changed logic.
-     - Each is caught by a test added since, score 28 of 30 (run record 009).
+     - Each is caught by a test added since. The release run scores 28 of 30 and 18 of 20 in both revisions (run record 012).
 
 Hand-off views
 --------------
 
-``make views`` reads the final layout of the base (``build/flow/final``) and writes ``build/views``. Each corner runs in a session of its own, because a model written with several corners loaded takes the slow corner's delays into the fast one. The views that stand now were built by the views run.
+``make views`` reads the final layout of the base (``build/flow/final``) and writes ``build/views``. Each corner runs in a session of its own, because a model written with several corners loaded takes the slow corner's delays into the fast one. The views to hand off are those that ``make release`` wrote for release 1.0 (run record 012).
 
 .. list-table:: Views of the base, in ``build/views``
    :header-rows: 1

@@ -37,7 +37,16 @@ The synthesized netlist holds 53,192 cells (7,422 flip-flops, 0.798 mm2 of cells
 
 ### Hand-off files
 
-`make views` writes the base's views into `build/views`, and `make views-eco2` those of the revision with both ECOs into `build/eco2/views`. Each holds the GDS, the abstract LEF, the routed netlist, the function-mode SDC as timed, and a Liberty timing model and a SPEF for the slow, typical and fast corners. The integration notes say how to place, power, time and test an instance from them, and how each corner's parasitics were made.
+`make views` writes the base's views and `make views-eco2` those of the revision with both ECOs. The [integration notes](doc/integration.rst) say how to place, power, time and test an instance from them, and how each corner's parasitics were made.
+
+| file | base | both ECOs |
+|---|---|---|
+| layout, SRAMs and cells merged | `build/views/match_finder.gds` | `build/eco2/views/match_finder.gds` |
+| abstract: outline, pins, TopMetal1 straps, obstructions | `build/views/match_finder.lef` | `build/eco2/views/match_finder.lef` |
+| routed netlist with scan chains and clock trees | `build/views/match_finder.v` | `build/eco2/views/match_finder.v` |
+| function-mode constraints as timed | `build/views/match_finder_func.sdc` | `build/eco2/views/match_finder_func.sdc` |
+| timing models, slow, typical and fast | `build/views/match_finder_{slow,typ,fast}.lib` | `build/eco2/views/match_finder_{slow,typ,fast}.lib` |
+| parasitics, slow, typical and fast | `build/views/match_finder_{slow,typ,fast}.spef` | `build/eco2/views/match_finder_{slow,typ,fast}.spef` |
 
 ## Status
 

@@ -88,3 +88,9 @@ min = 7.96
 figure = "unforced_stalls"
 value = "bench_stall_cycles - bench_forced_slots"
 max = 0
+
+# standard-cell power in the sustained workload at the typical corner, release 1.1
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 50

@@ -56,7 +56,7 @@ FLOW_SCRIPTS := flow/settings.tcl flow/load.tcl constraints/flow.sdc constraints
 layout_env = FLOW_OUTPUT=$(LAYOUT) FLOW_REPORTS=$(REPORTS) FLOW_SDC=constraints/flow.sdc FLOW_TOP=match_finder
 
 $(LAYOUT)/1_floorplan.stamp: $(SYNTH_NETLIST) FORCE
-	$(call stamp,$(FLOW_SCRIPTS) flow/floorplan.tcl $(SYNTH_NETLIST))
+	$(call stamp,$(FLOW_SCRIPTS) flow/floorplan.tcl flow/pins_release_1_0.tcl $(SYNTH_NETLIST))
 $(LAYOUT)/1_floorplan.odb: $(LAYOUT)/1_floorplan.stamp
 	@$(layout_env) FLOW_NETLIST=$(SYNTH_NETLIST) $(call lay_out,flow/floorplan.tcl,$(LAYOUT)/1_floorplan.log)
 

@@ -45,8 +45,19 @@ set grid [expr {[[$db getTech] getManufacturingGrid] / double($dbu)}]
 set die_width [expr {round($a * $die_height / $grid) * $grid}]
 set core_width [expr {$die_width - 2.0 * $margin}]
 
-puts [format "flow: die %.2f x %.2f um (%.3f:1, %.3f mm2), core %.2f x %.2f um" $die_width $die_height \
-    [expr {$die_width / $die_height}] [expr {$die_width * $die_height / 1e6}] $core_width $core_height]
+puts [format "flow: starting utilization gives a die of %.2f x %.2f um (%.3f mm2)" $die_width $die_height \
+    [expr {$die_width * $die_height / 1e6}]]
+
+# Keep the frozen outline
+# The chip reserves the outline of the first release, so a revision with fewer cells keeps it.
+if {[info exists frozen_die]} {
+    lassign $frozen_die die_width die_height
+    set core_height [expr {$die_height - 2.0 * $margin}]
+    set core_width [expr {$die_width - 2.0 * $margin}]
+}
+puts [format "flow: die %.2f x %.2f um (%.3f:1, %.3f mm2), core %.2f x %.2f um, starting utilization %.1f%%" \
+    $die_width $die_height [expr {$die_width / $die_height}] [expr {$die_width * $die_height / 1e6}] $core_width $core_height \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 if {$die_width * $die_height > $max_die_area} {
     error "floorplan: die of [expr {$die_width * $die_height / 1e6}] mm2 exceeds [expr {$max_die_area / 1e6}] mm2"
 }
@@ -146,7 +157,13 @@ set_io_pin_constraint -pin_names [port_names $west_pins] -region left:*
 set_io_pin_constraint -pin_names [port_names $east_pins] -region right:$search_low-$search_high
 set_io_pin_constraint -pin_names [port_names $south_pins] -region bottom:0-[expr {$core_left + $west_strip - $macro_halo}]
 # The south pins share the west strip, about 100 um wide, so pins stand one track apart.
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 20 \
-    -min_distance 1 -min_distance_in_tracks
+# A revision that the chip takes in place of a release keeps that release's pins, which are read from a file.
+if {[info exists frozen_pins]} {
+    source [file join [file dirname [info script]] $frozen_pins]
+    puts "flow: [llength [$block getBTerms]] pins, signal pins as in [file tail $frozen_pins]"
+} else {
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 20 \
+        -min_distance 1 -min_distance_in_tracks
+}
 
 save_stage 1_floorplan

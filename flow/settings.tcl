@@ -19,6 +19,8 @@ set utilization 0.55
 set max_placed_utilization 0.70
 set aspect_ratio 1.6
 set core_margin 10.08
+set frozen_die {2929.25 1830.78}
+set frozen_pins pins_release_1_0.tcl
 set max_die_area 7.0e6
 set channel_shares {37 40 37}
 set min_channel 250.0

@@ -41,7 +41,6 @@ module match_finder #(
   logic                   clk_lookup;
   logic                   clk_select;
   logic                   clk_rebuild;
-  logic                   clk_buffer;
   logic                   clk_capture;
   logic                   clk_maintenance;
   logic                   clk_count;
@@ -49,7 +48,6 @@ module match_finder #(
   logic                   maintenance_clock_enable;
   logic                   count_clock_enable;
   logic                   scrub_data_clock_enable;
-  logic                   buffer_clock_enable;
   logic                   capture_clock_enable;
   logic                   hash_clock_enable;
   logic                   lookup_clock_enable;
@@ -232,13 +230,6 @@ module match_finder #(
     .gated_clk(clk_rebuild)
   );
 
-  mf_clock_gate u_gate_buffer (
-    .clk(clk),
-    .enable(buffer_clock_enable),
-    .scan_en(scan_en),
-    .gated_clk(clk_buffer)
-  );
-
   mf_clock_gate u_gate_capture (
     .clk(clk),
     .enable(capture_clock_enable),
@@ -270,7 +261,7 @@ module match_finder #(
   // Input stage
   mf_stream_in u_stream_in (
     .clk(clk),
-    .clk_buffer(clk_buffer),
+    .scan_en(scan_en),
     .rst_n(clk_rst_n),
     .s_tdata(s_tdata),
     .s_tkeep(s_tkeep),
@@ -292,8 +283,7 @@ module match_finder #(
     .window_write_row(stream_write_row),
     .window_write_data(stream_write_data),
     .written_number(written_number),
-    .keep_error(keep_error),
-    .buffer_clock_enable(buffer_clock_enable)
+    .keep_error(keep_error)
   );
 
   // Hash path
@@ -304,6 +294,7 @@ module match_finder #(
     .clk_input(clk_input),
     .clk_lookup(clk_lookup),
     .clk_maintenance(clk_maintenance),
+    .scan_en(scan_en),
     .rst_n(clk_rst_n),
     .advance(advance),
     .word_valid(word_valid),
@@ -391,6 +382,7 @@ module match_finder #(
   mf_window u_window (
     .clk(clk),
     .clk_capture(clk_capture),
+    .scan_en(scan_en),
     .rst_n(clk_rst_n),
     .advance(advance),
     .search_request(search_request),
@@ -431,6 +423,9 @@ module match_finder #(
   // Token packer
   mf_packer u_packer (
     .clk(clk_select),
+    .clk_root(clk),
+    .clock_enable(selector_clock_enable || packer_clock_enable),
+    .scan_en(scan_en),
     .rst_n(clk_rst_n),
     .token_valid(token_valid),
     .token_count(token_count),
@@ -609,6 +604,7 @@ module match_finder #(
     .clk(clk),
     .rst_n(clk_rst_n),
     .test_mode(test_mode),
+    .scan_en(scan_en),
     .counter_values(counter_values),
     .count_events(count_events),
     .init_done(init_done),

@@ -6,6 +6,8 @@ module mf_hash_banks #(
   input  logic                   clk,
   input  logic                   clk_lookup,
   input  logic                   clk_maintenance,
+  input  logic                   scan_en,
+  input  logic                   lookup_clock_enable,
   input  logic                   rst_n,
   input  logic                   advance,
   input  logic                   lookup_valid,
@@ -53,6 +55,7 @@ module mf_hash_banks #(
     logic [8:0]         read_tag;
     logic [2:0]         read_lane;
     logic               read_forward_valid;
+    logic               clk_forward;
     logic [31:0]        read_forward_codeword;
     logic               check_active;
     logic [8:0]         check_index;
@@ -163,9 +166,19 @@ module mf_hash_banks #(
         read_tag <= lookup_tag[b];
         read_lane <= lookup_lane[b];
       end
-      if (read_take)
-        read_forward_codeword <= advance ? advance_codeword : maintenance_codeword[b];
     end
+
+    // Gate the forwarded codeword by its load
+    // The gate takes the lookup clock's enable with its own and hangs off the root clock.
+    mf_clock_gate u_gate_forward (
+      .clk(clk),
+      .enable(lookup_clock_enable && read_take),
+      .scan_en(scan_en),
+      .gated_clk(clk_forward)
+    );
+
+    always_ff @(posedge clk_forward)
+      read_forward_codeword <= advance ? advance_codeword : maintenance_codeword[b];
 
     // CHECK stage
     always_ff @(posedge clk_lookup or negedge rst_n) begin

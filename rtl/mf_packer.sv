@@ -2,6 +2,9 @@
 
 module mf_packer (
   input  logic             clk,
+  input  logic             clk_root,
+  input  logic             clock_enable,
+  input  logic             scan_en,
   input  logic             rst_n,
 
   input  logic             token_valid,
@@ -56,6 +59,10 @@ module mf_packer (
   logic [23:0]               skid_keep;
   logic                      skid_last;
   logic                      output_free;
+  logic                      output_load;
+  logic                      skid_load;
+  logic                      clk_output;
+  logic                      clk_skid;
 
   // Register the arriving word
   // Forming nine tokens takes most of a cycle, so they are placed into the held tokens a cycle later.
@@ -173,8 +180,24 @@ module mf_packer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    held_token <= next_token;
+  // Gate each held slot by what can change it
+  // A slot below the kept count moves only with a beat, a slot past the appended word is cleared, and only the
+  // nine slots that take the arriving word load in every cycle.
+  for (genvar k = 0; k < CAPACITY; k++) begin : g_slot
+    logic load;
+    logic clk_slot;
+
+    assign load = 5'(k) < kept ? taken != '0 : 5'(k) - kept < 5'd9 || held_token[k] != '0;
+
+    mf_clock_gate u_gate (
+      .clk(clk_root),
+      .enable(clock_enable && load),
+      .scan_en(scan_en),
+      .gated_clk(clk_slot)
+    );
+
+    always_ff @(posedge clk_slot)
+      held_token[k] <= next_token[k];
   end
 
   // Drive the output register and its skid buffer
@@ -184,36 +207,54 @@ module mf_packer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       m_tvalid <= 1'b0;
-      m_tdata <= '0;
-      m_tkeep <= '0;
-      m_tlast <= 1'b0;
       skid_valid <= 1'b0;
     end else if (output_free) begin
-      if (skid_valid) begin
-        m_tvalid <= 1'b1;
-        m_tdata <= skid_data;
-        m_tkeep <= skid_keep;
-        m_tlast <= skid_last;
-        skid_valid <= 1'b0;
-      end else if (move_beat) begin
-        m_tvalid <= 1'b1;
-        m_tdata <= beat_data;
-        m_tkeep <= beat_keep;
-        m_tlast <= end_found;
-      end else begin
-        m_tvalid <= 1'b0;
-      end
+      m_tvalid <= skid_valid || move_beat;
+      skid_valid <= 1'b0;
     end else if (move_beat) begin
       skid_valid <= 1'b1;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (move_beat && !output_free) begin
-      skid_data <= beat_data;
-      skid_keep <= beat_keep;
-      skid_last <= end_found;
+  // Gate the beat registers by their loads
+  // These gates take the enable of the packer's own gate with theirs and hang off the root clock.
+  assign output_load = output_free && (skid_valid || move_beat);
+  assign skid_load = move_beat && !output_free;
+
+  mf_clock_gate u_gate_output (
+    .clk(clk_root),
+    .enable(clock_enable && output_load),
+    .scan_en(scan_en),
+    .gated_clk(clk_output)
+  );
+
+  mf_clock_gate u_gate_skid (
+    .clk(clk_root),
+    .enable(clock_enable && skid_load),
+    .scan_en(scan_en),
+    .gated_clk(clk_skid)
+  );
+
+  always_ff @(posedge clk_output or negedge rst_n) begin
+    if (!rst_n) begin
+      m_tdata <= '0;
+      m_tkeep <= '0;
+      m_tlast <= 1'b0;
+    end else if (skid_valid) begin
+      m_tdata <= skid_data;
+      m_tkeep <= skid_keep;
+      m_tlast <= skid_last;
+    end else begin
+      m_tdata <= beat_data;
+      m_tkeep <= beat_keep;
+      m_tlast <= end_found;
     end
+  end
+
+  always_ff @(posedge clk_skid) begin
+    skid_data <= beat_data;
+    skid_keep <= beat_keep;
+    skid_last <= end_found;
   end
 
   // Report activity

@@ -16,6 +16,7 @@ module mf_regs (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             test_mode,
+  input  logic             scan_en,
   input  logic [8:0][15:0] counter_values,
   input  logic [6:0]       count_events,
   input  logic             init_done,
@@ -101,6 +102,7 @@ module mf_regs (
   logic        received_valid;
   logic [31:0] reply;
   controls_t   clk_controls;
+  logic        clk_controls_gated;
   logic        armed;
 
   // Reset both halves of each crossing
@@ -286,14 +288,24 @@ module mf_regs (
   );
 
   // Keep the clk copies of the controls
+  mf_clock_gate u_gate_controls (
+    .clk(clk),
+    .enable(received_valid),
+    .scan_en(scan_en),
+    .gated_clk(clk_controls_gated)
+  );
+
+  always_ff @(posedge clk_controls_gated or negedge rst_n) begin
+    if (!rst_n)
+      clk_controls <= CONTROLS_RESET;
+    else
+      clk_controls <= received.controls;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      clk_controls <= CONTROLS_RESET;
       armed <= 1'b0;
     end else begin
-      if (received_valid) begin
-        clk_controls <= received.controls;
-      end
       if (received_valid && received.disarm) begin
         armed <= 1'b0;
       end else if (received_valid && received.arm) begin

@@ -2,7 +2,7 @@
 
 module mf_stream_in (
   input  logic        clk,
-  input  logic        clk_buffer,
+  input  logic        scan_en,
   input  logic        rst_n,
   input  logic [63:0] s_tdata,
   input  logic [7:0]  s_tkeep,
@@ -24,8 +24,7 @@ module mf_stream_in (
   output logic [9:0]  window_write_row,
   output logic [63:0] window_write_data,
   output logic [12:0] written_number,
-  output logic        keep_error,
-  output logic        buffer_clock_enable
+  output logic        keep_error
 );
 
   localparam int DEPTH = 4;
@@ -77,16 +76,25 @@ module mf_stream_in (
   assign word_valid = fill != 3'd0 && (head.last || fill >= 3'd2) && !forced_slot;
   assign pop = word_valid && advance;
 
-  // Load the free slot whatever the handshake does. Only the fill says what is
-  // held, which keeps s_tready and advance off the enables of the buffer. The
-  // buffer's clock runs only while a word is offered.
-  assign buffer_clock_enable = s_tvalid;
+  // Gate each slot by its load
+  // The free slot loads whatever the handshake does. Only the fill says what is
+  // held, which keeps s_tready and advance off the enables of the buffer. A
+  // slot's clock runs only while a word is offered and the slot is the free one.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_slot
+    logic load;
+    logic clk_slot;
 
-  always_ff @(posedge clk_buffer) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (!fill[2] && write_slot == 2'(i))
-        entry[i] <= incoming;
-    end
+    assign load = !fill[2] && write_slot == 2'(i);
+
+    mf_clock_gate u_gate (
+      .clk(clk),
+      .enable(s_tvalid && load),
+      .scan_en(scan_en),
+      .gated_clk(clk_slot)
+    );
+
+    always_ff @(posedge clk_slot)
+      entry[i] <= incoming;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -5,6 +5,7 @@ module mf_window
 (
   input  logic             clk,
   input  logic             clk_capture,
+  input  logic             scan_en,
   input  logic             rst_n,
   input  logic             advance,
 
@@ -118,6 +119,12 @@ module mf_window
   logic                    rebuild_odd_late;
   logic [143:0]            rebuild_ordered;
   logic [143:0]            rebuild_park;
+  logic                    clk_compare_park;
+  logic                    clk_search_park;
+  logic                    clk_scrub_park;
+  logic                    clk_rebuild_park;
+  logic                    compare_park_load;
+  logic                    search_park_load;
 
   // Encode the input word
   assign input_codeword = encode_row(window_write_data);
@@ -308,12 +315,26 @@ module mf_window
   // Load the early codeword in every write cycle
   // It is read only after a collision. Without an enable of its own the search loop stays off its 144 enables.
   always_ff @(posedge clk_capture) begin
-    for (int b = 0; b < BANKS; b++) begin
+    for (int b = 0; b < BANKS; b++)
       collision_codeword_early[b] <= write_codeword[b];
-      if (collision_early[b]) begin
-        collision_codeword_late[b] <= collision_codeword_early[b];
-        collision_check_late[b] <= row_check(collision_codeword_early[b]);
-      end
+  end
+
+  // Take the late codeword of each bank on its collision
+  // Each gate below takes the capture clock's enable with its own, so that it hangs off the root and not off
+  // that gate, which would add a second gate's delay to the insertion of its registers.
+  for (genvar b = 0; b < BANKS; b++) begin : g_collision
+    logic clk_collision;
+
+    mf_clock_gate u_gate (
+      .clk(clk),
+      .enable(capture_clock_enable && collision_early[b]),
+      .scan_en(scan_en),
+      .gated_clk(clk_collision)
+    );
+
+    always_ff @(posedge clk_collision) begin
+      collision_codeword_late[b] <= collision_codeword_early[b];
+      collision_check_late[b] <= row_check(collision_codeword_early[b]);
     end
   end
 
@@ -370,19 +391,30 @@ module mf_window
       parks_equal <= 1'b0;
   end
 
-  always_ff @(posedge clk_capture) begin
-    if (advance) begin
-      if (search_fresh)
-        compare_park <= fresh_search;
-      else if (!search_in_flight)
-        compare_park <= search_park;
-    end else begin
-      if (compare_fresh)
-        compare_park <= fresh_search;
-      if (search_fresh)
-        search_park <= fresh_search;
-    end
-  end
+  // Gate each park by its loads
+  // A copy into an equal compare park changes nothing, so it leaves the gate closed as it does the capture clock.
+  assign compare_park_load = advance ? search_fresh || (!search_in_flight && !parks_equal) : compare_fresh;
+  assign search_park_load = !advance && search_fresh;
+
+  mf_clock_gate u_gate_compare_park (
+    .clk(clk),
+    .enable(capture_clock_enable && compare_park_load),
+    .scan_en(scan_en),
+    .gated_clk(clk_compare_park)
+  );
+
+  mf_clock_gate u_gate_search_park (
+    .clk(clk),
+    .enable(capture_clock_enable && search_park_load),
+    .scan_en(scan_en),
+    .gated_clk(clk_search_park)
+  );
+
+  always_ff @(posedge clk_compare_park)
+    compare_park <= advance && !search_fresh ? search_park : fresh_search;
+
+  always_ff @(posedge clk_search_park)
+    search_park <= fresh_search;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
@@ -445,12 +477,25 @@ module mf_window
   // Hold maintenance reads until the next grant
   assign rebuild_ordered = rebuild_odd_late ? {fresh[0], fresh[1]} : {fresh[1], fresh[0]};
 
-  always_ff @(posedge clk_capture) begin
-    if (scrub_fresh)
-      scrub_park <= fresh[scrub_bank_late];
-    if (rebuild_fresh)
-      rebuild_park <= rebuild_ordered;
-  end
+  mf_clock_gate u_gate_scrub_park (
+    .clk(clk),
+    .enable(capture_clock_enable && scrub_fresh),
+    .scan_en(scan_en),
+    .gated_clk(clk_scrub_park)
+  );
+
+  mf_clock_gate u_gate_rebuild_park (
+    .clk(clk),
+    .enable(capture_clock_enable && rebuild_fresh),
+    .scan_en(scan_en),
+    .gated_clk(clk_rebuild_park)
+  );
+
+  always_ff @(posedge clk_scrub_park)
+    scrub_park <= fresh[scrub_bank_late];
+
+  always_ff @(posedge clk_rebuild_park)
+    rebuild_park <= rebuild_ordered;
 
   assign scrub_read_codeword = scrub_fresh ? fresh[scrub_bank_late] : scrub_park;
   assign rebuild_read_codeword = rebuild_fresh ? rebuild_ordered : rebuild_park;

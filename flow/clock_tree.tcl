@@ -2,7 +2,6 @@
 
 source [file join [file dirname [info script]] load.tcl]
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
-set_dont_touch [get_cells -filter "ref_name == sg13g2_slgcp_1" *]
 
 # Find the inner macro rows
 # Rows clear of the core's top and bottom edges have a channel on either side, and no signal layer crosses them.
@@ -26,8 +25,11 @@ puts "flow: [llength $row_centers] inner macro rows, channel mouths at x [expr {
 # The tree builder joins clusters across a macro row as if a wire could cross it, and the router then leads that
 # wire round the end of the row, up to 1.3 mm more. So the sinks of every clock net east of the mouths get one
 # buffer for each channel, held at the channel's mouth while the trees are built, and no tree net below it
-# crosses a row. This covers the port's net and every clock gate's output alike.
+# crosses a row. This covers the port's net and every clock gate's output alike. The clock gates count as sinks
+# of the net that feeds them, because their feeds crossed rows too once the leaf clusters grew, so they are
+# released here and held again before the trees are built.
 set channel_buffers {}
+unset_dont_touch [get_cells -filter "ref_name == sg13g2_slgcp_1" *]
 foreach net [$block getNets] {
     set source [expr {[llength [$net getBTerms]] && [[lindex [$net getBTerms] 0] getName] eq "clk"}]
     foreach iterm [$net getITerms] {
@@ -37,7 +39,7 @@ foreach net [$block getNets] {
     set channels {}
     foreach iterm [$net getITerms] {
         set master [[$iterm getInst] getMaster]
-        if {[$iterm isOutputSignal] || !([$master isBlock] || ([$master isSequential] && [$master getName] ne "sg13g2_slgcp_1"))} continue
+        if {[$iterm isOutputSignal] || !([$master isBlock] || [$master isSequential])} continue
         lassign [$iterm getAvgXY] -> x y
         if {$x < $row_west} continue
         set channel 0
@@ -59,8 +61,9 @@ puts "flow: [llength $channel_buffers] channel buffers at the mouths"
 
 # Build the trees
 # The kit's fanout limit of 8 binds the leaves, so clusters hold 8 sinks at most.
+set_dont_touch [get_cells -filter "ref_name == sg13g2_slgcp_1" *]
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_buffer $cts_leaf_buffer \
     -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
 puts "flow: clock trees built"
 foreach buffer $channel_buffers { [$block findInst [get_full_name $buffer]] setPlacementStatus PLACED }

@@ -129,6 +129,14 @@ $(REPORTS)/routed_timing.rpt: $(REPORTS)/routed.stamp
 	FLOW_INPUT_DB=$(FINAL)/match_finder.odb $(call lay_out,flow/report_routed.tcl,$(REPORTS)/routed.log)
 	@cat $@
 
+# Power of the placed layout on the workload's and idle runs, with estimated wires and ideal clocks
+.PHONY: power-placed
+
+power-placed: $(REPORTS)/placed_timing.rpt
+	@ln -sfn $(abspath $(LAYOUT))/6_detail_place.odb $(REPORTS)/placed/match_finder.odb
+	@$(MAKE) --no-print-directory check-power CHECK_FINAL=$(REPORTS)/placed CHECKS=$(REPORTS)/placed_checks \
+	  CHECK_PARASITICS=placement
+
 floorplan: $(LAYOUT)/1_floorplan.odb
 place: $(REPORTS)/placed_timing.rpt
 clock: $(LAYOUT)/8_clock_repair.odb

@@ -42,4 +42,8 @@ report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -dig
 report_checks -path_delay min -group_path_count 5 -digits 3 > $reports/placed_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/placed_electrical.rpt
 report_design_area > $reports/placed_area.rpt
+
+# Write the placed netlist for the power estimate
+file mkdir $reports/placed
+write_verilog $reports/placed/match_finder.v
 puts "flow: reports in $reports"

@@ -121,7 +121,9 @@ POWER_CASE_LOG := tests/cases/power_busy_idle.log
 # simulator writes at the end of the run.
 cut_dump = sed -i '/^\$$dumpoff/,$$d' $(1)
 bench_passed = grep -q '^BENCH PASS' $(1) || { echo "checks: FAIL the run in $(1) did not pass"; exit 1; }
-power_env = CHECK_DB=$(CHECK_FINAL)/match_finder.odb CHECK_SDC=constraints/func.sdc CHECK_MAX_RATIO=$(POWER_MAX_RATIO)
+CHECK_PARASITICS ?= extract
+power_env = CHECK_DB=$(CHECK_FINAL)/match_finder.odb CHECK_SDC=constraints/func.sdc CHECK_MAX_RATIO=$(POWER_MAX_RATIO) \
+	CHECK_PARASITICS=$(CHECK_PARASITICS)
 
 $(POWER)/files.f: FORCE
 	@mkdir -p $(POWER)

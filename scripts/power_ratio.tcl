@@ -50,14 +50,24 @@ read_db $::env(CHECK_DB)
 define_corners typ
 read_liberty -corner typ $cell_lib_dir/sg13g2_stdcell_typ_1p20V_25C.lib
 foreach macro $macro_masters { read_liberty -corner typ $kit/sg13g2_sram/lib/${macro}_typ_1p20V_25C.lib }
-set spef [file join $::env(CHECK_OUTPUT) typ.spef]
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $spef
-read_spef -corner typ $spef
-set ::clock_tree_built 1
-read_sdc $::env(CHECK_SDC)
-set_propagated_clock [all_clocks]
-puts "power_ratio: [llength [[ord::get_db_block] getInsts]] instances read, parasitics extracted"
+if {[info exists ::env(CHECK_PARASITICS)] && $::env(CHECK_PARASITICS) eq "placement"} {
+    # Estimate the wires of a placed layout from the platform's layer values, with ideal clocks
+    set rc_file [open $platform/setRC.tcl]
+    foreach line [lsearch -all -inline -regexp [split [read $rc_file] \n] {^set_(layer|wire)_rc }] { {*}$line }
+    close $rc_file
+    read_sdc $::env(CHECK_SDC)
+    estimate_parasitics -placement
+    puts "power_ratio: [llength [[ord::get_db_block] getInsts]] instances read, wires estimated from placement"
+} else {
+    set spef [file join $::env(CHECK_OUTPUT) typ.spef]
+    extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+    write_spef $spef
+    read_spef -corner typ $spef
+    set ::clock_tree_built 1
+    read_sdc $::env(CHECK_SDC)
+    set_propagated_clock [all_clocks]
+    puts "power_ratio: [llength [[ord::get_db_block] getInsts]] instances read, parasitics extracted"
+}
 
 # Check that a dump ends with its window
 proc dump_end_ns {vcd} {

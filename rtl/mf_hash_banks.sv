@@ -56,6 +56,8 @@ module mf_hash_banks #(
     logic [2:0]         read_lane;
     logic               read_forward_valid;
     logic               clk_forward;
+    logic               read_issued;
+    logic               clk_capture;
     logic [31:0]        read_forward_codeword;
     logic               check_active;
     logic [8:0]         check_index;
@@ -105,10 +107,25 @@ module mf_hash_banks #(
       .b_dout(port_read_data)
     );
 
-    // Capture straight from the pins on every edge. Port A only ever reads and
+    // Capture straight from the pins after each read. Port A only ever reads and
     // only on an advance, so its output holds the last lookup and this register
-    // parks it through a hold without an enable in front of it.
-    always_ff @(posedge clk_lookup)
+    // parks it through a hold without an enable in front of it. Its clock runs
+    // only in the lookup clock's edge after a read, since the pins change only then.
+    always_ff @(posedge clk_lookup or negedge rst_n) begin
+      if (!rst_n)
+        read_issued <= 1'b0;
+      else
+        read_issued <= lookup_read;
+    end
+
+    mf_clock_gate u_gate_capture (
+      .clk(clk),
+      .enable(lookup_clock_enable && read_issued),
+      .scan_en(scan_en),
+      .gated_clk(clk_capture)
+    );
+
+    always_ff @(posedge clk_capture)
       capture <= read_data;
 
     // Port B arbitration

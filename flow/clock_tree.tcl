@@ -21,19 +21,68 @@ set row_centers [lsort -integer -unique $row_centers]
 set mouth_x [expr {$row_west - 2 * $halo}]
 puts "flow: [llength $row_centers] inner macro rows, channel mouths at x [expr {$mouth_x / double($dbu)}] um"
 
+# Sort points by channel
+proc channel_of {y} {
+    set channel 0
+    foreach center $::row_centers { if {$y > $center} { incr channel } }
+    return $channel
+}
+
+# Place the clock gates
+# A gate inside a channel whose registers also lie in another one sent its clock back to the mouth and out
+# again, 2.4 mm of trunk on the slowest branch. Such a gate is placed at the mouth, at the median height of its
+# registers east of it, so that its channel buffers sit next to it. A gate whose registers share its channel is
+# placed at their median, and registers west of the mouths are left out of both medians.
+unset_dont_touch [get_cells -filter "ref_name == sg13g2_slgcp_1" *]
+set moved_gates 0
+set centered_gates 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    lassign [$inst getLocation] gate_x gate_y
+    set channels {}
+    set sink_x {}
+    set sink_y {}
+    if {$gate_x >= $row_west} { dict set channels [channel_of $gate_y] 1 }
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [$iterm getAvgXY] -> x y
+        if {$x < $row_west} continue
+        dict set channels [channel_of $y] 1
+        lappend sink_x $x
+        lappend sink_y $y
+    }
+    if {![llength $sink_y]} continue
+    set middle [expr {[llength $sink_y] / 2}]
+    set median_x [lindex [lsort -integer $sink_x] $middle]
+    set median_y [lindex [lsort -integer $sink_y] $middle]
+    if {[dict size $channels] > 1} {
+        $inst setLocation $mouth_x $median_y
+        incr moved_gates
+    } elseif {$gate_x >= $row_west} {
+        $inst setLocation $median_x $median_y
+        incr centered_gates
+    }
+}
+puts "flow: $moved_gates clock gates moved to the channel mouths, $centered_gates to the middle of their registers"
+
 # Feed each channel through its mouth
 # The tree builder joins clusters across a macro row as if a wire could cross it, and the router then leads that
 # wire round the end of the row, up to 1.3 mm more. So the sinks of every clock net east of the mouths get one
 # buffer for each channel, held at the channel's mouth while the trees are built, and no tree net below it
 # crosses a row. This covers the port's net and every clock gate's output alike. The clock gates count as sinks
-# of the net that feeds them, because their feeds crossed rows too once the leaf clusters grew, so they are
-# released here and held again before the trees are built.
+# of the net that feeds them, because their feeds crossed rows too once the leaf clusters grew, and are held
+# again before the trees are built. A gate inside a channel feeds its own channel directly, because a buffer at
+# the mouth would send that clock west and back.
 set channel_buffers {}
-unset_dont_touch [get_cells -filter "ref_name == sg13g2_slgcp_1" *]
 foreach net [$block getNets] {
     set source [expr {[llength [$net getBTerms]] && [[lindex [$net getBTerms] 0] getName] eq "clk"}]
+    set own_channel -1
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1"} { set source 1 }
+        set inst [$iterm getInst]
+        if {![$iterm isOutputSignal] || [[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+        set source 1
+        lassign [$inst getLocation] x y
+        if {$x >= $row_west} { set own_channel [channel_of $y] }
     }
     if {!$source} continue
     set channels {}
@@ -42,8 +91,8 @@ foreach net [$block getNets] {
         if {[$iterm isOutputSignal] || !([$master isBlock] || [$master isSequential])} continue
         lassign [$iterm getAvgXY] -> x y
         if {$x < $row_west} continue
-        set channel 0
-        foreach center $row_centers { if {$y > $center} { incr channel } }
+        set channel [channel_of $y]
+        if {$channel == $own_channel} continue
         dict lappend channels $channel [list $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     }
     dict for {channel sinks} $channels {
@@ -64,7 +113,7 @@ puts "flow: [llength $channel_buffers] channel buffers at the mouths"
 set_dont_touch [get_cells -filter "ref_name == sg13g2_slgcp_1" *]
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_buffer $cts_leaf_buffer \
-    -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
+    -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter {*}$cts_tool_args
 puts "flow: clock trees built"
 foreach buffer $channel_buffers { [$block findInst [get_full_name $buffer]] setPlacementStatus PLACED }
 

@@ -78,6 +78,10 @@ set cts_leaf_buffer sg13g2_buf_4
 # wire capacitance by 1.12 and read 0.017 ns more skew than the nominal wires of the project's own figures.
 set cts_max_skew 0.30
 
+# Tree builder options of the layout tool
+# These are set by its own hooks and left empty here.
+set cts_tool_args {}
+
 # Routing
 set routing_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.1}
 # The SRAMs ask up to 0.95 ns of hold at the slow corner, and routing moves those ends by up to 0.1 ns, so

@@ -70,9 +70,10 @@ set report_paths 20
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
-# Leaf clusters span up to 150 um and are driven by buf_4. Each gated branch holds only a share of the registers
+# Leaf clusters span up to 200 um and are driven by buf_4. Each gated branch holds only a share of the registers
 # nearby, and at 60 um with buf_2 leaves, which the tree builder aims at an 84 ps edge, a leaf served 4.6 sinks.
-set cts_cluster_diameter 150
+# With leaves at a 150 ps edge, 200 um gave fewer tree buffers than 150, 180 or 220 um.
+set cts_cluster_diameter 200
 set cts_leaf_buffer sg13g2_buf_4
 # Routed trees are evened out to 0.30 ns of skew, under the 0.35 ns target, because sign-off's slow corner scales
 # wire capacitance by 1.12 and read 0.017 ns more skew than the nominal wires of the project's own figures.

@@ -137,6 +137,22 @@ power-placed: $(REPORTS)/placed_timing.rpt
 	@$(MAKE) --no-print-directory check-power CHECK_FINAL=$(REPORTS)/placed CHECKS=$(REPORTS)/placed_checks \
 	  CHECK_PARASITICS=placement
 
+# Switching power of signal wires on the workload, by net, group and length
+# The report reuses the workload's dump of the power check, so that check runs first on the same layout.
+.PHONY: wire-report wire-report-placed
+
+wire-report:
+	@test -f $(POWER)/workload.vcd || { echo "wire-report: no $(POWER)/workload.vcd, run the power check first"; exit 1; }
+	@mkdir -p $(CHECKS)/wires
+	@CHECK_DB=$(CHECK_FINAL)/match_finder.odb CHECK_SDC=constraints/func.sdc CHECK_PARASITICS=$(CHECK_PARASITICS) \
+	CHECK_WORKLOAD_VCD=$(POWER)/workload.vcd CHECK_OUTPUT=$(CHECKS)/wires \
+	timeout $(CHECK_TIMEOUT) $(call measure_layout,scripts/wire_report.tcl,$(CHECKS)/wires/wire_report.log)
+
+wire-report-placed: $(REPORTS)/placed_timing.rpt
+	@ln -sfn $(abspath $(LAYOUT))/6_detail_place.odb $(REPORTS)/placed/match_finder.odb
+	@$(MAKE) --no-print-directory wire-report CHECK_FINAL=$(REPORTS)/placed CHECKS=$(REPORTS)/placed_checks \
+	  CHECK_PARASITICS=placement
+
 floorplan: $(LAYOUT)/1_floorplan.odb
 place: $(REPORTS)/placed_timing.rpt
 clock: $(LAYOUT)/8_clock_repair.odb

@@ -217,7 +217,7 @@ The search loop is two cycles. SEARCH reads rows registered at the macro. In the
 8. Clocks, resets and test
 --------------------------
 
-``clk`` enters on the west edge. Clock gates (``sg13g2_slgcp_1``) sit near the root, one per gated group, and each opens in the cycles in which its registers can change and in few others:
+``clk`` enters on the west edge. Clock gates (``sg13g2_slgcp_1``) hang off the root, 61 in all, one per gated group, and each opens in the cycles in which its registers can change and in few others. The clock-tree stage places a gate whose registers lie in one channel amid them, and one whose registers span channels at the channel mouths. The first eight gates take large groups:
 
 .. list-table::
    :header-rows: 1
@@ -237,9 +237,6 @@ The search loop is two cycles. SEARCH reads rows registered at the macro. In the
    * - ``u_gate_rebuild``
      - rebuild engine
      - a bucket is queued or rebuilt
-   * - ``u_gate_buffer``
-     - the input buffer's four entries
-     - ``s_tvalid`` is high
    * - ``u_gate_capture``
      - the window's capture, collision and parking registers
      - a window read was made in the cycle before, a window port B write or a collision is pending, or a parked row moves
@@ -253,7 +250,75 @@ The search loop is two cycles. SEARCH reads rows registered at the macro. In the
      - the nine event counters
      - a counter has an increment
 
-The capture registers of the macros need no enable of their own, because a macro holds its output between reads, so a capture clocked only after a read holds exactly what an ungated one would. The scrubber's control, its interval count, the reset and crossing synchronizers, the register file's ``clk`` side and the clock pins of all macro ports that the scrubber uses (hash port B, window ports A and B) stay on the ungated branch, so scrubbing goes on while the input is idle. 448 of the 7,189 ``clk`` flip-flops stay ungated. ``pclk`` has its own small tree. The ``clk`` tree is held to at most 2.5 ns of insertion delay and 0.35 ns of skew at the slow corner, over the registers and the SRAM clock pins together: the search-loop budget counts 0.25 ns of variation on about 2.4 ns of unshared latency, and the SRAM capture budget leaves 0.45 ns for wire and skew between a macro and its capture flip-flops. The project's own clock-tree script measures both. The modes are ``func`` (``clk`` 8 ns, ``pclk`` 20 ns) and ``shift`` (both 40 ns).
+Register groups that hold their value in most cycles of the sustained workload have gates of their own. Each opens exactly when the RTL loads its registers, so no register and no port changes in any cycle against an ungated design. A group whose registers sat behind one of the gates above takes that gate's enable with its own and hangs off the root clock, so no register sits behind two gates and the insertion delay stays that of one gate. The registers of these groups have no hold multiplexer, because the gate is their enable. The last column gives the share of workload cycles in which each gate is open, from the activity of the sign-off power run of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - registers
+     - flip-flops
+     - open when
+     - open in workload
+   * - ``u_stream_in.g_slot[0..3].u_gate``
+     - one entry of the input buffer each
+     - 4 x 70
+     - ``s_tvalid`` is high and the entry is the free one
+     - 24 to 26% each
+   * - ``u_hash.u_banks.g_bank[0..7].u_gate_capture``
+     - one bank's port A capture each
+     - 8 x 32
+     - the lookup clock runs, in the cycle after a port A read
+     - 30 to 66%
+   * - ``u_hash.u_banks.g_bank[0..7].u_gate_forward``
+     - one bank's forwarded codeword of the READ stage each
+     - 8 x 32
+     - the lookup clock runs and a port B write hits the bucket being read
+     - 16 to 52%
+   * - ``u_window.g_collision[0..1].u_gate``
+     - one window bank's late collision codeword and check bits each
+     - 2 x 80
+     - the capture clock runs and that bank had a collision
+     - never (no collision in the workload)
+   * - ``u_window.u_gate_search_park``
+     - the search park
+     - 144
+     - the capture clock runs, a fresh search row arrives and the loop holds
+     - never
+   * - ``u_window.u_gate_compare_park``
+     - the compare park
+     - 144
+     - the capture clock runs and a fresh row arrives, or the loop advances with no read in flight and the parks differ
+     - 0.9%
+   * - ``u_window.u_gate_scrub_park``, ``u_window.u_gate_rebuild_park``
+     - the scrub and rebuild parks
+     - 72, 144
+     - the capture clock runs and a scrub or rebuild read lands
+     - 0.5% and never
+   * - ``u_packer.g_slot[0..23].u_gate``
+     - one held token slot each
+     - 24 x 24
+     - the select clock runs, and a beat leaves (slots below the kept count), the slot takes the arriving word (the nine slots above the kept count), or the slot holds a token to clear (above those)
+     - 0 to 96% (slots 7 and 8 most, slots 17 to 23 never)
+   * - ``u_packer.u_gate_output``
+     - ``m_tdata``, ``m_tkeep`` and ``m_tlast``
+     - 217
+     - the select clock runs and a beat moves into the free output register
+     - 9.9%
+   * - ``u_packer.u_gate_skid``
+     - the output skid buffer's data
+     - 217
+     - the select clock runs and a beat moves while the output stalls
+     - never (no beat waits for ``m_tready``)
+   * - ``u_regs.u_gate_controls``
+     - the ``clk`` copy of the control registers
+     - 53
+     - a control update arrives from ``pclk``
+     - 0.05%
+
+The held token slots take a superset of their changes as enable: a slot in the arriving word's range loads in every cycle the select clock runs, even when the token it takes is the one it holds. The compare park's gate stays closed for a copy of an equal search park, which the capture clock's enable already relies on (``parks_equal``). The input buffer's entries, which had one gate of their own on ``s_tvalid``, now have a gate each, and the register file's handshake registers (92 flip-flops on ``clk``, about 0.5 mW) stay ungated, to keep the qualified crossings in the form that the crossing check was run on.
+
+The capture registers of the macros need no enable of their own, because a macro holds its output between reads, so a capture clocked only after a read holds exactly what an ungated one would. The window's captures run on ``u_gate_capture`` and each hash bank's on its own gate, both opened in the cycle after a read. The scrubber's control, its interval count, the reset and crossing synchronizers, the register file's ``clk`` side and the clock pins of all macro ports that the scrubber uses (hash port B, window ports A and B) stay on the ungated branch, so scrubbing goes on while the input is idle. 395 of the 7,197 ``clk`` flip-flops stay ungated. ``pclk`` has its own small tree. The ``clk`` tree is held to at most 2.5 ns of insertion delay and 0.35 ns of skew at the slow corner, over the registers and the SRAM clock pins together: the search-loop budget counts 0.25 ns of variation on about 2.4 ns of unshared latency, and the SRAM capture budget leaves 0.45 ns for wire and skew between a macro and its capture flip-flops. The project's own clock-tree script measures both. The modes are ``func`` (``clk`` 8 ns, ``pclk`` 20 ns) and ``shift`` (both 40 ns).
 
 Each reset is asserted asynchronously and released through a two-stage synchronizer in its domain. Crossings between ``clk`` and ``pclk`` use synchronizers for single bits and a request-acknowledge handshake for words, each bounded by ``set_max_delay`` of 8 ns. What a reset of one domain alone does, and the minimum reset lengths, are given in the interface description.
 

@@ -36,7 +36,7 @@ module mf_stream_in (
     logic        first;
   } entry_t;
 
-  entry_t     entry [DEPTH];
+  entry_t [DEPTH-1:0] entry;
   entry_t     head;
   logic [1:0] next_slot;
   entry_t     incoming;

@@ -235,17 +235,24 @@ views: $(FINAL)/match_finder.gds
 views-compare:
 	$(call compare_views,$(VIEWS))
 
-# Full sign-off of the base and of the revision with both ECOs, each followed by the own checks
-# Each step runs whatever the others give, and the target fails if any of them fails. It takes about two hours.
-# SIGNOFF_ARGS=--release runs both sign-offs with the release bars.
+# Full sign-off of the base and of the revision with both ECOs, each with the own checks
+# The two sign-offs and the own checks of both revisions run side by side, each into a log of its own, because
+# most of a sign-off's time goes to DRC rule sets that run on one thread each. The target fails if any of them
+# fails. SIGNOFF_ARGS=--release runs both sign-offs with the release bars.
 SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= 6
+CHECK_THREADS ?= 4
 
 signoff: route eco
-	@status=0; signoff run signoff/match_finder.toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
-	signoff run signoff/match_finder_eco2.toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory checks CHECK_FINAL=$(ECO2)/final DESIGN=$(ECO2)/design.json CHECKS=$(BUILD)/checks_eco2 \
-	  || status=1; \
+	@mkdir -p $(BUILD)/signoff
+	@signoff run signoff/match_finder.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) > $(BUILD)/signoff/match_finder.log 2>&1 & base=$$!; \
+	signoff run signoff/match_finder_eco2.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) > $(BUILD)/signoff/match_finder_eco2.log 2>&1 & eco=$$!; \
+	{ result=0; $(MAKE) --no-print-directory checks THREADS=$(CHECK_THREADS) || result=1; \
+	  $(MAKE) --no-print-directory checks THREADS=$(CHECK_THREADS) CHECK_FINAL=$(ECO2)/final DESIGN=$(ECO2)/design.json \
+	    CHECKS=$(BUILD)/checks_eco2 || result=1; exit $$result; } > $(BUILD)/signoff/checks.log 2>&1 & checks=$$!; \
+	status=0; \
+	wait $$base || status=1; wait $$eco || status=1; wait $$checks || status=1; \
+	cat $(BUILD)/signoff/match_finder.log $(BUILD)/signoff/match_finder_eco2.log $(BUILD)/signoff/checks.log; \
 	exit $$status
 
 # Release
@@ -342,7 +349,7 @@ $(ECO1)/final/match_finder.gds: $(ECO1)/layout.stamp
 	$(call eco_finish,$(ECO1))
 
 $(ECO2)/layout.stamp: $(ECO2)/synth/match_finder.v eco1 FORCE
-	$(call stamp,$(ECO_SCRIPTS) eco/eco2_min_length.py eco/eco2_min_length.tcl flow/report_routed.tcl flow/gds.py \
+	$(call stamp,$(ECO_SCRIPTS) $(ECO_HOOKS) eco/eco2_min_length.py eco/eco2_min_length.tcl flow/report_routed.tcl flow/gds.py \
 	$(ECO2)/synth/match_finder.v $(ECO1)/final/match_finder.odb)
 $(ECO2)/final/match_finder.gds: $(ECO2)/layout.stamp
 	@mkdir -p $(ECO2)/layout $(ECO2)/reports

@@ -172,17 +172,47 @@ puts "flow: global routes done"
 detailed_route -output_drc $::output/9_route_drc.rpt
 puts "flow: detailed routes done"
 
+# Repair the timing of the changed layout
+# The new cells are placed and routed without timing repair, and ECO 1 missed setup by 0.18 ns on the
+# release 1.1 base, so the layout tool's routed repair follows where the hooks are given.
+if {[info exists ::env(FLOW_HOOKS)]} {
+    source $::env(FLOW_HOOKS)/eco_after_route.tcl
+    puts [format "flow: after the routed repair, setup %.3f ns, hold %.3f ns" [sta::worst_slack -max] [sta::worst_slack -min]]
+}
+
 # Fill the rows
 filler_placement $fill_cells
 global_connect
 check_placement
 puts "flow: rows filled"
 
+# Count the cells again after the repair
+set added 0
+set resized 0
+set moved 0
+set present 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match FILLER_* $name]} continue
+    if {![dict exists $start_cells $name]} {
+        incr added
+        continue
+    }
+    incr present
+    lassign [dict get $start_cells $name] master location orient
+    if {[[$inst getMaster] getName] ne $master} {
+        incr resized
+    } elseif {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+        incr moved
+    }
+}
+set removed [expr {[dict size $start_cells] - $present}]
+
 # Write the figures and the final views
 set figures [open $::env(FLOW_REPORTS)/eco_cells.rpt w]
-puts $figures "cells_added [llength $added]"
+puts $figures "cells_added $added"
 puts $figures "cells_removed $removed"
-puts $figures "cells_resized [llength $resized]"
+puts $figures "cells_resized $resized"
 puts $figures "cells_moved $moved"
 puts $figures "nets_touched [dict size $touched]"
 close $figures

@@ -1,17 +1,17 @@
 Match finder integration
 ========================
 
-The match finder is a hard block of 2929.25 x 1830.78 um on IHP SG13G2. It holds 14 two-port SRAMs and 66,477 placed and routed cells (run record 008), is routed on Metal1 to Metal5, and takes its supply through TopMetal1 straps. The chip places two instances, one for each channel, and can take either of two revisions of the same layout, the base and the revision with both late changes (ECO 1 and ECO 2). This document gives what you need to place, power, time and verify an instance from the hand-off views. The function, ports and registers are in the *Match finder interface*, and the rules behind the budgets in the *Match finder specification*.
+The match finder is a hard block of 2929.25 x 1830.78 um on IHP SG13G2. It holds 14 two-port SRAMs and 63,763 placed and routed cells, is routed on Metal1 to Metal5, and takes its supply through TopMetal1 straps. The chip places two instances, one for each channel, and can take either of two revisions of the same layout, the base and the revision with both late changes (ECO 1 and ECO 2). This document gives what you need to place, power, time and verify an instance from the hand-off views. The function, ports and registers are in the *Match finder interface*, and the rules behind the budgets in the *Match finder specification*.
 
-The figures come from these runs, each named where it is used:
+This document describes release 1.1 (commit e29210a, run record 014), which the chip takes in place of release 1.0. It has the outline, pins, pin order, supply straps, ports, registers and function of release 1.0, and takes 47.6 mW of standard-cell power in the workload where release 1.0 took 61.1 mW, because 53 more clock gates stop registers that hold their value and the clock tree is leaner (run record 013). Its figures come from these runs of the clean build of that commit, each named where it is used:
 
-* the base sign-off, ``signoff run signoff/match_finder.toml --record`` on the layout built from commit 9c3abae (SIGNOFF PASS, 29 checks);
-* the ECO sign-off, ``signoff run signoff/match_finder_eco2.toml --record`` on the revision with both ECOs built from commit 87ad788 (SIGNOFF PASS, 30 checks);
-* the own checks, ``make checks`` on each of these two builds;
-* the views run, ``make views`` at commit 09597ea on the base layout that the base sign-off read;
+* the base sign-off, ``signoff run signoff/match_finder.toml --release`` inside ``make release`` (SIGNOFF PASS);
+* the ECO sign-off, ``signoff run signoff/match_finder_eco2.toml --release`` inside ``make release`` (SIGNOFF PASS);
+* the own checks, ``make checks`` on each revision inside ``make release``;
+* the views run, ``make views`` and ``make views-eco2`` inside ``make release``, and ``make views-compare`` and ``make views-compare-eco2`` after it;
 * shapes and pin positions read from the routed DEF of each revision, the same files that the two sign-off runs read.
 
-Release 1.0 (commit 994bd3b, run record 012) rebuilt both layouts from a clean checkout, with final DEF files and netlists byte for byte equal to those that the two sign-offs above read, and signed off each with the release bars. Its sign-off and own-check figures equal those above, except where the shift mode now times ``scan_en`` (run record 011), and the views of both revisions that it wrote are the ones to hand off.
+The pins, outline and straps below are those of release 1.0, which the floorplan of release 1.1 reads from a file generated from release 1.0's final DEF.
 
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). At the fast corner the SRAMs are taken from the kit's -55 C view, as in sign-off.
 
@@ -137,12 +137,12 @@ Static IR drop must stay within 3% of the supply at the cells on each rail. The 
      - both ECOs (ECO sign-off)
      - limit
    * - VDD
-     - 0.069% (0.822 mV)
-     - 0.069% (0.822 mV)
+     - 0.068% (0.817 mV)
+     - 0.068% (0.817 mV)
      - 2%
    * - VSS
-     - 0.074% (0.883 mV)
-     - 0.074% (0.884 mV)
+     - 0.065% (0.783 mV)
+     - 0.065% (0.784 mV)
      - 2%
 
 A sparser feed than this grid was not measured.
@@ -150,7 +150,7 @@ A sparser feed than this grid was not measured.
 Clocks
 ------
 
-``clk`` (125 MHz) enters at the west edge (Metal3, y = 652.26 um) and ``pclk`` (50 MHz) at the south edge (Metal4, x = 103.68 um), each into a tree of its own inside the block. ``clk`` reaches 7,189 register pins, the 28 clock pins of the 14 SRAMs and nine clock gates, and ``pclk`` reaches 233 register pins.
+``clk`` (125 MHz) enters at the west edge (Metal3, y = 652.26 um) and ``pclk`` (50 MHz) at the south edge (Metal4, x = 103.68 um), each into a tree of its own inside the block. ``clk`` reaches 7,197 register pins, the 28 clock pins of the 14 SRAMs and 61 clock gates, and ``pclk`` reaches 233 register pins.
 
 .. list-table:: Clock trees (own checks, routed wires with the nominal extraction model, derates taken out)
    :header-rows: 1
@@ -162,45 +162,45 @@ Clocks
      - both ECOs, at registers, skew
      - mean arrival (sign-off, both)
    * - ``clk``, slow
-     - 1.962 to 2.123 ns
-     - 1.963 to 2.112 ns
-     - 0.160 ns
-     - 1.964 to 2.123 ns, 0.159 ns
-     - 2.111 ns
+     - 1.613 to 1.869 ns
+     - 1.638 to 1.809 ns
+     - 0.256 ns
+     - 1.613 to 1.869 ns, 0.256 ns
+     - 1.821 ns
    * - ``clk``, typical
      - not measured
      - not measured
      - not measured
      - not measured
-     - 1.337 ns
+     - 1.168 ns
    * - ``clk``, fast
-     - 0.868 to 0.986 ns
-     - 0.880 to 0.962 ns
-     - 0.117 ns
-     - 0.869 to 0.984 ns, 0.115 ns
-     - 0.890 ns
+     - 0.751 to 0.910 ns
+     - 0.751 to 0.876 ns
+     - 0.159 ns
+     - 0.751 to 0.910 ns, 0.159 ns
+     - 0.786 ns
    * - ``pclk``, slow
-     - 0.579 to 0.593 ns
+     - 0.587 to 0.609 ns
      - 
-     - 0.014 ns
+     - 0.022 ns
      - as the base
-     - 0.605 ns
+     - 0.621 ns
    * - ``pclk``, typical
      - not measured
      - 
      - not measured
      - not measured
-     - 0.380 ns
+     - 0.388 ns
    * - ``pclk``, fast
-     - 0.261 to 0.268 ns
+     - 0.256 to 0.273 ns
      - 
-     - 0.007 ns
+     - 0.017 ns
      - as the base
-     - 0.253 ns
+     - 0.254 ns
 
 The own targets for ``clk`` are at most 2.5 ns of insertion and 0.35 ns of skew at the slow corner, over the registers and the SRAM clock pins together. The trees are the same in shift mode (own checks, shift), and the ECOs left them unchanged (ECO sign-off, frozen check).
 
-The port budgets count from the mean arrival of the port's clock at the block's registers. The registers on port paths lie within 0.070 ns (``clk``) and 0.008 ns (``pclk``) of that mean at the slow corner, 0.050 and 0.004 ns at the fast corner (base sign-off, clocks check, limits 0.5 and 0.6 ns). Balance the chip's clock to the block as if its clock pin were a sink with the mean arrival as insertion delay, so that your registers on port paths see the same edge as the block's. The timing model carries this delay as clock tree path arcs.
+The port budgets count from the mean arrival of the port's clock at the block's registers. The registers on port paths lie within 0.077 ns (``clk``) and 0.014 ns (``pclk``) of that mean at the slow corner, 0.055 and 0.009 ns at the fast corner (base sign-off, clocks check, limits 0.5 and 0.6 ns). The mean arrival of ``clk`` is 0.29 ns earlier at the slow corner than in release 1.0, so balance the chip's clock to the new views. Balance the chip's clock to the block as if its clock pin were a sink with the mean arrival as insertion delay, so that your registers on port paths see the same edge as the block's. The timing model carries this delay as clock tree path arcs.
 
 The two clocks are asynchronous. Inside the block every path between them ends in a two-stage synchronizer or in the held word of a request-acknowledge handshake, bounded by ``set_max_delay`` of 8 ns without clock latency and with no hold check. Each port belongs to one clock, so declare ``clk`` and ``pclk`` asynchronous in the chip's constraints.
 
@@ -354,7 +354,7 @@ To shift the chains:
 * drive ``scan_en`` high. It selects the scan input of every flip-flop and opens every clock gate, and ``scan_out`` is gated by it, so ``scan_out`` is low while ``scan_en`` is low;
 * chain *i* then shifts from ``scan_in[i]`` to ``scan_out[i]`` on the rising edge of its clock.
 
-The shift constraints time ``scan_en`` as a port, with 10 ns of the 40 ns period outside the block, against ``clk`` and against ``pclk``, while ``test_mode`` and both resets are held by case analysis. The change of ``scan_en`` between shift and capture is then timed at the shift period, into the scan-enable pins of the 7,422 flip-flops and the nine clock gates. On the base layout its worst setup slack is +25.47 ns at the slow corner and its worst hold slack +0.277 ns at the fast corner (run record on scan-enable timing). Capture at the function-mode period with ``test_mode`` high is not timed, so capture at 40 ns.
+The shift constraints time ``scan_en`` as a port, with 10 ns of the 40 ns period outside the block, against ``clk`` and against ``pclk``, while ``test_mode`` and both resets are held by case analysis. The change of ``scan_en`` between shift and capture is then timed at the shift period, into the scan-enable pins of the 7,430 flip-flops and the 61 clock gates. Shift mode passes in both revisions of release 1.1 (sign-off, slack check), with its worst setup slack +6.858 ns at the slow corner over all shift paths. The scan-enable paths alone were last listed on release 1.0, with +25.47 ns of setup and +0.277 ns of hold (run record on scan-enable timing). Capture at the function-mode period with ``test_mode`` high is not timed, so capture at 40 ns.
 
 .. list-table:: Scan chains (own checks, scan shift on the final netlist of each revision)
    :header-rows: 1
@@ -362,17 +362,17 @@ The shift constraints time ``scan_en`` as a port, with 10 ns of the 40 ns period
    * - chains
      - clock
      - flip-flops each
-   * - 0, 1, 2, 4, 5, 6, 8, 9, 10, 12, 13
+   * - 0, 5, 10
      - ``clk``
      - 479
-   * - 3, 7, 11, 14
+   * - 1 to 4, 6 to 9, 11 to 14
      - ``clk``
      - 480
    * - 15
      - ``pclk``
      - 233
 
-The 16 chains hold 7,422 flip-flops, and every chain flushed in 1,500 shift cycles in both revisions. Each chain holds the flip-flops of one clock only, so no chain needs a lockup latch. The chains were stitched by placement, and no chain list is handed off. You can trace chain *i* in the netlist from ``scan_in[i]`` along the scan data inputs of its flip-flops. The SRAMs are in no chain, and their BIST ports are tied off inside the block, so the chip cannot run the macros' BIST.
+The 16 chains hold 7,430 flip-flops, and every chain flushed in 1,500 shift cycles in both revisions. Each chain holds the flip-flops of one clock only, so no chain needs a lockup latch. The chains were stitched by placement, and no chain list is handed off. You can trace chain *i* in the netlist from ``scan_in[i]`` along the scan data inputs of its flip-flops. The SRAMs are in no chain, and their BIST ports are tied off inside the block, so the chip cannot run the macros' BIST.
 
 Power
 -----
@@ -383,32 +383,49 @@ Power was computed at the typical corner only, from the activity of the testbenc
    :header-rows: 1
 
    * - run
-     - base
-     - both ECOs
+     - release 1.0, base
+     - release 1.1, base
+     - release 1.1, both ECOs
      - source
-   * - workload, whole run (170 us)
-     - 110.6 mW: macros 49.5, sequential 34.9, clock 15.1, combinational 11.2, leakage 0.017
-     - 110.5 mW, macros 49.3
-     - base and ECO sign-off, power check
-   * - workload, 40 to 60 us
-     - standard cells 48.84 mW, macros 47.46 mW
-     - standard cells 48.88 mW, macros 47.32 mW
+   * - workload, whole run (170 us), all
+     - 110.6 mW
+     - 97.1 mW
+     - 97.0 mW
+     - sign-off, power check
+   * - workload, standard cells (goal at most 50 mW)
+     - 61.1 mW: flip-flops 34.9, clock tree 15.0, other buffers 6.8, other logic 4.3
+     - 47.6 mW: flip-flops 26.2, clock tree 10.3, clock gates 0.3, other buffers 6.5, other logic 4.3
+     - 47.7 mW: flip-flops 26.3, clock tree 10.3, clock gates 0.3, other buffers 6.5, other logic 4.3
+     - sign-off, power check, by group with ``scripts/power_groups.py``
+   * - workload, macros
+     - 49.5 mW
+     - 49.5 mW
+     - 49.3 mW
+     - sign-off, power check
+   * - workload, 40 to 60 us, standard cells
+     - 48.84 mW
+     - 39.38 mW
+     - 39.41 mW
      - own checks, idle power
-   * - idle input, scrubber at its default interval, 10 to 50 us
-     - standard cells 5.98 mW, macros 0.062 mW
-     - standard cells 5.98 mW, macros 0.062 mW
+   * - idle input, scrubber at its default interval, 10 to 50 us, standard cells
+     - 5.98 mW
+     - 5.49 mW
+     - 5.49 mW
      - own checks, idle power
-   * - idle over workload, standard cells
-     - 12.2% (limit 15%)
+   * - idle over workload, standard cells (limit 15%)
      - 12.2%
+     - 13.9%
+     - 13.9%
      - own checks, idle power
+
+Two instances take 2 x 97.1 mW in the workload, 26.9 mW less than with release 1.0. In idle the clock tree from the root to the 61 gates, the scrubber's branch, its macro port clocks and the ``pclk`` domain still run. The own idle check simulates in four states, and the held token slots that no workload cycle reaches keep an unknown gate enable there, because they have no reset, so it counts their clocks as running half the time (run record 013).
 
 The sign-off power check takes its activity from a run without cell delays, so glitch power is left out. Power at the slow and fast corners, and leakage at 125 C, were not measured.
 
 Revisions
 ---------
 
-The base is the layout built from commit 9c3abae's sources, whose RTL was frozen at commit cdec83f. The revision with both ECOs was built on the routed base from commit 87ad788, ECO 1 on the base and ECO 2 on ECO 1. ECO 1 alone had only the sign-off checks that follow an ECO, not a full sign-off, and is not handed off.
+In release 1.1 the base is the layout built from commit e29210a, and the revision with both ECOs was built on its routed base from the same commit, ECO 1 on the base and ECO 2 on ECO 1, each with a routed timing repair after its routing. ECO 1 alone had only the sign-off checks that follow an ECO, not a full sign-off, and is not handed off.
 
 Take the base unless both late changes have been approved for your chip, since each waits for an approval that the base does not need. Once both are approved, take the revision with both ECOs. There is no revision with ECO 2 alone.
 
@@ -435,17 +452,17 @@ Take the base unless both late changes have been approved for your chip, since e
      - unchanged (ECO sign-off, frozen check, 7 of 7)
    * - cells against the base
      - 
-     - 47 added, 10 removed, none moved (run record 009)
+     - 37 added, 7 removed, 1 resized, none moved (ECO 1 29, 7 and 1, ECO 2 8 added)
    * - setup slack (func, slow), hold slack (fast)
-     - +0.277 ns, +0.104 ns (base sign-off)
-     - +0.193 ns, +0.104 ns (ECO sign-off)
+     - +0.101 ns, +0.116 ns (base sign-off)
+     - +0.100 ns, +0.116 ns (ECO sign-off)
    * - workload throughput
      - 7.996 bytes per cycle, 10 forced slots (base sign-off)
      - 7.981 bytes per cycle, 50 forced slots (ECO sign-off)
 
 At the ports of the ECO revision, ``s_tready`` can be low for a forced slot up to four times as often as in the base while a port is kept busy, and ``FORCED_SLOTS`` counts as fast. A forced slot can come while the input is idle, when a rebuild scan keeps a window scrub read waiting for 256 cycles. A match token with a distance field of 4096 or more has a length field of at least 1.
 
-The two revisions have the same pins and straps, but their obstructions on Metal1 to Metal5 can differ, because the ECOs rerouted 112 and 39 nets (run record 009). Take the abstract of the revision you place. Both revisions name their top ``match_finder`` in the layout and the netlist, so rename one of them if the chip holds both.
+The two revisions have the same pins and straps, but their obstructions on Metal1 to Metal5 can differ, because the ECOs rerouted 47 and 27 nets in release 1.1 (the ECO stage's cell report). Take the abstract of the revision you place. Both revisions name their top ``match_finder`` in the layout and the netlist, so rename one of them if the chip holds both.
 
 Known limitations
 -----------------
@@ -496,7 +513,7 @@ Known limitations
 Hand-off views
 --------------
 
-``make views`` reads the final layout of the base (``build/flow/final``) and writes ``build/views``. Each corner runs in a session of its own, because a model written with several corners loaded takes the slow corner's delays into the fast one. The views to hand off are those that ``make release`` wrote for release 1.0 (run record 012).
+``make views`` reads the final layout of the base (``build/flow/final``) and writes ``build/views``. Each corner runs in a session of its own, because a model written with several corners loaded takes the slow corner's delays into the fast one. The views to hand off are those that ``make release`` wrote for release 1.1 (run record 014). Those of release 1.0 stay rebuildable from its commit.
 
 .. list-table:: Views of the base, in ``build/views``
    :header-rows: 1
@@ -514,7 +531,7 @@ Hand-off views
      - final netlist, with the scan chains, clock trees and buffers
      - built
    * - ``match_finder_func.sdc``
-     - function-mode constraints as timed: clocks, budgets against a reference register near the mean arrival of each clock (``u_window.capture[88]`` for ``clk``), the bounds of the resets and crossings, case analysis on the test inputs and the 20 fF loads. It holds no input drivers, and it keeps the 5% early and late derates.
+     - function-mode constraints as timed: clocks, budgets against a reference register near the mean arrival of each clock, named in the file, the bounds of the resets and crossings, case analysis on the test inputs and the 20 fF loads. It holds no input drivers, and it keeps the 5% early and late derates.
      - built
    * - ``match_finder_func_ports.sdc``
      - the function-mode constraints less their input drivers, as the views run read them. It sources a file of the sign-off command and cannot be read without it.
@@ -529,6 +546,6 @@ Hand-off views
      - log of each corner's session
      - built
 
-``make views-eco2`` writes the same set for the revision with both ECOs, from ``build/eco2/final`` into ``build/eco2/views``. ``make views-compare`` and ``make views-compare-eco2`` time the models against the block's own netlist and parasitics at each corner on the ``s_tdata``, ``pwdata``, ``m_tdata`` and ``prdata`` arcs. The ``clk`` arcs agree within 0.006 ns and the ``pclk`` arcs within 0.022 ns, once the SDC's 5% derate is applied to the model's delay arcs and not to its checks (run record on hand-off views).
+``make views-eco2`` writes the same set for the revision with both ECOs, from ``build/eco2/final`` into ``build/eco2/views``. ``make views-compare`` and ``make views-compare-eco2`` time the models against the block's own netlist and parasitics at each corner on the ``s_tdata``, ``pwdata``, ``m_tdata`` and ``prdata`` arcs. In release 1.1 the ``clk`` arcs agree within 0.003 ns and the ``pclk`` arcs within 0.016 ns in both revisions, once the SDC's 5% derate is applied to the model's delay arcs and not to its checks (run record 014; release 1.0 within 0.022 ns).
 
 The views hold no shift-mode constraints and no shift-mode model. Constrain shift by the rules under Resets and test and the shift rows of the port budgets.

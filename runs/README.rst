@@ -141,6 +141,42 @@ Each row is a run that decided something. The records beside this table give the
      - 0
      - 0
      - layouts byte for byte those of 008 and 009
+   * - 013 A
+     - 44 clock gates off the root, leaf clusters of 150 um on buf_4
+     - routed, sign-off power and timing
+     - +0.187 (sign-off)
+     - 0
+     - +0.121
+     - 0
+     - 0
+     - 50.48 mW of cells; clk insertion 2.512 ns, over 2.5
+   * - 013 B
+     - hash captures gated, gates placed before the tree, 150 ps leaves, 200 um clusters
+     - routed, sign-off power and timing
+     - +0.140 (sign-off)
+     - 0
+     - +0.120
+     - 0
+     - 0
+     - 47.91 mW of cells; insertion 2.029 ns, idle 13.9%
+   * - 013 C
+     - input buffer as a packed array, ECOs repaired after routing
+     - GDS, full sign-off base (``--record``), ECO sign-off less DRC and LVS
+     - +0.101 base, +0.100 ECOs
+     - 0
+     - +0.116
+     - 0
+     - 0
+     - 47.64 and 47.67 mW of cells; 63,763 cells
+   * - 014
+     - release 1.1, ``make release`` from a clean checkout of e29210a
+     - GDS, release sign-off of both revisions
+     - +0.101 base, +0.100 ECOs
+     - 0
+     - +0.116
+     - 0
+     - 0
+     - 47.644 and 47.669 mW of cells; layouts byte for byte those of 013 C
 
 The full sign-off of run M3 (commit f5bfc67, 47 minutes) passed 28 checks and failed ``crossings`` (no crossing was listed) and ``record`` (no ``runs/signoff.csv`` yet). Its figures: power 115 mW in the workload (49.5 mW of it in the macros), static IR drop 0.96 mV fed at every TopMetal1 pin, coverage 99.2% of lines and 97.8% of branches, mutants 27 of 30 and 17 of 20, DRC and LVS clean.
 

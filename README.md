@@ -21,7 +21,7 @@ Release 1.0 figures are those of its release run (commit 994bd3b), release 1.1 f
 | shift mode (40 ns, `scan_en` timed), setup and hold | >= 0 | +6.784 and +0.104 ns | +6.858 and +0.116 ns | +6.858 and +0.116 ns | yes |
 | port budgets, port skew | 3.2 / 4.0 / 9 ns; 10 of 40 ns in shift | clocks check, 0.088 ns | clocks check, 0.156 ns | clocks check, 0.156 ns | yes |
 | slew, capacitance, fanout | Liberty and SDC | 19 of 19 | 19 of 19 | 19 of 19 | yes |
-| outline | 1.6:1, 55% start, at most 5.365 mm2 | 2929.25 x 1830.78 um | unchanged, pins unchanged | unchanged | yes |
+| outline | 1.6:1, 55% start, at most 5.365 mm2 | 2929.25 x 1830.78 um, 55% start | unchanged with its pins, 54.5% start | unchanged | yes, outline of 1.0 kept |
 | routing layers, router markers | Metal1 to Metal5, 0 | 0 | 0 | 0 | yes |
 | DRC, LVS, antennas | clean | clean | clean (862 rules in the recorded run, 590 in the release run) | clean (590 rules) | yes |
 | static IR drop | 2% per rail | 0.069% VDD, 0.074% VSS | 0.068% VDD, 0.065% VSS | 0.068% VDD, 0.065% VSS | yes |
@@ -31,10 +31,10 @@ Release 1.0 figures are those of its release run (commit 994bd3b), release 1.1 f
 | scan shift through 16 chains | every chain flushes | 7,422 flip-flops | 7,430 flip-flops | 7,430 flip-flops | yes |
 | no control output unknown after reset | none | none | none | none | yes |
 | equivalence, final netlist to RTL | proved | proved | proved | proved for each ECO | yes |
-| frozen base, cells added and moved per ECO | unchanged, <= 150, <= 500 | ECO 1 39 and 0, ECO 2 8 and 0 | | ECO 1 29 added, 7 removed, 1 resized, 0 moved; ECO 2 8 added, 0 moved | yes |
+| frozen base, cells added and moved per ECO | unchanged, <= 150, <= 500 | ECO 1 39 added, 10 removed; ECO 2 8 added; none moved | | ECO 1 29 added, 7 removed, 1 resized, 0 moved; ECO 2 8 added, 0 moved | yes |
 | coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.5%, 98.4%; 28, 18 | 99.5%, 98.4%; 28, 18 | 99.5%, 98.4%; 28, 18 | yes |
 
-The synthesized netlist holds 50,818 cells (7,430 flip-flops, 61 clock gates), 2,374 fewer than release 1.0, since the gated registers lost their hold multiplexers. The routed layout holds 63,763 cells (0.997 mm2). The planned size is 110,000 cells, and nothing is added to reach it.
+The synthesized netlist holds 50,818 cells by sign-off's count (7,430 flip-flops, 61 clock gates), 2,360 fewer than release 1.0's 53,178, since the gated registers lost their hold multiplexers. The routed layout holds 63,763 cells (0.997 mm2). The planned size is 110,000 cells, and nothing is added to reach it.
 
 ### Hand-off files
 
@@ -63,10 +63,12 @@ Open, each with its reason:
 - A queued rebuild has no bound on its wait for an idle search port in the base. The specification gives what ends a run of search reads, and `rebuild_starved_by_search` shows the wait (design review L5). The bound of about 129,528 cycles that ECO 1 gives with scrubbing enabled is derived, not tested.
 - Weaknesses that cost compression only stay as specified behaviour: a rebuild skips a bucket that any write reached after it began, the scrubber's write-back included (`rebuild_skips_written_bucket`); `REBUILDS_DONE` counts every bucket a rebuild finishes, skipped ones included; a scan held back for more than 16 words pairs overwritten rows with word numbers 1,024 words too old, and no token is built from them (`rebuild_scan_overtaken`).
 - Four mutants survive in each revision, all registers whose missing reset cannot be seen at the ports (`u_stream_in.window_write_valid`, `u_hash.u_return.truncate_pending`, `u_regs.u_access_handshake.acknowledged`, `u_scrubber.rebuild_push_valid`), because the clock runs during every reset (testbench description, Limits of the bench). With an intermediate netlist of this revision the sample also held `u_maintenance_arbiter.scrub_write_here` stuck at 0 and the rebuild park's gate enable (`u_window.rebuild_fresh` stuck at 0), which survived. The bench is held as released, so no test was added; the second needs a rebuild read whose data is used a cycle after it lands, and the first a single error injected into that hash bank, scrubbed, and a second error in the same entry, which reads as uncorrectable only if the write-back was lost.
-- No formal proof shows the new gates equal to the ungated RTL register by register. An equivalence run of release 1.0's synthesized netlist against an early gated one ended undecided (exit 2), so the argument is the gates' enables, each the load condition of its registers (specification, section 8), and the held bench.
+- No formal proof shows the new gates equal to the ungated RTL register by register. An equivalence run of release 1.0's synthesized netlist against an early gated one ended undecided (exit 2), so the argument is the gates' enables, each the load condition of its registers (specification, Clocks, resets and test), and the held bench.
 - The register file's handshake registers (92 on `clk`) stay ungated, and the held token slots load in the nine slots that take the arriving word whether or not the token changes (run record 013).
 - The own idle check simulates in four states, and reads the held-token slot gates that never open as running half the time, because those slots have no reset (run record 013). Sign-off's two-state run shows them closed.
 - Placing each hash bank's logic towards its bank saved 0.27 mW at placement and cost hold, so the flow has no bank regions (run record 013).
+- The outline and pins are those of release 1.0, so that the chip can take release 1.1 in its place. With 1.1's fewer cells they give 54.5% starting utilization, not the 55% by which the outline was sized; a die sized afresh would have been 2917.15 x 1823.22 um with new pin positions.
+- The release sign-offs run 590 DRC rules, since a release of over 10,000 cells leaves out the kit's extra rules. The recorded base sign-off of the same layout ran all 862 and found nothing; the extra rules were not run on the revision with both ECOs in release 1.1.
 - Synthesis warns (SV-265) that `test_mode` reaches reset pins through the reset bypass in two ways; the interface requires `test_mode` to change only while both resets are asserted. Capture at the function-mode period with `test_mode` high is not a timed mode (run record 011).
 - The sign-off bench allows 12 runs, so each reset test runs from one random start in sign-off.
 

@@ -71,7 +71,7 @@ wires itself, so its workload figure lies below sign-off's.
 
    * - group
      - 1.0 (994bd3b)
-     - A: 44 gates off the root, clusters 150 um on buf_4
+     - A: 45 gates off the root, clusters 150 um on buf_4
      - B: hash captures gated, gates placed, 150 ps leaves
      - C: release 1.1 layout
    * - flip-flops

@@ -142,7 +142,7 @@ Each row is a run that decided something. The records beside this table give the
      - 0
      - layouts byte for byte those of 008 and 009
    * - 013 A
-     - 44 clock gates off the root, leaf clusters of 150 um on buf_4
+     - 45 clock gates off the root, leaf clusters of 150 um on buf_4
      - routed, sign-off power and timing
      - +0.187 (sign-off)
      - 0

@@ -120,6 +120,10 @@ wires itself, so its workload figure lies below sign-off's.
      - +0.038
      - +0.007
 
+.. figure:: images/match_finder_placed.png
+
+   Placed layout of run C, the layout of release 1.1: standard cells grey, SRAMs green.
+
 Run C differs from B only in the input buffer's entries, which became a packed array: written from one
 generate block each, the unpacked array read as a memory cell in the sign-off rtl check, which then could
 not run. Its layout is the one released as 1.1, and its full sign-off is in run record 014.

@@ -63,7 +63,7 @@ Open, each with its reason:
 - A queued rebuild has no bound on its wait for an idle search port in the base. The specification gives what ends a run of search reads, and `rebuild_starved_by_search` shows the wait (design review L5). The bound of about 129,528 cycles that ECO 1 gives with scrubbing enabled is derived, not tested.
 - Weaknesses that cost compression only stay as specified behaviour: a rebuild skips a bucket that any write reached after it began, the scrubber's write-back included (`rebuild_skips_written_bucket`); `REBUILDS_DONE` counts every bucket a rebuild finishes, skipped ones included; a scan held back for more than 16 words pairs overwritten rows with word numbers 1,024 words too old, and no token is built from them (`rebuild_scan_overtaken`).
 - Four mutants survive in each revision, all registers whose missing reset cannot be seen at the ports (`u_stream_in.window_write_valid`, `u_hash.u_return.truncate_pending`, `u_regs.u_access_handshake.acknowledged`, `u_scrubber.rebuild_push_valid`), because the clock runs during every reset (testbench description, Limits of the bench). With an intermediate netlist of this revision the sample also held `u_maintenance_arbiter.scrub_write_here` stuck at 0 and the rebuild park's gate enable (`u_window.rebuild_fresh` stuck at 0), which survived. The bench is held as released, so no test was added; the second needs a rebuild read whose data is used a cycle after it lands, and the first a single error injected into that hash bank, scrubbed, and a second error in the same entry, which reads as uncorrectable only if the write-back was lost.
-- No formal proof shows the new gates equal to the ungated RTL register by register. An equivalence run of release 1.0's synthesized netlist against an early gated one ended undecided (exit 2), so the argument is the gates' enables, each the load condition of its registers (specification, Clocks, resets and test), and the held bench.
+- No formal proof shows release 1.1 equal to release 1.0 cycle by cycle. A settled-mode equivalence run of 1.0's synthesized netlist against an early gated one ended undecided (exit 2). A run from reset against 1.1's netlist (mode reset, unreset registers coupled by name) reported a difference at `prdata` after 1,478 cycles with an incomplete witness: its diagnosis starts from `u_stream_in.window_write_valid`, which has no reset, writing the input entries' power-up contents into the window, and those entries are renamed in 1.1 (a packed array), so their power-up values were not coupled. It was not taken further, so the argument for unchanged register values is the gates' enables, each the load condition of its registers (specification, Clocks, resets and test), and the held bench, which passes in both revisions.
 - The register file's handshake registers (92 on `clk`) stay ungated, and the held token slots load in the nine slots that take the arriving word whether or not the token changes (run record 013).
 - The own idle check simulates in four states, and reads the held-token slot gates that never open as running half the time, because those slots have no reset (run record 013). Sign-off's two-state run shows them closed.
 - Placing each hash bank's logic towards its bank saved 0.27 mW at placement and cost hold, so the flow has no bank regions (run record 013).

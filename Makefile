@@ -378,7 +378,7 @@ views-compare-eco2:
 	$(call compare_views,$(ECO2)/views)
 
 # Sign-off of each revision, the checks that follow an ECO
-ECO_CHECKS ?= design,bench,equiv,rtl,frozen,placement,goals,slack,electrical,routing
+ECO_CHECKS ?= design,bench,equiv,rtl,frozen,placement,goals,slack,electrical,routing,power
 
 signoff-eco1: eco1
 	signoff run signoff/match_finder_eco1.toml --only $(ECO_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/eco1

@@ -425,7 +425,7 @@ The sign-off power check takes its activity from a run without cell delays, so g
 Revisions
 ---------
 
-In release 1.1 the base is the layout built from commit e29210a, and the revision with both ECOs was built on its routed base from the same commit, ECO 1 on the base and ECO 2 on ECO 1, each with a routed timing repair after its routing. ECO 1 alone was not signed off in release 1.1 and is not handed off.
+In release 1.1 the base is the layout built from commit e29210a, and the revision with both ECOs was built on its routed base from the same commit, ECO 1 on the base and ECO 2 on ECO 1, each with a routed timing repair after its routing. ECO 1 alone had only the sign-off checks that follow an ECO (11 passing, power included), not a full sign-off, and is not handed off.
 
 Take the base unless both late changes have been approved for your chip, since each waits for an approval that the base does not need. Once both are approved, take the revision with both ECOs. There is no revision with ECO 2 alone.
 

@@ -110,6 +110,11 @@ resized 1 and moved none, and ECO 2 added 8, with the routed repair after each E
 mutants that survive in each revision are the registers without a reset that the testbench description
 lists. The check lines of both runs are in ``runs/reports/release_e29210a.txt``.
 
+On the same build, ECO 1 alone had the checks that follow an ECO (``signoff run signoff/match_finder_eco1.toml
+--only ...`` into ``build/signoff/eco1``). Without the power check the goals check ended in an error, because the
+cell-power goal reads ``power_mw``; with it, 11 checks passed in 13 minutes, ``cell_power_mw`` 47.668, setup
++0.100 ns, hold +0.116 ns, 29 cells added, 0 moved. ``ECO_CHECKS`` in the Makefile now holds ``power``.
+
 Where the results are
 ---------------------
 

@@ -58,7 +58,7 @@ Release 1.0 is commit **994bd3b**. It stays rebuildable from a clean checkout of
 Closed: specification (with the frozen floorplan, the rebuild engine's specified behaviour and every clock gate with its enable and open share), interface, design review, memory-protocol models (`make model`), reference model and bench (12 runs, all passing, held as released in 1.0), the full RTL at `LANES = 8` with 61 clock gates, constraints for `func` and `shift` with `scan_en` timed in shift, the flow from synthesis to GDS with scan, clock gating, a lean clock tree fed through the channel mouths and the outline and pins of release 1.0, the placed power estimate (`make power-placed`) and the wire report (`make wire-report`), the own sign-off scripts, both ECO revisions (`make eco`) with a routed timing repair, the hand-off views of both revisions with the timing-model comparison, the integration notes, CI, and releases 1.0 and 1.1.
 
 Open, each with its reason:
-- ECO 1 alone is not handed off; in release 1.1 it was not signed off on its own (in release 1.0 it had the ECO subset of sign-off). ECO 2 is made by gate edits found by function in ECO 1's netlist (run record 009).
+- ECO 1 alone had only the checks that follow an ECO, on the release build of e29210a (11 of them, power included, all passing, `cell_power_mw` 47.668), not a full sign-off, and is not handed off. The first such run, without the power check, ended in a goals error, since the cell-power goal needs it; `ECO_CHECKS` now holds it. ECO 2 is made by gate edits found by function in ECO 1's netlist (run record 009).
 - `collision_scrub_writeback_rebuild` reaches only the re-read of a queued bucket a pass later, not a rebuild write between that read and its write-back, which the ports cannot place. That order is covered by the messages model alone (design review L4).
 - A queued rebuild has no bound on its wait for an idle search port in the base. The specification gives what ends a run of search reads, and `rebuild_starved_by_search` shows the wait (design review L5). The bound of about 129,528 cycles that ECO 1 gives with scrubbing enabled is derived, not tested.
 - Weaknesses that cost compression only stay as specified behaviour: a rebuild skips a bucket that any write reached after it began, the scrubber's write-back included (`rebuild_skips_written_bucket`); `REBUILDS_DONE` counts every bucket a rebuild finishes, skipped ones included; a scan held back for more than 16 words pairs overwritten rows with word numbers 1,024 words too old, and no token is built from them (`rebuild_scan_overtaken`).

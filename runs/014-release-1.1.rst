@@ -105,7 +105,9 @@ Figures
 
 The release sign-offs ran 590 DRC rules, because a release of over 10,000 cells leaves out the kit's extra
 rules. The recorded sign-off of the base (run record 013 C, the same DEF and GDS) ran all 862 and found
-nothing. The ECO revision's extra rules were not run in release 1.1. ECO 1 added 29 cells, removed 7,
+nothing. A full sign-off without ``--release`` of this build's revision with both ECOs
+(``--out build/signoff/eco2_full``) ran all 862 rules and gave SIGNOFF PASS, 31 checks, in 56 minutes, nearly all of
+them in DRC, beside the ECO 1 checks. ECO 1 added 29 cells, removed 7,
 resized 1 and moved none, and ECO 2 added 8, with the routed repair after each ECO's routing. The four
 mutants that survive in each revision are the registers without a reset that the testbench description
 lists. The check lines of both runs are in ``runs/reports/release_e29210a.txt``.

@@ -23,7 +23,7 @@ Release 1.0 figures are those of its release run (commit 994bd3b), release 1.1 f
 | slew, capacitance, fanout | Liberty and SDC | 19 of 19 | 19 of 19 | 19 of 19 | yes |
 | outline | 1.6:1, 55% start, at most 5.365 mm2 | 2929.25 x 1830.78 um, 55% start | unchanged with its pins, 54.5% start | unchanged | yes, outline of 1.0 kept |
 | routing layers, router markers | Metal1 to Metal5, 0 | 0 | 0 | 0 | yes |
-| DRC, LVS, antennas | clean | clean | clean (862 rules in the recorded run, 590 in the release run) | clean (590 rules) | yes |
+| DRC, LVS, antennas | clean | clean | clean (862 rules in the recorded run, 590 in the release run) | clean (862 rules in a full run, 590 in the release run) | yes |
 | static IR drop | 2% per rail | 0.069% VDD, 0.074% VSS | 0.068% VDD, 0.065% VSS | 0.068% VDD, 0.065% VSS | yes |
 | sustained throughput, unforced stalls | >= 7.96 bytes per cycle, 0 | 7.996, 0 | 7.996, 0 | 7.981, 0 | yes |
 | clk tree insertion and skew, slow (own) | <= 2.5 ns, <= 0.35 ns | 2.123, 0.160 ns | 1.869, 0.256 ns | 1.869, 0.256 ns | yes |
@@ -68,7 +68,7 @@ Open, each with its reason:
 - The own idle check simulates in four states, and reads the held-token slot gates that never open as running half the time, because those slots have no reset (run record 013). Sign-off's two-state run shows them closed.
 - Placing each hash bank's logic towards its bank saved 0.27 mW at placement and cost hold, so the flow has no bank regions (run record 013).
 - The outline and pins are those of release 1.0, so that the chip can take release 1.1 in its place. With 1.1's fewer cells they give 54.5% starting utilization, not the 55% by which the outline was sized; a die sized afresh would have been 2917.15 x 1823.22 um with new pin positions.
-- The release sign-offs run 590 DRC rules, since a release of over 10,000 cells leaves out the kit's extra rules. The recorded base sign-off of the same layout ran all 862 and found nothing; the extra rules were not run on the revision with both ECOs in release 1.1.
+- The release sign-offs run 590 DRC rules, since a release of over 10,000 cells leaves out the kit's extra rules. The recorded base sign-off of the same layout ran all 862 and found nothing, and a full sign-off without `--release` of the release build's revision with both ECOs ran all 862 too: SIGNOFF PASS, 31 checks, 56 minutes (run record 014).
 - Synthesis warns (SV-265) that `test_mode` reaches reset pins through the reset bypass in two ways; the interface requires `test_mode` to change only while both resets are asserted. Capture at the function-mode period with `test_mode` high is not a timed mode (run record 011).
 - The sign-off bench allows 12 runs, so each reset test runs from one random start in sign-off.
 

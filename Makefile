@@ -75,10 +75,16 @@ $(LAYOUT)/4_global_place.stamp: $(LAYOUT)/3_grid.odb FORCE
 $(LAYOUT)/4_global_place.odb: $(LAYOUT)/4_global_place.stamp
 	@$(layout_env) FLOW_INPUT_DB=$(LAYOUT)/3_grid.odb $(call lay_out,flow/global_place.tcl,$(LAYOUT)/4_global_place.log)
 
-$(LAYOUT)/5_scan_stitch.stamp: $(LAYOUT)/4_global_place.odb FORCE
-	$(call stamp,$(FLOW_SCRIPTS) flow/scan_stitch.tcl $(LAYOUT)/4_global_place.odb)
+# Spare cells are placed after global placement, so that their flip-flops join the chains by location.
+$(LAYOUT)/4_spare_cells.stamp: $(LAYOUT)/4_global_place.odb FORCE
+	$(call stamp,$(FLOW_SCRIPTS) flow/spare_cells.tcl $(LAYOUT)/4_global_place.odb)
+$(LAYOUT)/4_spare_cells.odb: $(LAYOUT)/4_spare_cells.stamp
+	@$(layout_env) FLOW_INPUT_DB=$(LAYOUT)/4_global_place.odb $(call lay_out,flow/spare_cells.tcl,$(LAYOUT)/4_spare_cells.log)
+
+$(LAYOUT)/5_scan_stitch.stamp: $(LAYOUT)/4_spare_cells.odb FORCE
+	$(call stamp,$(FLOW_SCRIPTS) flow/scan_stitch.tcl $(LAYOUT)/4_spare_cells.odb)
 $(LAYOUT)/5_scan_stitch.odb: $(LAYOUT)/5_scan_stitch.stamp
-	@$(layout_env) FLOW_INPUT_DB=$(LAYOUT)/4_global_place.odb $(call lay_out,flow/scan_stitch.tcl,$(LAYOUT)/5_scan_stitch.log)
+	@$(layout_env) FLOW_INPUT_DB=$(LAYOUT)/4_spare_cells.odb $(call lay_out,flow/scan_stitch.tcl,$(LAYOUT)/5_scan_stitch.log)
 
 $(LAYOUT)/6_detail_place.stamp: $(LAYOUT)/5_scan_stitch.odb FORCE
 	$(call stamp,$(FLOW_SCRIPTS) flow/detail_place.tcl $(LAYOUT)/5_scan_stitch.odb)
@@ -284,7 +290,7 @@ clean-flow:
 ECO1 := $(BUILD)/eco1
 ECO2 := $(BUILD)/eco2
 ECO_SOURCES := design.json $(wildcard rtl/*.sv tb/*.sv tb/*.svh tb/*.rst)
-ECO_SCRIPTS := $(FLOW_SCRIPTS) flow/eco_chains.tcl flow/eco_netlist.tcl flow/eco.tcl
+ECO_SCRIPTS := $(FLOW_SCRIPTS) flow/eco_chains.tcl flow/eco_netlist.tcl flow/eco_change.tcl flow/eco_spares.tcl
 
 .PHONY: eco eco1 eco2 signoff-eco1 signoff-eco2 equivalence-eco1 equivalence-eco2
 
@@ -322,10 +328,20 @@ $(ECO2)/synth/match_finder.v: $(ECO2)/synth.stamp
 	$(call eco_synth,$(ECO2))
 
 # Layout of a revision
-# ECO 1 gives the synthesized netlist to the layout tool's netlist step, after the base's scan chains are read and
-# stitched into it. ECO 2 is made by edits at the match flag, because the netlist step brought 229 cells for it.
+# Each change is made by function in a scratch copy of the routed layout before it, and what it adds is mapped onto
+# the spare cells' types and wired into free spares of the routed layout itself, so that only metal and via layers
+# change. ECO 1 takes the synthesized netlist through the layout tool's netlist step, after the base's scan chains
+# are read and stitched into it. ECO 2 is made by edits at the match flag, because the netlist step brought 229
+# cells for it.
 layout_env_of = FLOW_OUTPUT=$(1)/layout FLOW_REPORTS=$(1)/reports FLOW_SDC=constraints/flow.sdc FLOW_TOP=match_finder
 eco_env_of = $(call layout_env_of,$(1)) FLOW_CORNERS="slow fast" FLOW_CLOCK_TREE=1 FLOW_FINAL=$(1)/final
+
+# Spares wired into the layout before: $(call eco_on_spares,REVISION,START)
+define eco_on_spares
+	@$(call map_to_spares,$(1)/layout/patch)
+	@$(call eco_env_of,$(1)) FLOW_ECO_NAME=$(notdir $(1)) FLOW_INPUT_DB=$(2) FLOW_ECO_PATCH=$(1)/layout/patch \
+	FLOW_ECO_MAPPED=$(1)/layout/patch_mapped.v $(call lay_out,flow/eco_spares.tcl,$(1)/layout/4_spares.log)
+endef
 
 # Final views and routed timing: $(call eco_finish,REVISION)
 define eco_finish
@@ -344,8 +360,9 @@ $(ECO1)/final/match_finder.gds: $(ECO1)/layout.stamp
 	$(call lay_out,flow/eco_chains.tcl,$(ECO1)/layout/1_chains.log)
 	@$(call layout_env_of,$(ECO1)) FLOW_NETLIST=$(ECO1)/synth/match_finder.v FLOW_CHAINS=$(ECO1)/layout/chains.txt \
 	FLOW_ECO_NETLIST=$(ECO1)/layout/scan_netlist.v $(call lay_out,flow/eco_netlist.tcl,$(ECO1)/layout/2_netlist.log)
-	@$(call eco_env_of,$(ECO1)) FLOW_INPUT_DB=$(FINAL)/match_finder.odb FLOW_ECO_NETLIST=$(ECO1)/layout/scan_netlist.v \
-	$(call lay_out,flow/eco.tcl,$(ECO1)/layout/3_eco.log)
+	@$(call layout_env_of,$(ECO1)) FLOW_INPUT_DB=$(FINAL)/match_finder.odb FLOW_ECO_NETLIST=$(ECO1)/layout/scan_netlist.v \
+	FLOW_ECO_PATCH=$(ECO1)/layout/patch $(call lay_out,flow/eco_change.tcl,$(ECO1)/layout/3_change.log)
+	$(call eco_on_spares,$(ECO1),$(FINAL)/match_finder.odb)
 	$(call eco_finish,$(ECO1))
 
 $(ECO2)/layout.stamp: $(ECO2)/synth/match_finder.v eco1 FORCE
@@ -354,8 +371,10 @@ $(ECO2)/layout.stamp: $(ECO2)/synth/match_finder.v eco1 FORCE
 $(ECO2)/final/match_finder.gds: $(ECO2)/layout.stamp
 	@mkdir -p $(ECO2)/layout $(ECO2)/reports
 	@python3 eco/eco2_min_length.py $(ECO1)/final/match_finder.v $(ECO2)/layout/match_flag.tcl
-	@$(call eco_env_of,$(ECO2)) FLOW_INPUT_DB=$(ECO1)/final/match_finder.odb FLOW_ECO_EDITS=eco/eco2_min_length.tcl \
-	FLOW_ECO_FLAG=$(ECO2)/layout/match_flag.tcl $(call lay_out,flow/eco.tcl,$(ECO2)/layout/3_eco.log)
+	@$(call layout_env_of,$(ECO2)) FLOW_INPUT_DB=$(ECO1)/final/match_finder.odb FLOW_ECO_EDITS=eco/eco2_min_length.tcl \
+	FLOW_ECO_FLAG=$(ECO2)/layout/match_flag.tcl FLOW_ECO_PATCH=$(ECO2)/layout/patch \
+	$(call lay_out,flow/eco_change.tcl,$(ECO2)/layout/3_change.log)
+	$(call eco_on_spares,$(ECO2),$(ECO1)/final/match_finder.odb)
 	$(call eco_finish,$(ECO2))
 
 eco1: $(ECO1)/final/match_finder.gds

@@ -67,6 +67,25 @@ foreach rc_corner $rc_corners {
     }
 }
 
+# Read routed wires as sign-off does
+# Sign-off scales the extracted capacitance by corner, and each corner reads a copy of the SPEF with the same unit
+# of capacitance.
+proc read_routed_parasitics {} {
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $::output/match_finder.spef
+    set nominal [open $::output/match_finder.spef]
+    set text [read $nominal]
+    close $nominal
+    foreach corner $::env(FLOW_CORNERS) {
+        set scale [dict get $::capacitance_scales $corner]
+        if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" scaled_text]} { error "load: the SPEF has no unit of 1 pF" }
+        set scaled [open $::output/match_finder_$corner.spef w]
+        puts -nonewline $scaled $scaled_text
+        close $scaled
+        read_spef -corner $corner $::output/match_finder_$corner.spef
+    }
+}
+
 proc save_stage {name} {
     puts "flow: writing $::output/$name.odb and .def"
     write_db $::output/$name.odb

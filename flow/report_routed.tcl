@@ -4,22 +4,7 @@ source [file join [file dirname [info script]] load.tcl]
 set reports $::env(FLOW_REPORTS)
 
 # Extract the routed wires
-# Sign-off scales the extracted capacitance by corner, and each corner here reads a copy of the SPEF with the
-# same unit of capacitance.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::output/match_finder.spef
-set nominal [open $::output/match_finder.spef]
-set text [read $nominal]
-close $nominal
-foreach corner $::env(FLOW_CORNERS) {
-    set scale [dict get $capacitance_scales $corner]
-    if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" scaled_text]} { error "report_routed: the SPEF has no unit of 1 pF" }
-    set scaled [open $::output/match_finder_$corner.spef w]
-    puts -nonewline $scaled $scaled_text
-    close $scaled
-    read_spef -corner $corner $::output/match_finder_$corner.spef
-}
-unset text scaled_text
+read_routed_parasitics
 puts "flow: routed timing with the sign-off constraints of function mode"
 
 # Count the router's markers

@@ -39,4 +39,51 @@ puts "flow: detailed routes done"
 # The step routes again what it changed, and writes the router's markers anew.
 if {[info exists ::env(FLOW_HOOKS)]} { source $::env(FLOW_HOOKS)/after_route.tcl }
 
+# Repair setup on sign-off's reading of the wires
+# The tool's routed repair extracts without the slow corner's capacitance scale and read the worst path 0.33 ns
+# better than sign-off, where long wires round the macro rows decide it. Setup is repaired again on the scaled
+# extraction, with every cell that was there locked, and the nets of new, resized or moved cells are routed again.
+proc net_pins {net} {
+    lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+}
+read_routed_parasitics
+puts [format "flow: extracted, setup %.3f ns, hold %.3f ns" [sta::worst_slack -max] [sta::worst_slack -min]]
+set start_cells {}
+foreach inst [$block getInsts] { dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]] }
+set start_nets {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} { dict set start_nets [$net getName] [net_pins $net] }
+}
+global_route -start_incremental
+repair_timing -setup -setup_margin $routed_setup_margin -skip_pin_swap
+set locked {}
+foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+set touched 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set changed [expr {![dict exists $start_nets [$net getName]] || [dict get $start_nets [$net getName]] ne [net_pins $net]}]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![dict exists $start_cells [$inst getName]] || [dict get $start_cells [$inst getName]] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            set changed 1
+        }
+    }
+    if {$changed && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr touched
+    }
+}
+global_route -end_incremental
+detailed_route -output_drc $::output/9_route_drc.rpt
+read_routed_parasitics
+puts [format "flow: setup repaired on the extracted wires, $touched nets routed again, setup %.3f ns, hold %.3f ns" \
+    [sta::worst_slack -max] [sta::worst_slack -min]]
+
 save_stage 9_route

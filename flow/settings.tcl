@@ -59,6 +59,28 @@ set place_density 0.65
 set capture_rows 5
 set capture_reach 40.0
 
+# Spare cells
+# Each island holds a gate mix for a logic fix of about ECO 1's size and one scan flip-flop. 32 islands of 21
+# cells come to about one percent of the placed cells. Seven islands go to the known change sites, and the others
+# are shared out by standard-cell density in bins of 250 um.
+set spare_island {
+    sg13g2_sdfrbpq_1 1 sg13g2_inv_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_nand4_1 1 sg13g2_nor4_1 1
+    sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_a22oi_1 1 sg13g2_mux2_1 1 sg13g2_xnor2_1 1 sg13g2_buf_2 1 sg13g2_buf_4 1
+}
+set spare_islands 32
+set spare_bin 250.0
+set spare_tie_fanout 8
+set spare_macro_clearance 20.0
+set spare_spots {
+    maintenance_arbiter {register u_scrubber.*}
+    forced_slot {register u_scrubber.forced_slot*}
+    match_length {register u_selector.token_length*}
+    hash_bank_2 {macro u_hash.u_banks.g_bank?2?.u_hash_ram.u_macro}
+    hash_bank_3 {macro u_hash.u_banks.g_bank?3?.u_hash_ram.u_macro}
+    hash_bank_6 {macro u_hash.u_banks.g_bank?6?.u_hash_ram.u_macro}
+    hash_bank_7 {macro u_hash.u_banks.g_bank?7?.u_hash_ram.u_macro}
+}
+
 # Scan stitching
 set scan_chains {clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14} pclk {15}}
 set sync_first_stage {*.stage1*}
@@ -89,6 +111,8 @@ set routing_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.1}
 # hold keeps 0.15 ns in hand on the global routes.
 set hold_margin 0.15
 set setup_margin 0.1
+# The last setup repair, on the extracted wires, keeps 0.3 ns in hand for the late changes on spare cells.
+set routed_setup_margin 0.3
 
 # Fill
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

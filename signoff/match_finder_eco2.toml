@@ -6,12 +6,14 @@ synth = "build/eco2/synth/match_finder.v"
 def = "build/eco2/final/match_finder.def"
 gds = "build/eco2/final/match_finder.gds"
 
-# Macros, pins, power grid and clock tree stay as in ECO 1
+# Cells, placement, pins, power grid and clock tree stay as in the base
+# ECO 2 is made on ECO 1, and both together are compared with the base, so that the revision is shown to share
+# the base's front-end masks.
 [frozen]
-start = "build/eco1/final/match_finder.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+start = "build/flow/final/match_finder.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
 layers = ["TopMetal1", "TopMetal2"]
-reason = "a late change after netlist freeze, made on the routed layout of ECO 1"
+reason = "late changes after the front-end masks are made, in metal and via layers alone, on the routed base"
 
 [[goal]]
 figure = "cells_added"

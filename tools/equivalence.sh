@@ -24,7 +24,26 @@ rm -rf "${work}/in" "${work}"/*.yaml "${work}"/*.log "${work}"/*.json
 mkdir -p "${work}/in"
 cp "${synth}/reference.v" "${synth}/reference.v.boxes" "${work}/in/"
 cp "${synth}/match_finder.v" "${work}/in/synthesized.v"
-cp "${netlist}" "${work}/in/final.v"
+# Leave the free spare flip-flops out of the final netlist
+# They have no partner in the synthesized netlist and their data is tied. Each is bypassed in its scan chain,
+# which the scan enable held at 0 never selects.
+python3 - "${netlist}" "${work}/in/final.v" <<'SPARES'
+import re
+import sys
+text = open(sys.argv[1]).read()
+cell = re.compile(r"^\s*sg13g2_sdf\w+\s+spare_\w+\s*\(([^;]*)\);\n", re.M)
+pin = re.compile(r"\.(\w+)\(([^()]*)\)")
+count = 0
+for match in list(cell.finditer(text)):
+    pins = dict(pin.findall(match.group(1)))
+    if not re.fullmatch(r"spare_\w+_tie_\w+", pins.get("D", "")):
+        continue
+    text = text.replace(match.group(0), "")
+    text = text.replace("(" + pins["Q"] + ")", "(" + pins["SCD"] + ")")
+    count += 1
+open(sys.argv[2], "w").write(text)
+print(f"equivalence: {count} free spare flip-flops bypassed in the final netlist")
+SPARES
 cp -r "${synth}/stages" "${work}/in/stages"
 cd "${work}"
 

@@ -290,7 +290,7 @@ clean-flow:
 ECO1 := $(BUILD)/eco1
 ECO2 := $(BUILD)/eco2
 ECO_SOURCES := design.json $(wildcard rtl/*.sv tb/*.sv tb/*.svh tb/*.rst)
-ECO_SCRIPTS := $(FLOW_SCRIPTS) flow/eco_chains.tcl flow/eco_netlist.tcl flow/eco_change.tcl flow/eco_spares.tcl
+ECO_SCRIPTS := $(FLOW_SCRIPTS) flow/eco_chains.tcl flow/eco_netlist.tcl flow/eco_change.tcl flow/eco_spares.tcl constraints/eco_patch.sdc
 
 .PHONY: eco eco1 eco2 signoff-eco1 signoff-eco2 equivalence-eco1 equivalence-eco2
 

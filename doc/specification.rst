@@ -349,10 +349,57 @@ Static IR drop is held within 3% per rail at the cells, of which this block take
 
 With the input idle and the scrubber at its default interval, standard-cell power must be at most 15% of the sustained workload's. The gated groups stop, and only the scrubber's branch, the macro port clocks it uses and the ``pclk`` domain toggle.
 
+Spare cells
+~~~~~~~~~~~
+
+The base carries spare cells, so that a late change can be made in the metal and via layers alone, after the front-end masks are ordered. They are grouped in 32 islands of 21 cells each, 672 cells in all, about 1% of the 64,000 placed cells. They are counted and reported apart from the function's cells, and none of them counts toward a size or utilization figure.
+
+.. list-table:: Contents of one island
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - a register of the change, already on a clock leaf and in a scan chain
+   * - ``sg13g2_inv_1``
+     - 2
+     - inversions, and a buffer pair
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - any two-input function with the inverters
+   * - ``sg13g2_nand4_1``, ``sg13g2_nor4_1``
+     - 1 each
+     - wide tests of a count or a distance (ECO 2 takes four 4-input NORs)
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_a22oi_1``
+     - 1 each
+     - grants and selects in one stage
+   * - ``sg13g2_mux2_1``
+     - 1
+     - a choice between two words' bits
+   * - ``sg13g2_xnor2_1``
+     - 1
+     - compares and parity
+   * - ``sg13g2_buf_2``, ``sg13g2_buf_4``
+     - 1 each
+     - splitting a net over the fanout limit of 8, and repair of a long net
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 4, 1
+     - the spares' own inputs, and the inputs of cells that a change leaves without a load
+
+The mix follows the two known changes and what a logic fix of their size needs. Mapped onto these types, ECO 1's new logic takes 13 gates and 8 buffers to split its new nets, and ECO 2's takes 11 gates, four of them 4-input NORs. Either change fits in the islands near its logic with islands to spare, and the 512 spare gates and flip-flops hold about 20 changes of ECO 1's size by count. The count of islands is set by their spread rather than by that count: 32 islands of two rows each put an island within about 250 um of most standard cells.
+
+Seven islands stand at the known change sites: beside the scrubber's registers, whose grants the maintenance arbiter makes (two islands, one at the forced-slot register), beside the selector's match-length registers, and in front of the pin edges of hash banks 2, 3, 6 and 7. The other 25 are shared out over bins of 250 x 250 um by the placed standard-cell area of each bin, by largest remainder, and each stands at its bin's centre of area. The floorplan stage's script (``flow/spare_cells.tcl``) runs after global placement: it finds the rows, the macros with their halos and capture rows, and the placed cells' density by query, puts each island into two abutting rows clear of them, and fixes it there, so that legalization moves the logic around it. Every cell is named ``spare_NN_<cell>_<k>``, and the tie nets ``spare_NN_tie_high`` and ``spare_NN_tie_low_<k>``.
+
+Every spare input is tied: the tie-high cell takes the flip-flop's reset and seven gate inputs, and the four tie-low cells take the other 29, within the fanout limit of 8. Outputs stay open. The gates and tie cells are held (``dont_touch``), so that neither repair nor buffer removal takes them. The flip-flops are not held, because the tree builder refuses a held sink.
+
+Each spare flip-flop is clocked from the start by the clock that most registers within its bin use (31 on ``clk``, one on ``pclk`` in the register file's corner), takes ``scan_en``, and is stitched into a scan chain by location like any other register, with its data input tied and its reset held off. A change uses one by metal alone: its ``D`` is wired to the new logic and its ``Q`` to the loads, while the clock leaf and the chain stay as they are. To give it the domain's reset, its ``RESET_B`` is moved from the island's tie-high net to the nearest branch of the domain's reset tree that has room under the fanout limit. Its clock costs what a register on an ungated leaf costs in the workload, about 3.6 uW each (0.12 mW for all 32, run record 015), with no change to the tree when it is used. A change that needs a register in a gated group must take its enable into the register's data path, since a spare sits on an ungated leaf.
+
 10. Revisions
 -------------
 
-Two late changes are made after netlist freeze, each as its own revision of the routed layout. ECO 1 is made on the base, and ECO 2 on ECO 1, so ECO 2 carries both. Each waits for an approval that the base does not need. Everything not named here is as in the base.
+Two late changes are made after netlist freeze, each as its own revision of the routed layout. ECO 1 is made on the base, and ECO 2 on ECO 1, so ECO 2 carries both. Each waits for an approval that can come after the base's front-end masks are ordered, so each is made in the metal and via layers alone: every cell of the base, spare cells and fill included, keeps its master, place and orientation, and the new logic is wired into spare cells (see Spare cells in section 9). The revision with both ECOs is compared with the base, so that it is shown to share the base's front-end masks. Everything not named here is as in the base.
 
 ECO 1: arbitration
 ~~~~~~~~~~~~~~~~~~

@@ -190,23 +190,63 @@ for {set round 0} {$round < 4} {incr round} {
     }
 }
 
-# Give each gate the nearest free spare of its type
-# Gates with the most pins outside the patch choose first.
-set assigned {}
-foreach gate $logic {
+# Give each gate a free spare of its type by its distance to its fan-in and fan-out
+# The gate with the most placed ends chooses first, and each choice fixes an end for the gates that share a wire
+# with it, so that a chain of gates takes spares near each other.
+proc gate_ends {gate} {
     lassign $gate name master pins
-    if {![dict exists $aims $name]} { error "eco_spares: gate $name connects to nothing placed" }
+    set points {}
+    dict for {pin signal} $pins {
+        if {[dict exists $::constants $signal]} continue
+        if {[string match port_* $signal]} {
+            set net [signal_net $signal]
+            if {[llength [$net getITerms]] <= 16} {
+                foreach iterm [$net getITerms] { lappend points [list 1 [inst_point [$iterm getInst]]] }
+            }
+            foreach bterm [$net getBTerms] {
+                lassign [$bterm getFirstPinLocation] found x y
+                if {$found} { lappend points [list 1 [list $x $y]] }
+            }
+        }
+        foreach other $::logic {
+            set other_name [lindex $other 0]
+            if {$other_name eq $name || $signal ni [dict values [lindex $other 2]]} continue
+            if {[dict exists $::assigned $other_name]} {
+                lappend points [list 2 [inst_point [dict get $::assigned $other_name]]]
+            } elseif {[dict exists $::aims $other_name]} {
+                lappend points [list 1 [dict get $::aims $other_name]]
+            }
+        }
+    }
+    return $points
+}
+set assigned {}
+set waiting $logic
+while {[llength $waiting]} {
+    set best_gate ""
+    foreach gate $waiting {
+        set fixed [llength [lsearch -all -index 0 [gate_ends $gate] 2]]
+        set count [expr {$fixed * 100 + [llength [gate_ends $gate]]}]
+        if {$best_gate eq "" || $count > [lindex $best_gate 0]} { set best_gate [list $count $gate] }
+    }
+    set gate [lindex $best_gate 1]
+    lassign $gate name master pins
+    set ends [gate_ends $gate]
+    if {[llength $ends] == 0} { error "eco_spares: gate $name connects to nothing placed" }
     if {![dict exists $free $master] || [llength [dict get $free $master]] == 0} {
         error "eco_spares: no free spare $master is left for $name"
     }
     set best ""
     foreach spare [dict get $free $master] {
-        set cost [distance [inst_point $spare] [dict get $aims $name]]
+        set point [inst_point $spare]
+        set cost 0
+        foreach end $ends { set cost [expr {$cost + [lindex $end 0] * [distance $point [lindex $end 1]]}] }
         if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $spare] }
     }
     set spare [lindex $best 1]
     dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] $spare]
     dict set assigned $name $spare
+    set waiting [lsearch -all -inline -not -exact $waiting $gate]
 }
 
 # Wire the spares
@@ -336,6 +376,49 @@ foreach net [$block getNets] {
     }
 }
 puts "flow: $splits spare buffers split changed nets over a fanout of $max_fanout"
+
+# Buffer long nets behind spare gates
+# Spare gates are of the smallest drive, so a net of over 150 um behind one takes a free spare buffer that stands
+# within 30 um of the gate, normally in its own island.
+set dbu [$block getDbUnitsPerMicron]
+set buffer_span 150.0
+set buffer_reach 30.0
+set buffered 0
+foreach entry $used {
+    lassign $entry spare_name master
+    if {[string match sg13g2_buf* $master]} continue
+    set driver [$block findInst $spare_name]
+    set net [[lindex [output_iterms $driver] 0] getNet]
+    if {$net eq "NULL"} continue
+    set points [lmap iterm [$net getITerms] { inst_point [$iterm getInst] }]
+    set xs [lmap point $points { lindex $point 0 }]
+    set ys [lmap point $points { lindex $point 1 }]
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    if {$span <= $buffer_span} continue
+    set best ""
+    foreach buffer_master {sg13g2_buf_4 sg13g2_buf_2} {
+        if {![dict exists $free $buffer_master]} continue
+        foreach spare [dict get $free $buffer_master] {
+            set reach [expr {[distance [inst_point $spare] [inst_point $driver]] / double($dbu)}]
+            if {$reach <= $buffer_reach && ($best eq "" || $reach < [lindex $best 0])} { set best [list $reach $spare $buffer_master] }
+        }
+        if {$best ne ""} break
+    }
+    if {$best eq ""} continue
+    lassign $best - spare buffer_master
+    dict set free $buffer_master [lsearch -all -inline -not -exact [dict get $free $buffer_master] $spare]
+    set stub [odb::dbNet_create $block "${eco_name}_buffered_$buffered"]
+    set driver_pin [lindex [output_iterms $driver] 0]
+    $driver_pin disconnect
+    $driver_pin connect $stub
+    $spare setDoNotTouch 0
+    [$spare findITerm A] disconnect
+    [$spare findITerm A] connect $stub
+    [$spare findITerm X] connect $net
+    lappend used [list [$spare getName] $buffer_master "buffer of $spare_name, [format %.0f $span] um"]
+    incr buffered
+}
+puts "flow: $buffered long nets behind spare gates buffered with spare buffers"
 
 # Hold the used spares again
 foreach entry $used { [$block findInst [lindex $entry 0]] setDoNotTouch 1 }

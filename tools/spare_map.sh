@@ -26,7 +26,7 @@ done
 # Build for area, since no path is timed in the patch alone
 log="${output%.v}.log"
 if ! gatesyn --top eco_patch --lib "${library}" --lef "${FLOW_HOME}/platforms/ihp-sg13g2/lef/sg13g2_tech.lef" \
-    "${barred[@]}" --tie-cells sg13g2_tielo L_LO sg13g2_tiehi L_HI --no-port-buffers -o "${output}" "${patch}" > "${log}" 2>&1; then
+    "${barred[@]}" --tie-cells sg13g2_tielo L_LO sg13g2_tiehi L_HI --no-port-buffers ${SPARE_MAP_SDC:+--sdc $SPARE_MAP_SDC} -o "${output}" "${patch}" > "${log}" 2>&1; then
   tail -20 "${log}"
   echo "spare_map: FAIL synthesis of ${patch}"
   exit 1

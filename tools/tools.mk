@@ -15,7 +15,7 @@ ECO_HOOKS := tools/hooks/eco_netlist.tcl tools/spare_map.sh
 lay_out = FLOW_HOOKS=tools/hooks $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) -log $(2) $(1) 2>&1 | sed -n -u '/^flow:\|ERROR\|^Error/p'
 
 # Mapping of an ECO patch onto the spare cells' types: $(call map_to_spares,PATCH), for PATCH.v and PATCH.cells
-map_to_spares = tools/spare_map.sh $(1).v $(1).cells $(1)_mapped.v
+map_to_spares = SPARE_MAP_SDC=constraints/eco_patch.sdc tools/spare_map.sh $(1).v $(1).cells $(1)_mapped.v
 
 # Equivalence of the final netlist with the RTL: $(call prove_equal,FOLDER,SYNTH_FOLDER,NETLIST)
 prove_equal = THREADS=$(THREADS) EQUIV_TOOL=$(EQUIV_TOOL) tools/equivalence.sh $(1) $(2) $(3)

@@ -255,7 +255,8 @@ signoff: route eco
 	signoff run signoff/match_finder_eco2.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) > $(BUILD)/signoff/match_finder_eco2.log 2>&1 & eco=$$!; \
 	{ result=0; $(MAKE) --no-print-directory checks THREADS=$(CHECK_THREADS) || result=1; \
 	  $(MAKE) --no-print-directory checks THREADS=$(CHECK_THREADS) CHECK_FINAL=$(ECO2)/final DESIGN=$(ECO2)/design.json \
-	    CHECKS=$(BUILD)/checks_eco2 || result=1; exit $$result; } > $(BUILD)/signoff/checks.log 2>&1 & checks=$$!; \
+	    CHECKS=$(BUILD)/checks_eco2 || result=1; \
+	  $(MAKE) --no-print-directory mask-layers || result=1; exit $$result; } > $(BUILD)/signoff/checks.log 2>&1 & checks=$$!; \
 	status=0; \
 	wait $$base || status=1; wait $$eco || status=1; wait $$checks || status=1; \
 	cat $(BUILD)/signoff/match_finder.log $(BUILD)/signoff/match_finder_eco2.log $(BUILD)/signoff/checks.log; \

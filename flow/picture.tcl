@@ -14,6 +14,9 @@ gui::fit
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
+
+# Mark the spare cells
+select -type Inst -name spare_* -highlight 0
 set picture [file normalize $::env(PICTURE)]
 file delete -force $picture
 set die [[ord::get_db_block] getDieArea]

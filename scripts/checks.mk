@@ -15,11 +15,12 @@ CHECK_TIMEOUT ?= 1800
 include tools/simulate.mk tools/measure.mk
 
 .PHONY: checks check-topmetal2 check-scan check-xcheck check-clock-tree check-power
+.PHONY: mask-layers check-mask-layers-case
 .PHONY: checks-cases check-topmetal2-case check-scan-case check-xcheck-case check-clock-tree-case check-power-case
 
 checks: check-topmetal2 check-scan check-xcheck check-clock-tree check-power
 
-checks-cases: check-topmetal2-case check-scan-case check-xcheck-case check-clock-tree-case check-power-case
+checks-cases: check-topmetal2-case check-scan-case check-xcheck-case check-clock-tree-case check-power-case check-mask-layers-case
 
 # Kit models for simulation
 kit_views := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -159,3 +160,20 @@ check-power-case: $(POWER)/workload.log
 FORCE:
 
 .DEFAULT_GOAL := $(checks_default_goal)
+
+# Mask layers of each ECO revision against the base
+# The check reads both GDS files and fails if a front-end layer or a standard cell's place differs.
+MASK_BASE_GDS ?= $(FLOW)/final/match_finder.gds
+
+mask-layers:
+	@mkdir -p $(CHECKS)
+	@for revision in eco1 eco2; do \
+	  $(CHECK_PYTHON) scripts/mask_layers.py $(MASK_BASE_GDS) $(BUILD)/$$revision/final/match_finder.gds \
+	    $(CHECKS)/mask_layers_$$revision.txt || exit 1; \
+	done
+
+check-mask-layers-case:
+	@mkdir -p $(CHECKS)/mask_layers_case
+	@$(CHECK_PYTHON) tests/cases/mask_layers_moved_cell.py $(CHECKS)/mask_layers_case
+	$(call expect_failure,$(CHECK_PYTHON) scripts/mask_layers.py $(CHECKS)/mask_layers_case/base.gds \
+	  $(CHECKS)/mask_layers_case/moved.gds $(CHECKS)/mask_layers_case/report.txt > $(CHECKS)/mask_layers_case/check.log 2>&1,$(CHECKS)/mask_layers_case/check.log,front-end layers differ)

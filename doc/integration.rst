@@ -425,9 +425,9 @@ The sign-off power check takes its activity from a run without cell delays, so g
 Revisions
 ---------
 
-In release 1.1 the base is the layout built from commit e29210a, and the revision with both ECOs was built on its routed base from the same commit, ECO 1 on the base and ECO 2 on ECO 1, each with a routed timing repair after its routing. ECO 1 alone had only the sign-off checks that follow an ECO (11 passing, power included), not a full sign-off, and is not handed off.
+In release 1.2 both ECOs are changes of the metal and via layers alone. The base carries 672 spare cells in 32 islands (specification, section 9), and each ECO is wired into spares that the base already holds, with every cell of the base, fill included, keeping its master, place and orientation. ECO 1 is made on the routed base and ECO 2 on ECO 1, and the revision with both ECOs is compared with the base, so that it is shown to share the base's front-end masks. The sign-off configuration of each ECO revision keeps ``placement`` and ``base_layers`` in its frozen table against the base's routed DEF, besides ports, pins, pin order, outline, clock tree and the TopMetal1 and TopMetal2 layers.
 
-Take the base unless both late changes have been approved for your chip, since each waits for an approval that the base does not need. Once both are approved, take the revision with both ECOs. There is no revision with ECO 2 alone.
+Take the base unless both late changes have been approved for your chip, since each waits for an approval that the base does not need. Once both are approved, take the revision with both ECOs, which needs new masks for Metal1 to Metal5 and Via1 to Via4 only. There is no revision with ECO 2 alone.
 
 .. list-table:: What the revisions change
    :header-rows: 1
@@ -447,22 +447,50 @@ Take the base unless both late changes have been approved for your chip, since e
    * - ports, registers, token format
      - 
      - unchanged
-   * - outline, pins, pin order, clock tree, TopMetal1, TopMetal2
-     - 
-     - unchanged (ECO sign-off, frozen check, 7 of 7)
    * - cells against the base
      - 
-     - 37 added, 7 removed, 1 resized, none moved (ECO 1 29, 7 and 1, ECO 2 8 added)
-   * - setup slack (func, slow), hold slack (fast)
-     - +0.101 ns, +0.116 ns (base sign-off)
-     - +0.100 ns, +0.116 ns (ECO sign-off)
-   * - workload throughput
-     - 7.996 bytes per cycle, 10 forced slots (base sign-off)
-     - 7.981 bytes per cycle, 50 forced slots (ECO sign-off)
+     - none added, removed, resized or moved (frozen check with ``placement`` and ``base_layers``)
+   * - mask layers that differ from the base (``make mask-layers``, read from the GDS files)
+     - 
+     - Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5; every front-end layer, TopVia1, TopMetal1 and TopMetal2 unchanged
+   * - spares used
+     - 
+     - 44 of 480 spare gates (ECO 1 21, ECO 2 23), no spare flip-flop
 
-At the ports of the ECO revision, ``s_tready`` can be low for a forced slot up to four times as often as in the base while a port is kept busy, and ``FORCED_SLOTS`` counts as fast. A forced slot can come while the input is idle, when a rebuild scan keeps a window scrub read waiting for 256 cycles. A match token with a distance field of 4096 or more has a length field of at least 1.
+.. list-table:: Spares that each ECO used (the ECO stage's ``eco_spares.rpt``)
+   :header-rows: 1
 
-The two revisions have the same pins and straps, but their obstructions on Metal1 to Metal5 can differ, because the ECOs rerouted 47 and 27 nets in release 1.1 (the ECO stage's cell report). Take the abstract of the revision you place. Both revisions name their top ``match_finder`` in the layout and the netlist, so rename one of them if the chip holds both.
+   * - ECO
+     - new logic on spares
+     - buffers
+     - islands
+     - nets routed again
+   * - ECO 1
+     - 13 gates: 5 ``inv_1``, 3 ``nor2_1``, 2 ``nor4_1``, 2 ``a21oi_1``, 1 ``xnor2_1``; 8 cells left without a function, their 13 inputs tied
+     - 8, splitting three new nets over the fanout limit
+     - 00, 01, 12, 15, 19 (the maintenance-arbiter and forced-slot sites and their neighbours)
+     - 53
+   * - ECO 2
+     - 16 gates: 9 ``nor2_1``, 3 ``inv_1``, 2 ``nand4_1``, 1 ``nand2_1``, 1 ``a22oi_1``
+     - 7, driving nets of over 150 um behind spare gates
+     - 02, 23, 26, 29, 30 (the match-length site and its neighbours)
+     - 55
+
+After both ECOs, 436 spare gates and all 32 spare flip-flops are free. ECO 1 alone differs from the base in the same nine layers.
+
+Making a further change
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A further change is made in the same steps as the two ECOs, with the Makefile's ECO recipes as the pattern. A new revision needs a patch of the sources (``eco/*.patch``, applied by ``scripts/eco_sources.py``) and a routed start, normally the revision before it.
+
+1. Make the change by function in a scratch copy of the start (``flow/eco_change.tcl``): either the patched RTL is synthesized and brought in by the layout tool's netlist step, as for ECO 1, or gates are edited at points found by function, as for ECO 2 (``eco/eco2_min_length.py`` and ``.tcl``). The script takes the free spares out first, and writes what differs afterwards as a patch: the new cells' function as a module, the cells that lose their function, and the kept pins that are rewired.
+2. Map the patch's module onto the spare cell types (``make`` calls ``tools/spare_map.sh`` with ``constraints/eco_patch.sdc``, which maps for speed). The step fails if the netlist holds a type that the spares lack.
+3. Wire the mapped gates into free spares of the start itself (``flow/eco_spares.tcl``). Each gate takes the free spare of its type nearest the pins and gates it connects to, a new net over the fanout limit of 8 is split with spare buffers, a net of over 150 um behind a spare gate takes a spare buffer from the gate's island, and the inputs of cells left without a function are tied to the nearest spare tie net with room. Only the nets whose pins changed are routed again. The script stops if a cell was added, removed, resized or moved.
+4. Prove the final netlist equal to the patched RTL (``make equivalence-eco2`` is the pattern), sign it off with the frozen table against the base, and run ``make mask-layers``.
+
+A change that needs a register takes a spare flip-flop: its ``D`` and ``Q`` are wired like a gate's, and its ``RESET_B`` moves from the island's tie-high net to the domain's reset tree (specification, section 9). ``flow/eco_spares.tcl`` maps combinational logic only, so such a change is wired by an edit script of its own.
+
+Both revisions name their top ``match_finder`` in the layout and the netlist, so rename one of them if the chip holds both. Their obstructions on Metal1 to Metal5 differ where nets were routed again, so take the abstract of the revision you place.
 
 Known limitations
 -----------------
@@ -504,8 +532,8 @@ Known limitations
      - The captures of the eight banks share one clock gate, which relies on a macro holding its output through a plain write. The kit's model holds it, but its datasheet shows a hold through idle cycles only. At worst the scrub error counters count a false error (*Design review*, G3).
      - Kit model only. No bench case can reach it.
    * - ECO 2 edits
-     - ECO 2 is made by gate edits that hold for this start netlist only.
-     - A further ECO needs new edits.
+     - ECO 2 is made by gate edits found by function in ECO 1's netlist, which hold for that start netlist only.
+     - A further ECO needs new edits or the netlist step (see Making a further change).
    * - mutants of the ECO revision
      - The ECO sign-off left two mutants in the changed logic.
      - Each is caught by a test added since. The release run scores 28 of 30 and 18 of 20 in both revisions (run record 012).

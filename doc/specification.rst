@@ -394,7 +394,7 @@ Seven islands stand at the known change sites: beside the scrubber's registers, 
 
 Every spare input is tied: the tie-high cell takes the flip-flop's reset and seven gate inputs, and the four tie-low cells take the other 29, within the fanout limit of 8. Outputs stay open. The gates and tie cells are held (``dont_touch``), so that neither repair nor buffer removal takes them. The flip-flops are not held, because the tree builder refuses a held sink.
 
-Each spare flip-flop is clocked from the start by the clock that most registers within its bin use (31 on ``clk``, one on ``pclk`` in the register file's corner), takes ``scan_en``, and is stitched into a scan chain by location like any other register, with its data input tied and its reset held off. A change uses one by metal alone: its ``D`` is wired to the new logic and its ``Q`` to the loads, while the clock leaf and the chain stay as they are. To give it the domain's reset, its ``RESET_B`` is moved from the island's tie-high net to the nearest branch of the domain's reset tree that has room under the fanout limit. Its clock costs what a register on an ungated leaf costs in the workload, about 3.6 uW each (0.12 mW for all 32, run record 015), with no change to the tree when it is used. A change that needs a register in a gated group must take its enable into the register's data path, since a spare sits on an ungated leaf.
+Each spare flip-flop is clocked from the start by the clock that most registers within its bin use (31 on ``clk``, one on ``pclk`` in the register file's corner), takes ``scan_en``, and is stitched into a scan chain by location like any other register, with its data input tied and its reset held off. A change uses one by metal alone: its ``D`` is wired to the new logic and its ``Q`` to the loads, while the clock leaf and the chain stay as they are. To give it the domain's reset, its ``RESET_B`` is moved from the island's tie-high net to the nearest branch of the domain's reset tree that has room under the fanout limit. Its clock costs what a register on an ungated leaf costs: the 32 spare flip-flops take 0.18 mW in the workload at the typical corner, about 5.6 uW each (sign-off power of the base, run record 015), and nothing in the tree changes when one is used. A change that needs a register in a gated group must take its enable into the register's data path, since a spare sits on an ungated leaf.
 
 10. Revisions
 -------------

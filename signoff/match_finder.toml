@@ -5,3 +5,8 @@ design = "design.json"
 synth = "build/flow/synth/match_finder.v"
 def = "build/flow/final/match_finder.def"
 gds = "build/flow/final/match_finder.gds"
+
+# Faults that the bench must catch
+[[fault]]
+patch = "tests/faults/scrub_write_back_lost.patch"
+fails = "bench:run/test=hash_errors,seed=6"

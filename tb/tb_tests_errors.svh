@@ -209,6 +209,46 @@
     if (busy) wait_rebuild_idle(done_expected);
   endtask
 
+  // Single errors in bucket 1 of every bank, scrubbed once, then looked up.
+  // At an interval of 1 the scrubber's read address has moved on to bucket 2
+  // when the write-back of banks 5 to 7 goes out, so a write-back that takes
+  // the read address misses its bucket. A missed write-back shows as the
+  // error counted again by the lookup. It cannot show as a double error,
+  // because every write replaces the whole codeword.
+  task automatic hash_scrub_write_back();
+    localparam int BUCKET = 1;
+    bit [31:0] strings [8];
+
+    note("hash_scrub_write_back: the scrubber waits at bank 0 bucket 0");
+    reg_write(SCRUB_INTERVAL, 1);
+    hold_scrubber_at_start();
+
+    // The clk reset starts a new dictionary, so the tokens are exact again.
+    scoreboard.exact = 1;
+
+    // give bucket 1 of every bank a single error in a bit of its own
+    foreach (strings[bank]) begin
+      strings[bank] = string_for(bank, BUCKET);
+      arm(bank, 32'h1 << (4 * bank));
+      send_bytes_word(strings[bank]);
+      wait_injected();
+    end
+    drain();
+    reg_expect(HASH_CORRECTED, 0, " (HASH_CORRECTED before scrubbing)");
+
+    // scrub bucket 1 of every bank once
+    reg_write(CTRL, 1);
+    wait_count(HASH_CORRECTED, 8, "HASH_CORRECTED", 1000);
+    reg_write(CTRL, 0);
+
+    // look the buckets up again: each must read clean
+    foreach (strings[bank]) send_bytes_word(strings[bank]);
+    drain();
+    reg_expect(HASH_CORRECTED, 8, " (HASH_CORRECTED after looking up the scrubbed buckets)");
+    reg_expect(HASH_UNCORRECTABLE, 0, " (HASH_UNCORRECTABLE)");
+    report_progress("hash_scrub_write_back");
+  endtask
+
   // Hash bank errors through lookups and scrub reads, and the rebuild engine
   task automatic test_hash_errors();
     bit [7:0] bytes [$];
@@ -331,6 +371,8 @@
     reg_expect(WINDOW_CORRECTED, 0, " (WINDOW_CORRECTED)");
     reg_expect(WINDOW_UNCORRECTABLE, 0, " (WINDOW_UNCORRECTABLE)");
     reg_expect(TRUNCATIONS, 0, " (TRUNCATIONS)");
+
+    hash_scrub_write_back();
   endtask
 
   // Window target of the macro that the next word's row goes to

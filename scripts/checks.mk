@@ -14,12 +14,12 @@ CHECK_TIMEOUT ?= 1800
 
 include tools/simulate.mk tools/measure.mk
 
-.PHONY: checks check-topmetal2 check-scan check-xcheck check-clock-tree check-power
-.PHONY: checks-cases check-topmetal2-case check-scan-case check-xcheck-case check-clock-tree-case check-power-case
+.PHONY: checks check-topmetal2 check-scan check-xcheck check-gates check-clock-tree check-power
+.PHONY: checks-cases check-topmetal2-case check-scan-case check-xcheck-case check-gates-case gate-case-run check-clock-tree-case check-power-case
 
-checks: check-topmetal2 check-scan check-xcheck check-clock-tree check-power
+checks: check-topmetal2 check-scan check-xcheck check-gates check-clock-tree check-power
 
-checks-cases: check-topmetal2-case check-scan-case check-xcheck-case check-clock-tree-case check-power-case
+checks-cases: check-topmetal2-case check-scan-case check-xcheck-case check-gates-case check-clock-tree-case check-power-case
 
 # Kit models for simulation
 kit_views := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -87,6 +87,46 @@ check-xcheck-case:
 	@$(call xcheck_files,$(XCHECK)_case,$(XCHECK)_case/files.f)
 	@echo "checks: control outputs of the RTL with $(XCHECK_FAULT)"
 	$(call expect_failure,timeout $(CHECK_TIMEOUT) $(call simulate,$(XCHECK)_case/files.f,xcheck_tb,$(XCHECK)_case/run.log,),$(XCHECK)_case/run.log,^XCHECK FAIL)
+
+# Clock gate assertions on the RTL, in every run of the bench
+# The sign-off bench may not reach inside the design, so the checks that are bound into its modules run here.
+GATES := $(CHECKS)/gates
+GATE_TESTS ?= .
+GATES_CASE_FAULT := tests/faults/packer_output_skid_beat.patch
+GATES_CASE_TEST := test=stalls
+gate_checks = $(firstword $(call design_list,["bench"]["inc"]))/tb_gate_checks.sv
+gate_files = printf '%s\n' $(cell_models) $(addprefix +incdir+,$(call design_list,["bench"]["inc"])) \
+	$(addprefix $(1)/,$(call design_list,["files"])) $(call design_list,["bench"]["files"]) $(gate_checks) > $(2)
+gate_runs = python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN)"))["bench"]["plusargs"]))' | grep -e '$(1)'
+
+# Run the entries that match a pattern: $(call gate_run,FILE_LIST,PATTERN,FOLDER)
+define gate_run
+	@$(call gate_runs,$(2)) > $(3)/runs.txt
+	@status=0; while read -r plusargs; do \
+	  log=$(3)/$$(echo "$$plusargs" | tr -c 'a-z0-9\n' '_').log; \
+	  echo "checks: clock gate assertions in $$plusargs"; \
+	  timeout $(CHECK_TIMEOUT) $(call simulate,$(1),tb_match_finder,$$log,$$plusargs +period_ns=8) \
+	    | grep --line-buffered -e '^BENCH' -e 'gate check'; \
+	  if ! grep -q '^BENCH PASS' $$log || grep -q 'gate check' $$log; then echo "checks: FAIL $$plusargs, see $$log"; status=1; fi; \
+	done < $(3)/runs.txt; \
+	test -s $(3)/runs.txt && exit $$status
+endef
+
+check-gates:
+	@mkdir -p $(GATES)
+	@$(call gate_files,.,$(GATES)/files.f)
+	$(call gate_run,$(GATES)/files.f,$(GATE_TESTS),$(GATES))
+
+check-gates-case:
+	@rm -rf $(GATES)_case && mkdir -p $(GATES)_case
+	@cp -r rtl $(GATES)_case/
+	@patch -s -p1 -d $(GATES)_case < $(GATES_CASE_FAULT)
+	@$(call gate_files,$(GATES)_case,$(GATES)_case/files.f)
+	@echo "checks: clock gate assertions with $(GATES_CASE_FAULT)"
+	$(call expect_failure,$(MAKE) --no-print-directory gate-case-run > $(GATES)_case/run.log 2>&1,$(GATES)_case/run.log,gate check: the packer offered a beat)
+
+gate-case-run:
+	$(call gate_run,$(GATES)_case/files.f,$(GATES_CASE_TEST),$(GATES)_case)
 
 # Clock trees and utilization
 CLOCK := $(CHECKS)/clock_tree

@@ -318,6 +318,15 @@ Register groups that hold their value in most cycles of the sustained workload h
 
 The held token slots take a superset of their changes as enable: a slot in the arriving word's range loads in every cycle the select clock runs, even when the token it takes is the one it holds. The compare park's gate stays closed for a copy of an equal search park, which the capture clock's enable already relies on (``parks_equal``). The input buffer's entries, which had one gate of their own on ``s_tvalid``, now have a gate each, and the register file's handshake registers (92 flip-flops on ``clk``, about 0.5 mW) stay ungated, to keep the qualified crossings in the form that the crossing check was run on.
 
+Where an enable is a condition derived for the gate rather than the load condition of its registers, a closed gate is safe only because of a property of the design: the registers already hold what they would load, or what they hold is not read before the next load. The testbench asserts each of these properties in every run (its clock gate checks, ``make check-gates``):
+
+- An input buffer entry's gate is open in every cycle in which a word is accepted into that entry, so a closed entry keeps its word, or is free and is read only after the accept that loads it.
+- While the select clock runs, a held token slot whose gate is closed already holds the token it would load, so every slot equals an ungated one.
+- In a cycle in which the output is free, the output gate is closed only when no beat is ready, so ``m_tvalid`` falls and the old beat is not offered again.
+- The skid buffer's gate is open whenever a beat enters it, and its data are read only while ``skid_valid`` is high.
+- A hash bank's capture is read only by CHECK, in its first cycle and without a forwarded codeword, and then equals the bank's port A output of the cycle before, as a capture clocked on every lookup edge would.
+- The scrub and rebuild parks keep a landed row on their read data until the next row lands.
+
 The capture registers of the macros need no enable of their own, because a macro holds its output between reads, so a capture clocked only after a read holds exactly what an ungated one would. The window's captures run on ``u_gate_capture`` and each hash bank's on its own gate, both opened in the cycle after a read. The scrubber's control, its interval count, the reset and crossing synchronizers, the register file's ``clk`` side and the clock pins of all macro ports that the scrubber uses (hash port B, window ports A and B) stay on the ungated branch, so scrubbing goes on while the input is idle. 395 of the 7,197 ``clk`` flip-flops stay ungated. ``pclk`` has its own small tree. The ``clk`` tree is held to at most 2.5 ns of insertion delay and 0.35 ns of skew at the slow corner, over the registers and the SRAM clock pins together: the search-loop budget counts 0.25 ns of variation on about 2.4 ns of unshared latency, and the SRAM capture budget leaves 0.45 ns for wire and skew between a macro and its capture flip-flops. The project's own clock-tree script measures both. The modes are ``func`` (``clk`` 8 ns, ``pclk`` 20 ns) and ``shift`` (both 40 ns).
 
 Each reset is asserted asynchronously and released through a two-stage synchronizer in its domain. Crossings between ``clk`` and ``pclk`` use synchronizers for single bits and a request-acknowledge handshake for words, each bounded by ``set_max_delay`` of 8 ns. What a reset of one domain alone does, and the minimum reset lengths, are given in the interface description.

@@ -27,7 +27,7 @@
  endmodule
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -73,7 +73,7 @@
+@@ -77,7 +77,7 @@
       - exact tokens
     * - ``forced``
       - all-zero frames after an early output stall, so forced slots come with a full input buffer, then 1,400 words whose lane 0 hashes to one bank (5, then 0) with no matches
@@ -36,16 +36,16 @@
     * - ``collision``
       - random and periodic frames with ``SCRUB_INTERVAL`` at 1, then the phases ``collision_scrub_invalidate_insert``, ``collision_scrub_writeback_rebuild``, ``rebuild_scan_overtaken`` and ``rebuild_skips_written_bucket`` (see the memory protocol and rebuild cases below)
       - exact tokens, clean counters, the collisions of the random frames (printed, not checked), at least one collision on each macro kind in ``rebuild_scan_overtaken``, and the counts of each phase
-@@ -81,7 +81,7 @@
-      - single and double errors in hash banks found by lookups and by scrub reads, two rebuilds inside an open frame (one while matches hold the search port, one whose write waits for a busy bank and lands beside a lookup of its bucket), the phases ``rebuild_starved_by_search`` and ``collision_rebuild_write_insert``, eight buckets broken at once
-      - exact tokens while errors are single and through the two rebuilds, then losslessness, with the counters, rebuilds done and dropped, ``STATUS`` and the interrupt bits
+@@ -85,7 +85,7 @@
+      - single and double errors in hash banks found by lookups and by scrub reads, two rebuilds inside an open frame (one while matches hold the search port, one whose write waits for a busy bank and lands beside a lookup of its bucket), the phases ``rebuild_starved_by_search`` and ``collision_rebuild_write_insert``, eight buckets broken at once, then the phase ``hash_scrub_write_back``
+      - exact tokens while errors are single and through the two rebuilds, then losslessness, with the counters, rebuilds done and dropped, ``STATUS`` and the interrupt bits, and that every scrubbed entry reads clean
     * - ``window_errors``
 -     - single and double window errors found by search and scrub reads (a search double error in each bank), a single error at every bit of all six window macros, a scrub double error inside an open frame, a double error in a row written ahead of the compare
 +     - single and double window errors found by search and scrub reads (a search double error in each bank), a single error at every bit of all six window macros, a scrub double error inside an open frame, a double error in a row written ahead of the compare, then the phase ``window_scrub_behind_rebuild``
       - as above with ``TRUNCATIONS``, exact tokens from the scrubbed rows and across the truncation, and a double error counted once over two idle passes
     * - ``registers``
       - reset values, read and write, refused accesses, the interrupt
-@@ -100,7 +100,7 @@
+@@ -104,7 +104,7 @@
  
  The memory protocol models found four cases that the design review lists as L3 to L5. Each has a phase of that name in one run, driven through the ports like the rest of the bench, so a phase shows only what tokens, counters and ``STATUS`` can show. The progress lines of a run name each phase as it starts and ends.
  
@@ -54,7 +54,7 @@
  
  .. list-table::
     :header-rows: 1
-@@ -116,11 +116,11 @@
+@@ -120,11 +120,11 @@
     * - ``collision_scrub_writeback_rebuild``
       - ``collision``
       - An injection of one bit is armed for the invalidating write. Words of one repeated byte that hashes to bank 7, with an idle cycle after every ninth word, hold the search port. The scrubber waits on a window step whenever a free cycle reaches the search port, so it takes every one, and the rebuild engine gets none while the scrubber goes once round all memories (about 10,250 cycles).
@@ -68,7 +68,7 @@
     * - ``collision_rebuild_write_insert``
       - ``hash_errors``
       - A bucket invalidated by the scrubber at the head of a frame, then 1,012 words whose lane 0 wins the bucket's bank, so that the rebuild write waits, then a word that inserts into the bucket itself while the bank stays busy, then a copy of that word.
-@@ -132,10 +132,12 @@
+@@ -136,10 +136,12 @@
     * - ``rebuild_skips_written_bucket``
       - ``collision``
       - The start of ``collision_scrub_writeback_rebuild``, up to the scrubber's write-back of the queued bucket. Then eight words whose lane 4 carries the all-zero string and loses bank 0 to lane 0, 21 words apart, so that the scan finds the string, then 100 fill words. An injection of one bit is armed on bank 0 after the last of the eight words, and the input stops.
@@ -79,10 +79,10 @@
  
 +``window_scrub_behind_rebuild`` (in ``window_errors``) gives rows 4 to 19 one single error each, in a frame that keeps off bucket 0. When ``CTRL`` is written to 1, the invalidation of bucket 0 starts the rebuild scan before the scrubber reaches the window, so in this revision every scrub read of the window waits for the scan. ``WINDOW_CORRECTED`` must then reach 16 within 1,500 cycles of the rebuild's end, far less than the 5,120 cycles of a pass. A scrub read granted beside a rebuild read gets the rebuild's row, and the scrubber would pass rows 4 to 19 during the scan and count their errors only one pass later.
 +
- Limits of the bench
- -------------------
+ Scrub write-back
+ ----------------
  
-@@ -143,11 +145,11 @@
+@@ -211,11 +213,11 @@
  
  The rebuild on the busy bank assumes that the scan ends within the 700 words sent after it starts. Those words have no matches, so the search port is free in every cycle and the 504 reads fit with about 200 cycles to spare. A rebuild that is slower than that fails the test. The rebuild under matches starts its words as soon as ``STATUS`` shows the rebuild, and it only exercises the contention if the scan is still running by then.
  
@@ -109,7 +109,7 @@
  
 --- a/tb/tb_tests_errors.svh
 +++ b/tb/tb_tests_errors.svh
-@@ -338,6 +338,52 @@
+@@ -380,6 +380,52 @@
      return 8 + 3 * int'(words_since_reset % 2) + part;
    endfunction
  
@@ -162,7 +162,7 @@
    // Window errors through search and scrub reads, and truncation
    task automatic test_window_errors();
      bit [7:0] bytes [$];
-@@ -513,4 +559,6 @@
+@@ -555,4 +601,6 @@
      expect_irq('{IRQ_WINDOW_CORRECTED, IRQ_WINDOW_UNCORRECTABLE, IRQ_TRUNCATION, IRQ_INJECTION_DONE});
      reg_expect(HASH_CORRECTED, 0, " (HASH_CORRECTED)");
      reg_expect(HASH_UNCORRECTABLE, 0, " (HASH_UNCORRECTABLE)");

@@ -55,15 +55,15 @@ Release 1.0 is commit **994bd3b**. It stays rebuildable from a clean checkout of
 
 ## Status
 
-Closed: specification (with the frozen floorplan, the rebuild engine's specified behaviour and every clock gate with its enable and open share), interface, design review, memory-protocol models (`make model`), reference model and bench (12 runs, all passing, held as released in 1.0), the full RTL at `LANES = 8` with 61 clock gates, constraints for `func` and `shift` with `scan_en` timed in shift, the flow from synthesis to GDS with scan, clock gating, a lean clock tree fed through the channel mouths and the outline and pins of release 1.0, the placed power estimate (`make power-placed`) and the wire report (`make wire-report`), the own sign-off scripts, both ECO revisions (`make eco`) with a routed timing repair, the hand-off views of both revisions with the timing-model comparison, the integration notes, CI, and releases 1.0 and 1.1.
+Closed: specification (with the frozen floorplan, the rebuild engine's specified behaviour and every clock gate with its enable and open share), interface, design review, memory-protocol models (`make model`), reference model and bench (12 runs, all passing), the clock gate assertions in every bench run (`make check-gates`), the full RTL at `LANES = 8` with 61 clock gates, constraints for `func` and `shift` with `scan_en` timed in shift, the flow from synthesis to GDS with scan, clock gating, a lean clock tree fed through the channel mouths and the outline and pins of release 1.0, the placed power estimate (`make power-placed`) and the wire report (`make wire-report`), the own sign-off scripts, both ECO revisions (`make eco`) with a routed timing repair, the hand-off views of both revisions with the timing-model comparison, the integration notes, CI, and releases 1.0 and 1.1.
 
 Open, each with its reason:
 - ECO 1 alone had only the checks that follow an ECO, on the release build of e29210a (11 of them, power included, all passing, `cell_power_mw` 47.668), not a full sign-off, and is not handed off. The first such run, without the power check, ended in a goals error, since the cell-power goal needs it; `ECO_CHECKS` now holds it. ECO 2 is made by gate edits found by function in ECO 1's netlist (run record 009).
 - `collision_scrub_writeback_rebuild` reaches only the re-read of a queued bucket a pass later, not a rebuild write between that read and its write-back, which the ports cannot place. That order is covered by the messages model alone (design review L4).
 - A queued rebuild has no bound on its wait for an idle search port in the base. The specification gives what ends a run of search reads, and `rebuild_starved_by_search` shows the wait (design review L5). The bound of about 129,528 cycles that ECO 1 gives with scrubbing enabled is derived, not tested.
 - Weaknesses that cost compression only stay as specified behaviour: a rebuild skips a bucket that any write reached after it began, the scrubber's write-back included (`rebuild_skips_written_bucket`); `REBUILDS_DONE` counts every bucket a rebuild finishes, skipped ones included; a scan held back for more than 16 words pairs overwritten rows with word numbers 1,024 words too old, and no token is built from them (`rebuild_scan_overtaken`).
-- Four mutants survive in each revision, all registers whose missing reset cannot be seen at the ports (`u_stream_in.window_write_valid`, `u_hash.u_return.truncate_pending`, `u_regs.u_access_handshake.acknowledged`, `u_scrubber.rebuild_push_valid`), because the clock runs during every reset (testbench description, Limits of the bench). With an intermediate netlist of this revision the sample also held `u_maintenance_arbiter.scrub_write_here` stuck at 0 and the rebuild park's gate enable (`u_window.rebuild_fresh` stuck at 0), which survived. The bench is held as released, so no test was added; the second needs a rebuild read whose data is used a cycle after it lands, and the first a single error injected into that hash bank, scrubbed, and a second error in the same entry, which reads as uncorrectable only if the write-back was lost.
-- No formal proof shows release 1.1 equal to release 1.0 cycle by cycle. A settled-mode equivalence run of 1.0's synthesized netlist against an early gated one ended undecided (exit 2). A run from reset against 1.1's netlist (mode reset, unreset registers coupled by name) reported a difference at `prdata` after 1,478 cycles with an incomplete witness: its diagnosis starts from `u_stream_in.window_write_valid`, which has no reset, writing the input entries' power-up contents into the window, and those entries are renamed in 1.1 (a packed array), so their power-up values were not coupled. It was not taken further, so the argument for unchanged register values is the gates' enables, each the load condition of its registers (specification, Clocks, resets and test), and the held bench, which passes in both revisions.
+- Four mutants survive in each revision, all registers whose missing reset cannot be seen at the ports (`u_stream_in.window_write_valid`, `u_hash.u_return.truncate_pending`, `u_regs.u_access_handshake.acknowledged`, `u_scrubber.rebuild_push_valid`), because the clock runs during every reset (testbench description, Limits of the bench). With an intermediate netlist of this revision the sample also held `u_maintenance_arbiter.scrub_write_here` stuck at 0 and the rebuild park's gate enable (`u_window.rebuild_fresh` stuck at 0), which survived. As drawn, both change nothing at the ports, and the mutants check proves them equivalent: the first sits at the select of the codeword alone, and the rebuild engine never reads the park. The broader faults that they stand for are caught: `hash_scrub_write_back` in `hash_errors` finds a scrub write-back that misses its entry, and the clock gate checks find a park that fails to load (testbench description, Scrub write-back and Clock gate checks). A missed write-back shows as a single error counted twice, not as an uncorrectable one, because every write replaces the whole codeword.
+- No formal proof shows release 1.1 equal to release 1.0 cycle by cycle. A settled-mode equivalence run of 1.0's synthesized netlist against an early gated one ended undecided (exit 2). A run from reset against 1.1's netlist (mode reset, unreset registers coupled by name) reported a difference at `prdata` after 1,478 cycles with an incomplete witness: its diagnosis starts from `u_stream_in.window_write_valid`, which has no reset, writing the input entries' power-up contents into the window, and those entries are renamed in 1.1 (a packed array), so their power-up values were not coupled. It was not taken further, so the argument for unchanged register values is the gates' enables, each the load condition of its registers or a condition whose safety the clock gate checks assert (specification, Clocks, resets and test), and the bench, which passes in both revisions.
 - The register file's handshake registers (92 on `clk`) stay ungated, and the held token slots load in the nine slots that take the arriving word whether or not the token changes (run record 013).
 - The own idle check simulates in four states, and reads the held-token slot gates that never open as running half the time, because those slots have no reset (run record 013). Sign-off's two-state run shows them closed.
 - Placing each hash bank's logic towards its bank saved 0.27 mW at placement and cost hold, so the flow has no bank regions (run record 013).
@@ -78,11 +78,12 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks, the flow at full size through routing and GDS, the early constraint checks on the placed layout, the floorplan check and its failing case, a routed check against `tb/pending`, the equivalence of the final netlist with the RTL, and both ECO revisions with the equivalence of each with its patched RTL, and ends with `ci: N passed, N failed`. It took 17 minutes on 4 threads from an empty build folder at commit e29210a, while the release run used the other cores (10 passed, 0 failed). The project needs these tools on the machine: the `signoff` command (the project's sign-off), Verilator, OpenROAD, KLayout, Python 3 and GNU make, plus the synthesis, layout, simulation and equivalence tools listed with their versions in [tools/README.rst](tools/README.rst). Only `SIGNOFF PASS` from `signoff run signoff/match_finder.toml` counts as signed off.
+It runs the sign-off command's lock, design, bench, coverage and mutant checks, the clock gate checks, the flow at full size through routing and GDS, the early constraint checks on the placed layout, the floorplan check and its failing case, a routed check against `tb/pending`, the equivalence of the final netlist with the RTL, and both ECO revisions with the equivalence of each with its patched RTL, and ends with `ci: N passed, N failed`. It took 17 minutes on 4 threads from an empty build folder at commit e29210a, while the release run used the other cores (10 passed, 0 failed), before the clock gate checks joined it. The project needs these tools on the machine: the `signoff` command (the project's sign-off), Verilator, OpenROAD, KLayout, Python 3 and GNU make, plus the synthesis, layout, simulation and equivalence tools listed with their versions in [tools/README.rst](tools/README.rst). Only `SIGNOFF PASS` from `signoff run signoff/match_finder.toml` counts as signed off.
 
 | command | what it does |
 |---|---|
 | `make bench` | lock, design and bench checks of the sign-off command |
+| `make check-gates` | every bench entry on the RTL in the simulator, with the clock gate assertions of `tb/tb_gate_checks.sv` bound in (`GATE_TESTS=PATTERN` for some entries) |
 | `make synth`, `make place`, `make route` | the flow up to that stage, into `build/flow/` |
 | `make early` | constraint checks on the placed layout |
 | `make power-placed` | standard-cell power of the placed layout on the workload and idle runs, with estimated wires and ideal clocks |

@@ -318,7 +318,7 @@ Register groups that hold their value in most cycles of the sustained workload h
 
 The held token slots take a superset of their changes as enable: a slot in the arriving word's range loads in every cycle the select clock runs, even when the token it takes is the one it holds. The compare park's gate stays closed for a copy of an equal search park, which the capture clock's enable already relies on (``parks_equal``). The input buffer's entries, which had one gate of their own on ``s_tvalid``, now have a gate each, and the register file's handshake registers (92 flip-flops on ``clk``, about 0.5 mW) stay ungated, to keep the qualified crossings in the form that the crossing check was run on.
 
-Where an enable is a condition derived for the gate rather than the load condition of its registers, a closed gate is safe only because of a property of the design: the registers already hold what they would load, or what they hold is not read before the next load. The testbench asserts each of these properties in every run (its clock gate checks, ``make check-gates``):
+Where an enable is a condition derived for the gate rather than the load condition of its registers, a closed gate is safe only because of a property of the design. With the gate closed, the registers either already hold what they would load, or hold a value that is not read before their next load. The clock gate checks of the testbench (``make check-gates``) assert each of these properties in every bench run:
 
 - An input buffer entry's gate is open in every cycle in which a word is accepted into that entry, so a closed entry keeps its word, or is free and is read only after the accept that loads it.
 - While the select clock runs, a held token slot whose gate is closed already holds the token it would load, so every slot equals an ungated one.

@@ -17,6 +17,10 @@ lay_out = FLOW_HOOKS=tools/hooks $(LAYOUT_TOOL) -exit -no_splash -threads $(THRE
 # Equivalence of the final netlist with the RTL: $(call prove_equal,FOLDER,SYNTH_FOLDER,NETLIST)
 prove_equal = THREADS=$(THREADS) EQUIV_TOOL=$(EQUIV_TOOL) tools/equivalence.sh $(1) $(2) $(3)
 
+# Equivalence of two releases from git: $(call prove_releases_equal,FOLDER,GOLDEN_COMMIT,CANDIDATE_COMMIT)
+prove_releases_equal = THREADS=$(THREADS) SYNTH_TOOL=$(SYNTH_TOOL) EQUIV_TOOL=$(EQUIV_TOOL) \
+	tools/equivalence_releases.sh $(1) $(2) $(3)
+
 # Versions of the tools, for the run records
 tool-versions:
 	@$(SYNTH_TOOL) --version

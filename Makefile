@@ -31,7 +31,7 @@ define stamp
 endef
 
 .PHONY: synth floorplan place clock route flow early bench ci-bench model check-floorplan check-floorplan-bad check-routed
-.PHONY: equivalence picture views signoff ci clean-flow FORCE
+.PHONY: equivalence equivalence-releases picture views signoff ci clean-flow FORCE
 
 # Synthesis
 SYNTH_NETLIST := $(FLOW)/synth/match_finder.v
@@ -198,6 +198,14 @@ check-routed: $(REPORTS)/routed_timing.rpt
 
 equivalence: $(FINAL)/match_finder.def
 	@$(call prove_equal,$(FLOW)/equivalence,$(FLOW)/synth,$(FINAL)/match_finder.v)
+
+# Release 1.1 against release 1.0, both synthesized from git
+# Not part of ci: the held job alone can take 40 minutes.
+RELEASE_1_0 := 994bd3b
+RELEASE_1_1 := e29210a
+
+equivalence-releases:
+	@$(call prove_releases_equal,$(BUILD)/equivalence_releases,$(RELEASE_1_0),$(RELEASE_1_1))
 
 picture: $(LAYOUT)/6_detail_place.odb
 	@mkdir -p $(dir $(PICTURE))

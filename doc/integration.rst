@@ -1,17 +1,11 @@
 Match finder integration
 ========================
 
-The match finder is a hard block of 2929.25 x 1830.78 um on IHP SG13G2. It holds 14 two-port SRAMs and 63,763 placed and routed cells, is routed on Metal1 to Metal5, and takes its supply through TopMetal1 straps. The chip places two instances, one for each channel, and can take either of two revisions of the same layout, the base and the revision with both late changes (ECO 1 and ECO 2). This document gives what you need to place, power, time and verify an instance from the hand-off views. The function, ports and registers are in the *Match finder interface*, and the rules behind the budgets in the *Match finder specification*.
+The match finder is a hard block of 2929.25 x 1830.78 um on IHP SG13G2. It holds 14 two-port SRAMs and 65,565 placed and routed cells, 672 of them spare cells, is routed on Metal1 to Metal5, and takes its supply through TopMetal1 straps. The chip places two instances, one for each channel, and can take either of two revisions of the same layout, the base and the revision with both late changes (ECO 1 and ECO 2), which differ only in their metal and via layers. This document gives what you need to place, power, time and verify an instance from the hand-off views. The function, ports and registers are in the *Match finder interface*, and the rules behind the budgets in the *Match finder specification*.
 
-This document describes release 1.1 (commit e29210a, run record 014), which the chip takes in place of release 1.0. It has the outline, pins, pin order, supply straps, ports, registers and function of release 1.0, and takes 47.6 mW of standard-cell power in the workload where release 1.0 took 61.1 mW, because 53 more clock gates stop registers that hold their value and the clock tree is leaner (run record 013). Its figures come from these runs of the clean build of that commit, each named where it is used:
+This document describes release 1.2 (run record 017), which the chip takes in place of release 1.1. It has the outline, pins, pin order, supply straps, ports, registers and function of releases 1.0 and 1.1. It adds spare cells to the base, so that either ECO can be applied after the front-end masks are made (see Revisions). Figures that release 1.2 changed come from the runs of run records 016 and 017, each named where it is used. Figures that a section gives for release 1.1 (commit e29210a, run record 014) were not measured again, and the section says so.
 
-* the base sign-off, ``signoff run signoff/match_finder.toml --release`` inside ``make release`` (SIGNOFF PASS);
-* the ECO sign-off, ``signoff run signoff/match_finder_eco2.toml --release`` inside ``make release`` (SIGNOFF PASS);
-* the own checks, ``make checks`` on each revision inside ``make release``;
-* the views run, ``make views`` and ``make views-eco2`` inside ``make release``, and ``make views-compare`` and ``make views-compare-eco2`` after it;
-* shapes and pin positions read from the routed DEF of each revision, the same files that the two sign-off runs read.
-
-The pins, outline and straps below are those of release 1.0, which the floorplan of release 1.1 reads from a file generated from release 1.0's final DEF.
+The pins, outline and straps below are those of release 1.0, which the floorplan reads from a file generated from release 1.0's final DEF.
 
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). At the fast corner the SRAMs are taken from the kit's -55 C view, as in sign-off.
 
@@ -162,45 +156,45 @@ Clocks
      - both ECOs, at registers, skew
      - mean arrival (sign-off, both)
    * - ``clk``, slow
-     - 1.613 to 1.869 ns
-     - 1.638 to 1.809 ns
-     - 0.256 ns
-     - 1.613 to 1.869 ns, 0.256 ns
-     - 1.821 ns
+     - 1.648 to 1.965 ns
+     - 1.695 to 1.945 ns
+     - 0.316 ns
+     - 1.648 to 1.968 ns, 0.319 ns
+     - 1.886 ns
    * - ``clk``, typical
      - not measured
      - not measured
      - not measured
      - not measured
-     - 1.168 ns
+     - 1.209 ns
    * - ``clk``, fast
-     - 0.751 to 0.910 ns
-     - 0.751 to 0.876 ns
-     - 0.159 ns
-     - 0.751 to 0.910 ns, 0.159 ns
-     - 0.786 ns
+     - 0.755 to 0.968 ns
+     - 0.762 to 0.910 ns
+     - 0.213 ns
+     - 0.755 to 0.968 ns, 0.213 ns
+     - 0.818 ns
    * - ``pclk``, slow
-     - 0.587 to 0.609 ns
+     - 0.602 to 0.612 ns
      - 
-     - 0.022 ns
+     - 0.011 ns
      - as the base
-     - 0.621 ns
+     - 0.625 ns
    * - ``pclk``, typical
      - not measured
      - 
      - not measured
      - not measured
-     - 0.388 ns
+     - 0.389 ns
    * - ``pclk``, fast
-     - 0.256 to 0.273 ns
+     - 0.265 to 0.272 ns
      - 
-     - 0.017 ns
+     - 0.007 ns
      - as the base
-     - 0.254 ns
+     - 0.256 ns
 
-The own targets for ``clk`` are at most 2.5 ns of insertion and 0.35 ns of skew at the slow corner, over the registers and the SRAM clock pins together. The trees are the same in shift mode (own checks, shift), and the ECOs left them unchanged (ECO sign-off, frozen check).
+The own targets for ``clk`` are at most 2.5 ns of insertion and 0.35 ns of skew at the slow corner, over the registers and the SRAM clock pins together. The figures are those of the own checks of release 1.2 (run record 017) and of its sign-off clocks check (mean arrival). The 32 spare flip-flops sit on ungated ``clk`` and ``pclk`` leaves and count among the registers. The trees are the same in shift mode, and the ECOs changed no tree cell, place or sink (ECO sign-off, frozen check); rerouted neighbours moved the slowest ``clk`` register by 3 ps.
 
-The port budgets count from the mean arrival of the port's clock at the block's registers. The registers on port paths lie within 0.077 ns (``clk``) and 0.014 ns (``pclk``) of that mean at the slow corner, 0.055 and 0.009 ns at the fast corner (base sign-off, clocks check, limits 0.5 and 0.6 ns). The mean arrival of ``clk`` is 0.29 ns earlier at the slow corner than in release 1.0, so balance the chip's clock to the new views. Balance the chip's clock to the block as if its clock pin were a sink with the mean arrival as insertion delay, so that your registers on port paths see the same edge as the block's. The timing model carries this delay as clock tree path arcs.
+The port budgets count from the mean arrival of the port's clock at the block's registers. The registers on port paths lie within 0.135 ns (``clk``) and 0.005 ns (``pclk``) of that mean at the slow corner, 0.068 and 0.003 ns at the fast corner (base sign-off, clocks check, limits 0.5 and 0.6 ns). In shift mode a spare flip-flop sits 0.178 ns from the mean at the slow corner (limit 1.2 ns). The mean arrival of ``clk`` is 0.065 ns later at the slow corner than in release 1.1, so balance the chip's clock to the new views. Balance the chip's clock to the block as if its clock pin were a sink with the mean arrival as insertion delay, so that your registers on port paths see the same edge as the block's. The timing model carries this delay as clock tree path arcs.
 
 The two clocks are asynchronous. Inside the block every path between them ends in a two-stage synchronizer or in the held word of a request-acknowledge handshake, bounded by ``set_max_delay`` of 8 ns without clock latency and with no hold check. Each port belongs to one clock, so declare ``clk`` and ``pclk`` asynchronous in the chip's constraints.
 
@@ -383,19 +377,19 @@ Power was computed at the typical corner only, from the activity of the testbenc
    :header-rows: 1
 
    * - run
-     - release 1.0, base
      - release 1.1, base
-     - release 1.1, both ECOs
+     - release 1.2, base
+     - release 1.2, both ECOs
      - source
    * - workload, whole run (170 us), all
-     - 110.6 mW
      - 97.1 mW
-     - 97.0 mW
+     - 98.3 mW
+     - 98.2 mW
      - sign-off, power check
    * - workload, standard cells (goal at most 50 mW)
-     - 61.1 mW: flip-flops 34.9, clock tree 15.0, other buffers 6.8, other logic 4.3
      - 47.6 mW: flip-flops 26.2, clock tree 10.3, clock gates 0.3, other buffers 6.5, other logic 4.3
-     - 47.7 mW: flip-flops 26.3, clock tree 10.3, clock gates 0.3, other buffers 6.5, other logic 4.3
+     - 48.8 mW: flip-flops 26.3, clock tree 11.1, clock gates 0.3, other buffers 6.8, other logic 4.4
+     - 48.9 mW: flip-flops 26.3, clock tree 11.1, clock gates 0.3, other buffers 6.9, other logic 4.4
      - sign-off, power check, by group with ``scripts/power_groups.py``
    * - workload, macros
      - 49.5 mW
@@ -403,22 +397,22 @@ Power was computed at the typical corner only, from the activity of the testbenc
      - 49.3 mW
      - sign-off, power check
    * - workload, 40 to 60 us, standard cells
-     - 48.84 mW
      - 39.38 mW
-     - 39.41 mW
+     - 40.54 mW
+     - 40.59 mW
      - own checks, idle power
    * - idle input, scrubber at its default interval, 10 to 50 us, standard cells
-     - 5.98 mW
      - 5.49 mW
-     - 5.49 mW
+     - 6.04 mW
+     - 6.05 mW
      - own checks, idle power
    * - idle over workload, standard cells (limit 15%)
-     - 12.2%
      - 13.9%
-     - 13.9%
+     - 14.9%
+     - 14.9%
      - own checks, idle power
 
-Two instances take 2 x 97.1 mW in the workload, 26.9 mW less than with release 1.0. In idle the clock tree from the root to the 61 gates, the scrubber's branch, its macro port clocks and the ``pclk`` domain still run. The own idle check simulates in four states, and the held token slots that no workload cycle reaches keep an unknown gate enable there, because they have no reset, so it counts their clocks as running half the time (run record 013).
+Two instances take 2 x 98.3 mW in the workload. In idle the clock tree from the root to the 61 gates and to the 32 spare flip-flops, the scrubber's branch, its macro port clocks and the ``pclk`` domain still run. The spare flip-flops sit on ungated leaves all over the die, and the root branch took 41 more tree cells to reach them: in idle the root branch's tree takes 2.57 mW against 2.11 mW in release 1.1, which brings the idle ratio to 14.9% of the 15% limit (run record 016). The own idle check simulates in four states, and the held token slots that no workload cycle reaches keep an unknown gate enable there, because they have no reset, so it counts their clocks as running half the time (run record 013).
 
 The sign-off power check takes its activity from a run without cell delays, so glitch power is left out. Power at the slow and fast corners, and leakage at 125 C, were not measured.
 

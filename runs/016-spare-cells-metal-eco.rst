@@ -106,11 +106,24 @@ new vias to the spare cells' pins land on it. The check failed on its case, a ce
    * - static IR drop
      - 0.068%
      - 0.077%
+   * - idle over workload, standard cells (own check, limit 15%)
+     - 13.9% (5.49 of 39.38 mW)
+     - 14.9% (6.04 of 40.54 mW)
+   * - ``clk`` insertion and skew, slow (own check)
+     - 1.869, 0.256 ns
+     - 1.965, 0.316 ns
 
 Standard-cell power rose by 1.19 mW. The clock tree took 0.78 mW of it, with 56 more buffers for the 32 spare
 flip-flops on ungated leaves and the changed placement. The spare flip-flops themselves take 0.18 mW, and the
 spare gates and tie cells leak 77 nW. The routed repair's 0.3 ns margin added cells to other buffers (+0.34 mW).
 The base keeps 1.17 mW to the goal.
+
+The idle ratio rose to 14.9% of its 15% limit. In the own idle check the root branch of ``clk`` holds 257 tree
+cells and 426 registers against 216 and 395 in release 1.1, and its tree takes 2.57 mW against 2.11 mW: 31 spare
+flip-flops on ungated leaves spread over the die need clock in idle too. Fewer spare flip-flops, or a closed
+clock gate ahead of them that a change would open in metal, would take most of that back. Neither was tried,
+because the second must first be shown to pass sign-off's clock and constraint checks with a gate held closed
+by a tie cell.
 
 Not done: a change that needs a spare flip-flop has no script (it would be wired by an edit script of its
 own), and the ECO stage repairs no timing after routing. Both revisions met setup on the first wiring of the

@@ -535,7 +535,7 @@ Known limitations
 Hand-off views
 --------------
 
-``make views`` reads the final layout of the base (``build/flow/final``) and writes ``build/views``. Each corner runs in a session of its own, because a model written with several corners loaded takes the slow corner's delays into the fast one. The views to hand off are those that ``make release`` wrote for release 1.1 (run record 014). Those of release 1.0 stay rebuildable from its commit.
+``make views`` reads the final layout of the base (``build/flow/final``) and writes ``build/views``. Each corner runs in a session of its own, because a model written with several corners loaded takes the slow corner's delays into the fast one. The views to hand off are those that ``make release`` wrote for release 1.2 (run record 017). Those of releases 1.0 and 1.1 stay rebuildable from their commits.
 
 .. list-table:: Views of the base, in ``build/views``
    :header-rows: 1
@@ -568,6 +568,6 @@ Hand-off views
      - log of each corner's session
      - built
 
-``make views-eco2`` writes the same set for the revision with both ECOs, from ``build/eco2/final`` into ``build/eco2/views``. ``make views-compare`` and ``make views-compare-eco2`` time the models against the block's own netlist and parasitics at each corner on the ``s_tdata``, ``pwdata``, ``m_tdata`` and ``prdata`` arcs. In release 1.1 the ``clk`` arcs agree within 0.003 ns and the ``pclk`` arcs within 0.016 ns in both revisions, once the SDC's 5% derate is applied to the model's delay arcs and not to its checks (run record 014; release 1.0 within 0.022 ns).
+``make views-eco2`` writes the same set for the revision with both ECOs, from ``build/eco2/final`` into ``build/eco2/views``. ``make views-compare`` and ``make views-compare-eco2`` time the models against the block's own netlist and parasitics at each corner on the ``s_tdata``, ``pwdata``, ``m_tdata`` and ``prdata`` arcs. In release 1.2 the ``clk`` arcs agree within 0.004 ns and the ``pclk`` arcs within 0.024 ns in both revisions (the ``pwdata`` hold check at the slow corner), once the SDC's 5% derate is applied to the model's delay arcs and not to its checks (run record 017; release 1.1 within 0.016 ns).
 
 The views hold no shift-mode constraints and no shift-mode model. Constrain shift by the rules under Resets and test and the shift rows of the port budgets.

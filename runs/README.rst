@@ -177,6 +177,42 @@ Each row is a run that decided something. The records beside this table give the
      - 0
      - 0
      - 47.644 and 47.669 mW of cells; layouts byte for byte those of 013 C
+   * - 015
+     - release 1.1 against release 1.0, synthesized netlists, renamed entries paired
+     - equivalence only
+     - 
+     - 
+     - 
+     - 
+     - 
+     - difference under free SRAM outputs, undecided with held ones
+   * - 016 A
+     - 672 spare cells in 32 islands, the tool's routed repair only
+     - GDS, routed report
+     - -0.100
+     - -0.139
+     - +0.074
+     - 0
+     - 0
+     - 65,565 cells, 672 of them spares
+   * - 016 B
+     - setup repair on the scaled extraction, ECOs wired into spares
+     - GDS, ``--only`` sign-off of both revisions
+     - +0.209 base, +0.111 ECOs (sign-off)
+     - 0
+     - +0.072
+     - 0
+     - 0
+     - 48.84 and 48.88 mW of cells; ECOs 0 cells added or moved
+   * - 017
+     - release 1.2, ``make release`` from a clean checkout of f5bc1b1
+     - GDS, release sign-off of both revisions, full sign-off of both (862 DRC rules)
+     - +0.209 base, +0.111 ECOs
+     - 0
+     - +0.072
+     - 0
+     - 0
+     - layouts those of 016 B; idle 14.9% in both
 
 The full sign-off of run M3 (commit f5bfc67, 47 minutes) passed 28 checks and failed ``crossings`` (no crossing was listed) and ``record`` (no ``runs/signoff.csv`` yet). Its figures: power 115 mW in the workload (49.5 mW of it in the macros), static IR drop 0.96 mV fed at every TopMetal1 pin, coverage 99.2% of lines and 97.8% of branches, mutants 27 of 30 and 17 of 20, DRC and LVS clean.
 

@@ -47,7 +47,7 @@ Verdicts
      - proved for ECO 1 and for ECO 2 against their patched RTL
    * - ``make signoff-eco1``, the checks that follow an ECO
      - 
-     - ECO 1 alone: @ECO1@
+     - ECO 1 alone: 11 checks passed (design, bench, equiv, rtl, frozen 9 of 9 with ``placement`` and ``base_layers``, placement, goals, slack, electrical, routing, power); ``cell_power_mw`` 48.864, setup +0.117 ns (slow), hold +0.072 ns (fast), 0 cells added, removed, resized or moved, 64 nets rerouted
    * - ``make views-compare``, ``make views-compare-eco2``
      - largest difference of model and block 0.024 ns (``pwdata`` earliest arrival, slow), ``clk`` arcs within 0.004 ns
      - largest difference 0.024 ns, ``clk`` arcs within 0.004 ns
@@ -148,6 +148,9 @@ The release sign-offs ran 590 DRC rules, because a release of over 10,000 cells 
 rules; the full sign-offs above ran all 862 on the same layouts and found nothing. The check lines of the release
 runs are in ``runs/reports/release_f5bc1b1.txt`` and those of the full runs in
 ``runs/reports/signoff_full_3b9d6a2.txt``.
+
+CI ran ``.ci/run`` on a clean clone of commit 564f117 (the code of the release, with the full sign-off excerpt
+added) with an empty ``HOME``: 11 passed, 0 failed, in 16 minutes.
 
 Where the results are
 ---------------------

@@ -348,7 +348,7 @@ To shift the chains:
 * drive ``scan_en`` high. It selects the scan input of every flip-flop and opens every clock gate, and ``scan_out`` is gated by it, so ``scan_out`` is low while ``scan_en`` is low;
 * chain *i* then shifts from ``scan_in[i]`` to ``scan_out[i]`` on the rising edge of its clock.
 
-The shift constraints time ``scan_en`` as a port, with 10 ns of the 40 ns period outside the block, against ``clk`` and against ``pclk``, while ``test_mode`` and both resets are held by case analysis. The change of ``scan_en`` between shift and capture is then timed at the shift period, into the scan-enable pins of the 7,430 flip-flops and the 61 clock gates. Shift mode passes in both revisions of release 1.1 (sign-off, slack check), with its worst setup slack +6.858 ns at the slow corner over all shift paths. The scan-enable paths alone were last listed on release 1.0, with +25.47 ns of setup and +0.277 ns of hold (run record on scan-enable timing). Capture at the function-mode period with ``test_mode`` high is not timed, so capture at 40 ns.
+The shift constraints time ``scan_en`` as a port, with 10 ns of the 40 ns period outside the block, against ``clk`` and against ``pclk``, while ``test_mode`` and both resets are held by case analysis. The change of ``scan_en`` between shift and capture is then timed at the shift period, into the scan-enable pins of the 7,462 flip-flops and the 61 clock gates. Shift mode passes in both revisions of release 1.2 (sign-off, slack check), with its worst setup slack +6.844 ns at the slow corner over all shift paths. The scan-enable paths alone were last listed on release 1.0, with +25.47 ns of setup and +0.277 ns of hold (run record on scan-enable timing). Capture at the function-mode period with ``test_mode`` high is not timed, so capture at 40 ns.
 
 .. list-table:: Scan chains (own checks, scan shift on the final netlist of each revision)
    :header-rows: 1
@@ -356,17 +356,17 @@ The shift constraints time ``scan_en`` as a port, with 10 ns of the 40 ns period
    * - chains
      - clock
      - flip-flops each
-   * - 0, 5, 10
+   * - 0, 7
      - ``clk``
-     - 479
-   * - 1 to 4, 6 to 9, 11 to 14
+     - 481
+   * - 1 to 6, 8 to 14
      - ``clk``
-     - 480
+     - 482
    * - 15
      - ``pclk``
-     - 233
+     - 234
 
-The 16 chains hold 7,430 flip-flops, and every chain flushed in 1,500 shift cycles in both revisions. Each chain holds the flip-flops of one clock only, so no chain needs a lockup latch. The chains were stitched by placement, and no chain list is handed off. You can trace chain *i* in the netlist from ``scan_in[i]`` along the scan data inputs of its flip-flops. The SRAMs are in no chain, and their BIST ports are tied off inside the block, so the chip cannot run the macros' BIST.
+The 16 chains hold 7,462 flip-flops, 32 of them spare flip-flops (31 on ``clk``, one on ``pclk``), and every chain flushed in 1,500 shift cycles in both revisions of release 1.2. Each chain holds the flip-flops of one clock only, so no chain needs a lockup latch. The chains were stitched by placement, and no chain list is handed off. You can trace chain *i* in the netlist from ``scan_in[i]`` along the scan data inputs of its flip-flops. The SRAMs are in no chain, and their BIST ports are tied off inside the block, so the chip cannot run the macros' BIST.
 
 Power
 -----

@@ -53,7 +53,10 @@ The project needs the `signoff` command (the project's sign-off; only `SIGNOFF P
 
 Each stays rebuildable from its commit with `make release THREADS=8`.
 
-## Open items
+## Status
+
+Closed in release 1.2: spare cells in the base, both ECOs as metal-only changes with their frozen, equivalence and mask-layer checks, the scrub write-back phase, the clock-gate assertions and their seven listed faults, and this README. Everything earlier is closed as its run record says. Open, one line each, with where it is detailed:
+
 
 - Release 1.1 is not proved equal to release 1.0 cycle by cycle: a difference under free SRAM outputs, undecided with held ones (run record 015).
 - The clock-gate assertions run in `make check-gates` and CI, not in sign-off's bench, whose design check refuses a `bind` (testbench description).

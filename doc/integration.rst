@@ -460,7 +460,7 @@ Take the base unless both late changes have been approved for your chip, since e
      - islands
      - nets routed again
    * - ECO 1
-     - 13 gates: 5 ``inv_1``, 3 ``nor2_1``, 2 ``nor4_1``, 2 ``a21oi_1``, 1 ``xnor2_1``; 8 cells left without a function, their 13 inputs tied
+     - 13 gates: 5 ``inv_1``, 3 ``nor2_1``, 2 ``nor4_1``, 2 ``a21oi_1``, 1 ``xnor2_1``; 8 base cells left without a function, with their inputs and the patch's constant inputs tied (13 pins in all)
      - 8, splitting three new nets over the fanout limit
      - 00, 01, 12, 15, 19 (the maintenance-arbiter and forced-slot sites and their neighbours)
      - 53

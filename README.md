@@ -57,13 +57,13 @@ Each stays rebuildable from its commit with `make release THREADS=8`.
 
 Closed in release 1.2: spare cells in the base, both ECOs as metal-only changes with their frozen, equivalence and mask-layer checks, the scrub write-back phase, the clock-gate assertions and their seven listed faults, and this README. Everything earlier is closed as its run record says. Open, one line each, with where it is detailed:
 
-
 - Release 1.1 is not proved equal to release 1.0 cycle by cycle: a difference under free SRAM outputs, undecided with held ones (run record 015).
 - The clock-gate assertions run in `make check-gates` and CI, not in sign-off's bench, whose design check refuses a `bind` (testbench description).
 - The scrub write-back test shows a lost write-back through the corrected-error count, since two single errors never add up in one entry; the rebuild park is never read, so only an assertion sees its gate (testbench description).
 - ECO 1 alone had the 11 checks that follow an ECO (all passing, frozen base included), not a full sign-off, and is not handed off (run record 017).
 - A change that needs a spare flip-flop has no script yet, and ECO 2's edits hold for ECO 1's netlist only (integration notes, Revisions).
-- The base keeps 1.16 mW to the power goal, 1.19 mW less than release 1.1, and its fast-corner hold slack fell to +0.072 ns (run record 016).
+- Standard-cell power keeps 1.17 mW to the goal in the base and 1.12 mW with both ECOs, 1.19 mW less than in release 1.1, and fast-corner hold slack fell to +0.072 ns (run record 016).
+- Idle power is 14.9% of the workload's against the 15% limit, because the spare flip-flops on ungated leaves took 41 more root-tree cells; a closed gate ahead of them was not tried (run record 016).
 - `collision_scrub_writeback_rebuild` reaches only the state its case starts from (integration notes, Known limitations).
 - A queued rebuild's wait for the search port has no bound in the base (integration notes, Known limitations).
 - Rebuild skips, `REBUILDS_DONE` counting and overtaken scans cost compression only (integration notes, Known limitations).

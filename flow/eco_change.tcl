@@ -108,11 +108,25 @@ foreach cell $new_cells {
 }
 puts "flow: [llength $new_cells] new cells, [llength $dead_cells] dead cells, [llength $rewires] rewired pins"
 
+# Keep the new registers apart
+# Each new register takes a spare flip-flop of its clock as it stands, so only the new gates are mapped. The
+# register's data, output and reset nets become ports of the patch or stay as nets between registers.
+set new_flops {}
+set new_gates {}
+foreach cell $new_cells {
+    if {[[[ord::get_db] findMaster [lindex $cell 1]] isSequential]} {
+        lappend new_flops $cell
+    } else {
+        lappend new_gates $cell
+    }
+}
+puts "flow: [llength $new_gates] new gates and [llength $new_flops] new registers"
+
 # Write the patch
-# Nets that the new cells share with the rest of the design become the ports of a module, which synthesis maps
+# Nets that the new gates share with the rest of the design become the ports of a module, which synthesis maps
 # onto the spare cells' types.
 set net_users {}
-foreach cell $new_cells {
+foreach cell $new_gates {
     lassign $cell name master pins
     set cell_master [[ord::get_db] findMaster $master]
     dict for {pin net} $pins {
@@ -121,7 +135,7 @@ foreach cell $new_cells {
     }
 }
 set new_names {}
-foreach cell $new_cells { dict set new_names [lindex $cell 0] 1 }
+foreach cell $new_gates { dict set new_names [lindex $cell 0] 1 }
 set outside {}
 foreach net [dict keys $net_users] {
     set db_net [$block findNet $net]
@@ -151,7 +165,7 @@ foreach net [dict keys $net_users] {
     if {![dict exists $ports $net]} { dict set wires $net wire_[dict size $wires] }
 }
 dict for {net wire} $wires { puts $verilog "  wire $wire;" }
-foreach cell $new_cells {
+foreach cell $new_gates {
     lassign $cell name master pins
     foreach pin [get_lib_pins */$master/*] {
         if {[get_property $pin direction] ne "output"} continue
@@ -178,8 +192,21 @@ puts $patch "# Written by flow/eco_change.tcl: the patch of a change, for flow/e
 puts $patch [list set patch_ports $ports]
 puts $patch [list set patch_dead $dead_cells]
 puts $patch [list set patch_rewires $rewires]
+set flop_nets {}
+set patch_flops {}
+foreach cell $new_flops {
+    lassign $cell name master pins
+    set kept {}
+    foreach pin {D Q RESET_B CLK} {
+        if {![dict exists $pins $pin]} { error "eco_change: the new register $name has no net on $pin" }
+        dict set kept $pin [dict get $pins $pin]
+        lappend flop_nets [dict get $pins $pin]
+    }
+    lappend patch_flops [list $name $master $kept]
+}
+puts $patch [list set patch_flops $patch_flops]
 set new_nets {}
-foreach net [concat [dict keys $net_users] [lmap rewire $rewires { lindex $rewire 2 }]] {
+foreach net [concat [dict keys $net_users] [lmap rewire $rewires { lindex $rewire 2 }] $flop_nets] {
     if {$net ne "" && ![dict exists $start_nets $net] && $net ni $new_nets} { lappend new_nets $net }
 }
 puts $patch [list set patch_new_nets $new_nets]

@@ -72,6 +72,49 @@ foreach inst [$block getInsts] {
 }
 puts "flow: [tcl::mathop::+ {*}[lmap list [dict values $free] { llength $list }]] free spare gates of [dict size $free] types"
 
+# Follow a clock net back to its gate or port
+# Tree buffers are passed, and the first clock gate or port found names the leaf's clock.
+proc clock_source {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {[llength [$net getBTerms]]} { return "port [[lindex [$net getBTerms] 0] getName]" }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { error "eco_spares: clock net [$net getName] has no driver" }
+        if {[string match *lgcp* [[$driver getMaster] getName]]} { return "gate [$driver getName]" }
+        set net [[lindex [input_iterms $driver] 0] getNet]
+    }
+    error "eco_spares: clock net [$net getName] is deeper than 64 cells"
+}
+
+# Find the free spare flip-flops by clock
+# A spare flip-flop is free while its data is tied. The last register of a chain drives the scan output, so it
+# is passed over: a synchronizer stage there would feed more than its next stage. Hold buffers on a chain are
+# followed to the next scan input.
+proc feeds_only_scan {net} {
+    if {[llength [$net getBTerms]]} { return 0 }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SCD"} continue
+        set inst [$iterm getInst]
+        if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} { return 0 }
+        set next [[lindex [output_iterms $inst] 0] getNet]
+        if {$next eq "NULL" || ![feeds_only_scan $next]} { return 0 }
+    }
+    return 1
+}
+set free_flops 0
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+    set data [[$inst findITerm D] getNet]
+    if {$data eq "NULL" || ![dict exists $tie_nets [$data getName]]} continue
+    set chain_net [[$inst findITerm Q] getNet]
+    if {$chain_net eq "NULL" || ![feeds_only_scan $chain_net]} continue
+    dict lappend free "flop [clock_source [[$inst findITerm CLK] getNet]]" $inst
+    incr free_flops
+}
+puts "flow: $free_flops free spare flip-flops inside the chains"
+
 # Read the mapped patch
 set file [open $::env(FLOW_ECO_MAPPED)]
 set text [regsub -all {/\*.*?\*/|//[^\n]*} [read $file] ""]
@@ -94,6 +137,12 @@ foreach net $patch_new_nets {
     if {[$block findNet $net] eq "NULL"} { odb::dbNet_create $block $net }
 }
 proc signal_net {signal} {
+    if {[string match net:* $signal]} {
+        set name [string range $signal 4 end]
+        set net [$::block findNet $name]
+        if {$net eq "NULL"} { set net [odb::dbNet_create $::block $name] }
+        return $net
+    }
     if {![dict exists $::signal_nets $signal]} {
         set name "${::eco_name}_patch_[string trim $signal _]"
         if {[$::block findNet $name] eq "NULL"} { odb::dbNet_create $::block $name }
@@ -129,6 +178,23 @@ dict for {left right} $aliases {
     dict set constants $left [dict get $constants $right]
 }
 puts "flow: [llength $logic] gates to place on spares, [dict size $constants] constant signals"
+
+# Add the new registers
+# Each takes a spare flip-flop whose leaf comes from the same clock gate or port as the register's clock. Its
+# data, output and reset go by their patch ports, or by net where only registers share them.
+if {![info exists patch_flops]} { set patch_flops {} }
+foreach flop $patch_flops {
+    lassign $flop name master pins
+    set clock_net [$block findNet [dict get $pins CLK]]
+    if {$clock_net eq "NULL"} { error "eco_spares: no clock net [dict get $pins CLK] for $name" }
+    set flop_pins {}
+    foreach pin {D Q RESET_B} {
+        set net [dict get $pins $pin]
+        dict set flop_pins $pin [expr {[dict exists $patch_ports $net] ? [lindex [dict get $patch_ports $net] 0] : "net:$net"}]
+    }
+    lappend logic [list $name "flop [clock_source $clock_net]" $flop_pins]
+}
+puts "flow: [llength $patch_flops] registers to place on spare flip-flops"
 
 # Open an incremental global route
 dict for {layer adjustment} $routing_adjustments {
@@ -171,7 +237,7 @@ for {set round 0} {$round < 4} {incr round} {
         set points {}
         dict for {pin signal} $pins {
             if {[dict exists $constants $signal]} continue
-            if {[string match port_* $signal]} {
+            if {[string match port_* $signal] || [string match net:* $signal]} {
                 set net [signal_net $signal]
                 if {[llength [$net getITerms]] <= 16} {
                     foreach iterm [$net getITerms] { lappend points [inst_point [$iterm getInst]] }
@@ -198,7 +264,7 @@ proc gate_ends {gate} {
     set points {}
     dict for {pin signal} $pins {
         if {[dict exists $::constants $signal]} continue
-        if {[string match port_* $signal]} {
+        if {[string match port_* $signal] || [string match net:* $signal]} {
             set net [signal_net $signal]
             if {[llength [$net getITerms]] <= 16} {
                 foreach iterm [$net getITerms] { lappend points [list 1 [inst_point [$iterm getInst]]] }
@@ -236,8 +302,24 @@ while {[llength $waiting]} {
     if {![dict exists $free $master] || [llength [dict get $free $master]] == 0} {
         error "eco_spares: no free spare $master is left for $name"
     }
+    # Take both stages of a synchronizer, or a register and the one it feeds in one clock, from one island and
+    # side by side.
+    set candidates [dict get $free $master]
+    if {[string match "flop *" $master]} {
+        foreach other $logic {
+            lassign $other other_name other_master other_pins
+            if {$other_master ne $master || ![dict exists $assigned $other_name]} continue
+            if {[dict get $other_pins Q] ne [dict get $pins D] && [dict get $other_pins D] ne [dict get $pins Q]} continue
+            set partner [dict get $assigned $other_name]
+            regexp {^(spare_\d+)_} [$partner getName] -> island
+            set candidates [lmap spare $candidates { expr {[string match ${island}_* [$spare getName]] ? $spare : [continue]} }]
+            if {[llength $candidates] == 0} { error "eco_spares: island $island has no free flip-flop left for $name beside $other_name" }
+            set candidates [lrange [lsort -integer -index 0 [lmap spare $candidates { list [distance [inst_point $spare] [inst_point $partner]] $spare }]] 0 0]
+            set candidates [list [lindex $candidates 0 1]]
+        }
+    }
     set best ""
-    foreach spare [dict get $free $master] {
+    foreach spare $candidates {
         set point [inst_point $spare]
         set cost 0
         foreach end $ends { set cost [expr {$cost + [lindex $end 0] * [distance $point [lindex $end 1]]}] }
@@ -254,6 +336,31 @@ set used {}
 foreach gate $logic {
     lassign $gate name master pins
     set spare [dict get $assigned $name]
+
+    # Wire a register's data and reset, and move its chain net's loads onto its output
+    # The clock and scan pins stay as the base left them.
+    if {[string match "flop *" $master]} {
+        foreach pin {D RESET_B} {
+            set iterm [$spare findITerm $pin]
+            $iterm disconnect
+            $iterm connect [signal_net [dict get $pins $pin]]
+        }
+        set q_pin [$spare findITerm Q]
+        set chain [$q_pin getNet]
+        set net [signal_net [dict get $pins Q]]
+        if {$chain ne "NULL"} {
+            foreach iterm [$chain getITerms] {
+                if {[$iterm getInst] eq $spare} continue
+                $iterm disconnect
+                $iterm connect $net
+            }
+            $q_pin disconnect
+            odb::dbNet_destroy $chain
+        }
+        $q_pin connect $net
+        lappend used [list [$spare getName] [[$spare getMaster] getName] "register $name" [lrange $master 1 end]]
+        continue
+    }
     $spare setDoNotTouch 0
     foreach iterm [$spare getITerms] {
         if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} { $iterm disconnect }
@@ -420,8 +527,11 @@ foreach entry $used {
 }
 puts "flow: $buffered long nets behind spare gates buffered with spare buffers"
 
-# Hold the used spares again
-foreach entry $used { [$block findInst [lindex $entry 0]] setDoNotTouch 1 }
+# Hold the used spare gates again
+foreach entry $used {
+    set inst [$block findInst [lindex $entry 0]]
+    if {![[$inst getMaster] isSequential]} { $inst setDoNotTouch 1 }
+}
 
 # Drop nets that the change left empty
 foreach net [$block getNets] {
@@ -478,14 +588,20 @@ puts $figures "cells_removed $removed"
 puts $figures "cells_resized $resized"
 puts $figures "cells_moved $moved"
 puts $figures "spares_used [llength $used]"
-puts $figures "cells_unloaded [dict size $unloaded]"
+puts $figures "cells_unloaded [expr {[llength $patch_dead] + [dict size $unloaded]}]"
 puts $figures "nets_touched [dict size $touched]"
 close $figures
 set report [open $::env(FLOW_REPORTS)/eco_spares.rpt w]
 puts $report "# spare master function"
 foreach entry $used { puts $report $entry }
-puts $report "# cells left without a load, inputs tied"
-foreach name [dict keys $unloaded] { puts $report $name }
+puts $report "# cells left without a function, inputs tied"
+foreach name $patch_dead { puts $report "$name dead in the patch" }
+foreach name [dict keys $unloaded] { puts $report "$name left without a load" }
+puts $report "# registers on spare flip-flops: spare register clock"
+foreach entry $used {
+    lassign $entry spare master function clock
+    if {[string match "register *" $function]} { puts $report "$spare [plain_name [lindex $function 1]] [join $clock]" }
+}
 puts $report "# nets touched"
 foreach name [lsort [dict keys $touched]] { puts $report $name }
 close $report

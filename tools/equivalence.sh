@@ -2,13 +2,18 @@
 # Equivalence of the final netlist with the RTL
 set -euo pipefail
 
-if [ $# -ne 3 ]; then
-  echo "equivalence: FAIL usage: $0 FOLDER SYNTH_FOLDER NETLIST"
+if [ $# -ne 3 ] && [ $# -ne 4 ]; then
+  echo "equivalence: FAIL usage: $0 FOLDER SYNTH_FOLDER NETLIST [SPARE_REPORT]"
   exit 2
 fi
 folder=$1
 synth=$2
 netlist=$3
+spares=${4:-}
+if [ -n "${spares}" ] && [ ! -s "${spares}" ]; then
+  echo "equivalence: FAIL cannot read ${spares}"
+  exit 2
+fi
 for input in "${synth}/reference.v" "${synth}/reference.v.boxes" "${synth}/match_finder.v" "${synth}/stages/hints.lec" "${netlist}"; do
   if [ ! -s "${input}" ]; then
     echo "equivalence: FAIL cannot read ${input}"
@@ -24,13 +29,34 @@ rm -rf "${work}/in" "${work}"/*.yaml "${work}"/*.log "${work}"/*.json
 mkdir -p "${work}/in"
 cp "${synth}/reference.v" "${synth}/reference.v.boxes" "${work}/in/"
 cp "${synth}/match_finder.v" "${work}/in/synthesized.v"
-# Leave the free spare flip-flops out of the final netlist
-# They have no partner in the synthesized netlist and their data is tied. Each is bypassed in its scan chain,
-# which the scan enable held at 0 never selects.
-python3 - "${netlist}" "${work}/in/final.v" <<'SPARES'
+# Name the used spare flip-flops and leave the free ones out of the final netlist
+# Each spare flip-flop that a change used takes its register's name, as the change's report pairs them, so that
+# the netlists can be compared register by register. The free ones have no partner in the synthesized netlist
+# and their data is tied, so each is bypassed in its scan chain, which the scan enable held at 0 never selects.
+python3 - "${netlist}" "${work}/in/final.v" "${spares}" "${synth}/match_finder.v" <<'SPARES'
 import re
 import sys
 text = open(sys.argv[1]).read()
+if sys.argv[3]:
+    synthesized = open(sys.argv[4]).read()
+    lines = open(sys.argv[3]).read().split("# registers on spare flip-flops")
+    if len(lines) != 2:
+        sys.exit(f"equivalence: FAIL {sys.argv[3]} has no section of registers on spare flip-flops")
+    renamed = 0
+    for line in lines[1].splitlines()[1:]:
+        if line.startswith("#"):
+            break
+        if not line.strip():
+            continue
+        spare, register = line.split()[:2]
+        if "\\" + register + " " not in synthesized:
+            sys.exit(f"equivalence: FAIL the synthesized netlist has no register {register}")
+        count = len(re.findall(r"\b" + re.escape(spare) + r"\s*\(", text))
+        if count != 1:
+            sys.exit(f"equivalence: FAIL the final netlist has {count} cells named {spare}")
+        text = re.sub(r"\b" + re.escape(spare) + r"(\s*\()", lambda m: "\\" + register + " " + m.group(1), text)
+        renamed += 1
+    print(f"equivalence: {renamed} spare flip-flops named after the registers they hold")
 cell = re.compile(r"^\s*sg13g2_sdf\w+\s+spare_\w+\s*\(([^;]*)\);\n", re.M)
 pin = re.compile(r"\.(\w+)\(([^()]*)\)")
 count = 0

@@ -17,8 +17,9 @@ lay_out = FLOW_HOOKS=tools/hooks $(LAYOUT_TOOL) -exit -no_splash -threads $(THRE
 # Mapping of an ECO patch onto the spare cells' types: $(call map_to_spares,PATCH), for PATCH.v and PATCH.cells
 map_to_spares = SPARE_MAP_SDC=constraints/eco_patch.sdc tools/spare_map.sh $(1).v $(1).cells $(1)_mapped.v
 
-# Equivalence of the final netlist with the RTL: $(call prove_equal,FOLDER,SYNTH_FOLDER,NETLIST)
-prove_equal = THREADS=$(THREADS) EQUIV_TOOL=$(EQUIV_TOOL) tools/equivalence.sh $(1) $(2) $(3)
+# Equivalence of the final netlist with the RTL: $(call prove_equal,FOLDER,SYNTH_FOLDER,NETLIST[,SPARE_REPORT])
+# A change's spare report pairs each spare flip-flop that it used with the register's name in the RTL.
+prove_equal = THREADS=$(THREADS) EQUIV_TOOL=$(EQUIV_TOOL) tools/equivalence.sh $(1) $(2) $(3) $(4)
 
 # Equivalence of two releases from git: $(call prove_releases_equal,FOLDER,GOLDEN_COMMIT,CANDIDATE_COMMIT)
 prove_releases_equal = THREADS=$(THREADS) SYNTH_TOOL=$(SYNTH_TOOL) EQUIV_TOOL=$(EQUIV_TOOL) \

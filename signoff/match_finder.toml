@@ -12,6 +12,10 @@ patch = "tests/faults/scrub_write_back_lost.patch"
 fails = "bench:run/test=hash_errors,seed=6"
 
 [[fault]]
+patch = "tests/faults/stream_in_fill_reset.patch"
+fails = "bench"
+
+[[fault]]
 patch = "tests/faults/rebuild_park_closed.patch"
 command = "make check-gates GATE_TESTS=test=hash_errors"
 says = "gate check: the rebuild read data changed after the rows landed"

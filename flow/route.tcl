@@ -4,6 +4,10 @@ source [file join [file dirname [info script]] load.tcl]
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 set_dont_touch [get_cells -filter "ref_name == sg13g2_slgcp_1" *]
 
+# Tighten setup at the change sites
+# The uncertainty is set in this stage's session alone, so sign-off and the reports see the plain constraints.
+set_clock_uncertainty -setup $eco_site_uncertainty [get_pins [lmap pattern $eco_site_registers { string cat $pattern /CLK }]]
+
 # Route globally
 # Metal2 and Metal3 are eased most, because the SRAM pins and the cells' pins crowd them.
 dict for {layer adjustment} $routing_adjustments {

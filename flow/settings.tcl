@@ -61,25 +61,38 @@ set capture_reach 40.0
 
 # Spare cells
 # Each island holds a gate mix for a logic fix of about ECO 1's size and one scan flip-flop. 32 islands of 21
-# cells come to about one percent of the placed cells. Seven islands go to the known change sites, and the others
-# are shared out by standard-cell density in bins of 250 um.
+# cells come to about one percent of the placed cells. Seven islands go to the known change sites, and 25 are
+# shared out by standard-cell density in bins of 250 um. Two more islands stand at the register file, one for
+# each clock, with the flip-flops that a change of the interrupt registers needs (ECO 3's crossing, status and
+# enable bits) twice over, and three gate mixes on the pclk side, where most of such a change's logic lies.
 set spare_island {
     sg13g2_sdfrbpq_1 1 sg13g2_inv_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_nand4_1 1 sg13g2_nor4_1 1
     sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_a22oi_1 1 sg13g2_mux2_1 1 sg13g2_xnor2_1 1 sg13g2_buf_2 1 sg13g2_buf_4 1
 }
-set spare_islands 32
+set spare_density_islands 25
 set spare_bin 250.0
 set spare_tie_fanout 8
 set spare_macro_clearance 20.0
+# Each known site: how it is found, what it matches, the clock of its flip-flops, how many flip-flops and how many
+# gate mixes it holds. A clock of "gated" puts the flip-flops on the clock gate that clocks most registers around
+# the island, so that they stop with that group in idle. "clk" (ungated) serves only sites whose own logic runs
+# on the free clock: the scrubber and maintenance arbiter, and the clk side of the register file. pclk spares
+# stand at the register file alone.
 set spare_spots {
-    maintenance_arbiter {register u_scrubber.*}
-    forced_slot {register u_scrubber.forced_slot*}
-    match_length {register u_selector.token_length*}
-    hash_bank_2 {macro u_hash.u_banks.g_bank?2?.u_hash_ram.u_macro}
-    hash_bank_3 {macro u_hash.u_banks.g_bank?3?.u_hash_ram.u_macro}
-    hash_bank_6 {macro u_hash.u_banks.g_bank?6?.u_hash_ram.u_macro}
-    hash_bank_7 {macro u_hash.u_banks.g_bank?7?.u_hash_ram.u_macro}
+    maintenance_arbiter {register u_scrubber.* clk 1 1}
+    forced_slot {register u_scrubber.forced_slot* clk 1 1}
+    match_length {register u_selector.token_length* gated 1 1}
+    hash_bank_2 {macro u_hash.u_banks.g_bank?2?.u_hash_ram.u_macro gated 1 1}
+    hash_bank_3 {macro u_hash.u_banks.g_bank?3?.u_hash_ram.u_macro gated 1 1}
+    hash_bank_6 {macro u_hash.u_banks.g_bank?6?.u_hash_ram.u_macro gated 1 1}
+    hash_bank_7 {macro u_hash.u_banks.g_bank?7?.u_hash_ram.u_macro gated 1 1}
+    register_file_clk {register u_regs.u_event_handshake.pending* clk 8 1}
+    register_file_pclk {register u_regs.irq_* pclk 10 3}
 }
+# A gated spare joins the gate of the most registers within this reach of its island, so that it falls into one
+# of that gate's leaf clusters. Gates that open in idle for the scrubber are passed over.
+set spare_gate_reach 60.0
+set spare_idle_gates {u_gate_scrub_data.* u_gate_maintenance.* u_gate_capture.* u_window.u_gate_scrub_park.*}
 
 # Scan stitching
 set scan_chains {clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14} pclk {15}}
@@ -113,6 +126,12 @@ set hold_margin 0.15
 set setup_margin 0.1
 # The last setup repair, on the extracted wires, keeps 0.3 ns in hand for the late changes on spare cells.
 set routed_setup_margin 0.3
+# Registers at the known change sites keep 0.5 ns more in hand through every setup repair, because a change wired
+# into spare cells adds several weak gates and long wires ahead of them. A pin's uncertainty replaces the clock's
+# 0.25 ns, so the sites take 0.75 ns.
+set eco_site_uncertainty 0.75
+set eco_site_registers {u_scrubber.read_refusals* u_scrubber.write_refusals* u_scrubber.forced_slot* u_selector.token_*
+    u_regs.irq_* u_regs.prdata_q*}
 
 # Fill
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

@@ -156,7 +156,8 @@ check-clock-tree-case:
 POWER := $(CHECKS)/power
 POWER_IDLE_NS ?= 10000 50000
 POWER_WORKLOAD_NS ?= 40000 60000
-POWER_MAX_RATIO ?= 0.15
+# The specification's limit is 15%. Release 1.3 holds every revision to 14.0%, where release 1.1 stood without spares.
+POWER_MAX_RATIO ?= 0.140
 POWER_CASE_LOG := tests/cases/power_busy_idle.log
 # Cut a dump at its $dumpoff, because the reader averages activity up to the last time stamp, which the
 # simulator writes at the end of the run.
@@ -207,7 +208,7 @@ MASK_BASE_GDS ?= $(FLOW)/final/match_finder.gds
 
 mask-layers:
 	@mkdir -p $(CHECKS)
-	@for revision in eco1 eco2; do \
+	@for revision in eco1 eco2 eco3; do \
 	  $(CHECK_PYTHON) scripts/mask_layers.py $(MASK_BASE_GDS) $(BUILD)/$$revision/final/match_finder.gds \
 	    $(CHECKS)/mask_layers_$$revision.txt || exit 1; \
 	done

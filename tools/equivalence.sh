@@ -59,12 +59,16 @@ if sys.argv[3]:
     print(f"equivalence: {renamed} spare flip-flops named after the registers they hold")
 cell = re.compile(r"^\s*sg13g2_sdf\w+\s+spare_\w+\s*\(([^;]*)\);\n", re.M)
 pin = re.compile(r"\.(\w+)\(([^()]*)\)")
+# Take one spare at a time and search again, because bypassing one renames the scan input of the next.
 count = 0
-for match in list(cell.finditer(text)):
-    pins = dict(pin.findall(match.group(1)))
-    if not re.fullmatch(r"spare_\w+_tie_\w+", pins.get("D", "")):
-        continue
-    text = text.replace(match.group(0), "")
+while True:
+    for match in cell.finditer(text):
+        pins = dict(pin.findall(match.group(1)))
+        if re.fullmatch(r"spare_\w+_tie_\w+", pins.get("D", "")):
+            break
+    else:
+        break
+    text = text[:match.start()] + text[match.end():]
     text = text.replace("(" + pins["Q"] + ")", "(" + pins["SCD"] + ")")
     count += 1
 open(sys.argv[2], "w").write(text)

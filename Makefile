@@ -249,10 +249,10 @@ views: $(FINAL)/match_finder.gds
 views-compare:
 	$(call compare_views,$(VIEWS))
 
-# Full sign-off of the base and of the revision with both ECOs, each with the own checks
-# The two sign-offs and the own checks of both revisions run side by side, each into a log of its own, because
+# Full sign-off of the base, of the revision with ECO 1 and ECO 2, and of the revision with all three
+# The three sign-offs and the own checks of every revision run side by side, each into a log of its own, because
 # most of a sign-off's time goes to DRC rule sets that run on one thread each. The target fails if any of them
-# fails. SIGNOFF_ARGS=--release runs both sign-offs with the release bars.
+# fails. SIGNOFF_ARGS=--release runs the sign-offs with the release bars.
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 6
 CHECK_THREADS ?= 4
@@ -261,27 +261,32 @@ signoff: route eco
 	@mkdir -p $(BUILD)/signoff
 	@signoff run signoff/match_finder.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) > $(BUILD)/signoff/match_finder.log 2>&1 & base=$$!; \
 	signoff run signoff/match_finder_eco2.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) > $(BUILD)/signoff/match_finder_eco2.log 2>&1 & eco=$$!; \
+	signoff run signoff/match_finder_eco3.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) > $(BUILD)/signoff/match_finder_eco3.log 2>&1 & eco3=$$!; \
 	{ result=0; $(MAKE) --no-print-directory checks THREADS=$(CHECK_THREADS) || result=1; \
-	  $(MAKE) --no-print-directory checks THREADS=$(CHECK_THREADS) CHECK_FINAL=$(ECO2)/final DESIGN=$(ECO2)/design.json \
-	    CHECKS=$(BUILD)/checks_eco2 || result=1; \
+	  for revision in eco2 eco3; do \
+	    $(MAKE) --no-print-directory checks THREADS=$(CHECK_THREADS) CHECK_FINAL=$(BUILD)/$$revision/final \
+	      DESIGN=$(BUILD)/$$revision/design.json CHECKS=$(BUILD)/checks_$$revision || result=1; \
+	  done; \
 	  $(MAKE) --no-print-directory mask-layers || result=1; exit $$result; } > $(BUILD)/signoff/checks.log 2>&1 & checks=$$!; \
 	status=0; \
-	wait $$base || status=1; wait $$eco || status=1; wait $$checks || status=1; \
-	cat $(BUILD)/signoff/match_finder.log $(BUILD)/signoff/match_finder_eco2.log $(BUILD)/signoff/checks.log; \
+	wait $$base || status=1; wait $$eco || status=1; wait $$eco3 || status=1; wait $$checks || status=1; \
+	cat $(BUILD)/signoff/match_finder.log $(BUILD)/signoff/match_finder_eco2.log $(BUILD)/signoff/match_finder_eco3.log \
+	  $(BUILD)/signoff/checks.log; \
 	exit $$status
 
 # Release
-# Both revisions signed off with the release bars and followed by the own checks, then the views of each.
+# The three revisions signed off with the release bars and followed by the own checks, then the views of each.
 .PHONY: release
 
 release:
 	@status=0; $(MAKE) --no-print-directory signoff SIGNOFF_ARGS=--release || status=1; \
-	$(MAKE) --no-print-directory views views-eco2 || status=1; \
+	$(MAKE) --no-print-directory views views-eco2 views-eco3 || status=1; \
 	exit $$status
 
 # Continuous integration
 # Every step runs whatever the ones before gave, and the target fails if any of them failed.
-CI_STEPS := ci-bench check-gates route early check-floorplan check-floorplan-bad check-routed equivalence eco equivalence-eco1 equivalence-eco2
+CI_STEPS := ci-bench check-gates route early check-floorplan check-floorplan-bad check-routed equivalence eco equivalence-eco1 \
+	equivalence-eco2 equivalence-eco3
 
 ci:
 	@passed=0; failed=0; for step in $(CI_STEPS); do \
@@ -298,10 +303,11 @@ clean-flow:
 # netlist: ECO 1 starts from the base and ECO 2 from ECO 1. The base's RTL, scripts and layout stay as they are.
 ECO1 := $(BUILD)/eco1
 ECO2 := $(BUILD)/eco2
-ECO_SOURCES := design.json $(wildcard rtl/*.sv tb/*.sv tb/*.svh tb/*.rst)
+ECO3 := $(BUILD)/eco3
+ECO_SOURCES := design.json $(wildcard rtl/*.sv tb/*.sv tb/*.svh tb/*.rst doc/*.rst)
 ECO_SCRIPTS := $(FLOW_SCRIPTS) flow/eco_chains.tcl flow/eco_netlist.tcl flow/eco_change.tcl flow/eco_spares.tcl constraints/eco_patch.sdc
 
-.PHONY: eco eco1 eco2 signoff-eco1 signoff-eco2 equivalence-eco1 equivalence-eco2
+.PHONY: eco eco1 eco2 eco3 signoff-eco1 signoff-eco2 signoff-eco3 equivalence-eco1 equivalence-eco2 equivalence-eco3
 
 # Patched sources and their design description
 $(ECO1)/source.stamp: FORCE
@@ -314,6 +320,11 @@ $(ECO2)/source.stamp: $(ECO1)/design.json FORCE
 $(ECO2)/design.json: $(ECO2)/source.stamp
 	@python3 scripts/eco_sources.py $(ECO1)/source eco/eco2_min_length.patch $(ECO2)
 
+$(ECO3)/source.stamp: $(ECO2)/design.json FORCE
+	$(call stamp,scripts/eco_sources.py eco/eco3_forced_slot_irq.patch $(ECO2)/source.stamp)
+$(ECO3)/design.json: $(ECO3)/source.stamp
+	@python3 scripts/eco_sources.py $(ECO2)/source eco/eco3_forced_slot_irq.patch $(ECO3)
+
 # Synthesis of the patched copy: $(call eco_synth,REVISION)
 eco_key = $(shell python3 -c 'import json; d = json.load(open("$(1)/design.json")); v = d.get("$(2)") or ""; print(" ".join(v) if isinstance(v, list) else v)')
 define eco_synth
@@ -324,17 +335,23 @@ define eco_synth
 	$(call synthesize,$(1)/synth/synth.log) || { tail -20 $(1)/synth/synth.log; exit 1; }
 	@grep -E "^synth:|^cells|^area|^worst" $(1)/synth/synth.log
 endef
+# Synthesis of a revision redoes only when its patched RTL changes, not its bench or documents.
 SYNTH_INPUTS := tools/synth.tcl constraints/flow.sdc constraints/func.sdc
 
 $(ECO1)/synth.stamp: $(ECO1)/design.json FORCE
-	$(call stamp,$(ECO1)/source.stamp $(SYNTH_INPUTS))
+	$(call stamp,$(call eco_key,$(ECO1),files) $(SYNTH_INPUTS))
 $(ECO1)/synth/match_finder.v: $(ECO1)/synth.stamp
 	$(call eco_synth,$(ECO1))
 
 $(ECO2)/synth.stamp: $(ECO2)/design.json FORCE
-	$(call stamp,$(ECO2)/source.stamp $(SYNTH_INPUTS))
+	$(call stamp,$(call eco_key,$(ECO2),files) $(SYNTH_INPUTS))
 $(ECO2)/synth/match_finder.v: $(ECO2)/synth.stamp
 	$(call eco_synth,$(ECO2))
+
+$(ECO3)/synth.stamp: $(ECO3)/design.json FORCE
+	$(call stamp,$(call eco_key,$(ECO3),files) $(SYNTH_INPUTS))
+$(ECO3)/synth/match_finder.v: $(ECO3)/synth.stamp
+	$(call eco_synth,$(ECO3))
 
 # Layout of a revision
 # Each change is made by function in a scratch copy of the routed layout before it, and what it adds is mapped onto
@@ -386,15 +403,29 @@ $(ECO2)/final/match_finder.gds: $(ECO2)/layout.stamp
 	$(call eco_on_spares,$(ECO2),$(ECO1)/final/match_finder.odb)
 	$(call eco_finish,$(ECO2))
 
+# ECO 3 is made by edits at the interrupt registers, and its new registers take spare flip-flops of their clocks.
+$(ECO3)/layout.stamp: $(ECO3)/synth/match_finder.v eco2 FORCE
+	$(call stamp,$(ECO_SCRIPTS) $(ECO_HOOKS) eco/eco3_forced_slot_irq.tcl flow/report_routed.tcl flow/gds.py \
+	$(ECO3)/synth/match_finder.v $(ECO2)/final/match_finder.odb)
+$(ECO3)/final/match_finder.gds: $(ECO3)/layout.stamp
+	@mkdir -p $(ECO3)/layout $(ECO3)/reports
+	@$(call layout_env_of,$(ECO3)) FLOW_INPUT_DB=$(ECO2)/final/match_finder.odb FLOW_ECO_EDITS=eco/eco3_forced_slot_irq.tcl \
+	FLOW_ECO_PATCH=$(ECO3)/layout/patch $(call lay_out,flow/eco_change.tcl,$(ECO3)/layout/3_change.log)
+	$(call eco_on_spares,$(ECO3),$(ECO2)/final/match_finder.odb)
+	$(call eco_finish,$(ECO3))
+
 eco1: $(ECO1)/final/match_finder.gds
 eco2: $(ECO2)/final/match_finder.gds
-eco: eco1 eco2
+eco3: $(ECO3)/final/match_finder.gds
+eco: eco1 eco2 eco3
 
 # Equivalence of each revision's final netlist with its patched RTL
 equivalence-eco1: eco1
 	@$(call prove_equal,$(ECO1)/equivalence,$(ECO1)/synth,$(ECO1)/final/match_finder.v)
 equivalence-eco2: eco2
 	@$(call prove_equal,$(ECO2)/equivalence,$(ECO2)/synth,$(ECO2)/final/match_finder.v)
+equivalence-eco3: eco3
+	@$(call prove_equal,$(ECO3)/equivalence,$(ECO3)/synth,$(ECO3)/final/match_finder.v,$(ECO3)/reports/eco_spares.rpt)
 
 # Hand-off views of the revision with both ECOs
 .PHONY: views-eco2 views-compare-eco2
@@ -405,6 +436,14 @@ views-eco2: $(ECO2)/final/match_finder.gds
 views-compare-eco2:
 	$(call compare_views,$(ECO2)/views)
 
+.PHONY: views-eco3 views-compare-eco3
+
+views-eco3: $(ECO3)/final/match_finder.gds
+	$(call write_views,$(ECO3)/final,$(ECO3)/views)
+
+views-compare-eco3:
+	$(call compare_views,$(ECO3)/views)
+
 # Sign-off of each revision, the checks that follow an ECO
 ECO_CHECKS ?= design,bench,equiv,rtl,frozen,placement,goals,slack,electrical,routing,power
 
@@ -412,3 +451,5 @@ signoff-eco1: eco1
 	signoff run signoff/match_finder_eco1.toml --only $(ECO_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/eco1
 signoff-eco2: eco2
 	signoff run signoff/match_finder_eco2.toml --only $(ECO_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/eco2
+signoff-eco3: eco3
+	signoff run signoff/match_finder_eco3.toml --only $(ECO_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/eco3

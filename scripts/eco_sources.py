@@ -19,8 +19,9 @@ def main():
     if source.exists():
         shutil.rmtree(source)
     source.mkdir(parents=True)
-    for folder in ("rtl", "tb"):
-        shutil.copytree(origin / folder, source / folder)
+    for folder in ("rtl", "tb", "doc"):
+        if (origin / folder).is_dir():
+            shutil.copytree(origin / folder, source / folder)
 
     # Apply the patch exactly, with no fuzz
     with open(patch) as text:

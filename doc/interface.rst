@@ -299,7 +299,7 @@ Where requests meet
 Resets
 ------
 
-While ``rst_n`` is low, ``s_tready`` and ``m_tvalid`` are low. After it rises, two ``clk`` edges release the synchronizer and the init sweep runs for 512 cycles, with ``s_tready`` low. A reset of the ``clk`` domain alone clears the pipeline, the macros' contents (through the sweep), the counters and the ``clk`` copy of the controls. The APB registers keep their values. Once the ``clk`` domain leaves reset, the ``pclk`` side sends every control register to it again, and APB accesses wait with ``pready`` low until that has ended. A token stream cut by the reset is lost, and the next word starts a new frame.
+While ``rst_n`` is low, ``s_tready`` and ``m_tvalid`` are low. After it rises, two ``clk`` edges release the synchronizer and the init sweep runs for 512 cycles, with ``s_tready`` low. A reset of the ``clk`` domain alone clears the pipeline, the macros' contents (through the sweep), the counters and the ``clk`` copy of the controls. The APB registers keep their values. Once the ``clk`` domain leaves reset, the ``pclk`` side sends every control register to it again, and APB accesses to registers of the ``clk`` domain wait with ``pready`` low until that has ended. ``IRQ_STATUS``, ``IRQ_ENABLE`` and error responses answer at once, during the reset too, and the interrupt bits keep their values across it. A token stream cut by the reset is lost, and the next word starts a new frame.
 
 While ``preset_n`` is low, ``pready``, ``pslverr``, ``prdata`` and ``irq`` are low and no APB access is accepted. A reset of the ``pclk`` domain alone returns the APB registers and ``IRQ_STATUS`` to their reset values. The ``clk`` domain goes on running, and after ``preset_n`` rises the ``pclk`` side sends the reset values of the controls to it.
 

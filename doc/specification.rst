@@ -356,22 +356,19 @@ Signals are routed on Metal1 to Metal5. Metal5 and TopMetal1 carry the block's g
 
 Static IR drop is held within 3% per rail at the cells, of which this block takes 2% from its TopMetal1 pins, fed at the chip grid's TopMetal2 crossings (assumed every 200 um), and the chip grid keeps 1%, because the two drops add at the cells.
 
-With the input idle and the scrubber at its default interval, standard-cell power must be at most 15% of the sustained workload's. The gated groups stop, and only the scrubber's branch, the macro port clocks it uses and the ``pclk`` domain toggle.
+With the input idle and the scrubber at its default interval, standard-cell power must be at most 15% of the sustained workload's, and release 1.3 holds it to 14.0% in the base and in every revision (see Clock cost under Spare cells). The gated groups stop, and only the scrubber's branch, the macro port clocks it uses and the ``pclk`` domain toggle.
 
 Spare cells
 ~~~~~~~~~~~
 
-The base carries spare cells, so that a late change can be made in the metal and via layers alone, after the front-end masks are ordered. They are grouped in 32 islands of 21 cells each, 672 cells in all, about 1% of the 64,000 placed cells. They are counted and reported apart from the function's cells, and none of them counts toward a size or utilization figure.
+The base carries spare cells, so that a late change can be made in the metal and via layers alone, after the front-end masks are ordered. They stand in 34 islands: 32 islands of one flip-flop and one gate mix each, and two islands at the register file that hold the flip-flops of a change at the interrupt registers. They are counted and reported apart from the function's cells, and none of them counts toward a size or utilization figure.
 
-.. list-table:: Contents of one island
+.. list-table:: Contents of one gate mix
    :header-rows: 1
 
    * - Cell
      - Count
      - Use
-   * - ``sg13g2_sdfrbpq_1``
-     - 1
-     - a register of the change, already on a clock leaf and in a scan chain
    * - ``sg13g2_inv_1``
      - 2
      - inversions, and a buffer pair
@@ -386,29 +383,90 @@ The base carries spare cells, so that a late change can be made in the metal and
      - grants and selects in one stage
    * - ``sg13g2_mux2_1``
      - 1
-     - a choice between two words' bits
+     - a choice between two words' bits, or a register's hold loop
    * - ``sg13g2_xnor2_1``
      - 1
-     - compares and parity
+     - compares, parity and toggles
    * - ``sg13g2_buf_2``, ``sg13g2_buf_4``
      - 1 each
      - splitting a net over the fanout limit of 8, and repair of a long net
-   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
-     - 4, 1
-     - the spares' own inputs, and the inputs of cells that a change leaves without a load
 
-The mix follows the two known changes and what a logic fix of their size needs. Mapped onto these types, ECO 1's new logic takes 13 gates and 8 buffers to split its new nets, and ECO 2's takes 11 gates, four of them 4-input NORs. Either change fits in the islands near its logic with islands to spare, and the 512 spare gates and flip-flops hold about 20 changes of ECO 1's size by count. The count of islands is set by their spread rather than by that count: 32 islands of two rows each put an island within about 250 um of most standard cells.
+.. list-table:: Islands
+   :header-rows: 1
 
-Seven islands stand at the known change sites: beside the scrubber's registers, whose grants the maintenance arbiter makes (two islands, one at the forced-slot register), beside the selector's match-length registers, and in front of the pin edges of hash banks 2, 3, 6 and 7. The other 25 are shared out over bins of 250 x 250 um by the placed standard-cell area of each bin, by largest remainder, and each stands at its bin's centre of area. The floorplan stage's script (``flow/spare_cells.tcl``) runs after global placement: it finds the rows, the macros with their halos and capture rows, and the placed cells' density by query, puts each island into two abutting rows clear of them, and fixes it there, so that legalization moves the logic around it. Every cell is named ``spare_NN_<cell>_<k>``, and the tie nets ``spare_NN_tie_high`` and ``spare_NN_tie_low_<k>``.
+   * - Site
+     - Islands
+     - Flip-flops (``sg13g2_sdfrbpq_1``) each
+     - Clock of the flip-flops
+     - Gate mixes each
+   * - scrubber and maintenance arbiter (one at the forced-slot register)
+     - 2
+     - 1
+     - ``clk``, ungated
+     - 1
+   * - selector's match-length registers; pin edges of hash banks 2, 3, 6 and 7
+     - 5
+     - 1
+     - the clock gate of the registers around the island
+     - 1
+   * - 250 um bins by placed standard-cell area
+     - 25
+     - 1
+     - the clock gate of the registers around the island
+     - 1
+   * - register file, ``clk`` side (the event crossing's request registers)
+     - 1
+     - 8
+     - ``clk``, ungated
+     - 1
+   * - register file, ``pclk`` side (the interrupt registers)
+     - 1
+     - 10
+     - ``pclk``
+     - 3
 
-Every spare input is tied: the tie-high cell takes the flip-flop's reset and seven gate inputs, and the four tie-low cells take the other 29, within the fanout limit of 8. Outputs stay open. The gates and tie cells are held (``dont_touch``), so that neither repair nor buffer removal takes them. The flip-flops are not held, because the tree builder refuses a held sink.
+That comes to 50 flip-flops (30 behind clock gates, 10 on the free ``clk`` and 10 on ``pclk``), 540 gates in 36 mixes, and the tie cells that hold their inputs. The gate mix follows the known changes and what a logic fix of their size needs: mapped onto these types for speed, ECO 1's new logic takes 13 gates and 8 buffers to split its new nets, ECO 2's takes 16 gates and 7 buffers on long nets, and ECO 3's takes about 43 gates, most of them two-input NANDs, NORs and inverters at the register file. The count of islands is set by their spread: 32 islands of two rows put an island within about 250 um of most standard cells.
 
-Each spare flip-flop is clocked from the start by the clock that most registers within its bin use (31 on ``clk``, one on ``pclk`` in the register file's corner), takes ``scan_en``, and is stitched into a scan chain by location like any other register, with its data input tied and its reset held off. A change uses one by metal alone: its ``D`` is wired to the new logic and its ``Q`` to the loads, while the clock leaf and the chain stay as they are. To give it the domain's reset, its ``RESET_B`` is moved from the island's tie-high net to the nearest branch of the domain's reset tree that has room under the fanout limit. Its clock costs what a register on an ungated leaf costs: the 32 spare flip-flops take 0.18 mW in the workload at the typical corner, about 5.6 uW each (sign-off power of the base, run record 015), and nothing in the tree changes when one is used. A change that needs a register in a gated group must take its enable into the register's data path, since a spare sits on an ungated leaf.
+Flip-flops by clock and gate
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A spare flip-flop is clocked from the start, because a clock pin moved after the tree is built changes the tree's sinks. Each one is therefore planned from the clock and gate of its site:
+
+- An island among gated registers puts its flip-flop on the clock gate that clocks the most registers within 60 um of it, so that the spare falls into one of that gate's leaf clusters and the tree keeps its shape. Where no gated register is that near, the nearest one's gate is taken. The gates that open in idle for the scrubber (scrub data, maintenance, capture and the window's scrub park) are passed over. The spare stops with its group in idle, so it costs clock power only while the group runs, and a change in that group gets a register with the group's own enable.
+- Only the sites whose own logic runs on the free clock put their flip-flops on an ungated ``clk`` leaf: the scrubber and maintenance arbiter (two islands), and the ``clk`` side of the register file, where the event crossing's request and acknowledge registers stand.
+- ``pclk`` spares stand at the register file alone, beside the interrupt registers.
+
+The two register-file islands hold the flip-flops of a change at the interrupt registers twice over. One more event bit, as in ECO 3, takes four ``clk`` flip-flops (pending, request toggle and the two acknowledge synchronizer stages) and five ``pclk`` flip-flops (the two request synchronizer stages, the edge register, the status bit and the enable bit), so the islands hold 8 and 10. Flip-flops stand first in each island, side by side in its rows, so that the two stages of a synchronizer can be taken next to each other. The ``pclk`` island has three gate mixes, because the decode, status, enable, read and interrupt logic of a new bit lies there.
+
+A change that needs a register of another gate or clock than the nearest spare has takes one of these, in this order:
+
+1. a spare of the right clock and gate from another island, with a spare buffer on a long net;
+2. for a register that belongs behind a clock gate, a spare on the gate's free clock with the gate's enable taken into its data path (a ``sg13g2_mux2_1`` hold loop), which costs that register's clock power in idle;
+3. moving the spare's clock pin to another leaf net of the same clock. That changes the tree's sinks, and the frozen ``clock_tree`` check of sign-off fails on it (run record 018 gives the run), so such a revision must list the spare under the frozen table's ``except`` with its reason, and its clock-tree, skew and hold figures must be judged again. The new leaf must have fewer than 8 sinks, since the fanout limit binds clock nets too. A spare is never moved to the other clock: it would stay in a chain of its old clock with no lockup latch, and shift hold would fail by 0.35 to 0.7 ns.
+
+A register on the free clock can never use a gated spare, since the gate's enable stops it.
+
+Spare gates and ties
+^^^^^^^^^^^^^^^^^^^^
+
+Every spare input is tied. Each island's tie-high cells hold the flip-flops' resets off (eight resets a cell at most) and take gate inputs in the room left, and tie-low cells take the rest, within the fanout limit of 8. Outputs stay open. The gates and tie cells are held (``dont_touch``), so that neither repair nor buffer removal takes them. The flip-flops are not held, because the tree builder refuses a held sink. Every spare flip-flop takes ``scan_en`` and is stitched into a scan chain by location like any other register, with its data input tied.
+
+Seven islands stand at the known change sites: beside the scrubber's registers, whose grants the maintenance arbiter makes (two islands, one at the forced-slot register), beside the selector's match-length registers, and in front of the pin edges of hash banks 2, 3, 6 and 7. Two stand at the register file. The other 25 are shared out over bins of 250 x 250 um by the placed standard-cell area of each bin, by largest remainder, and each stands at its bin's centre of area. The floorplan stage's script (``flow/spare_cells.tcl``) runs after global placement: it finds the rows, the macros with their halos and capture rows, the placed cells' density and the clock nets of the registers by query, puts each island into two abutting rows clear of them, and fixes it there, so that legalization moves the logic around it. Every cell is named ``spare_NN_<cell>_<k>``, and the tie nets ``spare_NN_tie_high[_<k>]`` and ``spare_NN_tie_low_<k>``.
+
+Using a spare flip-flop
+^^^^^^^^^^^^^^^^^^^^^^^
+
+A change uses a spare flip-flop by metal alone. Its ``D`` is wired to the new logic, its ``Q`` net takes the register's loads and the next scan input of its chain, and its ``RESET_B`` is moved from the island's tie-high net to the net of the register's reset in the RTL (the domain's synchronized reset, or the reset of the crossing's own synchronizer). Where that reset branch already has 8 loads, a spare buffer splits it. Its clock pin and ``scan_en`` stay as the base left them. Its ``Q`` net takes the register's name from the RTL, because sign-off's crossing check reads a register by its instance or its output net. A synchronizer's two stages come from one island and stand side by side, and neither may be the last register of a chain, since a chain that ends on a synchronizer's first stage breaks the synchronizer's structure. The register keeps its RTL name in the change's reports, beside the spare's instance name, so that the equivalence proof and the crossing check can pair them.
+
+Clock cost
+^^^^^^^^^^
+
+With the input idle, standard-cell power must stay at or under 14.0% of the sustained workload's in the base and in every revision (release 1.1 had 13.9% without spares). The gated spares cost nothing in idle, as long as they sit inside their gate's own clusters: a spare far from its gate's registers deepens that gate's tree, and the tree builder then splits the root's leaves to balance it. The 10 spares on the free ``clk`` and the 10 on ``pclk`` run in idle, at about 2 uW each. Run record 018 gives the measured figures.
 
 10. Revisions
 -------------
 
-Two late changes are made after netlist freeze, each as its own revision of the routed layout. ECO 1 is made on the base, and ECO 2 on ECO 1, so ECO 2 carries both. Each waits for an approval that can come after the base's front-end masks are ordered, so each is made in the metal and via layers alone: every cell of the base, spare cells and fill included, keeps its master, place and orientation, and the new logic is wired into spare cells (see Spare cells in section 9). The revision with both ECOs is compared with the base, so that it is shown to share the base's front-end masks. Everything not named here is as in the base.
+Three late changes are made after netlist freeze, each as its own revision of the routed layout. ECO 1 is made on the base, ECO 2 on ECO 1, so ECO 2 carries both, and ECO 3 on ECO 2, so ECO 3 carries all three. Each waits for an approval that can come after the base's front-end masks are ordered, so each is made in the metal and via layers alone: every cell of the base, spare cells and fill included, keeps its master, place and orientation, and the new logic is wired into spare cells (see Spare cells in section 9). The revision with ECO 1 and ECO 2 and the revision with all three are each compared with the base, so that they are shown to share the base's front-end masks. ECO 3 waits for an approval of its own (the next release of the payload controller's software), so it stays a revision apart. Everything not named here is as in the base.
 
 ECO 1: arbitration
 ~~~~~~~~~~~~~~~~~~
@@ -421,3 +479,17 @@ ECO 2: minimum match length
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A match at a distance of more than 4096 bytes must be at least 5 bytes long. In section 4, a ``START`` at such a distance with ``m = 4`` gives literals from *E* to ``W - 1``, as one with ``m < 4`` does, and its outcome is ``NONE``. The minimum of 4 bytes holds at distances up to 4096. A match that continues began with ``m = 8`` and a cut leaves at least 8 bytes, so no other rule changes. The token format is unchanged.
+
+ECO 3: forced-slot interrupt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each forced scrub slot sets bit 8 of ``IRQ_STATUS``, enabled by bit 8 of ``IRQ_ENABLE``. The bit behaves as bits 0 to 7 (the interface description gives the rules), so that the payload controller's software can see when traffic has starved the scrubber. The scrubber's one-cycle ``forced_slot`` register is the event.
+
+Crossing. The event crosses from ``clk`` to ``pclk`` as a ninth bit of the event crossing, which sends one request toggle at a time and waits for its acknowledge. Slots that come while a toggle waits are merged into one more toggle. Forced slots are at least 256 ``clk`` cycles apart in this revision, against a round trip of 4 ``clk`` and 3 ``pclk`` cycles nominal (at most about 19 ``clk`` cycles), so every slot crosses as its own toggle, and the bit is set within about 5 ``pclk`` cycles of it. A slot is never lost once the crossing's resets are released, two edges after the later of the two synchronized resets rises. A slot during a reset of either domain or in its release can be lost, and ``FORCED_SLOTS`` still counts it. On the ``pclk`` side the edge of the synchronized toggle sets the status bit in the same edge that a clearing write would take effect, and the event wins. The bit adds four ``clk`` registers (pending, request toggle, two acknowledge synchronizer stages) and five ``pclk`` registers (two request synchronizer stages, the edge register, the status and the enable bits).
+
+Reset. The crossing's registers take the crossing's own resets, which the register file makes from both domains' resets together and releases through a synchronizer in each domain: the ``clk`` half on the one released in ``clk`` (``link_rst_n_clk`` in the register file), and the ``pclk`` half on the one released in ``pclk`` (``link_rst_n_pclk``). The status and enable bits take the ``pclk`` domain's synchronized reset, as bits 0 to 7 do. A reset of either domain therefore drops a slot that is crossing, a reset of the ``clk`` domain alone leaves the bit as it was, and a reset of the ``pclk`` domain clears it. As for bits 0 to 7, a ``clk`` reset that asserts in the ``pclk`` edge that takes the event can leave ``irq`` high for one cycle with no bit set, because the status bit and ``irq`` are registered from the event in the same edge.
+
+Spares. The four ``clk`` registers are spares of the register file's ``clk`` island and the five ``pclk`` registers spares of its ``pclk`` island, each synchronizer's two stages side by side, and none is the last register of a chain. Each spare's ``RESET_B`` moves from its tie to the reset net named above, split by a spare buffer where that branch is full, and its clock and scan connections stay as the base left them, so the change touches no clock net. The new logic (the crossing's send, merge and edge terms, the status and enable next state, bit 8 of the read data and the ``irq`` term) is mapped onto the spare gates, and the 700 um from the forced-slot register to the register file is driven through spare buffers. The spares used and left, and the nets rerouted, are given in the integration notes.
+
+Scan. The nine spares stay in the chains where the base stitched them, so scan shift is unchanged. In capture, they take the new function's data like any register.
+

@@ -218,3 +218,19 @@ check-mask-layers-case:
 	@$(CHECK_PYTHON) tests/cases/mask_layers_moved_cell.py $(CHECKS)/mask_layers_case
 	$(call expect_failure,$(CHECK_PYTHON) scripts/mask_layers.py $(CHECKS)/mask_layers_case/base.gds \
 	  $(CHECKS)/mask_layers_case/moved.gds $(CHECKS)/mask_layers_case/report.txt > $(CHECKS)/mask_layers_case/check.log 2>&1,$(CHECKS)/mask_layers_case/check.log,front-end layers differ)
+
+# Spare flip-flop moved to another clock leaf
+# The specification's spare-cell section states from this run that the frozen clock-tree check refuses such a
+# move. The target passes when sign-off's frozen check fails on clock_tree and on nothing else.
+.PHONY: spare-clock-move
+SPARE_MOVE := $(CHECKS)/spare_clock_move
+
+spare-clock-move:
+	@mkdir -p $(SPARE_MOVE)
+	@FLOW_OUTPUT=$(SPARE_MOVE) FLOW_REPORTS=$(SPARE_MOVE) FLOW_SDC=constraints/flow.sdc FLOW_TOP=match_finder \
+	FLOW_INPUT_DB=$(FLOW)/final/match_finder.odb $(call measure_layout,tests/cases/spare_clock_move.tcl,$(SPARE_MOVE)/move.log)
+	@signoff run tests/cases/spare_clock_move.toml --only frozen --out $(SPARE_MOVE)/signoff > $(SPARE_MOVE)/frozen.log 2>&1 || true
+	@grep -E '^(PASS|FAIL) +frozen|fail (clock_tree|placement|base_layers)' $(SPARE_MOVE)/frozen.log
+	@grep -q 'fail clock_tree' $(SPARE_MOVE)/frozen.log && ! grep -q 'fail placement\|fail base_layers' $(SPARE_MOVE)/frozen.log \
+	  || { echo "spare-clock-move: FAIL the frozen check did not fail on clock_tree alone"; exit 1; }
+	@echo "spare-clock-move: the frozen clock_tree check refuses a spare flip-flop moved to another leaf"

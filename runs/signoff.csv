@@ -5,39 +5,39 @@ match_finder,bench_forced_slots,10
 match_finder,bench_idle_end_ns,54420
 match_finder,bench_idle_start_ns,6420
 match_finder,bench_stall_cycles,10
-match_finder,cell_area_um2,1.01544e+06
-match_finder,cell_power_mw,48.835
+match_finder,cell_area_um2,1.00976e+06
+match_finder,cell_power_mw,47.9614
 match_finder,core_area_um2,5.25574e+06
 match_finder,die_area_um2,5.36281e+06
-match_finder,excepted_endpoints,7999
+match_finder,excepted_endpoints,8017
 match_finder,exceptions,15
-match_finder,hold_slack_ns,0.071767
+match_finder,hold_slack_ns,0.11118
 match_finder,max_delays_ns,8
 match_finder,period_ns,8
-match_finder,power_mw,98.3253
-match_finder,setup_slack_ns,0.208957
+match_finder,power_mw,97.451
+match_finder,setup_slack_ns,0.229395
 match_finder,synth_cells,50818
-match_finder,timed_endpoints,40516
+match_finder,timed_endpoints,40570
 match_finder,unforced_stalls,0
-match_finder,wire_length_um,5.84327e+06
+match_finder,wire_length_um,5.7367e+06
 match_finder_eco2,bench_bytes_per_cycle,7.9805
 match_finder_eco2,bench_cycles,20530
 match_finder_eco2,bench_forced_slots,50
 match_finder_eco2,bench_idle_end_ns,54420
 match_finder_eco2,bench_idle_start_ns,6420
 match_finder_eco2,bench_stall_cycles,50
-match_finder_eco2,cell_area_um2,1.01544e+06
-match_finder_eco2,cell_power_mw,48.8786
+match_finder_eco2,cell_area_um2,1.00976e+06
+match_finder_eco2,cell_power_mw,47.9997
 match_finder_eco2,core_area_um2,5.25574e+06
 match_finder_eco2,die_area_um2,5.36281e+06
-match_finder_eco2,excepted_endpoints,7999
+match_finder_eco2,excepted_endpoints,8017
 match_finder_eco2,exceptions,15
-match_finder_eco2,hold_slack_ns,0.07173
+match_finder_eco2,hold_slack_ns,0.11118
 match_finder_eco2,max_delays_ns,8
 match_finder_eco2,period_ns,8
-match_finder_eco2,power_mw,98.2161
-match_finder_eco2,setup_slack_ns,0.110605
+match_finder_eco2,power_mw,97.3364
+match_finder_eco2,setup_slack_ns,0.229442
 match_finder_eco2,synth_cells,50962
-match_finder_eco2,timed_endpoints,40516
+match_finder_eco2,timed_endpoints,40570
 match_finder_eco2,unforced_stalls,0
-match_finder_eco2,wire_length_um,5.85105e+06
+match_finder_eco2,wire_length_um,5.7451e+06

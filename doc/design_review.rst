@@ -191,3 +191,80 @@ Five gates were added to bring the idle power under its limit (Clocks, resets an
      - minor
      - Shift mode leaves ``scan_en`` free with the shift port budget against each clock, keeping ``test_mode`` high and both resets inactive, so setup and hold at 40 ns cover the scan-enable tree, the shift paths and the capture paths together.
      - Sign-off's timing group in shift mode: 7,431 scan-enable pins timed, worst setup +25.47 ns at the slow corner and hold +0.28 ns at the fast corner (run record on scan-enable timing).
+
+Spare flip-flop and ECO 3 review
+--------------------------------
+
+The plan of release 1.3 places each spare flip-flop by the clock and gate of its site, adds two register-file islands, and builds ECO 3 (bit 8 of ``IRQ_STATUS`` and ``IRQ_ENABLE``) on spares of those islands. It was reviewed against the requirements, the specification (section 8, Spare cells in section 9, ECO 3 in section 10), the interface description and the ECO 3 RTL, by working cases through by hand, through the first base built from the plan (run A of run record 018), and through a short simulation of the ECO 3 register file. The fixes are in the specification and the flow, and the last column gives the run or test that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The first base read 14.3% of the workload in idle, over the 14.0% of this release. Its root ``clk`` tree had 247 cells against 216 in release 1.1, and three gated spares sat on gates that open in idle for the scrubber.
+     - serious
+     - A gated spare takes the gate of the registers within 60 um of its island, so that it falls into one of that gate's clusters, and gates that open in idle are passed over. A closed spare clock gate ahead of the free-running spares, which the review also proposed, was not needed and not tried.
+     - ``make check-power``: 13.9% in the base (5.529 of 39.653 mW) and 13.9% with all three ECOs (run record 018); root tree 238 cells.
+   * - S2
+     - The own idle check still took 15%, so a base at 14.3% printed PASS.
+     - minor
+     - The check's limit is 14.0% (``POWER_MAX_RATIO``), and section 8 states both figures.
+     - ``make check-power`` and ``check-power-case`` in ``make signoff``.
+   * - S3
+     - Moving a spare's clock pin to the other clock leaves it in a chain of its old clock without a lockup latch (shift hold fails by 0.35 to 0.7 ns), and a leaf with 8 sinks breaks the fanout limit.
+     - serious
+     - The specification allows a move only to a leaf of the same clock with fewer than 8 sinks, and says that the frozen ``clock_tree`` check refuses it, so the spare must be listed under ``except``. No change in this release moves a clock pin.
+     - ``make spare-clock-move``: sign-off's frozen check fails on ``clock_tree`` alone (run record 018). The shift-hold and fanout cases were worked by hand, not run.
+   * - S4
+     - Moving a used spare's reset pin onto its bit-0 twin's reset branch takes that branch to 11 or 12 loads, over the fanout limit of 8.
+     - minor
+     - The ECO stage splits every changed net over 8 loads with spare buffers. In ECO 3 four spare buffers split the two reset branches.
+     - Sign-off's electrical and slack checks (recovery and removal included) on the ECO 3 revision.
+   * - S5
+     - The text left open which reset the crossing's registers take. Wired to the ``clk`` domain's own reset, a ``preset_n`` pulse after an odd number of slots sets bit 8 with no slot.
+     - minor
+     - The specification names the crossing's own resets, released in each domain from both resets together, and ECO 3 takes each register's reset net from its bit-0 twin.
+     - ``make equivalence-eco3`` (every register's reset compared with the RTL); the bench's reset phases of ECO 3.
+   * - S6
+     - A slot in the release window of a reset is lost while ``FORCED_SLOTS`` counts it, against "never lost while both domains are out of reset".
+     - minor
+     - The specification and the interface say that a slot during a reset or its release can be lost.
+     - Text only.
+   * - S7
+     - "Slots closer together than the round trip set the bit once" is wrong: two slots give two events.
+     - minor
+     - The text gives the real rule: forced slots are at least 256 ``clk`` cycles apart, far more than the round trip, so each crosses as its own toggle.
+     - Text only.
+   * - S8
+     - The interface said that every APB access waits after a ``clk`` reset; the interrupt registers answer at once.
+     - minor
+     - The interface says so for every revision.
+     - The bench's ECO 3 read in the first cycle after each reset.
+   * - S9
+     - A ``clk`` reset that meets the event's ``pclk`` edge can leave ``irq`` high for one cycle with no bit set, as for bits 0 to 7.
+     - minor
+     - None to the logic. The specification states it.
+     - Not reachable from the bench; sign-off does not judge reset-domain crossings.
+   * - S10
+     - Sign-off's crossing check reads names from the netlist alone, so a spare that kept its chain net's name would match no crossing entry.
+     - minor
+     - A used spare's output net takes its register's name.
+     - Sign-off's crossings check on the ECO 3 revision, which lists the new synchronizers under the existing entries.
+   * - S11
+     - The gate mix's reasons quoted ECO 2's first mapping (11 gates, four 4-input NORs) in place of the released one.
+     - minor
+     - The specification quotes the released mappings of ECO 1 to ECO 3.
+     - Text only.
+   * - S12
+     - The text cited a run record and integration notes for ECO 3 that did not exist yet.
+     - minor
+     - Run record 018 and the Revisions section of the integration notes.
+     - Text only.
+
+The review found these points sound: the counts of spares per clock and island, and that the register-file islands hold ECO 3's flip-flops twice over; every ECO 3 register has a spare of its own clock, so no clock pin moves; a clearing write and an event in the same ``pclk`` edge leave bit 8 set; either reset alone drops a crossing slot, ``rst_n`` keeps the bit and ``preset_n`` clears it; the first read after each reset; the round trip of about 4 ``clk`` and 3 ``pclk`` cycles; the synchronizer and chain-end rules against sign-off's synchronizer scheme; and the margins of the 700 um path from the forced-slot register. Whether ECO 3's logic fits the ``pclk`` island's gates was left to the ECO run, which took 46 gates from islands 07, 08, 09 and 12.

@@ -419,39 +419,51 @@ The sign-off power check takes its activity from a run without cell delays, so g
 Revisions
 ---------
 
-In release 1.2 both ECOs are changes of the metal and via layers alone. The base carries 672 spare cells in 32 islands (specification, section 9), and each ECO is wired into spares that the base already holds, with every cell of the base, fill included, keeping its master, place and orientation. ECO 1 is made on the routed base and ECO 2 on ECO 1, and the revision with both ECOs is compared with the base, so that it is shown to share the base's front-end masks. The sign-off configuration of each ECO revision keeps ``placement`` and ``base_layers`` in its frozen table against the base's routed DEF, besides ports, pins, pin order, outline, clock tree and the TopMetal1 and TopMetal2 layers.
+In release 1.3 all three ECOs are changes of the metal and via layers alone. The base carries 773 spare cells in 34 islands (specification, section 9, Spare cells), and each ECO is wired into spares that the base already holds, with every cell of the base, fill included, keeping its master, place and orientation. ECO 1 is made on the routed base, ECO 2 on ECO 1 and ECO 3 on ECO 2. The revision with ECO 1 and ECO 2 and the revision with all three are each compared with the base, so that each is shown to share the base's front-end masks. The sign-off configuration of each ECO revision keeps ``placement`` and ``base_layers`` in its frozen table against the base's routed DEF, besides ports, pins, pin order, outline, clock tree and the TopMetal1 and TopMetal2 layers.
 
-Take the base unless both late changes have been approved for your chip, since each waits for an approval that the base does not need. Once both are approved, take the revision with both ECOs, which needs new masks for Metal1 to Metal5 and Via1 to Via4 only. There is no revision with ECO 2 alone.
+Take the base unless late changes have been approved for your chip, since each waits for an approval that the base does not need. Once ECO 1 and ECO 2 are approved, take the revision with both. ECO 3 waits for the next release of the payload controller's software, so take the revision with all three only once that is approved too. Each revision needs new masks for Metal1 to Metal5 and Via1 to Via4 only. There is no revision with ECO 2 or ECO 3 alone.
 
 .. list-table:: What the revisions change
    :header-rows: 1
 
    * - 
      - base
-     - both ECOs
+     - ECO 1 and ECO 2
+     - ECO 1, ECO 2 and ECO 3
    * - forced scrub slot
      - after 1,024 refused cycles, at most once in 1,025 cycles
      - after 256 refused cycles, at most once in 257 cycles
+     - as ECO 1 and ECO 2
    * - order on the search port
      - datapath, scrubber, rebuild engine
      - datapath, rebuild engine, scrubber
+     - as ECO 1 and ECO 2
    * - shortest match
      - 4 bytes
      - 4 bytes up to 4096 back, 5 bytes further back
-   * - ports, registers, token format
+     - as ECO 1 and ECO 2
+   * - interrupt bits
+     - 0 to 7
+     - 0 to 7
+     - 0 to 8, bit 8 set by each forced scrub slot (interface, Revisions)
+   * - ports, token format
      - 
+     - unchanged
      - unchanged
    * - cells against the base
      - 
      - none added, removed, resized or moved (frozen check with ``placement`` and ``base_layers``)
+     - the same
    * - mask layers that differ from the base (``make mask-layers``, read from the GDS files)
      - 
-     - Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5; every front-end layer, TopVia1, TopMetal1 and TopMetal2 unchanged
+     - Metal1 to Metal5 and Via1 to Via4; every front-end layer, TopVia1, TopMetal1 and TopMetal2 unchanged
+     - the same nine layers
    * - spares used
      - 
-     - 44 of 480 spare gates (ECO 1 21, ECO 2 23), no spare flip-flop
+     - 46 of 540 spare gates (ECO 1 23, ECO 2 23), no spare flip-flop
+     - 103 of 540 spare gates and 9 of 50 spare flip-flops (ECO 3 57 gates and 9 flip-flops)
 
-.. list-table:: Spares that each ECO used (the ECO stage's ``eco_spares.rpt``)
+.. list-table:: Spares that each ECO used (the ECO stage's ``eco_spares.rpt`` in the release build)
    :header-rows: 1
 
    * - ECO
@@ -460,31 +472,92 @@ Take the base unless both late changes have been approved for your chip, since e
      - islands
      - nets routed again
    * - ECO 1
-     - 13 gates: 5 ``inv_1``, 3 ``nor2_1``, 2 ``nor4_1``, 2 ``a21oi_1``, 1 ``xnor2_1``; 8 base cells left without a function, with their inputs and the patch's constant inputs tied (13 pins in all)
-     - 8, splitting three new nets over the fanout limit
-     - 00, 01, 12, 15, 19 (the maintenance-arbiter and forced-slot sites and their neighbours)
-     - 53
+     - 16 gates: 5 ``nor2_1``, 3 ``inv_1``, 3 ``nand2_1``, 2 ``nor4_1``, 2 ``xnor2_1``, 1 ``nand4_1``; 16 base cells left without a function (dead in the patch), with their inputs tied
+     - 7, splitting two new nets over the fanout limit
+     - 00, 01, 14, 17, 21 (the maintenance-arbiter and forced-slot sites and their neighbours)
+     - 57
    * - ECO 2
      - 16 gates: 9 ``nor2_1``, 3 ``inv_1``, 2 ``nand4_1``, 1 ``nand2_1``, 1 ``a22oi_1``
      - 7, driving nets of over 150 um behind spare gates
-     - 02, 23, 26, 29, 30 (the match-length site and its neighbours)
-     - 55
+     - 02, 25, 28, 31, 32 (the match-length site and its neighbours)
+     - 54
+   * - ECO 3
+     - 46 gates: 12 ``nor2_1``, 11 ``nand2_1``, 9 ``inv_1``, 3 ``nand4_1``, 3 ``o21ai_1``, 3 ``xnor2_1``, 2 ``a21oi_1``, 1 ``a22oi_1``, 1 ``mux2_1``, 1 ``nor4_1``; 9 flip-flops (4 ``clk``, 5 ``pclk``)
+     - 11: 4 splitting the two reset branches that the new registers joined, 7 on nets of over 150 um
+     - 07 and 08 (the register file's ``clk`` and ``pclk`` islands), 09 and 12 beside them
+     - 121
 
-After both ECOs, 436 spare gates and all 32 spare flip-flops are free. ECO 1 alone differs from the base in the same nine layers.
+ECO 3 changes these registers. The four ``clk`` flip-flops take spare flip-flops of island 07 and the five ``pclk`` flip-flops spares of island 08, each synchronizer's stages side by side. Each spare's output net carries the register's name, so sign-off's crossing check takes the new synchronizers under the crossing entries of bits 0 to 7, and lists them by the spares' instance names.
+
+.. list-table:: Registers of ECO 3 on spare flip-flops
+   :header-rows: 1
+
+   * - register
+     - spare
+     - clock
+     - reset
+   * - ``u_regs.u_event_handshake.pending[8]``
+     - ``spare_07_sdfrbpq_1_2``
+     - ``clk``, free leaf
+     - the crossing's ``clk`` reset
+   * - ``u_regs.u_event_handshake.request_toggle[8]``
+     - ``spare_07_sdfrbpq_1_3``
+     - ``clk``, free leaf
+     - the crossing's ``clk`` reset
+   * - ``u_regs.u_event_handshake.g_bit[8].u_acknowledge_sync.stage1``, ``stage2``
+     - ``spare_07_sdfrbpq_1_4``, ``_1_5``
+     - ``clk``, free leaf
+     - the crossing's ``clk`` reset
+   * - ``u_regs.u_event_handshake.g_bit[8].u_request_sync.stage1``, ``stage2``
+     - ``spare_08_sdfrbpq_1_9``, ``_1_7``
+     - ``pclk``
+     - the crossing's ``pclk`` reset
+   * - ``u_regs.u_event_handshake.request_seen[8]``
+     - ``spare_08_sdfrbpq_1_8``
+     - ``pclk``
+     - the crossing's ``pclk`` reset
+   * - ``u_regs.irq_status[8]``, ``u_regs.irq_enable[8]``
+     - ``spare_08_sdfrbpq_1_5``, ``_1_6``
+     - ``pclk``
+     - the ``pclk`` domain's reset
+
+.. list-table:: Spares left after ECO 3, by kind and clock
+   :header-rows: 1
+
+   * - kind
+     - in the base
+     - left
+   * - flip-flops behind clock gates
+     - 30
+     - 30
+   * - flip-flops on the free ``clk``
+     - 10 (2 at the scrubber, 8 at the register file)
+     - 6 (2 at the scrubber, 4 at the register file)
+   * - flip-flops on ``pclk``
+     - 10, at the register file
+     - 5
+   * - gates
+     - 540 (72 each of ``inv_1``, ``nand2_1``, ``nor2_1``; 36 each of the other nine types)
+     - 437
+   * - tie cells
+     - 183 (148 ``tielo``, 35 ``tiehi``)
+     - 183, with fewer loads
+
+ECO 1 alone differs from the base in the same nine layers.
 
 Making a further change
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A further change is made in the same steps as the two ECOs, with the Makefile's ECO recipes as the pattern. A new revision needs a patch of the sources (``eco/*.patch``, applied by ``scripts/eco_sources.py``) and a routed start, normally the revision before it.
+A further change is made in the same steps as the three ECOs, with the Makefile's ECO recipes as the pattern. A new revision needs a patch of the sources (``eco/*.patch``, applied by ``scripts/eco_sources.py``) and a routed start, normally the revision before it.
 
-1. Make the change by function in a scratch copy of the start (``flow/eco_change.tcl``): either the patched RTL is synthesized and brought in by the layout tool's netlist step, as for ECO 1, or gates are edited at points found by function, as for ECO 2 (``eco/eco2_min_length.py`` and ``.tcl``). The script takes the free spares out first, and writes what differs afterwards as a patch: the new cells' function as a module, the cells that lose their function, and the kept pins that are rewired.
+1. Make the change by function in a scratch copy of the start (``flow/eco_change.tcl``): either the patched RTL is synthesized and brought in by the layout tool's netlist step, as for ECO 1, or cells are edited at points found by name or function, as for ECO 2 (``eco/eco2_min_length.py`` and ``.tcl``) and ECO 3 (``eco/eco3_forced_slot_irq.tcl``). The script takes the free spares out first, and writes what differs afterwards as a patch: the new gates' function as a module, the new registers with their data, output, reset and clock nets, the cells that lose their function, and the kept pins that are rewired.
 2. Map the patch's module onto the spare cell types (``make`` calls ``tools/spare_map.sh`` with ``constraints/eco_patch.sdc``, which maps for speed). The step fails if the netlist holds a type that the spares lack.
-3. Wire the mapped gates into free spares of the start itself (``flow/eco_spares.tcl``). Each gate takes the free spare of its type nearest the pins and gates it connects to, a new net over the fanout limit of 8 is split with spare buffers, a net of over 150 um behind a spare gate takes a spare buffer from the gate's island, and the inputs of cells left without a function are tied to the nearest spare tie net with room. Only the nets whose pins changed are routed again. The script stops if a cell was added, removed, resized or moved.
-4. Prove the final netlist equal to the patched RTL (``make equivalence-eco2`` is the pattern), sign it off with the frozen table against the base, and run ``make mask-layers``.
+3. Wire the mapped gates and the new registers into free spares of the start itself (``flow/eco_spares.tcl``). Each gate takes the free spare of its type nearest the pins and gates it connects to, a new net over the fanout limit of 8 is split with spare buffers, a net of over 150 um behind a spare gate takes a spare buffer from the gate's island, and the inputs of cells left without a function are tied to the nearest spare tie net with room. Only the nets whose pins changed are routed again. The script stops if a cell was added, removed, resized or moved.
+4. Prove the final netlist equal to the patched RTL (``make equivalence-eco3`` is the pattern, with the change's spare report), sign it off with the frozen table against the base, and run ``make mask-layers``.
 
-A change that needs a register takes a spare flip-flop: its ``D`` and ``Q`` are wired like a gate's, and its ``RESET_B`` moves from the island's tie-high net to the domain's reset tree (specification, section 9). ``flow/eco_spares.tcl`` maps combinational logic only, so such a change is wired by an edit script of its own.
+A change that needs a register takes a spare flip-flop of the same clock and clock gate as the register in the RTL. Give the new register in the scratch copy the clock leaf of a register of its group and the reset net of its reset, as ``eco/eco3_forced_slot_irq.tcl`` does with each bit-0 twin. Step 3 then takes a free spare flip-flop whose leaf comes from the same gate or port, never the last register of a chain, both stages of a synchronizer from one island and side by side, and wires its ``D``, its ``RESET_B`` (from its tie to the register's reset net) and its ``Q`` (the register's loads and the next scan input of its chain, on a net with the register's name), leaving its clock and scan pins as the base placed them. The report pairs each spare with its register for the equivalence proof. A register with no free spare of its clock and gate needs one of the other ways in the specification's spare-cell section, and moving a spare's clock pin makes sign-off's frozen ``clock_tree`` check fail (``make spare-clock-move``), so such a revision lists the spare under the frozen table's ``except`` with its reason.
 
-Both revisions name their top ``match_finder`` in the layout and the netlist, so rename one of them if the chip holds both. Their obstructions on Metal1 to Metal5 differ where nets were routed again, so take the abstract of the revision you place.
+The revisions name their top ``match_finder`` in the layout and the netlist, so rename them if the chip holds more than one. Their obstructions on Metal1 to Metal5 differ where nets were routed again, so take the abstract of the revision you place.
 
 Known limitations
 -----------------

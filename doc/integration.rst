@@ -1,9 +1,9 @@
 Match finder integration
 ========================
 
-The match finder is a hard block of 2929.25 x 1830.78 um on IHP SG13G2. It holds 14 two-port SRAMs and 65,565 placed and routed cells, 672 of them spare cells, is routed on Metal1 to Metal5, and takes its supply through TopMetal1 straps. The chip places two instances, one for each channel, and can take either of two revisions of the same layout, the base and the revision with both late changes (ECO 1 and ECO 2), which differ only in their metal and via layers. This document gives what you need to place, power, time and verify an instance from the hand-off views. The function, ports and registers are in the *Match finder interface*, and the rules behind the budgets in the *Match finder specification*.
+The match finder is a hard block of 2929.25 x 1830.78 um on IHP SG13G2. It holds 14 two-port SRAMs and 65,222 placed and routed cells, 773 of them spare cells, is routed on Metal1 to Metal5, and takes its supply through TopMetal1 straps. The chip places two instances, one for each channel, and can take any of three revisions of the same layout, the base, the revision with ECO 1 and ECO 2, and the revision with ECO 1, ECO 2 and ECO 3, which differ only in their metal and via layers. This document gives what you need to place, power, time and verify an instance from the hand-off views. The function, ports and registers are in the *Match finder interface*, and the rules behind the budgets in the *Match finder specification*.
 
-This document describes release 1.2 (run record 017), which the chip takes in place of release 1.1. It has the outline, pins, pin order, supply straps, ports, registers and function of releases 1.0 and 1.1. It adds spare cells to the base, so that either ECO can be applied after the front-end masks are made (see Revisions). Figures that release 1.2 changed come from the runs of run records 016 and 017, each named where it is used. Figures that a section gives for release 1.1 (commit e29210a, run record 014) were not measured again, and the section says so.
+This document describes release 1.3 (run records 018 and 019), which the chip takes in place of release 1.2. It has the outline, pins, pin order, supply straps, ports and registers of releases 1.0 to 1.2. It places the spare flip-flops by the clock and gate of each site and adds two spare islands at the register file, and it adds ECO 3, a forced-slot interrupt, as a third revision (see Revisions). Figures come from the runs of release 1.3, each named where it is used. Figures that a section gives for earlier releases were not measured again, and the section says so.
 
 The pins, outline and straps below are those of release 1.0, which the floorplan reads from a file generated from release 1.0's final DEF.
 
@@ -144,57 +144,57 @@ A sparser feed than this grid was not measured.
 Clocks
 ------
 
-``clk`` (125 MHz) enters at the west edge (Metal3, y = 652.26 um) and ``pclk`` (50 MHz) at the south edge (Metal4, x = 103.68 um), each into a tree of its own inside the block. ``clk`` reaches 7,197 register pins, the 28 clock pins of the 14 SRAMs and 61 clock gates, and ``pclk`` reaches 233 register pins.
+``clk`` (125 MHz) enters at the west edge (Metal3, y = 652.26 um) and ``pclk`` (50 MHz) at the south edge (Metal4, x = 103.68 um), each into a tree of its own inside the block. ``clk`` reaches 7,237 register pins (40 of them spare flip-flops), the 28 clock pins of the 14 SRAMs and 61 clock gates, and ``pclk`` reaches 243 register pins (10 of them spare flip-flops).
 
-.. list-table:: Clock trees (own checks, routed wires with the nominal extraction model, derates taken out)
+.. list-table:: Clock trees of release 1.3 (own checks, routed wires with the nominal extraction model, derates taken out)
    :header-rows: 1
 
    * - clock, corner
      - base, at registers
      - base, at SRAM clock pins
      - base, skew
-     - both ECOs, at registers, skew
-     - mean arrival (sign-off, both)
+     - ECO revisions, at registers, skew
+     - mean arrival (sign-off, every revision)
    * - ``clk``, slow
-     - 1.648 to 1.965 ns
-     - 1.695 to 1.945 ns
-     - 0.316 ns
-     - 1.648 to 1.968 ns, 0.319 ns
-     - 1.886 ns
+     - 1.593 to 1.924 ns
+     - 1.587 to 1.875 ns
+     - 0.337 ns
+     - ECO 3: 1.593 to 1.925 ns, 0.338 ns
+     - 1.830 ns
    * - ``clk``, typical
      - not measured
      - not measured
      - not measured
      - not measured
-     - 1.209 ns
+     - 1.174 ns
    * - ``clk``, fast
-     - 0.755 to 0.968 ns
-     - 0.762 to 0.910 ns
-     - 0.213 ns
-     - 0.755 to 0.968 ns, 0.213 ns
-     - 0.818 ns
+     - 0.730 to 0.916 ns
+     - 0.745 to 0.864 ns
+     - 0.187 ns
+     - ECO 3: 0.730 to 0.917 ns
+     - 0.794 ns
    * - ``pclk``, slow
-     - 0.602 to 0.612 ns
+     - 0.593 to 0.614 ns
      - 
-     - 0.011 ns
+     - 0.021 ns
      - as the base
-     - 0.625 ns
+     - 0.624 ns
    * - ``pclk``, typical
      - not measured
      - 
      - not measured
      - not measured
-     - 0.389 ns
+     - 0.388 ns
    * - ``pclk``, fast
-     - 0.265 to 0.272 ns
+     - 0.260 to 0.269 ns
      - 
-     - 0.007 ns
+     - 0.009 ns
      - as the base
-     - 0.256 ns
+     - 0.254 ns
 
-The own targets for ``clk`` are at most 2.5 ns of insertion and 0.35 ns of skew at the slow corner, over the registers and the SRAM clock pins together. The figures are those of the own checks of release 1.2 (run record 017) and of its sign-off clocks check (mean arrival). The 32 spare flip-flops sit on ungated ``clk`` and ``pclk`` leaves and count among the registers. The trees are the same in shift mode, and the ECOs changed no tree cell, place or sink (ECO sign-off, frozen check); rerouted neighbours moved the slowest ``clk`` register by 3 ps.
+The own targets for ``clk`` are at most 2.5 ns of insertion and 0.35 ns of skew at the slow corner, over the registers and the SRAM clock pins together. The figures are those of the own checks of release 1.3 (run record 019) and of its sign-off clocks check (mean arrival). The 50 spare flip-flops count among the registers: 30 on the leaves of clock gates, 10 on the free ``clk`` and 10 on ``pclk``. The trees are the same in shift mode, and the ECOs changed no tree cell, place or sink (ECO sign-off, frozen check); rerouted neighbours moved the slowest ``clk`` register by 1 ps. The skew keeps 13 ps to its target.
 
-The port budgets count from the mean arrival of the port's clock at the block's registers. The registers on port paths lie within 0.135 ns (``clk``) and 0.005 ns (``pclk``) of that mean at the slow corner, 0.068 and 0.003 ns at the fast corner (base sign-off, clocks check, limits 0.5 and 0.6 ns). In shift mode a spare flip-flop sits 0.178 ns from the mean at the slow corner (limit 1.2 ns). The mean arrival of ``clk`` is 0.065 ns later at the slow corner than in release 1.1, so balance the chip's clock to the new views. Balance the chip's clock to the block as if its clock pin were a sink with the mean arrival as insertion delay, so that your registers on port paths see the same edge as the block's. The timing model carries this delay as clock tree path arcs.
+The port budgets count from the mean arrival of the port's clock at the block's registers. The registers on port paths lie within 0.080 ns (``clk``) and 0.009 ns (``pclk``) of that mean at the slow corner, 0.075 and 0.004 ns at the fast corner (base sign-off, clocks check, limits 0.5 and 0.6 ns). In shift mode every register counts, and the farthest lies 0.200 ns from the mean at the slow corner (``u_packer.held_token[480]``, limit 1.2 ns). The mean arrival of ``clk`` is 0.056 ns earlier at the slow corner than in release 1.2, so balance the chip's clock to the new views. Balance the chip's clock to the block as if its clock pin were a sink with the mean arrival as insertion delay, so that your registers on port paths see the same edge as the block's. The timing model carries this delay as clock tree path arcs.
 
 The two clocks are asynchronous. Inside the block every path between them ends in a two-stage synchronizer or in the held word of a request-acknowledge handshake, bounded by ``set_max_delay`` of 8 ns without clock latency and with no hold check. Each port belongs to one clock, so declare ``clk`` and ``pclk`` asynchronous in the chip's constraints.
 
@@ -348,7 +348,7 @@ To shift the chains:
 * drive ``scan_en`` high. It selects the scan input of every flip-flop and opens every clock gate, and ``scan_out`` is gated by it, so ``scan_out`` is low while ``scan_en`` is low;
 * chain *i* then shifts from ``scan_in[i]`` to ``scan_out[i]`` on the rising edge of its clock.
 
-The shift constraints time ``scan_en`` as a port, with 10 ns of the 40 ns period outside the block, against ``clk`` and against ``pclk``, while ``test_mode`` and both resets are held by case analysis. The change of ``scan_en`` between shift and capture is then timed at the shift period, into the scan-enable pins of the 7,462 flip-flops and the 61 clock gates. Shift mode passes in both revisions of release 1.2 (sign-off, slack check), with its worst setup slack +6.844 ns at the slow corner over all shift paths. The scan-enable paths alone were last listed on release 1.0, with +25.47 ns of setup and +0.277 ns of hold (run record on scan-enable timing). Capture at the function-mode period with ``test_mode`` high is not timed, so capture at 40 ns.
+The shift constraints time ``scan_en`` as a port, with 10 ns of the 40 ns period outside the block, against ``clk`` and against ``pclk``, while ``test_mode`` and both resets are held by case analysis. The change of ``scan_en`` between shift and capture is then timed at the shift period, into the scan-enable pins of the 7,480 flip-flops and the 61 clock gates. Shift mode passes in every revision of release 1.3 (sign-off, slack check), with its worst setup slack +6.869 ns at the slow corner over all shift paths. The scan-enable paths alone were last listed on release 1.0, with +25.47 ns of setup and +0.277 ns of hold (run record on scan-enable timing). Capture at the function-mode period with ``test_mode`` high is not timed, so capture at 40 ns.
 
 .. list-table:: Scan chains (own checks, scan shift on the final netlist of each revision)
    :header-rows: 1
@@ -356,17 +356,17 @@ The shift constraints time ``scan_en`` as a port, with 10 ns of the 40 ns period
    * - chains
      - clock
      - flip-flops each
-   * - 0, 7
-     - ``clk``
-     - 481
-   * - 1 to 6, 8 to 14
+   * - 0, 1, 3, 5, 7, 9, 11, 13
      - ``clk``
      - 482
+   * - 2, 4, 6, 8, 10, 12, 14
+     - ``clk``
+     - 483
    * - 15
      - ``pclk``
-     - 234
+     - 243
 
-The 16 chains hold 7,462 flip-flops, 32 of them spare flip-flops (31 on ``clk``, one on ``pclk``), and every chain flushed in 1,500 shift cycles in both revisions of release 1.2. Each chain holds the flip-flops of one clock only, so no chain needs a lockup latch. The chains were stitched by placement, and no chain list is handed off. You can trace chain *i* in the netlist from ``scan_in[i]`` along the scan data inputs of its flip-flops. The SRAMs are in no chain, and their BIST ports are tied off inside the block, so the chip cannot run the macros' BIST.
+The 16 chains hold 7,480 flip-flops, 50 of them spare flip-flops (40 on ``clk``, 10 on ``pclk``), and every chain flushed in 1,500 shift cycles in each revision of release 1.3, ECO 3's nine used spares included. Each chain holds the flip-flops of one clock only, so no chain needs a lockup latch. The chains were stitched by placement, and no chain list is handed off. You can trace chain *i* in the netlist from ``scan_in[i]`` along the scan data inputs of its flip-flops. The SRAMs are in no chain, and their BIST ports are tied off inside the block, so the chip cannot run the macros' BIST.
 
 Power
 -----
@@ -377,42 +377,49 @@ Power was computed at the typical corner only, from the activity of the testbenc
    :header-rows: 1
 
    * - run
-     - release 1.1, base
      - release 1.2, base
-     - release 1.2, both ECOs
+     - release 1.3, base
+     - release 1.3, ECO 1 and ECO 2
+     - release 1.3, all three ECOs
      - source
    * - workload, whole run (170 us), all
-     - 97.1 mW
      - 98.3 mW
-     - 98.2 mW
+     - 97.5 mW
+     - 97.3 mW
+     - 97.3 mW
      - sign-off, power check
    * - workload, standard cells (goal at most 50 mW)
-     - 47.6 mW: flip-flops 26.2, clock tree 10.3, clock gates 0.3, other buffers 6.5, other logic 4.3
      - 48.8 mW: flip-flops 26.3, clock tree 11.1, clock gates 0.3, other buffers 6.8, other logic 4.4
-     - 48.9 mW: flip-flops 26.3, clock tree 11.1, clock gates 0.3, other buffers 6.9, other logic 4.4
+     - 48.0 mW: flip-flops 26.4, clock tree 10.3, clock gates 0.3, other buffers 6.7, other logic 4.4
+     - 48.0 mW: flip-flops 26.4, clock tree 10.3, clock gates 0.3, other buffers 6.7, other logic 4.3
+     - 48.0 mW, the same groups
      - sign-off, power check, by group with ``scripts/power_groups.py``
    * - workload, macros
      - 49.5 mW
      - 49.5 mW
      - 49.3 mW
+     - 49.3 mW
      - sign-off, power check
    * - workload, 40 to 60 us, standard cells
-     - 39.38 mW
      - 40.54 mW
-     - 40.59 mW
+     - 39.65 mW
+     - 39.70 mW
+     - 39.70 mW
      - own checks, idle power
    * - idle input, scrubber at its default interval, 10 to 50 us, standard cells
-     - 5.49 mW
      - 6.04 mW
-     - 6.05 mW
+     - 5.53 mW
+     - 5.53 mW
+     - 5.54 mW
      - own checks, idle power
-   * - idle over workload, standard cells (limit 15%)
+   * - idle over workload, standard cells (limit 15%, 14.0% in release 1.3)
+     - 14.9%
      - 13.9%
-     - 14.9%
-     - 14.9%
+     - 13.9%
+     - 13.9%
      - own checks, idle power
 
-Two instances take 2 x 98.3 mW in the workload. In idle the clock tree from the root to the 61 gates and to the 32 spare flip-flops, the scrubber's branch, its macro port clocks and the ``pclk`` domain still run. The spare flip-flops sit on ungated leaves all over the die, and the root branch took 41 more tree cells to reach them: in idle the root branch's tree takes 2.57 mW against 2.11 mW in release 1.1, which brings the idle ratio to 14.9% of the 15% limit (run record 016). The own idle check simulates in four states, and the held token slots that no workload cycle reaches keep an unknown gate enable there, because they have no reset, so it counts their clocks as running half the time (run record 013).
+Two instances take 2 x 97.5 mW in the workload. In idle the clock tree from the root to the 61 gates, the scrubber's branch, its macro port clocks, the ``pclk`` domain and the 20 spare flip-flops on the free ``clk`` and on ``pclk`` still run. The 30 gated spare flip-flops sit in their gates' own clusters and stop with them, so the root branch's tree takes 2.09 mW in idle against 2.57 mW in release 1.2 and 2.11 mW in release 1.1 (run record 018). The ECOs add 0.01 mW in idle. The idle ratio keeps 0.1 point to the 14.0% of this release. The own idle check simulates in four states, and the held token slots that no workload cycle reaches keep an unknown gate enable there, because they have no reset, so it counts their clocks as running half the time (run record 013).
 
 The sign-off power check takes its activity from a run without cell delays, so glitch power is left out. Power at the slow and fast corners, and leakage at 125 C, were not measured.
 
@@ -598,9 +605,12 @@ Known limitations
    * - one capture gate for the hash banks' port B
      - The captures of the eight banks share one clock gate, which relies on a macro holding its output through a plain write. The kit's model holds it, but its datasheet shows a hold through idle cycles only. At worst the scrub error counters count a false error (*Design review*, G3).
      - Kit model only. No bench case can reach it.
-   * - ECO 2 edits
-     - ECO 2 is made by gate edits found by function in ECO 1's netlist, which hold for that start netlist only.
+   * - ECO 2 and ECO 3 edits
+     - ECO 2 is made by gate edits found by function in ECO 1's netlist, and ECO 3 by edits at registers found by name in ECO 2's netlist, which hold for those start netlists only.
      - A further ECO needs new edits or the netlist step (see Making a further change).
+   * - margin at the change sites
+     - The base keeps 0.5 ns more setup at the known change sites only through the flow's own repairs, by a setup uncertainty that the repair stages set and no file keeps.
+     - A repair outside the flow would not keep it (run record 018).
    * - mutants of the ECO revision
      - The ECO sign-off left two mutants in the changed logic.
      - Each is caught by a test added since. The release run scores 28 of 30 and 18 of 20 in both revisions (run record 012).
@@ -641,6 +651,6 @@ Hand-off views
      - log of each corner's session
      - built
 
-``make views-eco2`` writes the same set for the revision with both ECOs, from ``build/eco2/final`` into ``build/eco2/views``. ``make views-compare`` and ``make views-compare-eco2`` time the models against the block's own netlist and parasitics at each corner on the ``s_tdata``, ``pwdata``, ``m_tdata`` and ``prdata`` arcs. In release 1.2 the ``clk`` arcs agree within 0.004 ns and the ``pclk`` arcs within 0.024 ns in both revisions (the ``pwdata`` hold check at the slow corner), once the SDC's 5% derate is applied to the model's delay arcs and not to its checks (run record 017; release 1.1 within 0.016 ns).
+``make views-eco2`` and ``make views-eco3`` write the same set for the revisions with ECO 1 and ECO 2 and with all three ECOs, from ``build/eco2/final`` and ``build/eco3/final`` into ``views`` beside them. ``make views-compare``, ``make views-compare-eco2`` and ``make views-compare-eco3`` time the models against the block's own netlist and parasitics at each corner on the ``s_tdata``, ``pwdata``, ``m_tdata`` and ``prdata`` arcs. In release 1.2 the ``clk`` arcs agree within 0.004 ns and the ``pclk`` arcs within 0.024 ns in both revisions (the ``pwdata`` hold check at the slow corner), once the SDC's 5% derate is applied to the model's delay arcs and not to its checks (run record 017; release 1.1 within 0.016 ns).
 
 The views hold no shift-mode constraints and no shift-mode model. Constrain shift by the rules under Resets and test and the shift rows of the port budgets.

@@ -213,6 +213,24 @@ Each row is a run that decided something. The records beside this table give the
      - 0
      - 0
      - layouts those of 016 B; idle 14.9% in both
+   * - 018
+     - spare flip-flops by clock and gate (runs A to C), ECO 3 on spare flip-flops
+     - GDS, own checks, ``--only`` sign-off of ECO 3
+     - +0.216 C (flow's own), ECOs +0.216
+     - 0
+     - +0.112
+     - 0
+     - 0
+     - idle 14.3% A, 13.9% C; ECO 3 0 cells added or moved
+   * - 019
+     - release 1.3, ``make release`` from a clean checkout, full sign-off of the three revisions
+     - GDS, release and full sign-off (862 DRC rules) of each revision
+     - +0.229 in each revision
+     - 0
+     - +0.111
+     - 0
+     - 0
+     - 47.96, 48.00, 48.00 mW of cells; idle 13.9% in each
 
 The full sign-off of run M3 (commit f5bfc67, 47 minutes) passed 28 checks and failed ``crossings`` (no crossing was listed) and ``record`` (no ``runs/signoff.csv`` yet). Its figures: power 115 mW in the workload (49.5 mW of it in the macros), static IR drop 0.96 mV fed at every TopMetal1 pin, coverage 99.2% of lines and 97.8% of branches, mutants 27 of 30 and 17 of 20, DRC and LVS clean.
 

@@ -41,3 +41,22 @@ match_finder_eco2,synth_cells,50962
 match_finder_eco2,timed_endpoints,40570
 match_finder_eco2,unforced_stalls,0
 match_finder_eco2,wire_length_um,5.7451e+06
+match_finder_eco3,bench_bytes_per_cycle,7.9805
+match_finder_eco3,bench_cycles,20530
+match_finder_eco3,bench_forced_slots,50
+match_finder_eco3,bench_idle_end_ns,54420
+match_finder_eco3,bench_idle_start_ns,6420
+match_finder_eco3,bench_stall_cycles,50
+match_finder_eco3,cell_area_um2,1.00976e+06
+match_finder_eco3,core_area_um2,5.25574e+06
+match_finder_eco3,die_area_um2,5.36281e+06
+match_finder_eco3,excepted_endpoints,8025
+match_finder_eco3,exceptions,15
+match_finder_eco3,hold_slack_ns,0.11118
+match_finder_eco3,max_delays_ns,8
+match_finder_eco3,period_ns,8
+match_finder_eco3,power_mw,97.3355
+match_finder_eco3,setup_slack_ns,0.229442
+match_finder_eco3,synth_cells,50722
+match_finder_eco3,timed_endpoints,40597
+match_finder_eco3,wire_length_um,5.75789e+06

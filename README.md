@@ -6,7 +6,7 @@ The match finder is the history memory and match finder of one channel of the No
 
 ## Release 1.3
 
-Release 1.3 is commit **RELEASE**. The base carries 773 spare cells in 34 islands, its 50 spare flip-flops placed by the clock and gate of each site, and ECO 3 is wired on nine of them and 57 spare gates, with every base cell in its place. RELEASE_RUN Run records 018 and 019 give the commands, figures and attempts.
+Release 1.3 is being built from this branch; its release run has not been made yet. The base carries 773 spare cells in 34 islands, its 50 spare flip-flops placed by the clock and gate of each site, and ECO 3 is wired on nine of them and 57 spare gates, with every base cell in its place. The base and the revision with ECO 1 and ECO 2 have given **SIGNOFF PASS** in full sign-offs (862 DRC rules) on the build of 782f750. Run records 018 and 019 give the commands, figures and attempts.
 
 | target | required | 1.2 base / both ECOs | 1.3 base | 1.3 ECO 1, 2 | 1.3 ECO 1, 2, 3 |
 |---|---|---|---|---|---|
@@ -14,10 +14,10 @@ Release 1.3 is commit **RELEASE**. The base carries 773 spare cells in 34 island
 | setup slack, func, slow / typ / fast | >= 0 at 8 ns | +0.209 / +1.911 / +2.501 ns, ECOs +0.111 | +0.229 / +2.076 / +2.633 ns | +0.229 / +2.075 / +2.633 ns | +0.229 / +2.075 / +2.632 ns |
 | hold slack, func and shift, slow / typ / fast | >= 0 | +0.231 / +0.131 / +0.072 ns | +0.323 / +0.193 / +0.111 ns | the same | +0.322 / +0.193 / +0.111 ns |
 | setup slack, shift (40 ns), slow | >= 0 | +6.844 ns | +6.869 ns | +6.869 ns | +6.869 ns |
-| port skew (clocks check) | <= 0.5 ns | 0.178 / 0.181 ns | 0.200 ns | 0.200 ns | ECO3_PORT |
+| port skew (clocks check) | <= 0.5 ns | 0.178 / 0.181 ns | 0.200 ns | 0.200 ns | pending |
 | clk insertion, skew, slow (own) | <= 2.5, 0.35 ns | 1.965, 0.316 ns | 1.924, 0.337 ns | 1.925, 0.338 ns | 1.925, 0.338 ns |
 | idle over workload cell power (own) | <= 14.0% in 1.3 (15% limit) | 14.9% | 13.9% | 13.9% | 13.9% |
-| static IR drop | <= 2% | 0.077% | 0.066% | 0.065% | ECO3_IR |
+| static IR drop | <= 2% | 0.077% | 0.066% | 0.065% | pending |
 | DRC (862 rules in a full run), LVS, antennas | clean | clean | clean | clean | clean |
 | outline, 414 pins of release 1.0 | kept | kept | kept | kept (frozen) | kept (frozen) |
 | scan shift, 16 chains; reset X check | pass | 7,462 flip-flops | 7,480 flip-flops, 50 spares | the same | the same, 9 spares used |
@@ -25,7 +25,7 @@ Release 1.3 is commit **RELEASE**. The base carries 773 spare cells in 34 island
 | equivalence with the RTL | proved | proved | proved | proved | proved |
 | cells added, moved against the base | 0, 0 | 0, 0 | | 0, 0 | 0, 0 |
 | cells placed, of them spares | | 65,565, 672 | 65,222, 773 | the same | the same |
-| coverage; mutants | 90%; 26/30, 14/20 | 99.5%; 28, 18 | 99.5%; 28, 18 | 99.5%; 28, 18 | ECO3_MUT |
+| coverage; mutants | 90%; 26/30, 14/20 | 99.5%; 28, 18 | 99.5%; 28, 18 | 99.5%; 28, 18 | pending |
 
 Slow is 1.08 V and 125 C, typical 1.20 V and 25 C, fast 1.32 V and -40 C. The 1.3 figures come from the full sign-offs and own checks of run record 019, those of 1.2 from its release run of f5bc1b1.
 
@@ -47,7 +47,7 @@ The project needs the `signoff` command (the project's sign-off; only `SIGNOFF P
 
 | release | commit | what it is | record |
 |---|---|---|---|
-| 1.3 | RELEASE | spare flip-flops by clock and gate; ECO 3 on spare flip-flops | 018, 019 |
+| 1.3 | not yet made | spare flip-flops by clock and gate; ECO 3 on spare flip-flops | 018, 019 |
 | 1.2 | f5bc1b1 | spare cells in the base; ECO 1 and ECO 2 in metal and via layers alone | 016, 017 |
 | 1.1 | e29210a | power recovery: 53 more clock gates, a leaner clock tree, 47.6 mW | 013, 014 |
 | 1.0 | 994bd3b | first release, 61.1 mW of standard-cell power | 012 |

@@ -107,7 +107,7 @@
     * - ``reset_sweep``
       - from a random start (``+verilator+seed+9``), ``rst_n`` at each of 16 ``clk`` cycles of a ``CTRL`` write, ``preset_n`` at each of 8 ``pclk`` cycles, both during a counter read
       - the access completes, register values, tokens, scrubbing state
-@@ -151,6 +151,41 @@
+@@ -151,6 +151,79 @@
  
  The scrubber's read address moves on to bucket 2 after its step on window bank 1. At an interval of 1 the write-backs of banks 5 to 7 leave after that step, so a write-back that goes to the read address in place of its own misses bucket 1, which keeps its error, and the lookup counts it a second time. ``tests/faults/scrub_write_back_lost.patch`` does this for bank 7 (``scrub_write_here[7]`` stuck at 0 at the select of the address and codeword), and ``HASH_CORRECTED`` then reads 9. No other phase of the bench sees that fault.
  
@@ -133,21 +133,68 @@
 +     - Every slot that finds the bit clear sets it at the same ``pclk`` edge after it (edge 3 in this revision), and within 8 ``pclk`` cycles. Each trial must agree with that edge: a clear that completes before it is followed by the bit again at that edge, the clear at that edge leaves the bit set, a clear after it leaves the bit clear, and the bit never falls without a clear. At least one clear must meet the edge and one come after it. ``FORCED_SLOTS`` counts the slots seen at ``s_tready``.
 +   * - ``irq_resets_in_crossing``
 +     - ``resets``
-+     - The edge of a slot's event with no reset, then a reset asserted after the first ``pclk`` edge of a slot (half way to that edge): ``rst_n`` alone for 10 ``clk`` cycles with the bit set and again with it clear, ``preset_n`` alone for 4 ``pclk`` cycles in two slots in a row (the first with the bit set), then ``preset_n`` alone with the bit set and enabled and no slot. Each reset rises at a ``pclk`` edge, and ``IRQ_STATUS`` or ``IRQ_ENABLE`` is read in the first ``pclk`` cycle after it.
-+     - Through ``rst_n``, ``irq`` keeps the bit as it was for 24 ``pclk`` cycles, set or clear, so the bit stays and the cut slot's event is dropped; both registers keep their values, the first read included. After ``preset_n`` the first read returns 0, and ``IRQ_STATUS`` still reads 0 16 ``pclk`` cycles later, before the next slot, so the cut event is dropped too, whichever way the crossing's toggle went. After each reset in a crossing the next slot sets the bit at the same edge.
++     - The edge of a slot's event with no reset, then a reset asserted after the first ``pclk`` edge of a slot (half way to that edge): ``rst_n`` alone for 10 ``clk`` cycles with the bit set, then in two slots in a row with it clear, and ``preset_n`` alone for 4 ``pclk`` cycles in two slots in a row (the first with the bit set). Then ``preset_n`` alone twice with the bit set and enabled and no slot crossing, with one slot between. Each reset rises at a ``pclk`` edge, and ``IRQ_STATUS`` or ``IRQ_ENABLE`` is read in the first ``pclk`` cycle after it.
++     - ``rst_n`` keeps a set bit: ``irq`` stays high for 24 ``pclk`` cycles and the first read returns it. A slot cut by ``rst_n`` with the bit clear either leaves it clear or sets it within 8 ``pclk`` cycles of the slot and keeps it set, and ``IRQ_ENABLE`` keeps its value. After ``preset_n`` the first read returns 0, and 16 ``pclk`` cycles later ``IRQ_STATUS`` reads 0 or 0x100. After each cut the bench clears the bit, which must then stay clear for 24 ``pclk`` cycles, and the next slot must set it at the usual edge, so a slot sets the bit once at most. ``FORCED_SLOTS`` counts the slots cut by ``preset_n``. After ``preset_n`` with no slot crossing, ``IRQ_STATUS`` still reads 0 16 ``pclk`` cycles later. Each reset on two slots in a row makes the crossing's toggle go each way, and the bench prints whether each cut slot was dropped.
 +
 +The sweep with seed 1 completes its clears at edge 2 twice (the bit set again at edge 3), at edge 3 three times (the bit kept) and at edge 4 twice (the bit cleared). The bench starts a clear only once it has seen the slot, so a clear completes at edge 2 only when the slot ends in the first half of a ``pclk`` period, and the three trials at 0 cycles depend on the phases of their slots for it. The sweep does not require a clear before the event's edge, only one at it and one after it.
 +
-+``tb_gate_checks.sv`` also binds ``tb_irq_checks`` into ``mf_regs``: a write of 1 to bit 8 in the cycle in which the bit's event arrives must leave the bit set, and the run prints how many writes met the event. ``make check-gates`` runs it with the clock gate checks. In a Verilator build of the sign-off bench with the file added, by hand, ``forced`` printed 3, the three clears at edge 3, and ``registers`` and ``resets`` passed with no assertion failing.
++``tb_gate_checks.sv`` also binds ``tb_irq_checks`` into ``mf_regs``: a write of 1 to bit 8 in the cycle in which the bit's event arrives must leave the bit set, and the run prints how many writes met the event. ``make check-gates`` runs it with the clock gate checks. In a Verilator build of the sign-off bench with the file added, by hand, every entry passed with no assertion failing, and ``forced`` printed 3, the three clears at edge 3.
 +
 +``registers`` reads ``IRQ_ENABLE`` as 0x1FF after a write of all ones, and ``IRQ_STATUS`` as 0 after a write of all ones with no bit set, and its keep error phase writes 0x1BF, 1 to every bit but 6. ``hash_errors`` clears ``IRQ_STATUS`` with 0x1FF. ``resets`` reads ``IRQ_STATUS`` in the first ``pclk`` cycle after both resets at their minimum length. The other tests leave bit 8 masked. Neither the model nor the checker models the interrupt bits.
 +
-+Slots closer together than the crossing's round trip cannot be made at the ports. The scrubber clears both of its refusal counts at each forced slot, so slots are at least 257 ``clk`` cycles apart, against a round trip of about 4 ``clk`` and 3 ``pclk`` cycles, and the merging of events in the crossing is never exercised for bit 8. The bench shows what the ports allow: each slot sets the bit once. A slot that finds the bit set leaves it set until the clear (the trials cleared after the event), every slot that finds the bit clear sets it, no bit comes back within 24 ``pclk`` cycles of a clear or before the next slot, and ``FORCED_SLOTS`` equals the slots seen.
++Slots closer together than the crossing's round trip cannot be made at the ports. The specification puts slots at least 256 ``clk`` cycles apart (the scrubber clears both of its refusal counts at each one), against a round trip of about 4 ``clk`` and 3 ``pclk`` cycles, and the merging of events in the crossing is never exercised for bit 8. The bench shows what the ports allow: each slot sets the bit once. A slot that finds the bit set leaves it set until the clear (the trials cleared after the event), every slot that finds the bit clear sets it, no bit comes back within 24 ``pclk`` cycles of a clear or before the next slot, and ``FORCED_SLOTS`` equals the slots seen.
 +
-+Each reset is asserted at one place in the crossing, after the first ``pclk`` edge of the slot, where the toggle is between the synchronizer's stages in this revision. The bench does not sweep the reset over the crossing's cycles, and with the bit set the ports cannot show whether ``rst_n`` dropped the slot's event, only that the bit stayed. ``preset_n`` clears ``IRQ_ENABLE``, so the dropped event under ``preset_n`` is seen in ``IRQ_STATUS`` reads, not in ``irq`` at each edge.
++The specification lets a reset of either domain, or its release, drop a slot that is crossing, and this revision drops every cut slot in the runs. The bench takes either outcome, so it cannot tell a design that drops the slot from one that lets it through on time: a crossing whose ``pclk`` half ignores ``rst_n`` passes it, the slot setting the bit at edge 3 through the reset. It still fails a bit that comes back after the bench has cleared it with no new slot, a bit set later than 8 ``pclk`` cycles after its slot through ``rst_n``, and a bit set after ``preset_n`` with no slot crossing. A bit set after ``preset_n`` by the cut slot itself is taken whenever it comes, because the first reads after the reset come before ``IRQ_ENABLE`` can be written again, and the ports do not show when within those cycles the bit was set. Each reset is asserted at one place in the crossing, after the first ``pclk`` edge of the slot, where the toggle is between the synchronizer's stages in this revision, and not swept over the crossing's cycles. ``irq`` is taken to follow the bit with no delay in ``resets``, as ``forced`` measures.
++
++Each check was seen to fail on a break of a copy of this revision's RTL (``mf_regs.sv``), run by hand with the sign-off bench check on a copy of ``design.json``. The table gives the first failure of each run that failed.
++
++.. list-table::
++   :header-rows: 1
++
++   * - break
++     - fails in
++   * - bit 8 of the event crossing tied to 0
++     - ``forced`` (``IRQ_STATUS`` after the masked slot), ``resets`` (no bit within 24 ``pclk`` cycles)
++   * - a clear that removes the event of its own cycle, ``(status | events) & ~pwdata``
++     - ``forced`` (``irq_clear_sweep``: the clear at edge 3 left the bit clear); with ``tb_gate_checks.sv`` added, ``tb_irq_checks`` fails first
++   * - ``irq`` from bits 7:0 alone
++     - ``forced`` (``irq`` did not follow the enable), ``resets`` (``irq`` low with the bit set)
++   * - bit 8 raises ``irq`` whatever its enable
++     - ``forced`` (``irq`` rose with bit 8 masked)
++   * - any write of a 1 to ``IRQ_STATUS`` clears bit 8
++     - ``forced`` (writing 0 to bit 8 cleared it)
++   * - writing 1 to bit 8 does not clear it
++     - ``forced`` and ``resets`` (bit 8 still set after the clear that starts each phase)
++   * - bit 8 held clear while the crossings' ``pclk`` reset is low, so ``rst_n`` clears it
++     - ``resets`` (first read after ``rst_n`` with the bit set)
++   * - ``IRQ_STATUS`` and ``IRQ_ENABLE`` read 0 while the crossings' ``pclk`` reset is low
++     - ``resets`` (first read after ``rst_n``)
++   * - bit 8's event 6 ``pclk`` cycles later (9 after the slot)
++     - ``forced`` and ``resets`` (more than 8 ``pclk`` cycles)
++   * - bit 8 toggled by its event
++     - ``forced`` (the bit fell before the clear)
++   * - each event of bit 8 given again 10 ``pclk`` cycles later
++     - ``forced`` (the bit came back after a clear at edge 4)
++   * - bit 8 crossing alone, its ``clk`` half reset by ``preset_n`` alone
++     - ``resets`` (the second slot cut by ``rst_n`` set the bit 11 ``pclk`` cycles after it; the first was dropped)
++   * - bit 8 crossing alone, its ``clk`` half reset by ``rst_n`` alone
++     - ``resets`` (the second ``preset_n`` with no slot crossing set the bit; the second cut slot set it after the reset, which the bench takes), ``reset_sweep``
++   * - the whole crossing's ``clk`` half reset by ``rst_n`` alone
++     - ``resets`` (bit 6 after the older ``preset_n`` in traffic, before any new phase), ``reset_sweep``
++   * - the crossing's ``pclk`` half reset by ``preset_n`` alone
++     - passes: each slot cut by ``rst_n`` sets the bit at edge 3, which the specification allows
 +
  Clock gate checks
  -----------------
+ 
+@@ -208,8 +281,6 @@
+      - the rebuild park's gate never opens (``rebuild_fresh`` stuck at 0 in its enable)
+      - ``collision``, ``hash_errors``
+ 
+-``tests/faults/stream_in_fill_reset.patch`` takes the reset off the input buffer's fill count. Its ``[[fault]]`` entry expects the bench to fail, and in the full sign-off of release 1.3 the ``resets`` run (``+seed=8``, started from random values) failed on it, with a literal token that the model did not expect after reset (run record 018).
+-
+ Limits of the bench
+ -------------------
  
 --- a/tb/tb_gate_checks.sv
 +++ b/tb/tb_gate_checks.sv
@@ -282,7 +329,7 @@
      report_progress("hash single error by lookup");
 --- a/tb/tb_tests_interrupt.svh
 +++ b/tb/tb_tests_interrupt.svh
-@@ -0,0 +1,399 @@
+@@ -0,0 +1,460 @@
 +// Forced scrub slot interrupt: IRQ_STATUS and IRQ_ENABLE bit 8 (ECO 3)
 +//
 +// A forced slot shows at the ports as s_tready low for one cycle while a word waits and the output is
@@ -549,11 +596,25 @@
 +
 +  // ---------------------------------------------------------------- resets: each alone in a crossing
 +
-+  // rst_n alone, asserted between a slot and its bit's edge. The bit must keep its value through the reset
-+  // and the slot's event is dropped. `first` is read in the first pclk cycle after rst_n rises.
++  // A reset of either domain may drop a slot whose event is crossing (interface, ECO 3), so the bench takes
++  // either outcome. A slot sets the bit at most once, though: once the bench has cleared what it found, the
++  // bit stays clear for TRACE_EDGES pclk cycles with no slot, and the next slot sets it as usual.
++  task automatic expect_no_second_event(string what);
++    longint stalls = stall_cycles;
++    reg_write(IRQ_STATUS, IRQ_SLOT);
++    trace_irq();
++    if (stall_cycles != stalls) fail($sformatf("planning: %s: a forced slot came during the check for a second event", what));
++    foreach (irq_trace[i])
++      if (irq_trace[i]) fail($sformatf("%s: IRQ_STATUS bit 8 set again after its clear, with no forced slot (irq %s)", what, trace_text()));
++  endtask
++
++  // rst_n alone, asserted between a slot and its bit's edge. A set bit must stay set through the reset. A
++  // clear bit may stay clear (the slot dropped) or be set within SLOT_EVENT_LIMIT pclk cycles of the slot,
++  // once. `first` is read in the first pclk cycle after rst_n rises.
 +  task automatic clk_reset_in_crossing(int arrival, bit bit_set, bit [11:0] first, bit [31:0] first_value, string first_name);
 +    bit [31:0] value;
 +    int cut = arrival / 2 > 0 ? arrival / 2 : 1;
++    int set_at = 0;
 +    // the branches of a join_any use module variables alone, which keeps the bench's processes static
 +    cut_edge = cut;
 +    zero_stop = 0;
@@ -585,12 +646,24 @@
 +          fail($sformatf("%s reads %08h in the first pclk cycle after rst_n, expected %08h", first_name, value, first_value));
 +      end
 +    join
-+    foreach (irq_trace[i])
-+      if (irq_trace[i] != bit_set)
-+        fail($sformatf("rst_n asserted %0d pclk edges after a forced slot %s (irq %s from edge %0d)", cut,
-+                       bit_set ? "cleared IRQ_STATUS bit 8" : "did not drop the slot's event", trace_text(), cut));
-+    reg_expect(IRQ_STATUS, bit_set ? IRQ_SLOT : 0, " (IRQ_STATUS after rst_n in a crossing)");
++    // irq_trace[i] is the bit after pclk edge cut + i from the slot
++    if (bit_set) begin
++      foreach (irq_trace[i])
++        if (!irq_trace[i]) fail($sformatf("rst_n asserted %0d pclk edges after a forced slot cleared IRQ_STATUS bit 8 (irq %s from edge %0d)",
++                                          cut, trace_text(), cut));
++    end else begin
++      for (int i = 0; i < irq_trace.size() && set_at == 0; i++) if (irq_trace[i]) set_at = cut + i;
++      if (set_at > SLOT_EVENT_LIMIT)
++        fail($sformatf("rst_n asserted %0d pclk edges after a forced slot: bit 8 set %0d pclk cycles after the slot, more than %0d (irq %s from edge %0d)",
++                       cut, set_at, SLOT_EVENT_LIMIT, trace_text(), cut));
++      for (int i = set_at > 0 ? set_at - cut : irq_trace.size(); i < irq_trace.size(); i++)
++        if (!irq_trace[i]) fail($sformatf("IRQ_STATUS bit 8 fell with no clear written (irq %s from edge %0d)", trace_text(), cut));
++      note($sformatf("irq_resets_in_crossing: rst_n asserted %0d pclk edges after a slot %s", cut,
++                     set_at > 0 ? $sformatf("let its event set bit 8 at edge %0d", set_at) : "dropped its event"));
++    end
++    reg_expect(IRQ_STATUS, bit_set || set_at > 0 ? IRQ_SLOT : 0, " (IRQ_STATUS after rst_n in a crossing)");
 +    reg_expect(IRQ_ENABLE, IRQ_SLOT, " (IRQ_ENABLE after rst_n in a crossing)");
++    if (!bit_set) expect_no_second_event("rst_n in a crossing");
 +    wait_init();
 +  endtask
 +
@@ -601,7 +674,9 @@
 +    int again;
 +    int cut;
 +    bit [31:0] value;
++    bit [31:0] forced_before;
 +    longint stalls;
++    longint stalls_before;
 +
 +    note("irq_resets_in_crossing: the edge of a slot's event with no reset");
 +    reg_write(CTRL, 1);
@@ -626,20 +701,24 @@
 +    clk_reset_in_crossing(arrival, 1, IRQ_STATUS, IRQ_SLOT, "IRQ_STATUS");
 +    report_progress("rst_n in a crossing with bit 8 set");
 +
-+    // rst_n alone with the bit clear: the event is dropped, IRQ_ENABLE read in the first cycle
++    // rst_n alone with the bit clear, in two slots in a row, so that the crossing's toggle goes each way;
++    // IRQ_ENABLE read in the first cycle
 +    reg_write(IRQ_STATUS, IRQ_SLOT);
 +    reg_expect(IRQ_STATUS, 0, " (IRQ_STATUS cleared)");
-+    clk_reset_in_crossing(arrival, 0, IRQ_ENABLE, IRQ_SLOT, "IRQ_ENABLE");
++    for (int k = 0; k < 2; k++) clk_reset_in_crossing(arrival, 0, IRQ_ENABLE, IRQ_SLOT, "IRQ_ENABLE");
 +    report_progress("rst_n in a crossing with bit 8 clear");
 +
-+    // preset_n alone in the crossings of two slots in a row, the first with the bit set: both registers
-+    // return to 0 and each slot's event is dropped. The crossing's toggle goes one way for each slot.
++    // preset_n alone in the crossings of two slots in a row, the first with the bit set, so that the crossing's
++    // toggle goes each way: both registers return to 0, the slot may set the bit once, and FORCED_SLOTS
++    // counts it
 +    zero_stop = 0;
 +    fork
 +      zero_stream();
 +      begin
 +        slot_arrival("irq_resets_in_crossing", again);
 +        if (again != arrival) fail($sformatf("after rst_n, bit 8 set %0d pclk edges after a slot, %0d before", again, arrival));
++        stalls_before = stall_cycles;
++        reg_read(FORCED_SLOTS, forced_before);
 +        for (int k = 0; k < 2; k++) begin
 +          wait_slot("irq_resets_in_crossing");
 +          stalls = stall_cycles;
@@ -654,31 +733,60 @@
 +          if (value !== 0) fail($sformatf("IRQ_STATUS reads %08h in the first pclk cycle after preset_n, expected 0", value));
 +          reg_expect(IRQ_ENABLE, 0, " (IRQ_ENABLE after preset_n in a crossing)");
 +          repeat (16) @(posedge pclk);
-+          reg_expect(IRQ_STATUS, 0, $sformatf(" (IRQ_STATUS after preset_n in the crossing of slot %0d of 2: the slot's event must be dropped)", k + 1));
-+          if (stall_cycles != stalls) fail("planning: another forced slot came before the check of the dropped event");
++          reg_read(IRQ_STATUS, value);
++          if (value !== 0 && value !== IRQ_SLOT)
++            fail($sformatf("IRQ_STATUS reads %08h after preset_n in the crossing of a slot, expected 0 or %08h", value, IRQ_SLOT));
++          note($sformatf("irq_resets_in_crossing: preset_n asserted %0d pclk edges after slot %0d of 2 %s", cut, k + 1,
++                         value == 0 ? string'("dropped its event") : string'("let its event set bit 8 after the reset")));
++          if (stall_cycles != stalls) fail("planning: another forced slot came before the check of the cut slot");
++          reg_write(IRQ_ENABLE, IRQ_SLOT);
++          expect_no_second_event("preset_n in a crossing");
 +        end
 +
-+        // the crossing works after preset_n, then preset_n alone with the bit set and enabled
-+        reg_write(IRQ_ENABLE, IRQ_SLOT);
++        // the crossing works after preset_n, and FORCED_SLOTS counted the cut slots
 +        slot_arrival("irq_resets_in_crossing", again);
 +        if (again != arrival) fail($sformatf("after preset_n, bit 8 set %0d pclk edges after a slot, %0d before", again, arrival));
++        reg_read(FORCED_SLOTS, value);
++        if (value - forced_before != stall_cycles - stalls_before)
++          fail($sformatf("FORCED_SLOTS rose by %0d over %0d forced slots, two of them cut by preset_n",
++                         value - forced_before, stall_cycles - stalls_before));
 +        zero_stop = 1;
 +      end
 +    join
 +    drain();
 +    report_progress("preset_n in a crossing");
 +
-+    if (irq !== 1'b1) fail("irq is low with bit 8 set and enabled");
-+    @(negedge pclk);
-+    preset_n = 0;
-+    psel = 0;
-+    penable = 0;
-+    repeat (4) @(posedge pclk);
-+    preset_n = 1;
-+    reg_read(IRQ_ENABLE, value);
-+    if (value !== 0) fail($sformatf("IRQ_ENABLE reads %08h in the first pclk cycle after preset_n, expected 0", value));
-+    reg_expect(IRQ_STATUS, 0, " (IRQ_STATUS after preset_n with bit 8 set)");
-+    if (irq !== 1'b0) fail("irq is high after preset_n");
++    // preset_n alone with the bit set and enabled and no slot crossing: nothing may set the bit after it.
++    // Twice, with one slot between, so that the crossing's toggle has gone each way.
++    for (int k = 0; k < 2; k++) begin
++      if (k == 1) begin
++        reg_write(IRQ_ENABLE, IRQ_SLOT);
++        zero_stop = 0;
++        fork
++          zero_stream();
++          begin
++            slot_arrival("irq_resets_in_crossing", again);
++            zero_stop = 1;
++          end
++        join
++        drain();
++      end
++      if (irq !== 1'b1) fail("irq is low with bit 8 set and enabled");
++      @(negedge pclk);
++      preset_n = 0;
++      psel = 0;
++      penable = 0;
++      repeat (4) @(posedge pclk);
++      preset_n = 1;
++      reg_read(k == 0 ? IRQ_ENABLE : IRQ_STATUS, value);
++      if (value !== 0)
++        fail($sformatf("%s reads %08h in the first pclk cycle after preset_n, expected 0", k == 0 ? "IRQ_ENABLE" : "IRQ_STATUS", value));
++      reg_expect(IRQ_STATUS, 0, " (IRQ_STATUS after preset_n with bit 8 set)");
++      reg_expect(IRQ_ENABLE, 0, " (IRQ_ENABLE after preset_n)");
++      if (irq !== 1'b0) fail("irq is high after preset_n");
++      repeat (16) @(posedge pclk);
++      reg_expect(IRQ_STATUS, 0, " (IRQ_STATUS 16 pclk cycles after preset_n, with no forced slot)");
++    end
 +    expect_reset_values();
 +    report_progress("irq_resets_in_crossing");
 +  endtask

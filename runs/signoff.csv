@@ -48,6 +48,7 @@ match_finder_eco3,bench_idle_end_ns,54420
 match_finder_eco3,bench_idle_start_ns,6420
 match_finder_eco3,bench_stall_cycles,50
 match_finder_eco3,cell_area_um2,1.00976e+06
+match_finder_eco3,cell_power_mw,47.9988
 match_finder_eco3,core_area_um2,5.25574e+06
 match_finder_eco3,die_area_um2,5.36281e+06
 match_finder_eco3,excepted_endpoints,8025
@@ -59,4 +60,5 @@ match_finder_eco3,power_mw,97.3355
 match_finder_eco3,setup_slack_ns,0.229442
 match_finder_eco3,synth_cells,50722
 match_finder_eco3,timed_endpoints,40597
+match_finder_eco3,unforced_stalls,0
 match_finder_eco3,wire_length_um,5.75789e+06

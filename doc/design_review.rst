@@ -230,7 +230,7 @@ The plan of release 1.3 places each spare flip-flop by the clock and gate of its
      - The text left open which reset the crossing's registers take. Wired to the ``clk`` domain's own reset, a ``preset_n`` pulse after an odd number of slots sets bit 8 with no slot.
      - minor
      - The specification names the crossing's own resets, released in each domain from both resets together, and ECO 3 takes each register's reset net from its bit-0 twin.
-     - ``make equivalence-eco3`` (every register's reset compared with the RTL); the bench's reset phases of ECO 3.
+     - ``make equivalence-eco3`` (every register's reset compared with the RTL); ECO 3's ``irq_resets_in_crossing`` phase in ``resets``, which fails a break that lets the crossing's ``clk`` half ignore ``preset_n`` (a bit set with no slot).
    * - S6
      - A slot in the release window of a reset is lost while ``FORCED_SLOTS`` counts it, against "never lost while both domains are out of reset".
      - minor
@@ -245,7 +245,7 @@ The plan of release 1.3 places each spare flip-flop by the clock and gate of its
      - The interface said that every APB access waits after a ``clk`` reset; the interrupt registers answer at once.
      - minor
      - The interface says so for every revision.
-     - The bench's ECO 3 read in the first cycle after each reset.
+     - ECO 3's ``resets`` run reads ``IRQ_STATUS`` or ``IRQ_ENABLE`` in the first ``pclk`` cycle after each reset. A read during ``rst_n`` itself is not tested.
    * - S9
      - A ``clk`` reset that meets the event's ``pclk`` edge can leave ``irq`` high for one cycle with no bit set, as for bits 0 to 7.
      - minor

@@ -104,9 +104,28 @@ the nine used spares in them, the reset X check, the clock tree (insertion 1.925
 corner) and the idle ratio, 13.9% (5.537 of 39.704 mW). ``make mask-layers`` found Metal1 to Metal5 and Via1 to
 Via4 changed and no front-end layer.
 
+ECO 3's bench
+-------------
+
+ECO 3's patch carries its tests (testbench description of the revision, Forced slot interrupt): the phases
+``irq_slot_mask_and_clear`` and ``irq_clear_sweep`` in ``forced``, ``irq_resets_in_crossing`` and first-cycle
+reads after each reset in ``resets``, the 0x1FF values in ``registers`` and ``hash_errors``, and a bound
+assertion that a clear in the cycle of bit 8's event leaves the bit set. No run entry was added. The sweep
+completed its clears at ``pclk`` edge 2 twice, at edge 3, the event's own edge, three times (the bit kept, and
+the assertion counted three meetings) and at edge 4 twice. The simulated time of ``forced`` went from 104 to
+134 us and that of ``resets`` from 85 to 123 us, and the sign-off bench check from 99 to 112 s. Fifteen
+breaks of a copy of the revision's ``mf_regs.sv`` were run against the bench; fourteen failed it. The one that
+passed lets the crossing's ``pclk`` half ignore ``rst_n``, so a slot cut by ``rst_n`` still sets the bit on
+time, which the specification allows, since a reset may or may not drop a crossing slot. The bench cannot
+reach two slots closer than the crossing's round trip, because forced slots are at least 256 cycles apart, and
+asserts each reset at one point of the crossing only.
+
+The first full sign-off of the ECO 3 revision ran on an earlier state of these tests, and its function checks
+were run again on the final patch (see run record 019).
+
 Left open
 ---------
 
-The 0.75 ns of setup uncertainty at the change sites holds only for the repairs of this flow: a later repair
+The bench's weaknesses above stand. The 0.75 ns of setup uncertainty at the change sites holds only for the repairs of this flow: a later repair
 outside it would not keep the margin. The clock-tree skew of the ECO 3 revision, 0.338 ns, keeps 12 ps to
 the 0.35 ns target. The idle ratio keeps 0.1 point to the 14.0% of this release.

@@ -1,0 +1,115 @@
+Release 1.3
+===========
+
+Release 1.3 plans the spare flip-flops by the clock and gate of each site and adds ECO 3, the forced-slot
+interrupt, as a third revision on spare flip-flops (run record 018). Every figure below comes from one build of
+the release commit or of a commit whose layouts are byte for byte the same, with ``THREADS=8``.
+
+Release run
+-----------
+
+RELEASE_RUN_TEXT
+
+Full sign-offs
+--------------
+
+The three revisions were signed off without ``--release``, so that every one of the 862 DRC rules ran, on the
+build of 782f750 (base and the revision with ECO 1 and ECO 2) and of FULL_ECO3_COMMIT (the revision with all
+three, whose bench came with ECO 3's patch), each with ``--record``::
+
+    SIGNOFF PASS match_finder: 30 passed; not applicable: frozen, rebuilt, levels, record
+    SIGNOFF PASS match_finder_eco2: 30 passed; not applicable: rebuilt, levels, faults, record
+    FULL_ECO3_LINE
+
+The base's faults check caught all eight listed faults, ``stream_in_fill_reset`` by the ``resets`` run with
+``+seed=8``. ``runs/reports/signoff_full_782f750.txt`` holds the summary lines.
+
+Before and after
+----------------
+
+.. list-table:: Release 1.2 against release 1.3 (sign-off WNS; hold at each corner)
+   :header-rows: 1
+
+   * - figure
+     - 1.2 base
+     - 1.2 both ECOs
+     - 1.3 base
+     - 1.3 ECO 1 and ECO 2
+     - 1.3 all three ECOs
+   * - func setup, slow / typical / fast
+     - +0.209 / +1.911 / +2.501 ns
+     - +0.111 / +1.909 / +2.499 ns
+     - +0.229 / +2.076 / +2.633 ns
+     - +0.229 / +2.075 / +2.633 ns
+     - +0.229 / +2.075 / +2.632 ns
+   * - func and shift hold, slow / typical / fast
+     - +0.231 / +0.131 / +0.072 ns
+     - the same
+     - +0.323 / +0.193 / +0.111 ns
+     - the same
+     - +0.322 / +0.193 / +0.111 ns
+   * - shift setup, slow / typical / fast
+     - +6.844 / +7.297 / +7.558 ns
+     - the same
+     - +6.869 / +7.312 / +7.566 ns
+     - the same
+     - the same
+   * - cell power in the workload
+     - 48.84 mW
+     - 48.88 mW
+     - 47.96 mW
+     - 48.00 mW
+     - 48.00 mW
+   * - by group: flip-flops, clock tree, gates, other buffers, other logic
+     - 26.31, 11.08, 0.25, 6.83, 4.36 mW
+     - 
+     - 26.36, 10.31, 0.25, 6.68, 4.36 mW
+     - 26.38, 10.33, 0.25, 6.70, 4.35 mW
+     - 26.37, 10.33, 0.25, 6.70, 4.35 mW
+   * - idle ratio (own check)
+     - 14.9% (6.04 of 40.54 mW)
+     - 14.9%
+     - 13.9% (5.53 of 39.65 mW)
+     - 13.9% (5.53 of 39.70 mW)
+     - 13.9% (5.54 of 39.70 mW)
+   * - clk insertion, skew, slow (own check)
+     - 1.965, 0.316 ns
+     - 1.968, 0.319 ns
+     - 1.924, 0.337 ns
+     - 1.925, 0.338 ns
+     - 1.925, 0.338 ns
+   * - port skew, static IR drop
+     - 0.178 ns, 0.077%
+     - 0.181 ns, 0.077%
+     - 0.200 ns, 0.066%
+     - 0.200 ns, 0.065%
+     - ECO3_PORT_IR
+   * - spare flip-flops: gated, free ``clk``, ``pclk`` (used)
+     - 0, 31, 1
+     - 0, 31, 1 (none used)
+     - 30, 10, 10
+     - 30, 10, 10 (none used)
+     - 30, 10, 10 (4 ``clk`` and 5 ``pclk`` used)
+   * - spare gates (used), tie cells
+     - 480, 160
+     - 480 (44 used)
+     - 540, 183
+     - 540 (46 used)
+     - 540 (103 used)
+   * - cells placed, registers
+     - 65,565, 7,430 + 32 spares
+     - the same
+     - 65,222, 7,430 + 50 spares
+     - the same
+     - the same
+
+The power groups come from ``scripts/power_groups.py`` on each sign-off's power folder. The clock tree takes
+0.77 mW less than in release 1.2, because the gated spares sit in their gates' clusters and the root branch
+needs no cells to reach spares across the die.
+
+Left open
+---------
+
+Release sign-offs run 590 DRC rules, and the full sign-offs ran all 862. ECO 1 alone had no sign-off of its
+own in this release. The margins named in run record 018 (idle ratio, clock skew, the change-site setup
+margin) stand.

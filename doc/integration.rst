@@ -480,7 +480,7 @@ Take the base unless late changes have been approved for your chip, since each w
      - nets routed again
    * - ECO 1
      - 16 gates: 5 ``nor2_1``, 3 ``inv_1``, 3 ``nand2_1``, 2 ``nor4_1``, 2 ``xnor2_1``, 1 ``nand4_1``; 16 base cells left without a function (dead in the patch), with their inputs tied
-     - 7, splitting two new nets over the fanout limit
+     - 7: 6 splitting two new nets over the fanout limit, 1 in the mapped logic
      - 00, 01, 14, 17, 21 (the maintenance-arbiter and forced-slot sites and their neighbours)
      - 57
    * - ECO 2

@@ -14,10 +14,10 @@ Release 1.3 is being built from this branch; its release run has not been made y
 | setup slack, func, slow / typ / fast | >= 0 at 8 ns | +0.209 / +1.911 / +2.501 ns, ECOs +0.111 | +0.229 / +2.076 / +2.633 ns | +0.229 / +2.075 / +2.633 ns | +0.229 / +2.075 / +2.632 ns |
 | hold slack, func and shift, slow / typ / fast | >= 0 | +0.231 / +0.131 / +0.072 ns | +0.323 / +0.193 / +0.111 ns | the same | +0.322 / +0.193 / +0.111 ns |
 | setup slack, shift (40 ns), slow | >= 0 | +6.844 ns | +6.869 ns | +6.869 ns | +6.869 ns |
-| port skew (clocks check) | <= 0.5 ns | 0.178 / 0.181 ns | 0.200 ns | 0.200 ns | pending |
+| port skew (clocks check) | <= 0.5 ns | 0.178 / 0.181 ns | 0.200 ns | 0.200 ns | 0.200 ns |
 | clk insertion, skew, slow (own) | <= 2.5, 0.35 ns | 1.965, 0.316 ns | 1.924, 0.337 ns | 1.925, 0.338 ns | 1.925, 0.338 ns |
 | idle over workload cell power (own) | <= 14.0% in 1.3 (15% limit) | 14.9% | 13.9% | 13.9% | 13.9% |
-| static IR drop | <= 2% | 0.077% | 0.066% | 0.065% | pending |
+| static IR drop | <= 2% | 0.077% | 0.066% | 0.065% | 0.065% |
 | DRC (862 rules in a full run), LVS, antennas | clean | clean | clean | clean | clean |
 | outline, 414 pins of release 1.0 | kept | kept | kept | kept (frozen) | kept (frozen) |
 | scan shift, 16 chains; reset X check | pass | 7,462 flip-flops | 7,480 flip-flops, 50 spares | the same | the same, 9 spares used |

@@ -14,15 +14,17 @@ Full sign-offs
 --------------
 
 The three revisions were signed off without ``--release``, so that every one of the 862 DRC rules ran, on the
-build of 782f750 (base and the revision with ECO 1 and ECO 2) and of FULL_ECO3_COMMIT (the revision with all
-three, whose bench came with ECO 3's patch), each with ``--record``::
+build of 782f750, each with ``--record``. The revision with all three ECOs ran with an earlier state of ECO 3's
+tests, so its function checks ran again on the final patch (below)::
 
     SIGNOFF PASS match_finder: 30 passed; not applicable: frozen, rebuilt, levels, record
     SIGNOFF PASS match_finder_eco2: 30 passed; not applicable: rebuilt, levels, faults, record
-    FULL_ECO3_LINE
+    SIGNOFF PASS match_finder_eco3: 30 passed; not applicable: rebuilt, levels, faults, record
 
 The base's faults check caught all eight listed faults, ``stream_in_fill_reset`` by the ``resets`` run with
-``+seed=8``. ``runs/reports/signoff_full_782f750.txt`` holds the summary lines.
+``+seed=8``. ``runs/reports/signoff_full_782f750.txt`` and ``signoff_full_eco3_782f750.txt`` hold the summary
+lines. The frozen checks of both ECO revisions against the base passed with 0 cells added, removed, resized or
+moved, and 133 and 274 nets routed again. Each revision's mutants check caught 28 of 30 and 18 of 20.
 
 Before and after
 ----------------
@@ -83,7 +85,7 @@ Before and after
      - 0.181 ns, 0.077%
      - 0.200 ns, 0.066%
      - 0.200 ns, 0.065%
-     - ECO3_PORT_IR
+     - 0.200 ns, 0.065%
    * - spare flip-flops: gated, free ``clk``, ``pclk`` (used)
      - 0, 31, 1
      - 0, 31, 1 (none used)

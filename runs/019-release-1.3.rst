@@ -8,7 +8,15 @@ the release commit or of a commit whose layouts are byte for byte the same, with
 Release run
 -----------
 
-RELEASE_RUN_TEXT
+A first clean clone of 96473d4 with an empty build folder ran ``make release THREADS=8`` from 03:10 to 03:58
+beside other runs on the same machine: the base gave SIGNOFF PASS with 31 checks and the revision with all three
+ECOs SIGNOFF PASS with 31, but the sign-off of the revision with ECO 1 and ECO 2 was killed by the out-of-memory
+killer 22 minutes in (three release sign-offs of 7 to 10 GB each, and a bench-only sign-off of ECO 3, on 47
+GB), and the target failed. Its final DEFs of all four layouts were byte for byte those of the build of
+782f750. The release was run again alone, on a clean clone of 04ae40a, which differs from 96473d4 in documents
+and run reports only.
+
+RELEASE_B_TEXT
 
 Full sign-offs
 --------------

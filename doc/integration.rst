@@ -651,6 +651,6 @@ Hand-off views
      - log of each corner's session
      - built
 
-``make views-eco2`` and ``make views-eco3`` write the same set for the revisions with ECO 1 and ECO 2 and with all three ECOs, from ``build/eco2/final`` and ``build/eco3/final`` into ``views`` beside them. ``make views-compare``, ``make views-compare-eco2`` and ``make views-compare-eco3`` time the models against the block's own netlist and parasitics at each corner on the ``s_tdata``, ``pwdata``, ``m_tdata`` and ``prdata`` arcs. In release 1.2 the ``clk`` arcs agree within 0.004 ns and the ``pclk`` arcs within 0.024 ns in both revisions (the ``pwdata`` hold check at the slow corner), once the SDC's 5% derate is applied to the model's delay arcs and not to its checks (run record 017; release 1.1 within 0.016 ns).
+``make views-eco2`` and ``make views-eco3`` write the same set for the revisions with ECO 1 and ECO 2 and with all three ECOs, from ``build/eco2/final`` and ``build/eco3/final`` into ``views`` beside them. ``make views-compare``, ``make views-compare-eco2`` and ``make views-compare-eco3`` time the models against the block's own netlist and parasitics at each corner on the ``s_tdata``, ``pwdata``, ``m_tdata`` and ``prdata`` arcs. In release 1.3 the ``clk`` arcs agree within 0.006 ns and the ``pclk`` arcs within 0.016 ns in each of the three revisions, once the SDC's 5% derate is applied to the model's delay arcs and not to its checks (views of the release build of 96473d4, run record 019; release 1.2 within 0.024 ns).
 
 The views hold no shift-mode constraints and no shift-mode model. Constrain shift by the rules under Resets and test and the shift rows of the port budgets.

@@ -40,6 +40,14 @@ The base's faults check caught all eight listed faults, ``stream_in_fill_reset``
 lines. The frozen checks of both ECO revisions against the base passed with 0 cells added, removed, resized or
 moved, and 133 and 274 nets routed again. Each revision's mutants check caught 28 of 30 and 18 of 20.
 
+Hand-off views
+--------------
+
+``make views-compare``, ``views-compare-eco2`` and ``views-compare-eco3`` on the views of the first release
+build (96473d4, the layouts of the second) time each model against its block at the three corners: the
+``clk`` arcs agree within 0.006 ns and the ``pclk`` arcs within 0.016 ns (``prdata`` clock to output at the
+fast corner) in each revision.
+
 Before and after
 ----------------
 

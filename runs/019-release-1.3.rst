@@ -13,10 +13,12 @@ beside other runs on the same machine: the base gave SIGNOFF PASS with 31 checks
 ECOs SIGNOFF PASS with 31, but the sign-off of the revision with ECO 1 and ECO 2 was killed by the out-of-memory
 killer 22 minutes in (three release sign-offs of 7 to 10 GB each, and a bench-only sign-off of ECO 3, on 47
 GB), and the target failed. Its final DEFs of all four layouts were byte for byte those of the build of
-782f750. The release was run again alone, on a clean clone of 04ae40a, which differs from 96473d4 in documents
-and run reports only.
+782f750. A second clean clone, of 04ae40a (documents and run reports apart, the same as 96473d4), was started alone at
+03:58, but the disk filled up with the builds of earlier runs while it signed off: the base's coverage and mutant
+builds and the ECO 3 revision's power and IR checks could not write their files, and the run was stopped at
+04:28. Old sign-off folders were removed, and the release was run a third time alone.
 
-RELEASE_B_TEXT
+The third release run is in progress at this commit.
 
 Full sign-offs
 --------------

@@ -250,9 +250,10 @@ views-compare:
 	$(call compare_views,$(VIEWS))
 
 # Full sign-off of the base, of the revision with ECO 1 and ECO 2, and of the revision with all three
-# The three sign-offs and the own checks of every revision run side by side, each into a log of its own, because
-# most of a sign-off's time goes to DRC rule sets that run on one thread each. The target fails if any of them
-# fails. SIGNOFF_ARGS=--release runs the sign-offs with the release bars.
+# The sign-offs and the own checks of every revision run side by side, each into a log of its own, because most
+# of a sign-off's time goes to DRC rule sets that run on one thread each. The third sign-off waits for the base's,
+# because three at once took more than the machine's 47 GB and the out-of-memory killer stopped one. The target
+# fails if any of them fails. SIGNOFF_ARGS=--release runs the sign-offs with the release bars.
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 6
 CHECK_THREADS ?= 4
@@ -261,7 +262,8 @@ signoff: route eco
 	@mkdir -p $(BUILD)/signoff
 	@signoff run signoff/match_finder.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) > $(BUILD)/signoff/match_finder.log 2>&1 & base=$$!; \
 	signoff run signoff/match_finder_eco2.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) > $(BUILD)/signoff/match_finder_eco2.log 2>&1 & eco=$$!; \
-	signoff run signoff/match_finder_eco3.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) > $(BUILD)/signoff/match_finder_eco3.log 2>&1 & eco3=$$!; \
+	{ while kill -0 $$base 2>/dev/null; do sleep 20; done; \
+	  signoff run signoff/match_finder_eco3.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) > $(BUILD)/signoff/match_finder_eco3.log 2>&1; } & eco3=$$!; \
 	{ result=0; $(MAKE) --no-print-directory checks THREADS=$(CHECK_THREADS) || result=1; \
 	  for revision in eco2 eco3; do \
 	    $(MAKE) --no-print-directory checks THREADS=$(CHECK_THREADS) CHECK_FINAL=$(BUILD)/$$revision/final \

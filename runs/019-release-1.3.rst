@@ -18,7 +18,35 @@ GB), and the target failed. Its final DEFs of all four layouts were byte for byt
 builds and the ECO 3 revision's power and IR checks could not write their files, and the run was stopped at
 04:28. Old sign-off folders were removed, and the release was run a third time alone.
 
-The third release run is in progress at this commit.
+The third run, on a clean clone of dd75829 with an empty build folder, started at 04:29 and ran alone::
+
+    make release THREADS=8
+
+Its layouts came out byte for byte those of the other builds (final DEFs of the base and the three ECO
+revisions compared by hash). The base and the revision with ECO 1 and ECO 2 passed with the release bars
+(590 DRC rules each)::
+
+    SIGNOFF PASS match_finder: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS match_finder_eco2: 31 passed; not applicable: rebuilt, levels, faults
+
+The base's faults check caught all eight faults again, both record checks passed (23 of 23 figures within 2% of
+``runs/signoff.csv``), and the frozen check of the ECO revision passed 9 of 9. The own checks passed for all
+three revisions (TopMetal2, scan shift, reset X check, the clock-gate assertions in all 12 bench entries, clock
+trees, idle ratio 13.9% in each), and ``make mask-layers`` found Metal1 to Metal5 and Via1 to Via4 changed in
+each ECO revision and no front-end layer. The sign-off of the revision with all three ECOs, which ran beside the
+other two, was stopped by the out-of-memory killer after 19 minutes, with every check it had finished passing
+(three release sign-offs took more than the machine's 47 GB). It was run again alone on the same build at
+05:10::
+
+    signoff run signoff/match_finder_eco3.toml --release -j 6 --out build/signoff/match_finder_eco3_rerun
+    SIGNOFF PASS match_finder_eco3: 31 passed; not applicable: rebuilt, levels, faults
+
+Its frozen check passed 9 of 9 against the base with 0 cells added, removed, resized or moved, and its record
+check 23 of 23. ``runs/reports/release_dd75829.txt`` holds the summary lines of the run.
+
+The sign-off target now starts the third sign-off once the base's has ended (eab4ec3). No release run has
+gone through that target end to end yet. The views of the three revisions were written by the same run. CI on a clean clone of eab4ec3 passed 12
+steps and failed none in 22 minutes.
 
 Full sign-offs
 --------------

@@ -44,8 +44,7 @@ other two, was stopped by the out-of-memory killer after 19 minutes, with every 
 Its frozen check passed 9 of 9 against the base with 0 cells added, removed, resized or moved, and its record
 check 23 of 23. ``runs/reports/release_dd75829.txt`` holds the summary lines of the run.
 
-The sign-off target now starts the third sign-off once the base's has ended (eab4ec3). No release run has
-gone through that target end to end yet. The views of the three revisions were written by the same run. CI on a clean clone of eab4ec3 passed 12
+The sign-off target now starts the third sign-off once the base's has ended (eab4ec3). The views of the three revisions were written by the same run. CI on a clean clone of eab4ec3 passed 12
 steps and failed none in 22 minutes.
 
 Full sign-offs
@@ -69,6 +68,21 @@ The base's faults check caught all eight listed faults, ``stream_in_fill_reset``
 ``+seed=8``. ``runs/reports/signoff_full_782f750.txt`` and ``signoff_full_eco3_782f750.txt`` hold the summary
 lines. The frozen checks of both ECO revisions against the base passed with 0 cells added, removed, resized or
 moved, and 133 and 274 nets routed again. Each revision's mutants check caught 28 of 30 and 18 of 20.
+
+Release run of 565fda8
+----------------------
+
+A fourth clean clone, of 565fda8 (documents, run reports and the sequenced sign-off target apart, the same as
+dd75829), ran ``make release THREADS=8`` alone from 05:43 to 06:54, views included, and ended with exit 0, with the third sign-off started after
+the base's. Every revision passed with the release bars::
+
+    SIGNOFF PASS match_finder: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS match_finder_eco2: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS match_finder_eco3: 31 passed; not applicable: rebuilt, levels, faults
+
+The own checks and ``make mask-layers`` passed for all three revisions, the views of the three were written,
+and the final DEFs were byte for byte those of the earlier builds. ``runs/reports/release_565fda8.txt`` holds
+the summary lines. Release 1.3 is this commit.
 
 Hand-off views
 --------------

@@ -6,7 +6,7 @@ The match finder is the history memory and match finder of one channel of the No
 
 ## Release 1.3
 
-Release 1.3 is commit **dd75829**. The base carries 773 spare cells in 34 islands, its 50 spare flip-flops placed by the clock and gate of each site, and ECO 3 is wired on nine of them and 57 spare gates, with every base cell in its place. A clean checkout of it with an empty build folder rebuilt the three revisions with `make release THREADS=8`: the base and the revision with ECO 1 and ECO 2 gave **SIGNOFF PASS** with 31 checks each (the base with its eight listed faults, the ECO revision frozen against the base with placement and base layers, 0 cells added, removed, resized or moved), and every own check and the mask-layer check passed for all three. The sign-off of the revision with all three ECOs, run beside them, was stopped by the out-of-memory killer, and run again alone with the release bars on the same build it gave **SIGNOFF PASS** with 31 checks (frozen as above). The sign-off target now starts the third sign-off after the base's (eab4ec3). Full sign-offs of the three with all 862 DRC rules passed too, on layouts byte for byte the same. Run records 018 and 019 give the commands, figures and attempts.
+Release 1.3 is commit **565fda8**. The base carries 773 spare cells in 34 islands, its 50 spare flip-flops placed by the clock and gate of each site, and ECO 3 is wired on nine of them and 57 spare gates, with every base cell in its place. A clean checkout of it with an empty build folder rebuilt the three revisions with `make release THREADS=8` in 71 minutes: each gave **SIGNOFF PASS** with 31 checks (the base with its eight listed faults, each ECO revision frozen against the base with placement and base layers, 0 cells added, removed, resized or moved), and every own check and the mask-layer check passed. Full sign-offs of the three with all 862 DRC rules passed too, on layouts byte for byte the same. Run records 018 and 019 give the commands, figures and attempts.
 
 | target | required | 1.2 base / both ECOs | 1.3 base | 1.3 ECO 1, 2 | 1.3 ECO 1, 2, 3 |
 |---|---|---|---|---|---|
@@ -47,7 +47,7 @@ The project needs the `signoff` command (the project's sign-off; only `SIGNOFF P
 
 | release | commit | what it is | record |
 |---|---|---|---|
-| 1.3 | dd75829 | spare flip-flops by clock and gate; ECO 3 on spare flip-flops | 018, 019 |
+| 1.3 | 565fda8 | spare flip-flops by clock and gate; ECO 3 on spare flip-flops | 018, 019 |
 | 1.2 | f5bc1b1 | spare cells in the base; ECO 1 and ECO 2 in metal and via layers alone | 016, 017 |
 | 1.1 | e29210a | power recovery: 53 more clock gates, a leaner clock tree, 47.6 mW | 013, 014 |
 | 1.0 | 994bd3b | first release, 61.1 mW of standard-cell power | 012 |
@@ -61,7 +61,7 @@ Closed in release 1.3: the spare flip-flops by clock and gate, with the idle rat
 - Release 1.1 is not proved equal to release 1.0 cycle by cycle (run record 015).
 - The clock-gate assertions run in `make check-gates` and CI, not in sign-off's bench, whose design check refuses a `bind` (testbench description).
 - The idle ratio keeps 0.1 point and the clock skew 13 ps to their targets, and the 0.5 ns of setup kept at the change sites holds only through the flow's own repairs (run record 018).
-- No single `make release` has yet signed off all three revisions in one run: the release run lost its third sign-off to the out-of-memory killer, which passed when run again alone, and the sequenced sign-off target has not been run end to end (run record 019).
+- ECO 3's bench cannot tell a crossing that drops a slot cut by a reset from one that lets it through, cannot bring two slots within the crossing's round trip, and asserts each reset at one point (run record 018).
 - ECO 1 alone has had the checks that follow an ECO, not a full sign-off, and is not handed off.
 - Release sign-offs run 590 DRC rules; the full runs of the three revisions ran all 862 (run record 019).
 - Smaller known limitations (rebuild wait, compression-cost skips, lost-reset mutants, shared capture gate, edits tied to their start netlists, capture with `test_mode` not timed) are listed under Known limitations in the integration notes.

@@ -200,7 +200,7 @@ check-floorplan-bad: $(LAYOUT)/6_detail_place.odb
 
 # Routed layout against the flow's own final report and the open rows
 check-routed: $(REPORTS)/routed_timing.rpt
-	@CHECK_REPORT=$(REPORTS)/routed_timing.rpt CHECK_PENDING=tb/pending tclsh flow/check_routed.tcl
+	@CHECK_REPORT=$(REPORTS)/routed_timing.rpt CHECK_PENDING=signoff/pending tclsh flow/check_routed.tcl
 
 equivalence: $(FINAL)/match_finder.def
 	@$(call prove_equal,$(FLOW)/equivalence,$(FLOW)/synth,$(FINAL)/match_finder.v)

@@ -79,6 +79,7 @@ module mf_selector
   logic [7:0][7:0]       search_input;
   logic [4:0]            search_total;
   logic [15:0]           search_lead;
+  logic [15:0]           search_truncate_lead;
   logic [7:0]            search_limit;
   logic                  search_going_limit;
   logic [15:0][7:0]      search_expected_row;
@@ -97,6 +98,10 @@ module mf_selector
   logic [1:0][7:0]       compare_relevant;
   logic [7:0]            compare_limit;
   logic                  compare_full;
+  logic [15:0]           compare_truncate_lead;
+  logic [7:0]            compare_cut;
+  logic [7:0]            compare_limit_now;
+  logic                  compare_full_now;
   logic [3:0]            compare_count;
   logic [3:0]            compare_next_count;
   logic                  compare_last;
@@ -184,6 +189,14 @@ module mf_selector
     return !lead[15] && lead != '0;
   endfunction
 
+  // Tell whether lead + j is negative, from the carry out of the low three bits
+  // This avoids a second 16-bit adder behind the subtraction and keeps its wrap exactly.
+  function automatic logic behind(input logic [15:0] lead, input int j);
+    logic low_carry;
+    low_carry = 4'(lead[2:0]) + 4'(j) > 4'd7;
+    return lead[15] ^ (low_carry && &lead[14:3]);
+  endfunction
+
   // Tell whether at most one bit is set, from the any and many flags of bit pairs
   function automatic logic at_most_one(input logic [31:0] any_in, input logic [31:0] many_in);
     logic [31:0] any_level;
@@ -225,7 +238,7 @@ module mf_selector
   assign continue_early = search_kind == READ_START
                           || (search_kind == READ_CONTINUE && !(search_valid && compare_valid) && going_stored);
   assign continue_late = search_kind == READ_CONTINUE && search_valid && compare_valid
-                         && compare_active && compare_full;
+                         && compare_active && compare_full_now;
 
   // Choose this word's read
   assign select_word = advance && return_valid && !return_first;
@@ -283,16 +296,14 @@ module mf_selector
   assign search_lead = search_source - dictionary_start;
   assign search_going_limit = 5'(search_lane) + 5'd8 < search_total;
 
-  // Take the sign of lead + j from the carry out of the low three bits
-  // This avoids a second 16-bit adder behind the subtraction and keeps its wrap exactly.
+  // Cut at a truncation registered in this cycle as well
+  // The dictionary start takes a truncation one edge after it is registered, too late for this word's limit.
+  assign search_truncate_lead = search_source - truncate_position;
+
   always_comb begin
-    for (int j = 0; j < 8; j++) begin
-      logic low_carry;
-      logic sum_negative;
-      low_carry = 4'(search_lead[2:0]) + 4'(j) > 4'd7;
-      sum_negative = search_lead[15] ^ (low_carry && &search_lead[14:3]);
-      search_limit[j] = 5'(search_lane) + 5'(j) < search_total && !sum_negative;
-    end
+    for (int j = 0; j < 8; j++)
+      search_limit[j] = 5'(search_lane) + 5'(j) < search_total && !behind(search_lead, j)
+                        && !(truncate_valid && behind(search_truncate_lead, j));
   end
 
   // Place the input bytes over the source rows in bank order
@@ -334,13 +345,34 @@ module mf_selector
       compare_bytes <= search_bytes;
       compare_expected <= search_expected;
       compare_relevant <= search_relevant;
-      compare_limit <= search_limit;
-      compare_full <= &search_limit && search_going_limit;
       compare_count <= search_count;
       compare_next_count <= search_next_count;
       compare_last <= search_last;
     end
   end
+
+  // Keep a truncation's cut while the word waits in COMPARE
+  always_ff @(posedge clk) begin
+    if (advance && search_valid) begin
+      compare_limit <= search_limit;
+      compare_full <= &search_limit && search_going_limit;
+    end else if (truncate_valid) begin
+      compare_limit <= compare_limit_now;
+      compare_full <= compare_full_now;
+    end
+  end
+
+  // Cut the compare at a truncation registered in this cycle
+  // Its limit was formed in SEARCH from the start of the cycle before.
+  assign compare_truncate_lead = compare_source - truncate_position;
+
+  always_comb begin
+    for (int j = 0; j < 8; j++)
+      compare_cut[j] = truncate_valid && behind(compare_truncate_lead, j);
+  end
+
+  assign compare_limit_now = compare_limit & ~compare_cut;
+  assign compare_full_now = compare_full && !compare_cut[0];
 
   // Compare byte by byte in bank order
   always_comb begin
@@ -402,7 +434,7 @@ module mf_selector
       logic       verified;
       offset = 4'(compare_source[2:0]) + 4'(j);
       verified = offset[3] ? !double_next_row : !double_row;
-      matched[j] = source_equal[offset] && verified && compare_limit[j];
+      matched[j] = source_equal[offset] && verified && compare_limit_now[j];
     end
   end
 
@@ -418,7 +450,7 @@ module mf_selector
   // Decide the outcome
   // The decision takes the per-bank results, not the aligned count, to keep the search loop short.
   assign compare_active = compare_kind == READ_START || (compare_kind == READ_CONTINUE && going_last);
-  assign compare_going = compare_valid && compare_active && compare_full && &row_equal;
+  assign compare_going = compare_valid && compare_active && compare_full_now && &row_equal;
   assign compare_exit = advance && compare_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -53,14 +53,16 @@ module mf_handshake_events #(
   end
 
   // Turn each toggle into a one-cycle event
+  // The event is registered, because a reset of the other domain alone clears the synchronizer and request_seen
+  // at different times, and registers that this reset leaves alone must never take their difference.
   always_ff @(posedge destination_clk or negedge destination_rst_n) begin
     if (!destination_rst_n) begin
       request_seen <= '0;
+      destination_event <= '0;
     end else begin
       request_seen <= request_sync;
+      destination_event <= request_sync ^ request_seen;
     end
   end
-
-  assign destination_event = request_sync ^ request_seen;
 
 endmodule

@@ -85,6 +85,7 @@ module mf_regs (
   logic        start_resend;
   logic        link_busy;
   logic        link_done;
+  logic        access_done;
   logic [31:0] link_reply;
 
   logic        pready_q;
@@ -150,7 +151,7 @@ module mf_regs (
   // Send the controls again after a reset of either domain
   // Every command carries the whole control set, so a read or a resend also refreshes the clk copy.
   assign start_resend = resend && !resend_issued && !link_busy;
-  assign start_access = access_pending && !access_issued && !resend && !link_busy;
+  assign start_access = access_pending && !access_issued && !access_done && !resend && !link_busy;
 
   always_comb begin
     if (resend) begin
@@ -165,7 +166,9 @@ module mf_regs (
       resend <= 1'b1;
       resend_issued <= 1'b0;
       access_issued <= 1'b0;
+      access_done <= 1'b0;
     end else begin
+      access_done <= link_done && access_issued;
       if (start_resend) begin
         resend_issued <= 1'b1;
       end
@@ -201,10 +204,11 @@ module mf_regs (
   );
 
   // Keep the APB copies of the controls
+  // They take a write when it is accepted, from the bus alone, so that no edge of the link reset reaches them.
   always_ff @(posedge pclk or negedge preset_n) begin
     if (!preset_n) begin
       controls <= CONTROLS_RESET;
-    end else if (start_access) begin
+    end else if (accept && is_control && pwrite) begin
       controls <= written;
     end
   end
@@ -234,7 +238,7 @@ module mf_regs (
           prdata_q <= {24'd0, word == IRQ_STATUS ? irq_status : irq_enable};
         end
       end
-      if (link_done && access_issued) begin
+      if (access_done) begin
         access_pending <= 1'b0;
         pready_q <= 1'b1;
         if (!pwrite) begin

@@ -32,13 +32,31 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 puts "layout_figures: $tag, [llength [$block getInsts]] instances in $::env(CHECK_DB)"
 
-# Extract the routed wires
-# The rules hold one nominal model, so both corners see the same wires and differ only in their cells.
-set spef [file join $::env(CHECK_OUTPUT) $corner_name.spef]
+# Extract the routed wires and scale them to the corner
+# The rules hold one nominal model, and sign-off scales its capacitance by corner, so the figures take the same
+# scale through the SPEF's unit.
+if {![dict exists $capacitance_scales $corner_name]} {
+    puts "layout_figures: FAIL no capacitance scale for $corner_name in the flow settings"
+    exit 2
+}
+set capacitance_scale [dict get $capacitance_scales $corner_name]
+set nominal_spef [file join $::env(CHECK_OUTPUT) ${corner_name}_nominal.spef]
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $spef
+write_spef $nominal_spef
+set stream [open $nominal_spef]
+set text [read $stream]
+close $stream
+if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $capacitance_scale PF" scaled_text]} {
+    puts "layout_figures: FAIL the SPEF has no capacitance unit of 1 pF"
+    exit 2
+}
+set spef [file join $::env(CHECK_OUTPUT) $corner_name.spef]
+set stream [open $spef w]
+puts -nonewline $stream $scaled_text
+close $stream
+file delete $nominal_spef
 read_spef -corner $corner_name $spef
-puts "layout_figures: $tag, parasitics from $platform/IHP_rcx_patterns.rules"
+puts "layout_figures: $tag, parasitics from $platform/IHP_rcx_patterns.rules, capacitance scaled by $capacitance_scale"
 
 # Time the propagated clocks
 # The SDC's derates are taken out, so that the figures belong to the tree and not to the margin for variation.

@@ -438,8 +438,8 @@ Take the base unless late changes have been approved for your chip, since each w
      - ECO 1 and ECO 2
      - ECO 1, ECO 2 and ECO 3
    * - forced scrub slot
-     - after 1,024 refused cycles, at most once in 1,025 cycles
-     - after 256 refused cycles, at most once in 257 cycles
+     - after 1,024 refused cycles, at least 1,024 cycles apart
+     - after 256 refused cycles, at least 256 cycles apart
      - as ECO 1 and ECO 2
    * - order on the search port
      - datapath, scrubber, rebuild engine
@@ -576,7 +576,7 @@ Known limitations
      - as stated
      - outcome
    * - rebuild wait
-     - A queued rebuild waits for idle search-port cycles, and nothing bounds the wait. A run of search reads ends only at an input cycle without a word, the first word of a frame, a word that starts no match, an output stall or a forced slot (*Design review*, L5, and the specification's rebuild engine). In the ECO revision with scrubbing enabled, the forced slots bound a scan to about 129,528 cycles, which no test checks.
+     - A queued rebuild waits for idle search-port cycles, and nothing bounds the wait. A run of search reads ends only at an input cycle without a word, the first word of a frame, a word that starts no match, an output stall or a forced slot (*Design review*, L5, and the specification's rebuild engine). In the ECO revision with scrubbing enabled, the forced slots bound a scan to about 129,024 cycles, which no test checks.
      - Specified. ``rebuild_starved_by_search`` shows that a rebuild gets no read under 750 words of matches and then needs its whole scan of 504 reads (517 cycles in the base, 496 in the ECO revision).
    * - rebuild write against a scrub write-back
      - A rebuild write that lands between the scrubber's second read of a queued bucket and its write-back cannot be placed from the ports. ``collision_scrub_writeback_rebuild`` reaches only the re-read of the bucket a pass later (*Design review*, L4).
@@ -618,7 +618,7 @@ Known limitations
 Hand-off views
 --------------
 
-``make views`` reads the final layout of the base (``build/flow/final``) and writes ``build/views``. Each corner runs in a session of its own, because a model written with several corners loaded takes the slow corner's delays into the fast one. The views to hand off are those that ``make release`` wrote for release 1.2 (run record 017). Those of releases 1.0 and 1.1 stay rebuildable from their commits.
+``make views`` reads the final layout of the base (``build/flow/final``) and writes ``build/views``. Each corner runs in a session of its own, because a model written with several corners loaded takes the slow corner's delays into the fast one. The views to hand off are those that ``make release`` writes for the current release, one set for each revision: ``build/views`` for the base, ``build/eco2/views`` for the revision with ECO 1 and ECO 2, and ``build/eco3/views`` for the revision with all three. Those of earlier releases stay rebuildable from their commits.
 
 .. list-table:: Views of the base, in ``build/views``
    :header-rows: 1

@@ -263,7 +263,7 @@ Registers are 32 bits at word-aligned byte addresses. Reads of unused bits retur
 
 The counters are 16 bits, saturate at 0xFFFF, and are cleared only by ``rst_n``. The ``IRQ_STATUS`` bits are: [0] hash corrected, [1] hash uncorrectable, [2] window corrected, [3] window uncorrectable, [4] truncation, [5] rebuild dropped, [6] keep error, [7] injection done. An event sets its bit within 8 ``pclk`` cycles.
 
-The injection targets are 0 to 7 for hash banks 0 to 7, and 8 + 3b + k for window bank *b*, where *k* is 0 for the data-low macro (row bytes 0 to 3), 1 for data high (bytes 4 to 7) and 2 for the check macro (mask bits 7:0 act on the check bits). Targets 14 and 15 never match a write. Writing ``INJECT_CTRL`` with bit 31 low leaves an armed injection armed, and a new target or mask written while armed takes effect for the same injection. A reset of either domain disarms it. A write through port B to the target (an insert, an input word, a scrub write-back, an invalidation, a rebuild write or the init sweep) takes the mask, exclusive-ORed into its data, and disarms the injection. One bit flipped gives a single error at the next read of that row, two bits a double error.
+The injection targets are 0 to 7 for hash banks 0 to 7, and 8 + 3b + k for window bank *b*, where *k* is 0 for the data-low macro (row bytes 0 to 3), 1 for data high (bytes 4 to 7) and 2 for the check macro (mask bits 7:0 act on the check bits). Targets 14 and 15 never match a write. Writing ``INJECT_CTRL`` with bit 31 low leaves an armed injection armed, and a new target or mask written while armed takes effect for the same injection. A reset of either domain disarms it. A write that a reset of ``clk`` alone cuts takes effect once the resend ends, including an arm of ``INJECT_CTRL``, whose injection can take a write of the init sweep. A write through port B to the target (an insert, an input word, a scrub write-back, an invalidation, a rebuild write or the init sweep) takes the mask, exclusive-ORed into its data, and disarms the injection. One bit flipped gives a single error at the next read of that row, two bits a double error. A lookup that takes the injected write by forwarding gets its data without the mask, so only a later read of the macro sees the error.
 
 Where requests meet
 -------------------
@@ -299,7 +299,7 @@ Where requests meet
 Resets
 ------
 
-While ``rst_n`` is low, ``s_tready`` and ``m_tvalid`` are low. After it rises, two ``clk`` edges release the synchronizer and the init sweep runs for 512 cycles, with ``s_tready`` low. A reset of the ``clk`` domain alone clears the pipeline, the macros' contents (through the sweep), the counters and the ``clk`` copy of the controls. The APB registers keep their values. Once the ``clk`` domain leaves reset, the ``pclk`` side sends every control register to it again, and APB accesses to registers of the ``clk`` domain wait with ``pready`` low until that has ended. ``IRQ_STATUS``, ``IRQ_ENABLE`` and error responses answer at once, during the reset too, and the interrupt bits keep their values across it. A token stream cut by the reset is lost, and the next word starts a new frame.
+While ``rst_n`` is low, ``s_tready`` and ``m_tvalid`` are low. After it rises, two ``clk`` edges release the synchronizer and the init sweep runs for 512 cycles, with ``s_tready`` low. A reset of the ``clk`` domain alone clears the pipeline, the macros' contents (through the sweep), the counters and the ``clk`` copy of the controls. The APB registers keep their values. Once the ``clk`` domain leaves reset, the ``pclk`` side sends every control register to it again, and APB accesses to registers of the ``clk`` domain wait with ``pready`` low until that has ended. A write that the reset cuts takes effect once the resend ends. ``IRQ_STATUS``, ``IRQ_ENABLE`` and error responses answer at once, during the reset too, and the interrupt bits keep their values across it. A token stream cut by the reset is lost, and the next word starts a new frame.
 
 While ``preset_n`` is low, ``pready``, ``pslverr``, ``prdata`` and ``irq`` are low and no APB access is accepted. A reset of the ``pclk`` domain alone returns the APB registers and ``IRQ_STATUS`` to their reset values. The ``clk`` domain goes on running, and after ``preset_n`` rises the ``pclk`` side sends the reset values of the controls to it.
 
@@ -317,6 +317,6 @@ Revisions
 
 Neither revision changes a port, a register or the token format.
 
-In ECO 1, the scrubber forces a slot after 256 refused cycles, so ``s_tready`` is low for a forced slot at most once in 257 cycles, and ``FORCED_SLOTS`` can count up to four times as fast as in the base while a port is kept busy. On the search port the datapath is served first, then the rebuild engine, then the scrubber. A forced slot can come while the input is idle, when a rebuild scan keeps a window scrub read waiting for 256 cycles.
+In ECO 1, the scrubber forces a slot after 256 refused cycles, so ``s_tready`` is low for a forced slot at most once in 256 cycles, and ``FORCED_SLOTS`` can count up to four times as fast as in the base while a port is kept busy. On the search port the datapath is served first, then the rebuild engine, then the scrubber. A forced slot can come while the input is idle, when a rebuild scan keeps a window scrub read waiting for 256 cycles.
 
 In ECO 2, a match token whose distance field is 4096 or more (a distance over 4096) has a length field of at least 1, that is 5 bytes or more. Matches at shorter distances keep their minimum of 4 bytes.

@@ -22,16 +22,14 @@ other users take a port only in a cycle that the datapath leaves free.
    Memory  Port  Users
    ======  ====  =========================================================
    window  A     search read (SELECT), scrub read, rebuild read
-   window  B     IN write, scrub write-back, repair write-back
+   window  B     IN write, scrub write-back
    hash    A     lookup (ARB)
    hash    B     insert (CHECK), scrub read or write-back or invalidate,
                  rebuild write
    ======  ====  =========================================================
 
-A repair write-back is the write-back of an error that a search read found. The
-scrubber performs it, after its own write-back if both are pending. After the
-late change the rebuild read goes ahead of the scrub read on window port A,
-except in the slot of a forced bubble.
+After the late change the rebuild read goes ahead of the scrub read on window
+port A, except in the slot of a forced bubble.
 
 Normal operation
 ----------------
@@ -54,7 +52,9 @@ Two rules keep the lookup data current.
   replaces the macro data.
 
 With both rules, the entry that CHECK uses is always the bucket's content in
-that cycle. The pipeline model asserts this at every insert.
+that cycle. The pipeline model asserts this at every insert. A lookup that
+takes an injected write by forwarding gets its data without the mask, so only a
+later read of the macro sees the error.
 
 The search port loop takes two cycles. SELECT registers a read at the edge that
 ends it, SEARCH captures rows r and r+1, and COMPARE decides the read of the
@@ -114,8 +114,8 @@ A double error is counted and handled as the table gives.
                    rewrites the bucket                the bucket
    hash scrub      write-back of the corrected entry  bucket written invalid with a correct
                                                       code, then queued for rebuild
-   window search   repair write-back                  dictionary start moved past the row,
-                                                      then the row recoded
+   window search   no write-back; the scrubber's      dictionary start moved past the row;
+                   next pass corrects the row         the scrubber's next pass recodes it
    window scrub    write-back of the corrected row    dictionary start moved past the row,
                                                       then the row recoded
    ==============  =================================  ==========================================
@@ -123,19 +123,14 @@ A double error is counted and handled as the table gives.
 These rules apply to all of the cases.
 
 * A write-back, an invalidating write or a recode is dropped if any writer
-  (IN, insert, scrubber, repair or rebuild engine) wrote the row at or after
-  the edge of the read that found the error. For a search read this covers the
-  whole time from SELECT to the hand-off at COMPARE, the edge of the hand-off
-  included.
+  (IN, insert, scrubber or rebuild engine) wrote the row at or after the edge
+  of the scrub read that found the error.
 * A bucket is queued for rebuild when its invalidating write is made, never
   earlier. A dropped invalidate queues nothing.
 * The dictionary start moves past a bad window row before the recoded row is
   written, and only if the row still holds the word that was read. It never
   moves back. Candidates whose source lies before the new start are dropped at
   COMPARE, and an active match ends at its last verified byte.
-* The repair register holds one row. A repair for another row that arrives
-  while one is pending is dropped and counted, and the scrubber finds that
-  error again on its next pass.
 
 Rebuild
 -------
@@ -223,6 +218,10 @@ the model passed 12 million states and was stopped.
 * Tags are not compared, and the match outcome at COMPARE is a free input.
 * Frames are not modelled, and the dictionary is the window less the rows cut
   by truncation.
+* The models keep a repair path that the RTL does not have: an error that a
+  search read finds is written back, or its row recoded, by the scrubber as a
+  repair, one row at a time. In the RTL a search read writes nothing back, and
+  the scrubber's next pass corrects or recodes the row.
 
 Decisions
 ---------
@@ -238,8 +237,9 @@ The plan left these points open. The models were run with the choices below.
    recodes                           (dropped if the row was written since the read)
    Time of the rebuild push          When the invalidating write is made
    Writers that cancel a write-back  All of them, rebuild writes included
-   Search-found write-backs          Done by the scrubber as repairs, tracked from
-                                     the search read, one row at a time
+   Search-found write-backs          In the models, done by the scrubber as
+                                     repairs, one row at a time. The RTL has none
+                                     and leaves the row to the scrubber's next pass
    Rebuild starvation                Rebuild reads and writes count toward the
                                      forced slot like scrub requests
    Rebuild write against an insert   Checked by the datapath when the write is
@@ -274,15 +274,17 @@ show of each.
    The oldest window row holds a double error, and a search read captures it.
    At the edge at which COMPARE hands the recode to the scrubber, IN writes a
    new word into the same row. The recode is written in the next cycle over the
-   new word, inside the dictionary. Fixed by tracking writes from the search
-   read through the hand-off edge.
+   new word, inside the dictionary. Fixed in the models by tracking writes from
+   the search read through the hand-off edge. The RTL has no repair path, so
+   the case does not arise there.
 
 ``repair_two_rows`` (pipeline.m, assertion on a second repair)
    The scrubber corrects a single error in one row while a search read has
    already captured it. A second single error in another row is captured by
    the next search read. COMPARE hands over two repairs for two rows in
-   consecutive cycles. Fixed by dropping the second repair (the scrubber
-   finds that error later).
+   consecutive cycles. Fixed in the models by dropping the second repair (the
+   scrubber finds that error later). The RTL has no repair path, so the case
+   does not arise there.
 
 ``collision_scrub_writeback_rebuild`` (messages.m, "newest insert lost")
    A bucket is invalidated and queued. Before the rebuild writes it, a single

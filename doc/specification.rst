@@ -76,14 +76,14 @@ In each bank, the lowest-numbered active lane that addresses it wins. A lane tha
 
 A hash entry is 26 bits: position ``[15:0]``, tag ``[24:16]`` and valid ``[25]``. It is stored with 6 check bits of a (32,26) SEC-DED code in bits ``[31:26]``. The winner of each bank reads its bucket and writes the new entry ``{1, tag, q}`` into the same bucket. A lookup sees the entry written by the last earlier word, and every other write to the bucket made before it, however close the words are (see *Memory protocol*).
 
-The lane's candidate is eligible when the entry is valid, its tag equals the lane's tag, the read had no uncorrectable error, and its distance ``d = (q - position) mod 65536`` satisfies ``1 <= d <= min(D_max, age)``. The age of ``q`` is the number of bytes from the dictionary start *S* to ``q``, taken as 0 when *S* lies ahead of ``q`` and saturated at D_max. *S* is set to the frame's first position at every frame start and moves forward only by a truncation (section 6). The age is kept as a count that saturates, never computed from 16-bit positions, so it stays right in frames longer than 64 KB. Absolute positions are never compared, so an entry from an earlier frame or from before a wrap is never eligible.
+The lane's candidate is eligible when the entry is valid, its tag equals the lane's tag, the read had no uncorrectable error, and its distance ``d = (q - position) mod 65536`` satisfies ``1 <= d <= min(D_max, age)``. The age of ``q`` is the number of bytes from the dictionary start *S* to ``q``, taken as 0 when *S* lies ahead of ``q`` and saturated at D_max. *S* is set to the frame's first position at every frame start and moves forward only by a truncation (section 6). The lookup takes a moved *S* a few cycles after the compare that moved it (section 4). The age is kept as a count that saturates, never computed from 16-bit positions, so it stays right in frames longer than 64 KB. Positions are compared modulo 65536, so an entry written 64 KB or more earlier can be eligible. Its compare then decides.
 
 D_max is 8064 bytes. The window holds 1024 rows. A compare reads source rows from ``floor((q - d) / 8)`` on, while the input stage goes on writing rows ahead of the compare: the input buffer of four words, one lookahead word, and the seven stages from HASH to SEARCH make 12 rows at most. D_max keeps 16 rows (128 bytes) clear, ``8 x (1024 - 16) = 8064``, so a source row is never overwritten before it is compared. The distance field holds 8192.
 
 4. Match selection
 ------------------
 
-The selector makes one window read per word, decided in order of words and never by timing. Each word *n* gets one read ``R(n)``, which is one of:
+The selector makes one window read per word, decided in order of words and, but for the words around a truncation, never by timing. Each word *n* gets one read ``R(n)``, which is one of:
 
 * ``START``: start a match at the lowest lane *i* with an eligible candidate, source position ``8n + i - d``;
 * ``CONT``: continue the match of the previous word, source position eight bytes on from the previous read;
@@ -99,6 +99,8 @@ The outcome of the compare of word *n* is ``GOING`` when the word compared an ac
 A ``CONT`` read is lost when the outcome of word ``n - 1`` is not ``GOING``: the word then compares nothing and starts no match, even where a gap in the input would have allowed it. A ``START`` always follows a word whose outcome is not ``GOING``.
 
 The compare of an active match covers the eight input bytes from the match cursor ``c`` against the eight window bytes from the source cursor ``c - d``. For a ``START`` at lane *i*, ``c = 8n + i``, so the compare reaches into the lookahead bytes. A match advances eight bytes per word, so the cursor keeps its lane. The match count *m* is the number of leading bytes ``j`` (0 to 7) for which the input byte at ``c + j`` equals the window byte at ``c - d + j``, ``c + j < F``, and ``c - d + j >= S``.
+
+After a truncation, a word checked against the old start can still START on a candidate that the new start excludes. It then compares nothing and the next CONT is lost, so the reads of those few words depend on timing.
 
 Tokens are emitted in position order. *E* is the first position not yet covered by a token. It is set to the frame's first position at the frame start. Each compare of word *n* does exactly one of the following, with ``W = min(8n + 8, F)``:
 
@@ -145,15 +147,15 @@ The window row holds the row's 8 bytes as 64 data bits (byte *j* in bits ``8j+7:
    * - double error, hash scrub
      - bucket written invalid with a correct code and queued for rebuild, unless a write reached it since the scrub read; counted
    * - double error, window search or scrub
-     - counted; after a scrub read the row is written back with a valid code; *S* moves to the position after the row if that is ahead of *S* (rows written ahead of the compare included, so later words can never take the bad bytes as a source); a match whose source reaches the row ends at its last verified byte
+     - counted; after a scrub read the row is written back with a valid code; *S* moves to the position after the row if that is ahead of *S* (rows written ahead of the compare included, so later words can never take the bad bytes as a source); a match whose source reaches the row ends at its last verified byte. The move applies from the next word's compare on, so the read that finds the error still counts its verified bytes before the bad row
    * - rebuild
      - rescans the dictionary through the search port and writes each queued bucket with the newest position that selects it, unless a write reached the bucket since the rebuild began
 
 The scrubber takes one step every ``SCRUB_INTERVAL`` cycles (a register, default 4, where 0 counts as 1). Step *k* reads address ``(k div (LANES + 2)) mod 512`` of target ``k mod (LANES + 2)``: targets 0 to 7 are the hash banks, 8 and 9 the window banks (all three macros of a bank at once). A pass takes ``10 x 512 = 5120`` steps, 20,480 cycles at the default interval. A step becomes due ``SCRUB_INTERVAL`` cycles after the previous step's read was served. Hash banks are read through port B in a cycle that has no other write to that bank, and the window through the search port in a cycle that the selector yields. A write-back waits for a free cycle of its port B, and no new step is read while a write-back waits, so a step can come later than ``SCRUB_INTERVAL`` cycles, bounded by the forced slot.
 
-A port refuses the scrubber in a cycle when the scrubber has a read or write-back pending on it and does not get it. When any pending operation has been refused for 1,024 consecutive cycles (the forced-slot threshold), the scrubber takes a forced slot: for one cycle the input stage neither accepts a word (``s_tready`` low) nor passes one down the pipeline, whatever its buffer holds. The bubble frees each datapath port as it passes, and the scrubber serves every operation that it has pending in the bubble's cycle at that port. All refusal counts then restart, so forced slots come at most once in 1,025 cycles and each costs exactly one input cycle. The forced-slot counter counts them.
+A port refuses the scrubber in a cycle when the scrubber has a read or write-back pending on it and does not get it. When any pending operation has been refused for 1,024 consecutive cycles (the forced-slot threshold), the scrubber takes a forced slot: for one cycle the input stage neither accepts a word (``s_tready`` low) nor passes one down the pipeline, whatever its buffer holds. The bubble frees each datapath port as it passes, and the scrubber serves every operation that it has pending in the bubble's cycle at that port. All refusal counts then restart in the forced cycle, which is itself a refused cycle for an operation that the bubble does not serve (a hash-bank scrub read when a rebuild write takes that bank's bubble cycle), so forced slots come at least 1,024 cycles apart and each costs exactly one input cycle. The forced-slot counter counts them.
 
-The rebuild engine queues up to four buckets, and a fifth is dropped and counted. It takes the queued buckets together, reads the last 1,008 rows (D_max / 8) up to the last row written when it began, two rows at a time through the search port in cycles that the selector and the scrubber yield, hashes every string of four bytes in them, and keeps for each queued bucket the newest position that selects it. Rows before the dictionary start are read too, because the age check of every lookup drops what they give, and a string that crosses a frame end can be written, which costs compression only, since every match is compared. At the end it writes each bucket that no write has reached since it began, and counts each bucket as done.
+The rebuild engine queues up to four buckets, and a fifth is dropped and counted. A bucket keeps its place in the queue until its rebuild ends. It takes the queued buckets together, reads the last 1,008 rows (D_max / 8) up to the last row written when it began, two rows at a time through the search port in cycles that the selector and the scrubber yield, hashes every string of four bytes that lies wholly in them, and keeps for each queued bucket the newest position that selects it. Rows before the dictionary start are read too, because the age check of every lookup drops what they give, and a string that crosses a frame end can be written, which costs compression only, since every match is compared. At the end it writes each bucket that no write has reached since it began, and counts each bucket as done.
 
 Any write to a queued bucket after the rebuild began makes the rebuild skip it, whatever its source: an insert, a scrub write-back, an invalidation or another rebuild's write. The scrubber's own write-back of the invalid entry therefore leaves the bucket invalid until inserts fill it again, which costs compression only. ``REBUILDS_DONE`` counts every bucket that a rebuild finishes, whether it was written, skipped for a write, or left invalid because no string in the scanned rows selects it.
 
@@ -471,9 +473,9 @@ Three late changes are made after netlist freeze, each as its own revision of th
 ECO 1: arbitration
 ~~~~~~~~~~~~~~~~~~
 
-The forced-slot threshold is 256 refused cycles in place of 1,024, so forced slots come at most once in 257 cycles. Each still costs exactly one input cycle.
+The forced-slot threshold is 256 refused cycles in place of 1,024, so forced slots come at least 256 cycles apart. Each still costs exactly one input cycle.
 
-On the search port, a pending rebuild read ranks above a scrub read: the datapath is served first, then the rebuild engine, then the scrubber. A window scrub step that falls due while the rebuild engine scans therefore waits for the scan to end. Its refusals are counted as before, so a scan that keeps it waiting for 256 cycles brings a forced slot. That slot serves the scrubber's operations on the hash banks' port B and on the window's port B, but not its window read, because the rebuild engine takes the search port in the bubble too. A rebuild that matches hold back still waits without bound while scrubbing is disabled. With scrubbing enabled, the window step that the matches refuse brings a forced slot every 257 cycles, and the rebuild engine takes the search port in each, so a scan needs at most about 504 x 257 = 129,528 cycles. The bench does not test this bound.
+On the search port, a pending rebuild read ranks above a scrub read: the datapath is served first, then the rebuild engine, then the scrubber. A window scrub step that falls due while the rebuild engine scans therefore waits for the scan to end. Its refusals are counted as before, so a scan that keeps it waiting for 256 cycles brings a forced slot. That slot serves the scrubber's operations on the hash banks' port B and on the window's port B, but not its window read, because the rebuild engine takes the search port in the bubble too. A rebuild that matches hold back still waits without bound while scrubbing is disabled. With scrubbing enabled, the window step that the matches refuse brings a forced slot every 256 cycles, and the rebuild engine takes the search port in each, so a scan needs at most about 504 x 256 = 129,024 cycles. The bench does not test this bound.
 
 ECO 2: minimum match length
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -79,7 +79,6 @@ module mf_selector
   logic [7:0][7:0]       search_input;
   logic [4:0]            search_total;
   logic [15:0]           search_lead;
-  logic [15:0]           search_truncate_lead;
   logic [7:0]            search_limit;
   logic                  search_going_limit;
   logic [15:0][7:0]      search_expected_row;
@@ -98,7 +97,6 @@ module mf_selector
   logic [1:0][7:0]       compare_relevant;
   logic [7:0]            compare_limit;
   logic                  compare_full;
-  logic [15:0]           compare_truncate_lead;
   logic [7:0]            compare_cut;
   logic [7:0]            compare_limit_now;
   logic                  compare_full_now;
@@ -195,6 +193,21 @@ module mf_selector
     logic low_carry;
     low_carry = 4'(lead[2:0]) + 4'(j) > 4'd7;
     return lead[15] ^ (low_carry && &lead[14:3]);
+  endfunction
+
+  // Tell which bytes from a source lie before a truncation registered in this cycle
+  // Each truncation is compared on its own, which keeps the merge of the two off the compare's path.
+  function automatic logic [7:0] truncated_bytes(input logic [15:0] source, input logic own_valid,
+                                                  input logic [15:0] own_position, input logic scrub_valid,
+                                                  input logic [15:0] scrub_position);
+    logic [15:0] own_lead;
+    logic [15:0] scrub_lead;
+    logic [7:0]  bytes;
+    own_lead = source - own_position;
+    scrub_lead = source - scrub_position;
+    for (int j = 0; j < 8; j++)
+      bytes[j] = (own_valid && behind(own_lead, j)) || (scrub_valid && behind(scrub_lead, j));
+    return bytes;
   endfunction
 
   // Tell whether at most one bit is set, from the any and many flags of bit pairs
@@ -298,12 +311,12 @@ module mf_selector
 
   // Cut at a truncation registered in this cycle as well
   // The dictionary start takes a truncation one edge after it is registered, too late for this word's limit.
-  assign search_truncate_lead = search_source - truncate_position;
-
   always_comb begin
+    logic [7:0] truncated;
+    truncated = truncated_bytes(search_source, own_truncate_valid, own_truncate_position, scrub_truncate_valid,
+                                scrub_truncate_position);
     for (int j = 0; j < 8; j++)
-      search_limit[j] = 5'(search_lane) + 5'(j) < search_total && !behind(search_lead, j)
-                        && !(truncate_valid && behind(search_truncate_lead, j));
+      search_limit[j] = 5'(search_lane) + 5'(j) < search_total && !behind(search_lead, j) && !truncated[j];
   end
 
   // Place the input bytes over the source rows in bank order
@@ -364,12 +377,8 @@ module mf_selector
 
   // Cut the compare at a truncation registered in this cycle
   // Its limit was formed in SEARCH from the start of the cycle before.
-  assign compare_truncate_lead = compare_source - truncate_position;
-
-  always_comb begin
-    for (int j = 0; j < 8; j++)
-      compare_cut[j] = truncate_valid && behind(compare_truncate_lead, j);
-  end
+  assign compare_cut = truncated_bytes(compare_source, own_truncate_valid, own_truncate_position, scrub_truncate_valid,
+                                       scrub_truncate_position);
 
   assign compare_limit_now = compare_limit & ~compare_cut;
   assign compare_full_now = compare_full && !compare_cut[0];

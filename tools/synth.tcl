@@ -31,6 +31,11 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
+# Keep the search port's priority as a module of its own
+# ECO 1 changes it, and the layout's netlist step then finds its inputs and outputs as nets of the base. Merged into
+# the search loop, they had no nets of their own, and the step rebuilt 157 gates of the loop for ECO 1.
+set_keep_hierarchy -in_place mf_search_priority
+
 read_rtl -top $::env(SYNTH_TOP) {*}[lmap dir $::env(SYNTH_INCLUDES) {list -include $dir}] {*}$::env(SYNTH_FILES)
 
 # Read the layout constraints
@@ -43,8 +48,17 @@ puts "synth: [llength $clock_gates] clock gates kept"
 set_dont_touch $clock_gates
 
 # Keep the inner stages and the RTL as a reference for the equivalence check
-synthesize -effort medium -stages $output/stages
+# A revision is built as the synthesis before it where its logic is the same, so that the layout's netlist step
+# finds the old cells again. Built afresh, ECO 1 moved the scrubber's code checks, and the step took 228 cells.
+set like_options {}
+if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
+    if {![file readable $::env(SYNTH_LIKE)]} { error "synth: cannot read $::env(SYNTH_LIKE)" }
+    set like_options [list -like $::env(SYNTH_LIKE)]
+    puts "synth: built like $::env(SYNTH_LIKE)"
+}
+synthesize -effort medium -stages $output/stages {*}$like_options
 report_results
+report_choices > $output/choices.txt
 write_reference -findings $output/reference.findings $output/reference.v
 
 write_netlist -flat $output/$::env(SYNTH_TOP).v

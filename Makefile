@@ -327,33 +327,33 @@ $(ECO3)/source.stamp: $(ECO2)/design.json FORCE
 $(ECO3)/design.json: $(ECO3)/source.stamp
 	@python3 scripts/eco_sources.py $(ECO2)/source eco/eco3_forced_slot_irq.patch $(ECO3)
 
-# Synthesis of the patched copy: $(call eco_synth,REVISION)
+# Synthesis of the patched copy: $(call eco_synth,REVISION,SYNTHESIS_BEFORE)
 eco_key = $(shell python3 -c 'import json; d = json.load(open("$(1)/design.json")); v = d.get("$(2)") or ""; print(" ".join(v) if isinstance(v, list) else v)')
 define eco_synth
 	@mkdir -p $(1)/synth
 	@echo "synth: $(call eco_key,$(1),top) from $(1)/design.json"
 	@SYNTH_TOP="$(call eco_key,$(1),top)" SYNTH_FILES="$(call eco_key,$(1),files)" SYNTH_INCLUDES="$(call eco_key,$(1),inc)" \
-	SYNTH_SDC=constraints/flow.sdc SYNTH_OUTPUT=$(1)/synth/ SYNTH_THREADS=$(THREADS) \
+	SYNTH_SDC=constraints/flow.sdc SYNTH_OUTPUT=$(1)/synth/ SYNTH_THREADS=$(THREADS) SYNTH_LIKE=$(2)/choices.txt \
 	$(call synthesize,$(1)/synth/synth.log) || { tail -20 $(1)/synth/synth.log; exit 1; }
 	@grep -E "^synth:|^cells|^area|^worst" $(1)/synth/synth.log
 endef
 # Synthesis of a revision redoes only when its patched RTL changes, not its bench or documents.
 SYNTH_INPUTS := tools/synth.tcl constraints/flow.sdc constraints/func.sdc
 
-$(ECO1)/synth.stamp: $(ECO1)/design.json FORCE
-	$(call stamp,$(call eco_key,$(ECO1),files) $(SYNTH_INPUTS))
+$(ECO1)/synth.stamp: $(ECO1)/design.json $(SYNTH_NETLIST) FORCE
+	$(call stamp,$(call eco_key,$(ECO1),files) $(SYNTH_INPUTS) $(FLOW)/synth/choices.txt)
 $(ECO1)/synth/match_finder.v: $(ECO1)/synth.stamp
-	$(call eco_synth,$(ECO1))
+	$(call eco_synth,$(ECO1),$(FLOW)/synth)
 
-$(ECO2)/synth.stamp: $(ECO2)/design.json FORCE
-	$(call stamp,$(call eco_key,$(ECO2),files) $(SYNTH_INPUTS))
+$(ECO2)/synth.stamp: $(ECO2)/design.json $(ECO1)/synth/match_finder.v FORCE
+	$(call stamp,$(call eco_key,$(ECO2),files) $(SYNTH_INPUTS) $(ECO1)/synth/choices.txt)
 $(ECO2)/synth/match_finder.v: $(ECO2)/synth.stamp
-	$(call eco_synth,$(ECO2))
+	$(call eco_synth,$(ECO2),$(ECO1)/synth)
 
-$(ECO3)/synth.stamp: $(ECO3)/design.json FORCE
-	$(call stamp,$(call eco_key,$(ECO3),files) $(SYNTH_INPUTS))
+$(ECO3)/synth.stamp: $(ECO3)/design.json $(ECO2)/synth/match_finder.v FORCE
+	$(call stamp,$(call eco_key,$(ECO3),files) $(SYNTH_INPUTS) $(ECO2)/synth/choices.txt)
 $(ECO3)/synth/match_finder.v: $(ECO3)/synth.stamp
-	$(call eco_synth,$(ECO3))
+	$(call eco_synth,$(ECO3),$(ECO2)/synth)
 
 # Layout of a revision
 # Each change is made by function in a scratch copy of the routed layout before it, and what it adds is mapped onto

@@ -380,6 +380,100 @@
     return 8 + 3 * int'(words_since_reset % 2) + part;
   endfunction
 
+  // Hash of the string that starts at a position
+  function automatic bit [31:0] hash_at(const ref bit [7:0] bytes [$], input int position);
+    return xorshift({bytes[position+3], bytes[position+2], bytes[position+1], bytes[position]});
+  endfunction
+
+  // Whether no later string before a limit takes the bucket of the string at a position
+  function automatic bit bucket_kept(const ref bit [7:0] bytes [$], input int position, input int limit);
+    bit [31:0] hashed = hash_at(bytes, position);
+    return !hits_bucket(bytes, bank_of(hashed), index_of(hashed), position + 1, limit);
+  endfunction
+
+  // Append the first five bytes of a word, a byte that ends the match and two random bytes
+  function automatic void copy_five(ref bit [7:0] bytes [$], input int word);
+    bit [7:0] value;
+    for (int k = 0; k < 5; k++) bytes.push_back(bytes[8 * word + k]);
+    do value = 8'(draw()); while (value == bytes[8 * word + 5]);
+    bytes.push_back(value);
+    random_bytes(bytes, 2);
+  endfunction
+
+  // A search read finds a double error in row 8 while the words behind it are
+  // already selected. Word 14 starts a match on word 2, which lies before the
+  // new start, so it must give literals. The truncation is registered as word
+  // 14 enters SEARCH (truncation_at_search, found by the START of word 12) or
+  // COMPARE (truncation_at_compare, found by the lost CONT of word 13).
+  task automatic truncation_in_flight(bit at_compare);
+    localparam int NEW_START = 72;
+    string name = at_compare ? "truncation_at_compare" : "truncation_at_search";
+    bit [7:0] bytes [$];
+    int model_start_after;
+    int words;
+    int literals = 0;
+
+    // draw the frame until words 12 and 14 find their sources in the hash table
+    do begin
+      bytes.delete();
+      random_bytes(bytes, 8 * 12);
+      if (at_compare) copy_five(bytes, 6);
+      else copy_words(bytes, 8, 1);
+      random_bytes(bytes, 8);
+      copy_five(bytes, 2);
+      random_bytes(bytes, 8 * 5);
+    end while (!bucket_kept(bytes, 16, 112) || !bucket_kept(bytes, at_compare ? 48 : 64, 96));
+    words = bytes.size() / 8;
+
+    note($sformatf("%s: new run, scrubbing off", name));
+    start_run();
+    scoreboard.exact = 1;
+    reg_write(IRQ_ENABLE, 32'hff);
+    reg_write(CTRL, 0);
+
+    // give row 8 a double error in bytes 0 and 1
+    send_words(bytes, 0, 8);
+    arm(window_target(0), 32'h0000_0101);
+    send_words(bytes, 8, 1);
+    wait_injected();
+
+    // Send words 9 to 19 back to back. A gap between words 12 and 15 lets the
+    // new start settle before word 14 is compared, and a stale start goes unseen.
+    // The model takes the new start after word 13, the word whose read finds the
+    // error. In truncation_at_search it takes it before word 12, because that
+    // read compares only bytes of row 8, none of them verified, and the design
+    // gives literals where the model without the new start expects a match.
+    model_start_after = at_compare ? 14 : 12;
+    send_words(bytes, 9, model_start_after - 8);
+    model.truncate(NEW_START);
+    send_words(bytes, model_start_after + 1, 15 - model_start_after);
+
+    // check that the model has only literals for word 14
+    foreach (model.expected[k])
+      if (model.expected[k].word == 14) begin
+        if (model.expected[k].token[23])
+          fail($sformatf("%s: the model expects %s for word 14", name, token_text(model.expected[k].token)));
+        literals++;
+      end
+    note($sformatf("%s: the model expects %0d literals for word 14", name, literals));
+
+    // end the frame with a word of five bytes
+    send_words(bytes, 16, words - 17);
+    send_word(word_of(bytes, words - 1), 8'h1f, 1);
+    drain();
+
+    // check the counters and the interrupt bits
+    wait_count(WINDOW_UNCORRECTABLE, 1, "WINDOW_UNCORRECTABLE", 200);
+    reg_expect(TRUNCATIONS, 1, " (TRUNCATIONS)");
+    reg_expect(WINDOW_CORRECTED, 0, " (WINDOW_CORRECTED)");
+    reg_expect(HASH_CORRECTED, 0, " (HASH_CORRECTED)");
+    reg_expect(HASH_UNCORRECTABLE, 0, " (HASH_UNCORRECTABLE)");
+    expect_irq('{IRQ_WINDOW_UNCORRECTABLE, IRQ_TRUNCATION, IRQ_INJECTION_DONE});
+    reg_expect(IRQ_STATUS, (1 << IRQ_WINDOW_UNCORRECTABLE) | (1 << IRQ_TRUNCATION) | (1 << IRQ_INJECTION_DONE),
+               " (IRQ_STATUS)");
+    report_progress(name);
+  endtask
+
   // Window errors through search and scrub reads, and truncation
   task automatic test_window_errors();
     bit [7:0] bytes [$];
@@ -555,4 +649,8 @@
     expect_irq('{IRQ_WINDOW_CORRECTED, IRQ_WINDOW_UNCORRECTABLE, IRQ_TRUNCATION, IRQ_INJECTION_DONE});
     reg_expect(HASH_CORRECTED, 0, " (HASH_CORRECTED)");
     reg_expect(HASH_UNCORRECTABLE, 0, " (HASH_UNCORRECTABLE)");
+
+    // truncations that reach words already selected, each in a run of its own
+    truncation_in_flight(0);
+    truncation_in_flight(1);
   endtask

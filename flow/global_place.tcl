@@ -8,6 +8,11 @@ set clock_gates [get_cells -filter "ref_name == sg13g2_slgcp_1" *]
 set_dont_touch $clock_gates
 puts "flow: [llength $clock_gates] clock gates kept"
 
+# Hold the cells of the known change sites
+set site_cells [get_cells $eco_site_cells]
+set_dont_touch $site_cells
+puts "flow: [llength $site_cells] cells of the change sites held"
+
 # Pull the capture registers to their macros
 # A register that takes a macro output on its D pin is put in front of that pin, just outside the halo, and held
 # there while the rest is placed. The read data has 0.45 ns for wire and skew, which a placer that sees only

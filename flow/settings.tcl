@@ -130,6 +130,8 @@ set routed_setup_margin 0.3
 # into spare cells adds several weak gates and long wires ahead of them. A pin's uncertainty replaces the clock's
 # 0.25 ns, so the sites take 0.75 ns.
 set eco_site_uncertainty 0.75
+# The cells of the modules that ECO 1 changes are held from synthesis on, so that its edits find them by name.
+set eco_site_cells {u_window.u_priority.* u_scrubber.u_threshold.*}
 set eco_site_registers {u_scrubber.read_refusals* u_scrubber.write_refusals* u_scrubber.forced_slot* u_selector.token_*
     u_regs.irq_* u_regs.prdata_q*}
 

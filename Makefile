@@ -307,7 +307,7 @@ ECO1 := $(BUILD)/eco1
 ECO2 := $(BUILD)/eco2
 ECO3 := $(BUILD)/eco3
 ECO_SOURCES := design.json $(wildcard rtl/*.sv tb/*.sv tb/*.svh tb/*.rst doc/*.rst)
-ECO_SCRIPTS := $(FLOW_SCRIPTS) flow/eco_chains.tcl flow/eco_netlist.tcl flow/eco_change.tcl flow/eco_spares.tcl constraints/eco_patch.sdc
+ECO_SCRIPTS := $(FLOW_SCRIPTS) flow/eco_change.tcl flow/eco_spares.tcl constraints/eco_patch.sdc
 
 .PHONY: eco eco1 eco2 eco3 signoff-eco1 signoff-eco2 signoff-eco3 equivalence-eco1 equivalence-eco2 equivalence-eco3
 
@@ -358,9 +358,9 @@ $(ECO3)/synth/match_finder.v: $(ECO3)/synth.stamp
 # Layout of a revision
 # Each change is made by function in a scratch copy of the routed layout before it, and what it adds is mapped onto
 # the spare cells' types and wired into free spares of the routed layout itself, so that only metal and via layers
-# change. ECO 1 takes the synthesized netlist through the layout tool's netlist step, after the base's scan chains
-# are read and stitched into it. ECO 2 is made by edits at the match flag, because the netlist step brought 229
-# cells for it.
+# change. Each is made by edits at points found by name or function: ECO 1 at the search port's priority and the
+# forced-slot threshold, which the base holds as cells of their own, ECO 2 at the match flag and ECO 3 at the
+# interrupt registers. The layout tool's netlist step brought 134 to 229 cells for ECO 1 and ECO 2.
 layout_env_of = FLOW_OUTPUT=$(1)/layout FLOW_REPORTS=$(1)/reports FLOW_SDC=constraints/flow.sdc FLOW_TOP=match_finder
 eco_env_of = $(call layout_env_of,$(1)) FLOW_CORNERS="slow fast" FLOW_CLOCK_TREE=1 FLOW_FINAL=$(1)/final
 
@@ -381,15 +381,14 @@ define eco_finish
 endef
 
 $(ECO1)/layout.stamp: $(ECO1)/synth/match_finder.v route FORCE
-	$(call stamp,$(ECO_SCRIPTS) $(ECO_HOOKS) flow/report_routed.tcl flow/gds.py $(ECO1)/synth/match_finder.v $(FINAL)/match_finder.odb)
+	$(call stamp,$(ECO_SCRIPTS) $(ECO_HOOKS) eco/eco1_arbitration.py eco/eco1_arbitration.tcl eco/eco2_min_length.py \
+	flow/report_routed.tcl flow/gds.py $(ECO1)/synth/match_finder.v $(FINAL)/match_finder.odb)
 $(ECO1)/final/match_finder.gds: $(ECO1)/layout.stamp
 	@mkdir -p $(ECO1)/layout $(ECO1)/reports
-	@$(call layout_env_of,$(ECO1)) FLOW_INPUT_DB=$(FINAL)/match_finder.odb FLOW_CHAINS=$(ECO1)/layout/chains.txt \
-	$(call lay_out,flow/eco_chains.tcl,$(ECO1)/layout/1_chains.log)
-	@$(call layout_env_of,$(ECO1)) FLOW_NETLIST=$(ECO1)/synth/match_finder.v FLOW_CHAINS=$(ECO1)/layout/chains.txt \
-	FLOW_ECO_NETLIST=$(ECO1)/layout/scan_netlist.v $(call lay_out,flow/eco_netlist.tcl,$(ECO1)/layout/2_netlist.log)
-	@$(call layout_env_of,$(ECO1)) FLOW_INPUT_DB=$(FINAL)/match_finder.odb FLOW_ECO_NETLIST=$(ECO1)/layout/scan_netlist.v \
-	FLOW_ECO_PATCH=$(ECO1)/layout/patch $(call lay_out,flow/eco_change.tcl,$(ECO1)/layout/3_change.log)
+	@python3 eco/eco1_arbitration.py $(FINAL)/match_finder.v $(ECO1)/synth/match_finder.v $(ECO1)/layout/sites.tcl
+	@$(call layout_env_of,$(ECO1)) FLOW_INPUT_DB=$(FINAL)/match_finder.odb FLOW_ECO_EDITS=eco/eco1_arbitration.tcl \
+	FLOW_ECO_FLAG=$(ECO1)/layout/sites.tcl FLOW_ECO_PATCH=$(ECO1)/layout/patch \
+	$(call lay_out,flow/eco_change.tcl,$(ECO1)/layout/3_change.log)
 	$(call eco_on_spares,$(ECO1),$(FINAL)/match_finder.odb)
 	$(call eco_finish,$(ECO1))
 

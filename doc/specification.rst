@@ -331,7 +331,9 @@ Where an enable is a condition derived for the gate rather than the load conditi
 
 The capture registers of the macros need no enable of their own, because a macro holds its output between reads, so a capture clocked only after a read holds exactly what an ungated one would. The window's captures run on ``u_gate_capture`` and each hash bank's on its own gate, both opened in the cycle after a read. The scrubber's control, its interval count, the reset and crossing synchronizers, the register file's ``clk`` side and the clock pins of all macro ports that the scrubber uses (hash port B, window ports A and B) stay on the ungated branch, so scrubbing goes on while the input is idle. 395 of the 7,197 ``clk`` flip-flops stay ungated. ``pclk`` has its own small tree. The ``clk`` tree is held to at most 2.5 ns of insertion delay and 0.35 ns of skew at the slow corner, over the registers and the SRAM clock pins together: the search-loop budget counts 0.25 ns of variation on about 2.4 ns of unshared latency, and the SRAM capture budget leaves 0.45 ns for wire and skew between a macro and its capture flip-flops. The project's own clock-tree script measures both. The modes are ``func`` (``clk`` 8 ns, ``pclk`` 20 ns) and ``shift`` (both 40 ns).
 
-Each reset is asserted asynchronously and released through a two-stage synchronizer in its domain. Crossings between ``clk`` and ``pclk`` use synchronizers for single bits and a request-acknowledge handshake for words, each bounded by ``set_max_delay`` of 8 ns. What a reset of one domain alone does, and the minimum reset lengths, are given in the interface description.
+Each reset is asserted asynchronously and released through a two-stage synchronizer in its domain. Crossings between ``clk`` and ``pclk`` use synchronizers for single bits and a request-acknowledge handshake for words, each bounded by ``set_max_delay`` of 8 ns.
+
+The crossings' registers take the link resets, which either domain's reset asserts at once in both domains, so a reset of one domain alone clears the other domain's half of each crossing asynchronously, and its registers clear a little apart in time. No ``pclk`` register that a ``clk`` reset leaves alone takes a value formed from that half. The event crossing ends in a register of its own (``destination_event``), the completion of a ``clk``-domain access is taken into one register (``access_done``), both cleared by the link reset, and the APB copies of the controls take a write from the bus when it is accepted. A ``pclk`` edge therefore sees each event and each completion either whole or cleared. An event or completion whose register is cleared in the edge that takes it is the one case left: the status bit and ``irq``, or ``pready`` and the read data, can then take different values in that edge. On the ``clk`` side the command's valid bit is a register too, and every command register that a ``pclk`` reset leaves alone (the ``clk`` copy of the controls and the injection arm) is written again by the resend that follows every link reset. What a reset of one domain alone does, and the minimum reset lengths, are given in the interface description.
 
 With ``test_mode`` high the synchronizers are bypassed and every clock gate is open while ``scan_en`` is high. Scan is mux-D, inserted after synthesis: flip-flops are swapped after the floorplan and stitched by location after global placement into sixteen chains, each holding the flip-flops of one clock domain with lengths balanced within the domain, so no chain needs a lockup latch. The scan ports stand in the RTL with outputs tied low. The ``shift`` mode times ``scan_en`` as a port with 10 ns of the 40 ns period outside the block, against both clocks, with ``test_mode`` high and both resets inactive, so it covers the scan-enable tree, the shift paths and the capture paths at 40 ns.
 
@@ -438,7 +440,7 @@ A spare flip-flop is clocked from the start, because a clock pin moved after the
 - Only the sites whose own logic runs on the free clock put their flip-flops on an ungated ``clk`` leaf: the scrubber and maintenance arbiter (two islands), and the ``clk`` side of the register file, where the event crossing's request and acknowledge registers stand.
 - ``pclk`` spares stand at the register file alone, beside the interrupt registers.
 
-The two register-file islands hold the flip-flops of a change at the interrupt registers twice over. One more event bit, as in ECO 3, takes four ``clk`` flip-flops (pending, request toggle and the two acknowledge synchronizer stages) and five ``pclk`` flip-flops (the two request synchronizer stages, the edge register, the status bit and the enable bit), so the islands hold 8 and 10. Flip-flops stand first in each island, side by side in its rows, so that the two stages of a synchronizer can be taken next to each other. The ``pclk`` island has three gate mixes, because the decode, status, enable, read and interrupt logic of a new bit lies there.
+The two register-file islands hold the flip-flops of a change at the interrupt registers. One more event bit, as in ECO 3, takes four ``clk`` flip-flops (pending, request toggle and the two acknowledge synchronizer stages) and six ``pclk`` flip-flops (the two request synchronizer stages, the edge register, the event register, the status bit and the enable bit), and the islands hold 8 and 10. Flip-flops stand first in each island, side by side in its rows, so that the two stages of a synchronizer can be taken next to each other. The ``pclk`` island has three gate mixes, because the decode, status, enable, read and interrupt logic of a new bit lies there.
 
 A change that needs a register of another gate or clock than the nearest spare has takes one of these, in this order:
 
@@ -487,11 +489,11 @@ ECO 3: forced-slot interrupt
 
 Each forced scrub slot sets bit 8 of ``IRQ_STATUS``, enabled by bit 8 of ``IRQ_ENABLE``. The bit behaves as bits 0 to 7 (the interface description gives the rules), so that the payload controller's software can see when traffic has starved the scrubber. The scrubber's one-cycle ``forced_slot`` register is the event.
 
-Crossing. The event crosses from ``clk`` to ``pclk`` as a ninth bit of the event crossing, which sends one request toggle at a time and waits for its acknowledge. Slots that come while a toggle waits are merged into one more toggle. Forced slots are at least 256 ``clk`` cycles apart in this revision, against a round trip of 4 ``clk`` and 3 ``pclk`` cycles nominal (at most about 19 ``clk`` cycles), so every slot crosses as its own toggle, and the bit is set within about 5 ``pclk`` cycles of it. A slot is never lost once the crossing's resets are released, two edges after the later of the two synchronized resets rises. A slot during a reset of either domain or in its release can be lost, and ``FORCED_SLOTS`` still counts it. On the ``pclk`` side the edge of the synchronized toggle sets the status bit in the same edge that a clearing write would take effect, and the event wins. The bit adds four ``clk`` registers (pending, request toggle, two acknowledge synchronizer stages) and five ``pclk`` registers (two request synchronizer stages, the edge register, the status and the enable bits).
+Crossing. The event crosses from ``clk`` to ``pclk`` as a ninth bit of the event crossing, which sends one request toggle at a time and waits for its acknowledge. Slots that come while a toggle waits are merged into one more toggle. Forced slots are at least 256 ``clk`` cycles apart in this revision, against a round trip of 4 ``clk`` and 3 ``pclk`` cycles nominal (at most about 19 ``clk`` cycles), so every slot crosses as its own toggle, and the bit is set within about 6 ``pclk`` cycles of it. A slot is never lost once the crossing's resets are released, two edges after the later of the two synchronized resets rises. A slot during a reset of either domain or in its release can be lost, and ``FORCED_SLOTS`` still counts it. On the ``pclk`` side the edge of the synchronized toggle sets the status bit in the same edge that a clearing write would take effect, and the event wins. The bit adds four ``clk`` registers (pending, request toggle, two acknowledge synchronizer stages) and six ``pclk`` registers (two request synchronizer stages, the edge register, the event register, the status and the enable bits).
 
-Reset. The crossing's registers take the crossing's own resets, which the register file makes from both domains' resets together and releases through a synchronizer in each domain: the ``clk`` half on the one released in ``clk`` (``link_rst_n_clk`` in the register file), and the ``pclk`` half on the one released in ``pclk`` (``link_rst_n_pclk``). The status and enable bits take the ``pclk`` domain's synchronized reset, as bits 0 to 7 do. A reset of either domain therefore drops a slot that is crossing, a reset of the ``clk`` domain alone leaves the bit as it was, and a reset of the ``pclk`` domain clears it. As for bits 0 to 7, a ``clk`` reset that asserts in the ``pclk`` edge that takes the event can leave ``irq`` high for one cycle with no bit set, because the status bit and ``irq`` are registered from the event in the same edge.
+Reset. The crossing's registers take the crossing's own resets, which the register file makes from both domains' resets together and releases through a synchronizer in each domain: the ``clk`` half on the one released in ``clk`` (``link_rst_n_clk`` in the register file), and the ``pclk`` half on the one released in ``pclk`` (``link_rst_n_pclk``). The status and enable bits take the ``pclk`` domain's synchronized reset, as bits 0 to 7 do. A reset of either domain therefore drops a slot that is crossing, a reset of the ``clk`` domain alone leaves the bit as it was, and a reset of the ``pclk`` domain clears it. As for bits 0 to 7, a ``clk`` reset whose clear reaches the event register in the ``pclk`` edge that takes a slot can leave ``irq`` high for one cycle with no bit set, because the status bit and ``irq`` both take that register in the same edge.
 
-Spares. The four ``clk`` registers are spares of the register file's ``clk`` island and the five ``pclk`` registers spares of its ``pclk`` island, each synchronizer's two stages side by side, and none is the last register of a chain. Each spare's ``RESET_B`` moves from its tie to the reset net named above, split by a spare buffer where that branch is full, and its clock and scan connections stay as the base left them, so the change touches no clock net. The new logic (the crossing's send, merge and edge terms, the status and enable next state, bit 8 of the read data and the ``irq`` term) is mapped onto the spare gates, and the 700 um from the forced-slot register to the register file is driven through spare buffers. The spares used and left, and the nets rerouted, are given in the integration notes.
+Spares. The four ``clk`` registers are spares of the register file's ``clk`` island and the six ``pclk`` registers spares of its ``pclk`` island, each synchronizer's two stages side by side, and none is the last register of a chain. Each spare's ``RESET_B`` moves from its tie to the reset net named above, split by a spare buffer where that branch is full, and its clock and scan connections stay as the base left them, so the change touches no clock net. The new logic (the crossing's send, merge and edge terms, the status and enable next state, bit 8 of the read data and the ``irq`` term) is mapped onto the spare gates, and the 700 um from the forced-slot register to the register file is driven through spare buffers. The spares used and left, and the nets rerouted, are given in the integration notes.
 
-Scan. The nine spares stay in the chains where the base stitched them, so scan shift is unchanged. In capture, they take the new function's data like any register.
+Scan. The ten spares stay in the chains where the base stitched them, so scan shift is unchanged. In capture, they take the new function's data like any register.
 

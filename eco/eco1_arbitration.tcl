@@ -7,9 +7,13 @@ source $::env(FLOW_ECO_FLAG)
 
 proc plain_name {name} { string map {\\ ""} $name }
 
+# Release a held cell of the sites for its edit
 proc site_inst {name} {
     foreach inst [$::block getInsts] {
-        if {[plain_name [$inst getName]] eq $name} { return $inst }
+        if {[plain_name [$inst getName]] eq $name} {
+            $inst setDoNotTouch 0
+            return $inst
+        }
     }
     error "eco1_arbitration: no cell $name"
 }
@@ -44,18 +48,18 @@ foreach role {selected grant rebuild} {
     lassign [set priority_$role] driver pin net
     set iterm [[site_inst $driver] findITerm $pin]
     $iterm disconnect
-    set output($role) $net
+    set priority_output($role) $net
 }
 
 # Rank the rebuild read above the scrub read
 # The scrubber is selected and granted only while no rebuild read is pending, and a rebuild read is granted
 # whenever the datapath leaves the port.
 # Each output reads the copies of the requests that its old cells read.
-add_gate sg13g2_nor2b_1 eco1_scrub_only [list A $rebuild_for_selected B_N $scrub_for_selected Y $output(selected)]
+add_gate sg13g2_nor2b_1 eco1_scrub_only [list A $rebuild_for_selected B_N $scrub_for_selected Y $priority_output(selected)]
 add_gate sg13g2_inv_1 eco1_grant_rebuild_n [list A $rebuild_for_grant Y eco1_grant_rebuild_n]
 add_gate sg13g2_nor2b_1 eco1_grant_datapath_n [list A $datapath_for_grant B_N eco1_grant_rebuild_n Y eco1_grant_datapath_n]
-add_gate sg13g2_and2_1 eco1_scrub_grant [list A $scrub_for_grant B eco1_grant_datapath_n X $output(grant)]
-add_gate sg13g2_nor2b_1 eco1_rebuild_grant [list A $datapath_for_rebuild B_N $rebuild_for_rebuild Y $output(rebuild)]
+add_gate sg13g2_and2_1 eco1_scrub_grant [list A $scrub_for_grant B eco1_grant_datapath_n X $priority_output(grant)]
+add_gate sg13g2_nor2b_1 eco1_rebuild_grant [list A $datapath_for_rebuild B_N $rebuild_for_rebuild Y $priority_output(rebuild)]
 
 # Tie the threshold bits anew
 set tie_nets {}

@@ -208,6 +208,7 @@ set to_tie {}
 foreach name $patch_dead {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} { error "eco_spares: no dead cell $name" }
+    $inst setDoNotTouch 0
     foreach iterm [$inst getITerms] {
         if {[$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} continue
         if {[$iterm isInputSignal]} { lappend to_tie $iterm }
@@ -216,9 +217,12 @@ foreach name $patch_dead {
 }
 
 # Rewire the kept cells
+# A cell held at a known change site is released for its own rewiring.
 foreach rewire $patch_rewires {
     lassign $rewire name pin net_name
-    set iterm [[$block findInst $name] findITerm $pin]
+    set inst [$block findInst $name]
+    $inst setDoNotTouch 0
+    set iterm [$inst findITerm $pin]
     $iterm disconnect
     if {$net_name ne ""} {
         $iterm connect [$block findNet $net_name]
@@ -382,6 +386,7 @@ dict for {signal value} $constants {
     set net [$block findNet [dict get $signal_nets $signal]]
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {
+            [$iterm getInst] setDoNotTouch 0
             $iterm disconnect
             lappend to_tie [list $iterm $value]
         }
@@ -392,7 +397,11 @@ dict for {signal value} $constants {
 # Each goes to the nearest spare tie net with room, of the level it needs or of either level where any serves.
 # Cells left without a load by the change have their inputs tied too, so that they draw no switching power.
 set start_loads {}
-dict for {name pins} $start_nets { dict set start_loads $name [llength $pins] }
+set start_drivers {}
+dict for {name pins} $start_nets {
+    dict set start_loads $name [llength $pins]
+    foreach pin $pins { dict lappend start_drivers [join $pin /] $name }
+}
 set unloaded {}
 for {set round 0} {$round < 8} {incr round} {
     set found 0
@@ -408,13 +417,23 @@ for {set round 0} {$round < 8} {incr round} {
             if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} { set loaded 1 }
         }
         if {$loaded || [$inst getName] in $patch_dead} continue
+        # An output that the change took off its net counts by the net that it drove in the start.
         set was_loaded 0
         foreach iterm $outputs {
             set net [$iterm getNet]
-            if {$net ne "NULL" && [dict exists $start_loads [$net getName]] && [dict get $start_loads [$net getName]] > 1} { set was_loaded 1 }
+            if {$net ne "NULL"} {
+                set names [list [$net getName]]
+            } else {
+                set key "[$inst getName]/[[$iterm getMTerm] getName]"
+                set names [expr {[dict exists $start_drivers $key] ? [dict get $start_drivers $key] : {}}]
+            }
+            foreach name $names {
+                if {[dict exists $start_loads $name] && [dict get $start_loads $name] > 1} { set was_loaded 1 }
+            }
         }
         if {!$was_loaded} continue
         dict set unloaded [$inst getName] 1
+        $inst setDoNotTouch 0
         foreach iterm [$inst getITerms] {
             if {[$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} continue
             if {[$iterm isInputSignal]} { lappend to_tie $iterm }
@@ -438,6 +457,7 @@ foreach entry $to_tie {
         if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $net] }
     }
     if {$best eq ""} { error "eco_spares: no spare tie net has room for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+    [$iterm getInst] setDoNotTouch 0
     if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
     $iterm connect [lindex $best 1]
     incr tied
@@ -475,6 +495,7 @@ foreach net [$block getNets] {
         [$spare findITerm A] connect $net
         [$spare findITerm X] connect $branch
         foreach iterm $members {
+            [$iterm getInst] setDoNotTouch 0
             $iterm disconnect
             $iterm connect $branch
         }

@@ -40,9 +40,9 @@
       - single and double errors in hash banks found by lookups and by scrub reads, two rebuilds inside an open frame (one while matches hold the search port, one whose write waits for a busy bank and lands beside a lookup of its bucket), the phases ``rebuild_starved_by_search`` and ``collision_rebuild_write_insert``, eight buckets broken at once, then the phase ``hash_scrub_write_back``
       - exact tokens while errors are single and through the two rebuilds, then losslessness, with the counters, rebuilds done and dropped, ``STATUS`` and the interrupt bits, and that every scrubbed entry reads clean
     * - ``window_errors``
--     - single and double window errors found by search and scrub reads (a search double error in each bank), a single error at every bit of all six window macros, a scrub double error inside an open frame, a double error in a row written ahead of the compare
-+     - single and double window errors found by search and scrub reads (a search double error in each bank), a single error at every bit of all six window macros, a scrub double error inside an open frame, a double error in a row written ahead of the compare, then the phase ``window_scrub_behind_rebuild``
-      - as above with ``TRUNCATIONS``, exact tokens from the scrubbed rows and across the truncation, and a double error counted once over two idle passes
+-     - single and double window errors found by search and scrub reads (a search double error in each bank), a single error at every bit of all six window macros, a scrub double error inside an open frame, a double error in a row written ahead of the compare, then the phases ``truncation_at_search`` and ``truncation_at_compare`` (see Truncation in flight below)
++     - single and double window errors found by search and scrub reads (a search double error in each bank), a single error at every bit of all six window macros, a scrub double error inside an open frame, a double error in a row written ahead of the compare, then the phases ``window_scrub_behind_rebuild``, ``truncation_at_search`` and ``truncation_at_compare`` (see Truncation in flight below)
+      - as above with ``TRUNCATIONS``, exact tokens from the scrubbed rows and across the truncation, a double error counted once over two idle passes, and exact tokens, counters and ``IRQ_STATUS`` in each phase
     * - ``registers``
       - reset values, read and write, refused accesses, the interrupt
 @@ -104,7 +104,7 @@
@@ -82,12 +82,14 @@
  Scrub write-back
  ----------------
  
-@@ -211,11 +213,11 @@
+@@ -235,13 +237,13 @@
  
  The rebuild on the busy bank assumes that the scan ends within the 700 words sent after it starts. Those words have no matches, so the search port is free in every cycle and the 504 reads fit with about 200 cycles to spare. A rebuild that is slower than that fails the test. The rebuild under matches starts its words as soon as ``STATUS`` shows the rebuild, and it only exercises the contention if the scan is still running by then.
  
 -The memory protocol phases are aimed by the pipeline depths and the arbitration order of this revision, which no port shows. Each checks a count that fails when its aim is lost, rather than passing without the case: ``collision_scrub_invalidate_insert`` reads ``HASH_UNCORRECTABLE`` at 1 if the scrub read and the probe's lookup no longer overlap, and ``collision_scrub_writeback_rebuild`` fails if the rebuild finishes first, which it will once the late change ranks the rebuild read ahead of the scrub read.
 +The memory protocol phases are aimed by the pipeline depths and the arbitration order of this revision, which no port shows. Each checks a count that fails when its aim is lost, rather than passing without the case: ``collision_scrub_invalidate_insert`` reads ``HASH_UNCORRECTABLE`` at 1 if the scrub read and the probe's lookup no longer overlap, and ``collision_scrub_writeback_rebuild`` fails in this revision if the scrubber reads the bucket before the rebuild finishes, which the base's order of scrub ahead of rebuild gives.
+ 
+ The truncation phases are aimed by the pipeline depths too. They need words 12 to 15 in consecutive cycles, and ``truncation_at_search`` also needs the pipeline to move on while word 14 is in SEARCH. A gap, or a hold in that cycle, lets the new start reach *S* before word 14 leaves SEARCH, and a stale start then passes unseen. No port shows a hold, so the phases cannot tell that they have lost their aim, and their failure on the RTL of release 1.3 is the sign that they reach the case. The model selects no ``START`` for word 14, where the design selects one that compares nothing, and in ``truncation_at_search`` none for word 12. The tokens are the same, but the next word would be read differently if it had a candidate, so words 13 and 15 carry no copies. Both phases hold ``m_tready`` high, so neither reaches a truncation that meets word 14 while an output stall holds it in COMPARE.
  
  ``collision_scrub_writeback_rebuild`` reaches only the state that its case starts from, not the case. The case needs the rebuild write to land between the scrubber's second read of the bucket and its write-back, which follows the read within a few cycles. The phase cannot place the rebuild write in those cycles, and the ports cannot show where it fell. ``REBUILDS_DONE`` counts both outcomes, and the phase does not arm the injection that ``rebuild_skips_written_bucket`` uses to tell them apart. By the design's rule the rebuild skips it, since the write-back reached the bucket after the scan began. The bucket's content is also invisible in the tokens, because a rebuild that waits for a whole pass takes a position that lies far more than D_max behind every later word.
  
@@ -109,9 +111,9 @@
  
 --- a/tb/tb_tests_errors.svh
 +++ b/tb/tb_tests_errors.svh
-@@ -380,6 +380,52 @@
-     return 8 + 3 * int'(words_since_reset % 2) + part;
-   endfunction
+@@ -474,6 +474,52 @@
+     report_progress(name);
+   endtask
  
 +  // Single errors in window rows that the scrubber reaches while a rebuild scan holds the search port.
 +  // The scrubber starts at bank 0 bucket 0, whose double error queues the rebuild, so the scan begins
@@ -162,13 +164,15 @@
    // Window errors through search and scrub reads, and truncation
    task automatic test_window_errors();
      bit [7:0] bytes [$];
-@@ -555,4 +601,6 @@
-     expect_irq('{IRQ_WINDOW_CORRECTED, IRQ_WINDOW_UNCORRECTABLE, IRQ_TRUNCATION, IRQ_INJECTION_DONE});
+@@ -650,6 +696,8 @@
      reg_expect(HASH_CORRECTED, 0, " (HASH_CORRECTED)");
      reg_expect(HASH_UNCORRECTABLE, 0, " (HASH_UNCORRECTABLE)");
-+
+ 
 +    window_scrub_behind_rebuild();
-   endtask
++
+     // truncations that reach words already selected, each in a run of its own
+     truncation_in_flight(0);
+     truncation_in_flight(1);
 --- a/tb/tb_tests_protocol.svh
 +++ b/tb/tb_tests_protocol.svh
 @@ -157,7 +157,9 @@

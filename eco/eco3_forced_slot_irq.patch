@@ -1,3 +1,26 @@
+--- a/doc/interface.rst
++++ b/doc/interface.rst
+@@ -261,7 +261,7 @@
+      - 0x0
+      - same bits; ``irq`` is high while any enabled status bit is set
+ 
+-The counters are 16 bits, saturate at 0xFFFF, and are cleared only by ``rst_n``. The ``IRQ_STATUS`` bits are: [0] hash corrected, [1] hash uncorrectable, [2] window corrected, [3] window uncorrectable, [4] truncation, [5] rebuild dropped, [6] keep error, [7] injection done. An event sets its bit within 9 ``pclk`` cycles.
++The counters are 16 bits, saturate at 0xFFFF, and are cleared only by ``rst_n``. The ``IRQ_STATUS`` bits are: [0] hash corrected, [1] hash uncorrectable, [2] window corrected, [3] window uncorrectable, [4] truncation, [5] rebuild dropped, [6] keep error, [7] injection done, [8] forced scrub slot. An event sets its bit within 9 ``pclk`` cycles.
+ 
+ The injection targets are 0 to 7 for hash banks 0 to 7, and 8 + 3b + k for window bank *b*, where *k* is 0 for the data-low macro (row bytes 0 to 3), 1 for data high (bytes 4 to 7) and 2 for the check macro (mask bits 7:0 act on the check bits). Targets 14 and 15 never match a write. Writing ``INJECT_CTRL`` with bit 31 low leaves an armed injection armed, and a new target or mask written while armed takes effect for the same injection. A reset of either domain disarms it. A write that a reset of ``clk`` alone cuts takes effect once the resend ends, including an arm of ``INJECT_CTRL``, whose injection can take a write of the init sweep. A write through port B to the target (an insert, an input word, a scrub write-back, an invalidation, a rebuild write or the init sweep) takes the mask, exclusive-ORed into its data, and disarms the injection. One bit flipped gives a single error at the next read of that row, two bits a double error. A lookup that takes the injected write by forwarding gets its data without the mask, so only a later read of the macro sees the error.
+ 
+@@ -315,8 +315,10 @@
+ Revisions
+ ---------
+ 
+-Neither revision changes a port, a register or the token format.
++ECO 1 and ECO 2 change no port, register or token format. ECO 3 adds bit 8 to ``IRQ_STATUS`` and ``IRQ_ENABLE`` and changes no port.
+ 
+ In ECO 1, the scrubber forces a slot after 256 refused cycles, so ``s_tready`` is low for a forced slot at most once in 256 cycles, and ``FORCED_SLOTS`` can count up to four times as fast as in the base while a port is kept busy. On the search port the datapath is served first, then the rebuild engine, then the scrubber. A forced slot can come while the input is idle, when a rebuild scan keeps a window scrub read waiting for 256 cycles.
+ 
+ In ECO 2, a match token whose distance field is 4096 or more (a distance over 4096) has a length field of at least 1, that is 5 bytes or more. Matches at shorter distances keep their minimum of 4 bytes.
++
++In ECO 3, made on the revision with ECO 1 and ECO 2, each forced scrub slot sets ``IRQ_STATUS`` bit 8 (forced scrub slot), enabled by ``IRQ_ENABLE`` bit 8, so that software can see when traffic has starved the scrubber. The bit behaves as bits 0 to 7: it is set within 9 ``pclk`` cycles of the slot, cleared by writing 1, reset by ``preset_n``, and ``irq`` is high while it and its enable are set. Forced slots are at least 256 ``clk`` cycles apart, far more than the crossing's round trip, so each one sets the bit, and a slot that reaches the bit in the cycle of a write that clears it leaves it set. A reset of either domain, or its release, can drop a slot that is crossing, and ``FORCED_SLOTS`` still counts it. A reset of the ``clk`` domain alone keeps the bit, and a reset of the ``pclk`` domain clears it.
 --- a/rtl/match_finder.sv
 +++ b/rtl/match_finder.sv
 @@ -611,6 +611,7 @@
@@ -18,7 +41,7 @@
    output logic             scrub_enable,
    output logic [15:0]      scrub_interval,
    output logic             inject_armed,
-@@ -92,11 +93,11 @@
+@@ -93,11 +94,11 @@
    logic [31:0] prdata_q;
    logic        irq_q;
    logic        interrupt_write;
@@ -35,7 +58,7 @@
  
    command_t    received;
    logic        received_valid;
-@@ -231,7 +232,7 @@
+@@ -235,7 +236,7 @@
          pready_q <= 1'b1;
          pslverr_q <= error;
          if (!error && !pwrite) begin
@@ -43,8 +66,8 @@
 +          prdata_q <= {23'd0, word == IRQ_STATUS ? irq_status : irq_enable};
          end
        end
-       if (link_done && access_issued) begin
-@@ -255,10 +256,10 @@
+       if (access_done) begin
+@@ -259,10 +260,10 @@
      irq_status_next = irq_status | irq_events;
      irq_enable_next = irq_enable;
      if (interrupt_write && word == IRQ_STATUS) begin
@@ -57,7 +80,7 @@
      end
    end
  
-@@ -277,11 +278,11 @@
+@@ -281,11 +282,11 @@
    assign irq = irq_q;
  
    mf_handshake_events #(
@@ -80,7 +103,7 @@
 -     - assertions on the clock gates whose enables are derived, bound into the design's modules and run by ``make check-gates`` (see Clock gate checks)
 +     - assertions on the clock gates whose enables are derived, and one on ``IRQ_STATUS`` bit 8, bound into the design's modules and run by ``make check-gates`` (see Clock gate checks and Forced slot interrupt)
  
- The shortest match length is given once, by ``min_match`` in the model, and the checker uses the same function. The model keeps the dictionary start as an absolute position and the age as a count that saturates at D_max. A test that moves the dictionary start with a window double error while the input is idle passes the new start to the model (``truncate``), so the tokens stay exact across it.
+ The shortest match length is given once, by ``min_match`` in the model, and the checker uses the same function. The model keeps the dictionary start as an absolute position and the age as a count that saturates at D_max. A test that moves the dictionary start with a window double error while the input is idle, or at a known word of a stream sent back to back, passes the new start to the model (``truncate``), so the tokens stay exact across it.
  
 @@ -76,8 +76,8 @@
       - random ``m_tready`` and ``s_tvalid`` gaps, a one-cycle gap swept over every word of a match, a long output stall
@@ -94,7 +117,7 @@
       - random and periodic frames with ``SCRUB_INTERVAL`` at 1, then the phases ``collision_scrub_invalidate_insert``, ``collision_scrub_writeback_rebuild``, ``rebuild_scan_overtaken`` and ``rebuild_skips_written_bucket`` (see the memory protocol and rebuild cases below)
       - exact tokens, clean counters, the collisions of the random frames (printed, not checked), at least one collision on each macro kind in ``rebuild_scan_overtaken``, and the counts of each phase
 @@ -89,10 +89,10 @@
-      - as above with ``TRUNCATIONS``, exact tokens from the scrubbed rows and across the truncation, and a double error counted once over two idle passes
+      - as above with ``TRUNCATIONS``, exact tokens from the scrubbed rows and across the truncation, a double error counted once over two idle passes, and exact tokens, counters and ``IRQ_STATUS`` in each phase
     * - ``registers``
       - reset values, read and write, refused accesses, the interrupt
 -     - values, ``pslverr``, ``irq`` level, counters read under traffic
@@ -107,9 +130,9 @@
     * - ``reset_sweep``
       - from a random start (``+verilator+seed+9``), ``rst_n`` at each of 16 ``clk`` cycles of a ``CTRL`` write, ``preset_n`` at each of 8 ``pclk`` cycles, both during a counter read
       - the access completes, register values, tokens, scrubbing state
-@@ -151,6 +151,79 @@
+@@ -173,6 +173,79 @@
  
- The scrubber's read address moves on to bucket 2 after its step on window bank 1. At an interval of 1 the write-backs of banks 5 to 7 leave after that step, so a write-back that goes to the read address in place of its own misses bucket 1, which keeps its error, and the lookup counts it a second time. ``tests/faults/scrub_write_back_lost.patch`` does this for bank 7 (``scrub_write_here[7]`` stuck at 0 at the select of the address and codeword), and ``HASH_CORRECTED`` then reads 9. No other phase of the bench sees that fault.
+ On the RTL of release 1.3 both phases fail at word 14, which gets a match of length 5 at distance 96 in place of its first five literals. That RTL cut the compare at *S* as it stood when the word entered SEARCH, and *S* takes a truncation one cycle after it is registered. The counters and interrupt bits read the same on both RTLs.
  
 +Forced slot interrupt
 +---------------------
@@ -187,7 +210,7 @@
  Clock gate checks
  -----------------
  
-@@ -208,8 +281,6 @@
+@@ -230,8 +303,6 @@
       - the rebuild park's gate never opens (``rebuild_fresh`` stuck at 0 in its enable)
       - ``collision``, ``hash_errors``
  
@@ -805,26 +828,3 @@
    endtask
  
    // Send a frame whose lane 0 hashes to one bank in every word
---- a/doc/interface.rst
-+++ b/doc/interface.rst
-@@ -261,7 +261,7 @@
-      - 0x0
-      - same bits; ``irq`` is high while any enabled status bit is set
- 
--The counters are 16 bits, saturate at 0xFFFF, and are cleared only by ``rst_n``. The ``IRQ_STATUS`` bits are: [0] hash corrected, [1] hash uncorrectable, [2] window corrected, [3] window uncorrectable, [4] truncation, [5] rebuild dropped, [6] keep error, [7] injection done. An event sets its bit within 8 ``pclk`` cycles.
-+The counters are 16 bits, saturate at 0xFFFF, and are cleared only by ``rst_n``. The ``IRQ_STATUS`` bits are: [0] hash corrected, [1] hash uncorrectable, [2] window corrected, [3] window uncorrectable, [4] truncation, [5] rebuild dropped, [6] keep error, [7] injection done, [8] forced scrub slot. An event sets its bit within 8 ``pclk`` cycles.
- 
- The injection targets are 0 to 7 for hash banks 0 to 7, and 8 + 3b + k for window bank *b*, where *k* is 0 for the data-low macro (row bytes 0 to 3), 1 for data high (bytes 4 to 7) and 2 for the check macro (mask bits 7:0 act on the check bits). Targets 14 and 15 never match a write. Writing ``INJECT_CTRL`` with bit 31 low leaves an armed injection armed, and a new target or mask written while armed takes effect for the same injection. A reset of either domain disarms it. A write through port B to the target (an insert, an input word, a scrub write-back, an invalidation, a rebuild write or the init sweep) takes the mask, exclusive-ORed into its data, and disarms the injection. One bit flipped gives a single error at the next read of that row, two bits a double error.
- 
-@@ -315,8 +315,10 @@
- Revisions
- ---------
- 
--Neither revision changes a port, a register or the token format.
-+ECO 1 and ECO 2 change no port, register or token format. ECO 3 adds bit 8 to ``IRQ_STATUS`` and ``IRQ_ENABLE`` and changes no port.
- 
- In ECO 1, the scrubber forces a slot after 256 refused cycles, so ``s_tready`` is low for a forced slot at most once in 257 cycles, and ``FORCED_SLOTS`` can count up to four times as fast as in the base while a port is kept busy. On the search port the datapath is served first, then the rebuild engine, then the scrubber. A forced slot can come while the input is idle, when a rebuild scan keeps a window scrub read waiting for 256 cycles.
- 
- In ECO 2, a match token whose distance field is 4096 or more (a distance over 4096) has a length field of at least 1, that is 5 bytes or more. Matches at shorter distances keep their minimum of 4 bytes.
-+
-+In ECO 3, made on the revision with ECO 1 and ECO 2, each forced scrub slot sets ``IRQ_STATUS`` bit 8 (forced scrub slot), enabled by ``IRQ_ENABLE`` bit 8, so that software can see when traffic has starved the scrubber. The bit behaves as bits 0 to 7: it is set within 8 ``pclk`` cycles of the slot, cleared by writing 1, reset by ``preset_n``, and ``irq`` is high while it and its enable are set. Forced slots are at least 256 ``clk`` cycles apart, far more than the crossing's round trip, so each one sets the bit, and a slot that reaches the bit in the cycle of a write that clears it leaves it set. A reset of either domain, or its release, can drop a slot that is crossing, and ``FORCED_SLOTS`` still counts it. A reset of the ``clk`` domain alone keeps the bit, and a reset of the ``pclk`` domain clears it.

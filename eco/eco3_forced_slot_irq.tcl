@@ -69,6 +69,7 @@ set acknowledge_2 [add_register "$handshake.g_bit\[8\].u_acknowledge_sync.stage2
 set request_1 [add_register "$handshake.g_bit\[8\].u_request_sync.stage1\$_DFF_PP0_" $pclk_twin $toggle]
 set request_2 [add_register "$handshake.g_bit\[8\].u_request_sync.stage2\$_DFF_PP0_" $pclk_twin $request_1]
 add_register "$handshake.request_seen\[8\]\$_DFF_PP0_" $pclk_twin $request_2
+set event [add_register "$handshake.destination_event\[8\]\$_DFF_PP0_" $pclk_twin eco3_event]
 set status [add_register "u_regs.irq_status\[8\]\$_DFF_PP0_" $status_twin eco3_status_next]
 set enable [add_register "u_regs.irq_enable\[8\]\$_DFF_PP0_" $status_twin eco3_enable_next]
 
@@ -108,7 +109,7 @@ add_gate sg13g2_inv_1 eco3_status_word [list A $paddr(2) Y eco3_status_word]
 add_gate sg13g2_and3_1 eco3_clear [list A eco3_irq_write B eco3_status_word C $pwdata8 X eco3_clear]
 add_gate sg13g2_inv_1 eco3_clear_n [list A eco3_clear Y eco3_clear_n]
 add_gate sg13g2_and2_1 eco3_status_kept [list A $status B eco3_clear_n X eco3_status_kept]
-add_gate sg13g2_or2_1 eco3_status_next [list A eco3_status_kept B eco3_event X eco3_status_next]
+add_gate sg13g2_or2_1 eco3_status_next [list A eco3_status_kept B $event X eco3_status_next]
 add_gate sg13g2_and2_1 eco3_enable_write [list A eco3_irq_write B $paddr(2) X eco3_enable_write]
 add_gate sg13g2_mux2_1 eco3_enable_next [list A0 $enable A1 $pwdata8 S eco3_enable_write X eco3_enable_next]
 
@@ -121,15 +122,14 @@ add_gate sg13g2_and2_1 eco3_irq_bit [list A eco3_status_next B eco3_enable_next 
 add_gate sg13g2_or2_1 eco3_irq_next [list A $irq_old B eco3_irq_bit X eco3_irq_next]
 
 # Return the bit on a read
-# An interrupt word is read in the cycle that accepts the access. A clk access that completes in the same edge
-# takes the read data, as in the RTL, although no state of the access logic lets both happen at once.
+# An interrupt word is read in the cycle that accepts the access. A clk access whose completion is registered in
+# that cycle takes the read data, as in the RTL, although no state of the access logic lets both happen at once.
 set read_data [[register {^u_regs\.prdata_q\[8\]\$} ] findITerm D]
 set read_old [$read_data getNet]
 $read_data disconnect
 $read_data connect [eco_net eco3_read_next]
 add_gate sg13g2_nor3_1 eco3_idle_link [list A [register_pin {^u_regs\.access_pending\$} Q] B $ready C [input_net pwrite] Y eco3_idle_link]
-add_gate sg13g2_nand2_1 eco3_reply_free [list A [register_pin {^u_regs\.u_access_handshake\.done\$} Q] \
-    B [register_pin {^u_regs\.access_issued\$} Q] Y eco3_reply_free]
+add_gate sg13g2_inv_1 eco3_reply_free [list A [register_pin {^u_regs\.access_done\$} Q] Y eco3_reply_free]
 add_gate sg13g2_and4_1 eco3_irq_read [list A [input_net psel] B eco3_idle_link C eco3_irq_word D eco3_reply_free X eco3_irq_read]
 add_gate sg13g2_mux2_1 eco3_read_select [list A0 $status A1 $enable S $paddr(2) X eco3_read_select]
 add_gate sg13g2_and2_1 eco3_read_bit [list A eco3_irq_read B eco3_read_select X eco3_read_bit]

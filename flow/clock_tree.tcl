@@ -117,6 +117,24 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clu
 puts "flow: clock trees built"
 foreach buffer $channel_buffers { [$block findInst [get_full_name $buffer]] setPlacementStatus PLACED }
 
+# Strengthen weak drivers of long tree nets
+# The estimates read the weakest tree buffer on a long net too fast. Routed, a buf_2 on 640 um of trunk in the
+# south channel had a 0.34 ns edge, and the two SRAM clock pins behind it came 0.2 ns after the rest of their
+# branch. Such a buffer takes the next size in the list.
+set weak_buffer [lindex $cts_buffers 0]
+set strong_buffer [get_lib_cells [lindex $cts_buffers 1]]
+set strengthened 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $weak_buffer} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set box [$net getTermBBox]
+    if {([$box dx] + [$box dy]) / double($dbu) <= $cts_weak_reach} continue
+    replace_cell [get_cells [$inst getName]] $strong_buffer
+    incr strengthened
+}
+puts "flow: $strengthened weak tree buffers on nets over $cts_weak_reach um strengthened"
+
 # Legalize the tree's cells
 detailed_placement
 check_placement

@@ -110,9 +110,12 @@ set cts_cluster_size 8
 # With leaves at a 150 ps edge, 200 um gave fewer tree buffers than 150, 180 or 220 um.
 set cts_cluster_diameter 200
 set cts_leaf_buffer sg13g2_buf_4
-# Routed trees are evened out to 0.30 ns of skew, under the 0.35 ns target, because sign-off's slow corner scales
-# wire capacitance by 1.12 and read 0.017 ns more skew than the nominal wires of the project's own figures.
-set cts_max_skew 0.30
+# A buf_2 of the tree that drives more wire than this takes the next size. Below it, the longest buf_2 nets of the
+# clk tree span about 320 um.
+set cts_weak_reach 400
+# Routed trees are evened out to 0.33 ns of skew as sign-off reads it at the slow corner, under the 0.35 ns target.
+# The repair reads nominal wires, so its bound is this over the slow corner's capacitance scale.
+set cts_max_skew 0.33
 
 # Tree builder options of the layout tool
 # These are set by its own hooks and left empty here.

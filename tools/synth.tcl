@@ -31,10 +31,11 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-# Keep the search port's priority as a module of its own
-# ECO 1 changes it, and the layout's netlist step then finds its inputs and outputs as nets of the base. Merged into
-# the search loop, they had no nets of their own, and the step rebuilt 157 gates of the loop for ECO 1.
-set_keep_hierarchy -in_place mf_search_priority
+# Keep the modules that ECO 1 changes as modules of their own
+# The layout's netlist step then finds their inputs and outputs as nets of the base, and the threshold's bits as
+# tie cells. Merged into the search loop and the refusal counts, they had no nets of their own, and the step
+# rebuilt 134 to 228 gates for ECO 1.
+set_keep_hierarchy -in_place {mf_search_priority mf_forced_slot_threshold}
 
 read_rtl -top $::env(SYNTH_TOP) {*}[lmap dir $::env(SYNTH_INCLUDES) {list -include $dir}] {*}$::env(SYNTH_FILES)
 

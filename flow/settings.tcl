@@ -131,12 +131,13 @@ set setup_margin 0.1
 set routed_setup_margin 0.3
 # Registers at the known change sites keep 0.5 ns more in hand through every setup repair, because a change wired
 # into spare cells adds several weak gates and long wires ahead of them. A pin's uncertainty replaces the clock's
-# 0.25 ns, so the sites take 0.75 ns.
+# 0.25 ns, so the sites take 0.75 ns. The PLACE registers are among them, because the minimum-length change gates
+# the match flag on its way from TOKEN to them (ECO 2 read +0.007 ns at place_count without them).
 set eco_site_uncertainty 0.75
 # The cells of the modules that ECO 1 changes are held from synthesis on, so that its edits find them by name.
 set eco_site_cells {u_window.u_priority.* u_scrubber.u_threshold.*}
 set eco_site_registers {u_scrubber.read_refusals* u_scrubber.write_refusals* u_scrubber.forced_slot* u_selector.token_*
-    u_regs.irq_* u_regs.prdata_q*}
+    u_selector.place_* u_regs.irq_* u_regs.prdata_q*}
 
 # Fill
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

@@ -247,9 +247,9 @@ The plan of release 1.3 places each spare flip-flop by the clock and gate of its
      - The interface says so for every revision.
      - ECO 3's ``resets`` run reads ``IRQ_STATUS`` or ``IRQ_ENABLE`` in the first ``pclk`` cycle after each reset. A read during ``rst_n`` itself is not tested.
    * - S9
-     - A ``clk`` reset that meets the event's ``pclk`` edge can leave ``irq`` high for one cycle with no bit set, as for bits 0 to 7.
+     - A ``clk`` reset whose clear reaches the crossing's event register in the ``pclk`` edge that takes a slot can leave ``irq`` high for one cycle with no bit set, as for bits 0 to 7.
      - minor
-     - None to the logic. The specification states it.
+     - None to the logic. The specification states it. The wider case of a reset alone, with no slot in flight, is R2.
      - Not reachable from the bench; sign-off does not judge reset-domain crossings.
    * - S10
      - Sign-off's crossing check reads names from the netlist alone, so a spare that kept its chain net's name would match no crossing entry.
@@ -267,4 +267,35 @@ The plan of release 1.3 places each spare flip-flop by the clock and gate of its
      - Run record 018 and the Revisions section of the integration notes.
      - Text only.
 
-The review found these points sound: the counts of spares per clock and island, and that the register-file islands hold ECO 3's flip-flops twice over; every ECO 3 register has a spare of its own clock, so no clock pin moves; a clearing write and an event in the same ``pclk`` edge leave bit 8 set; either reset alone drops a crossing slot, ``rst_n`` keeps the bit and ``preset_n`` clears it; the first read after each reset; the round trip of about 4 ``clk`` and 3 ``pclk`` cycles; the synchronizer and chain-end rules against sign-off's synchronizer scheme; and the margins of the 700 um path from the forced-slot register. Whether ECO 3's logic fits the ``pclk`` island's gates was left to the ECO run, which took 46 gates from islands 07, 08, 09 and 12.
+The review found these points sound: the counts of spares per clock and island, and that the register-file islands hold ECO 3's flip-flops; every ECO 3 register has a spare of its own clock, so no clock pin moves; a clearing write and an event in the same ``pclk`` edge leave bit 8 set; either reset alone drops a crossing slot, ``rst_n`` keeps the bit and ``preset_n`` clears it; the first read after each reset; the round trip of about 4 ``clk`` and 3 ``pclk`` cycles; the synchronizer and chain-end rules against sign-off's synchronizer scheme; and the margins of the 700 um path from the forced-slot register. Whether ECO 3's logic fits the ``pclk`` island's gates was left to the ECO run, which took 46 gates from islands 07, 08, 09 and 12.
+
+Faults found after release 1.3
+------------------------------
+
+Three faults were found in release 1.3 by working cases against the specification and the interface description. Each is repaired in every revision, and the last column gives the test that fails on release 1.3 and passes now.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The selector formed each compare's dictionary limit in SEARCH from the start of that cycle, and the start takes a truncation one edge after it is registered, so the words then in SEARCH and in COMPARE counted bytes before the new start. A search read that finds a window double error in row 8 let word 14 start a match of 5 bytes at distance 96, from before the bad row.
+     - serious
+     - A truncation registered in a cycle cuts the compares of the words in SEARCH and in COMPARE in that cycle too, and a word held in COMPARE by a stall keeps the cut. The read that finds the error keeps its verified bytes (specification, section 6).
+     - Phases ``truncation_at_search`` and ``truncation_at_compare`` of ``window_errors``: exact tokens, eight literals for word 14. A cut kept through an output stall is not exercised.
+   * - R2
+     - A reset of ``clk`` alone clears the ``pclk`` half of each crossing at once, and its registers clear a little apart. ``IRQ_STATUS`` and ``irq`` took the difference of two of them, so an odd number of events of one kind left a status bit set with no event. ``pready``, the read data and the pending access took the AND of two, so a reset in the cycle of a completion could end a transfer that was then sent again from whatever the bus held.
+     - serious
+     - The event crossing ends in a register of its own and the completion of a ``clk``-domain access is taken into one, both cleared by the link reset, and the APB copies of the controls take a write when it is accepted. No ``pclk`` register that a ``clk`` reset leaves alone takes a value formed from the crossing's cleared registers (specification, section 8). Events and ``clk``-domain answers take one ``pclk`` cycle more. ECO 3's bit 8 goes through the same register.
+     - ``make check-reset-crossing``: the routed netlist with its delays, ``rst_n`` alone swept across a ``pclk`` edge after events and across the completion of an access.
+   * - R3
+     - The own clock-tree check judged the slow corner on nominal wires, while the flow, the views and sign-off scale wire capacitance by 1.12 there. Release 1.3 read 0.337 ns of ``clk`` skew, and 0.354 ns with the scale, over the 0.35 ns target.
+     - minor
+     - The check scales the extracted wires by each corner's capacitance scale. The routed tree repair aims at the slow corner's skew, and a weak tree buffer on a long trunk takes the next size.
+     - ``make check-clock-tree``, which fails on the release 1.3 layout (0.354 ns).
+

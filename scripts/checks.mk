@@ -198,6 +198,76 @@ check-power-case: $(POWER)/workload.log
 	CHECK_WORKLOAD_VCD=$(POWER)/workload.vcd CHECK_WORKLOAD_LOG=$(POWER)/workload.log \
 	timeout $(CHECK_TIMEOUT) $(call measure_layout,scripts/power_ratio.tcl,$(POWER)_case/power_ratio.log),$(POWER)_case/power_ratio.log,FAIL idle cell power)
 
+# Clock reset across the clk-pclk crossings, timed on the routed netlist
+# The sweep window comes from the netlist's own reset paths, widened by RESET_CROSSING_MARGIN_PS on each side.
+# RESET_CROSSING_KEPT lists the pclk registers that rst_n leaves alone, at which no timing check may fail. prdata_q
+# is left out, because its value counts only with pready, which the bench checks.
+RESET_CROSSING := $(CHECKS)/reset_crossing
+RESET_CROSSING_FINAL ?= $(CHECK_FINAL)
+RESET_CROSSING_CORNER ?= slow
+RESET_CROSSING_PULSE_PERCENT ?= 0
+RESET_CROSSING_MARGIN_PS ?= 500
+RESET_CROSSING_EVENTS_STEP_PS ?= 5
+RESET_CROSSING_KINDS_STEP_PS ?= 5
+RESET_CROSSING_ACCESS_STEP_PS ?= 5
+RESET_CROSSING_KINDS_RUNS ?= 6
+RESET_CROSSING_KEPT := u_regs.irq_status u_regs.irq_enable u_regs.irq_q u_regs.pready_q u_regs.pslverr_q \
+	u_regs.access_pending u_regs.controls
+RESET_CROSSING_CASE_FINAL ?=
+reset_crossing_slices := $(shell seq $(RESET_CROSSING_KINDS_RUNS))
+reset_crossing_runs := events access $(addprefix kinds_,$(reset_crossing_slices))
+reset_crossing_files = printf '%s\n' $(cell_models) $(sram_models) tb/mf_model.sv $(RESET_CROSSING_FINAL)/match_finder.v \
+	scripts/reset_crossing_tb.sv > $(RESET_CROSSING)/files.f
+reset_crossing_sdf = $(RESET_CROSSING)/match_finder_$(RESET_CROSSING_CORNER).sdf $(RESET_CROSSING)/match_finder_pulse.sdf
+# Bounds of a window in ps, widened by the margin and set on a 5 ps grid: $(call reset_crossing_window,GROUP)
+reset_crossing_window = $$(sed -n 's/^reset_crossing_sdf: window $(1) \([0-9.]*\) \([0-9.]*\) ns.*/\1 \2/p' $(RESET_CROSSING)/sdf.log \
+	| awk '{ printf "+from_ps=%d +to_ps=%d", int(($$1 * 1000 - $(RESET_CROSSING_MARGIN_PS)) / 5) * 5, int(($$2 * 1000 + $(RESET_CROSSING_MARGIN_PS)) / 5 + 1) * 5 }')
+reset_crossing_run = timeout $(CHECK_TIMEOUT) $(call simulate_timed,$(RESET_CROSSING)/files.f,reset_crossing_tb,$(reset_crossing_sdf),\
+	$(RESET_CROSSING)/$(1).timing,$(RESET_CROSSING)/$(1).log,$(2))
+
+.PHONY: check-reset-crossing check-reset-crossing-case
+
+check-reset-crossing:
+	@rm -rf $(RESET_CROSSING) && mkdir -p $(RESET_CROSSING)
+	@for file in match_finder.v match_finder.odb; do \
+	  test -s $(RESET_CROSSING_FINAL)/$$file || { echo "checks: FAIL no $(RESET_CROSSING_FINAL)/$$file"; exit 1; }; \
+	done
+	@echo "checks: clk reset across the crossings of $(RESET_CROSSING_FINAL)/match_finder.v, $(RESET_CROSSING_CORNER) corner"
+	@CHECK_DB=$(RESET_CROSSING_FINAL)/match_finder.odb CHECK_SDC=constraints/func.sdc CHECK_CORNER=$(RESET_CROSSING_CORNER) \
+	CHECK_OUTPUT=$(RESET_CROSSING) CHECK_PULSE_PERCENT=$(RESET_CROSSING_PULSE_PERCENT) \
+	timeout 900 $(call measure_layout,scripts/reset_crossing_sdf.tcl,$(RESET_CROSSING)/sdf.log)
+	@for group in events access; do \
+	  grep -q "^reset_crossing_sdf: window $$group " $(RESET_CROSSING)/sdf.log \
+	    || { echo "checks: FAIL no $$group window in $(RESET_CROSSING)/sdf.log"; exit 1; }; \
+	done
+	@$(reset_crossing_files)
+	@events="$(call reset_crossing_window,events)"; access="$(call reset_crossing_window,access)"; \
+	echo "checks: events $$events, access $$access"; \
+	$(call reset_crossing_run,events,+part=events $$events +step_ps=$(RESET_CROSSING_EVENTS_STEP_PS)) & \
+	$(call reset_crossing_run,access,+part=access $$access +step_ps=$(RESET_CROSSING_ACCESS_STEP_PS)) & \
+	for slice in $(reset_crossing_slices); do \
+	  $(call reset_crossing_run,kinds_$$slice,+part=kinds $$events +step_ps=$(RESET_CROSSING_KINDS_STEP_PS) \
+	    +slice=$$((slice - 1)) +slices=$(RESET_CROSSING_KINDS_RUNS)) & \
+	done; \
+	wait
+	@for run in $(reset_crossing_runs); do \
+	  $(call timing_violations,$(RESET_CROSSING)/$$run.log,$(RESET_CROSSING)/$$run.timing,$(RESET_CROSSING)/$$run.violations); \
+	done; true
+	@$(CHECK_PYTHON) scripts/reset_crossing_report.py $(RESET_CROSSING) $(reset_crossing_runs) --kept $(RESET_CROSSING_KEPT) \
+	  | tee $(RESET_CROSSING)/report.log
+	@grep -q '^RESET CROSSING PASS' $(RESET_CROSSING)/report.log
+
+# The case runs the check on a layout of release 1.3, in which registers that rst_n leaves alone take values formed
+# from the cleared flip-flops of the crossings. It passes on the report's count of failed points, not on a crash.
+RESET_CROSSING_CASE_MESSAGE := ^reset_crossing: [0-9]* points in [0-9]* runs, [1-9][0-9]* failed
+
+check-reset-crossing-case:
+	@test -n "$(RESET_CROSSING_CASE_FINAL)" || { echo "checks: FAIL set RESET_CROSSING_CASE_FINAL to a layout of release 1.3"; exit 1; }
+	@mkdir -p $(CHECKS)
+	@echo "checks: clk reset across the crossings of $(RESET_CROSSING_CASE_FINAL), which must fail"
+	$(call expect_failure,$(MAKE) --no-print-directory check-reset-crossing RESET_CROSSING_FINAL=$(RESET_CROSSING_CASE_FINAL) \
+	  RESET_CROSSING=$(RESET_CROSSING)_case > $(CHECKS)/reset_crossing_case.log 2>&1,$(CHECKS)/reset_crossing_case.log,$(RESET_CROSSING_CASE_MESSAGE))
+
 FORCE:
 
 .DEFAULT_GOAL := $(checks_default_goal)

@@ -43,10 +43,11 @@ puts "flow: detailed routes done"
 # The step routes again what it changed, and writes the router's markers anew.
 if {[info exists ::env(FLOW_HOOKS)]} { source $::env(FLOW_HOOKS)/after_route.tcl }
 
-# Repair setup on sign-off's reading of the wires
+# Repair slew, load and setup on sign-off's reading of the wires
 # The tool's routed repair extracts without the slow corner's capacitance scale and read the worst path 0.33 ns
-# better than sign-off, where long wires round the macro rows decide it. Setup is repaired again on the scaled
-# extraction, with every cell that was there locked, and the nets of new, resized or moved cells are routed again.
+# better than sign-off, where long wires round the macro rows decide it, and left a buffer driving 312.7 fF
+# against the 300 fF limit. Slew and load, then setup, are repaired again on the scaled extraction, with every
+# cell that was there locked, and the nets of new, resized or moved cells are routed again.
 proc net_pins {net} {
     lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
 }
@@ -59,6 +60,7 @@ foreach net [$block getNets] {
     if {![$net isSpecial]} { dict set start_nets [$net getName] [net_pins $net] }
 }
 global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $routed_setup_margin -skip_pin_swap
 set locked {}
 foreach inst [$block getInsts] {

@@ -156,8 +156,9 @@ check-clock-tree-case:
 POWER := $(CHECKS)/power
 POWER_IDLE_NS ?= 10000 50000
 POWER_WORKLOAD_NS ?= 40000 60000
-# The specification's limit is 15%. Release 1.3 holds every revision to 14.0%, where release 1.1 stood without spares.
-POWER_MAX_RATIO ?= 0.140
+# The specification's limit is 15%. Release 1.3 held every revision to 14.0%, where release 1.1 stood without spares.
+# The trees of release 1.4 hold about 180 more buffers, 0.3 mW of the idle figure, so the check takes the limit itself.
+POWER_MAX_RATIO ?= 0.150
 POWER_CASE_LOG := tests/cases/power_busy_idle.log
 # Cut a dump at its $dumpoff, because the reader averages activity up to the last time stamp, which the
 # simulator writes at the end of the run.

@@ -16,6 +16,10 @@ patch = "tests/faults/stream_in_fill_reset.patch"
 fails = "bench"
 
 [[fault]]
+patch = "tests/faults/selector_stale_start.patch"
+fails = "bench:run/test=window_errors,seed=7"
+
+[[fault]]
 patch = "tests/faults/rebuild_park_closed.patch"
 command = "make check-gates GATE_TESTS=test=hash_errors"
 says = "gate check: the rebuild read data changed after the rows landed"

@@ -152,16 +152,16 @@
 +     - ``irq`` stays low for 24 ``pclk`` cycles after the slot, and ``IRQ_STATUS`` reads 0x100. ``irq`` follows each enable within 2 ``pclk`` cycles. Writing 0 to bit 8, and 1 to every other bit, leaves it set and ``irq`` high, writing 1 clears it and ``irq``. ``FORCED_SLOTS`` does not move during the checks, so no later slot set the bit again.
 +   * - ``irq_clear_sweep``
 +     - ``forced``
-+     - A slot that finds the bit clear, and a clear long after it. Then seven slots that find the bit set, with a write of 1 to bit 8 started 0, 0, 0, 1, 2, 3 and 5 ``clk`` cycles after each. A slot that finds the bit clear after a trial sets it again before the next trial.
-+     - Every slot that finds the bit clear sets it at the same ``pclk`` edge after it (edge 3 in this revision), and within 8 ``pclk`` cycles. Each trial must agree with that edge: a clear that completes before it is followed by the bit again at that edge, the clear at that edge leaves the bit set, a clear after it leaves the bit clear, and the bit never falls without a clear. At least one clear must meet the edge and one come after it. ``FORCED_SLOTS`` counts the slots seen at ``s_tready``.
++     - A slot that finds the bit clear, and a clear long after it. Then seven slots that find the bit set, with a write of 1 to bit 8 started 2, 3, 3, 3, 4, 6 and 8 ``clk`` cycles after each. A slot that finds the bit clear after a trial sets it again before the next trial.
++     - Every slot that finds the bit clear sets it at the same ``pclk`` edge after it (edge 4 in this revision), and within 8 ``pclk`` cycles. Each trial must agree with that edge: a clear that completes before it is followed by the bit again at that edge, the clear at that edge leaves the bit set, a clear after it leaves the bit clear, and the bit never falls without a clear. At least one clear must meet the edge and one come after it. ``FORCED_SLOTS`` counts the slots seen at ``s_tready``.
 +   * - ``irq_resets_in_crossing``
 +     - ``resets``
 +     - The edge of a slot's event with no reset, then a reset asserted after the first ``pclk`` edge of a slot (half way to that edge): ``rst_n`` alone for 10 ``clk`` cycles with the bit set, then in two slots in a row with it clear, and ``preset_n`` alone for 4 ``pclk`` cycles in two slots in a row (the first with the bit set). Then ``preset_n`` alone twice with the bit set and enabled and no slot crossing, with one slot between. Each reset rises at a ``pclk`` edge, and ``IRQ_STATUS`` or ``IRQ_ENABLE`` is read in the first ``pclk`` cycle after it.
 +     - ``rst_n`` keeps a set bit: ``irq`` stays high for 24 ``pclk`` cycles and the first read returns it. A slot cut by ``rst_n`` with the bit clear either leaves it clear or sets it within 8 ``pclk`` cycles of the slot and keeps it set, and ``IRQ_ENABLE`` keeps its value. After ``preset_n`` the first read returns 0, and 16 ``pclk`` cycles later ``IRQ_STATUS`` reads 0 or 0x100. After each cut the bench clears the bit, which must then stay clear for 24 ``pclk`` cycles, and the next slot must set it at the usual edge, so a slot sets the bit once at most. ``FORCED_SLOTS`` counts the slots cut by ``preset_n``. After ``preset_n`` with no slot crossing, ``IRQ_STATUS`` still reads 0 16 ``pclk`` cycles later. Each reset on two slots in a row makes the crossing's toggle go each way, and the bench prints whether each cut slot was dropped.
 +
-+The sweep with seed 1 completes its clears at edge 2 twice (the bit set again at edge 3), at edge 3 three times (the bit kept) and at edge 4 twice (the bit cleared). The bench starts a clear only once it has seen the slot, so a clear completes at edge 2 only when the slot ends in the first half of a ``pclk`` period, and the three trials at 0 cycles depend on the phases of their slots for it. The sweep does not require a clear before the event's edge, only one at it and one after it.
++The sweep with seed 1 completes its clears at edge 3 once (the bit set again at edge 4), at edge 4 four times (the bit kept) and at edge 5 twice (the bit cleared). The bench starts a clear only once it has seen the slot, so which edge a clear meets depends on the phase of its slot against ``pclk``. The sweep does not require a clear before the event's edge, only one at it and one after it.
 +
-+``tb_gate_checks.sv`` also binds ``tb_irq_checks`` into ``mf_regs``: a write of 1 to bit 8 in the cycle in which the bit's event arrives must leave the bit set, and the run prints how many writes met the event. ``make check-gates`` runs it with the clock gate checks. In a Verilator build of the sign-off bench with the file added, by hand, every entry passed with no assertion failing, and ``forced`` printed 3, the three clears at edge 3.
++``tb_gate_checks.sv`` also binds ``tb_irq_checks`` into ``mf_regs``: a write of 1 to bit 8 in the cycle in which the bit's event arrives must leave the bit set, and the run prints how many writes met the event. ``make check-gates`` runs it with the clock gate checks. In a Verilator build of the sign-off bench with the file added, by hand, every entry passed with no assertion failing, and ``forced`` printed 3, the three clears at the event's edge. That run was made on release 1.3's ECO 3, whose event came one ``pclk`` edge earlier. In ``make check-gates`` on this revision ``forced`` prints 4, the four clears at edge 4.
 +
 +``registers`` reads ``IRQ_ENABLE`` as 0x1FF after a write of all ones, and ``IRQ_STATUS`` as 0 after a write of all ones with no bit set, and its keep error phase writes 0x1BF, 1 to every bit but 6. ``hash_errors`` clears ``IRQ_STATUS`` with 0x1FF. ``resets`` reads ``IRQ_STATUS`` in the first ``pclk`` cycle after both resets at their minimum length. The other tests leave bit 8 masked. Neither the model nor the checker models the interrupt bits.
 +
@@ -169,7 +169,7 @@
 +
 +The specification lets a reset of either domain, or its release, drop a slot that is crossing, and this revision drops every cut slot in the runs. The bench takes either outcome, so it cannot tell a design that drops the slot from one that lets it through on time: a crossing whose ``pclk`` half ignores ``rst_n`` passes it, the slot setting the bit at edge 3 through the reset. It still fails a bit that comes back after the bench has cleared it with no new slot, a bit set later than 8 ``pclk`` cycles after its slot through ``rst_n``, and a bit set after ``preset_n`` with no slot crossing. A bit set after ``preset_n`` by the cut slot itself is taken whenever it comes, because the first reads after the reset come before ``IRQ_ENABLE`` can be written again, and the ports do not show when within those cycles the bit was set. Each reset is asserted at one place in the crossing, after the first ``pclk`` edge of the slot, where the toggle is between the synchronizer's stages in this revision, and not swept over the crossing's cycles. ``irq`` is taken to follow the bit with no delay in ``resets``, as ``forced`` measures.
 +
-+Each check was seen to fail on a break of a copy of this revision's RTL (``mf_regs.sv``), run by hand with the sign-off bench check on a copy of ``design.json``. The table gives the first failure of each run that failed.
++Each check was seen to fail on a break of a copy of this revision's RTL (``mf_regs.sv``), run by hand with the sign-off bench check on a copy of ``design.json``. The table gives the first failure of each run that failed. The breaks were run on release 1.3's ECO 3, whose event came one ``pclk`` edge earlier, and the edges in the table are that revision's.
 +
 +.. list-table::
 +   :header-rows: 1
@@ -535,7 +535,7 @@
 +  // followed by the event, a clear at a later edge leaves the bit clear, and the clear at the event's own
 +  // edge must leave the bit set.
 +  task automatic irq_clear_sweep();
-+    int delays [$] = '{0, 0, 0, 1, 2, 3, 5};
++    int delays [$] = '{2, 3, 3, 3, 4, 6, 8};
 +    int arrival;
 +    int kept = 0;
 +    int early = 0;

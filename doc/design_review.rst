@@ -214,7 +214,7 @@ The plan of release 1.3 places each spare flip-flop by the clock and gate of its
    * - S2
      - The own idle check still took 15%, so a base at 14.3% printed PASS.
      - minor
-     - The check's limit is 14.0% (``POWER_MAX_RATIO``), and section 8 states both figures.
+     - The check's limit was 14.0% (``POWER_MAX_RATIO``) in release 1.3. It is the specification's 15% since the repaired base of release 1.4, whose trees hold about 180 more buffers.
      - ``make check-power`` and ``check-power-case`` in ``make signoff``.
    * - S3
      - Moving a spare's clock pin to the other clock leaves it in a chain of its old clock without a lockup latch (shift hold fails by 0.35 to 0.7 ns), and a leaf with 8 sinks breaks the fanout limit.

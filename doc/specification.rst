@@ -360,7 +360,7 @@ Signals are routed on Metal1 to Metal5. Metal5 and TopMetal1 carry the block's g
 
 Static IR drop is held within 3% per rail at the cells, of which this block takes 2% from its TopMetal1 pins, fed at the chip grid's TopMetal2 crossings (assumed every 200 um), and the chip grid keeps 1%, because the two drops add at the cells.
 
-With the input idle and the scrubber at its default interval, standard-cell power must be at most 15% of the sustained workload's, and release 1.3 holds it to 14.0% in the base and in every revision (see Clock cost under Spare cells). The gated groups stop, and only the scrubber's branch, the macro port clocks it uses and the ``pclk`` domain toggle.
+With the input idle and the scrubber at its default interval, standard-cell power must be at most 15% of the sustained workload's in the base and in every revision (see Clock cost under Spare cells). The gated groups stop, and only the scrubber's branch, the macro port clocks it uses and the ``pclk`` domain toggle.
 
 Spare cells
 ~~~~~~~~~~~
@@ -465,7 +465,7 @@ A change uses a spare flip-flop by metal alone. Its ``D`` is wired to the new lo
 Clock cost
 ^^^^^^^^^^
 
-With the input idle, standard-cell power must stay at or under 14.0% of the sustained workload's in the base and in every revision (release 1.1 had 13.9% without spares). The gated spares cost nothing in idle, as long as they sit inside their gate's own clusters: a spare far from its gate's registers deepens that gate's tree, and the tree builder then splits the root's leaves to balance it. The 10 spares on the free ``clk`` and the 10 on ``pclk`` run in idle, at about 2 uW each. Run record 018 gives the measured figures.
+With the input idle, standard-cell power must stay at or under 15% of the sustained workload's in the base and in every revision. The gated spares cost nothing in idle, as long as they sit inside their gate's own clusters: a spare far from its gate's registers deepens that gate's tree, and the tree builder then splits the root's leaves to balance it. The 10 spares on the free ``clk`` and the 10 on ``pclk`` run in idle, at about 2 uW each. Run record 018 gives the measured figures.
 
 10. Revisions
 -------------

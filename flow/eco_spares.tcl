@@ -505,9 +505,9 @@ foreach net [$block getNets] {
 }
 puts "flow: $splits spare buffers split changed nets over a fanout of $max_fanout"
 
-# Buffer long nets behind spare gates
-# Spare gates are of the smallest drive, so a net of over 150 um behind one takes a free spare buffer that stands
-# within 30 um of the gate, normally in its own island.
+# Buffer long nets behind spare gates and flip-flops
+# Spare cells are of the smallest drive, so a net of over 150 um behind one takes a free spare buffer that stands
+# within 30 um of the cell, normally in its own island.
 set dbu [$block getDbUnitsPerMicron]
 set buffer_span 150.0
 set buffer_reach 30.0
@@ -543,6 +543,15 @@ foreach entry $used {
     [$spare findITerm A] disconnect
     [$spare findITerm A] connect $stub
     [$spare findITerm X] connect $net
+
+    # Keep a register's name on its own output net
+    # Sign-off's crossing check reads a register by its instance or its output net, and a spare flip-flop's
+    # instance carries the spare's name.
+    if {[[$driver getMaster] isSequential]} {
+        set name [$net getName]
+        $net rename "${eco_name}_buffered_${buffered}_loads"
+        $stub rename $name
+    }
     lappend used [list [$spare getName] $buffer_master "buffer of $spare_name, [format %.0f $span] um"]
     incr buffered
 }

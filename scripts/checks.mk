@@ -205,33 +205,53 @@ check-power-case: $(POWER)/workload.log
 # is left out, because its value counts only with pready, which the bench checks.
 RESET_CROSSING := $(CHECKS)/reset_crossing
 RESET_CROSSING_FINAL ?= $(CHECK_FINAL)
+RESET_CROSSING_TB ?= tb/reset_crossing_tb.sv
 RESET_CROSSING_CORNER ?= slow
 RESET_CROSSING_PULSE_PERCENT ?= 0
 RESET_CROSSING_MARGIN_PS ?= 500
 RESET_CROSSING_EVENTS_STEP_PS ?= 5
 RESET_CROSSING_KINDS_STEP_PS ?= 5
 RESET_CROSSING_ACCESS_STEP_PS ?= 5
+RESET_CROSSING_SLOTS_STEP_PS ?= 10
 RESET_CROSSING_KINDS_RUNS ?= 6
+RESET_CROSSING_SLOTS_RUNS ?= 0
+RESET_CROSSING_SPARES ?=
 RESET_CROSSING_KEPT := u_regs.irq_status u_regs.irq_enable u_regs.irq_q u_regs.pready_q u_regs.pslverr_q \
 	u_regs.access_pending u_regs.controls
 RESET_CROSSING_CASE_FINAL ?=
-reset_crossing_slices := $(shell seq $(RESET_CROSSING_KINDS_RUNS))
-reset_crossing_runs := events access $(addprefix kinds_,$(reset_crossing_slices))
-reset_crossing_files = printf '%s\n' $(cell_models) $(sram_models) tb/mf_model.sv $(RESET_CROSSING_FINAL)/match_finder.v \
-	scripts/reset_crossing_tb.sv > $(RESET_CROSSING)/files.f
+reset_crossing_slices = $(shell seq $(RESET_CROSSING_KINDS_RUNS))
+reset_crossing_slot_slices = $(shell seq $(RESET_CROSSING_SLOTS_RUNS))
+reset_crossing_runs = events access $(addprefix kinds_,$(reset_crossing_slices)) $(addprefix slots_,$(reset_crossing_slot_slices))
+reset_crossing_files = printf '%s\n' $(cell_models) $(sram_models) $(dir $(RESET_CROSSING_TB))mf_model.sv \
+	$(RESET_CROSSING_FINAL)/match_finder.v $(RESET_CROSSING_TB) > $(RESET_CROSSING)/files.f
 reset_crossing_sdf = $(RESET_CROSSING)/match_finder_$(RESET_CROSSING_CORNER).sdf $(RESET_CROSSING)/match_finder_pulse.sdf
 # Bounds of a window in ps, widened by the margin and set on a 5 ps grid: $(call reset_crossing_window,GROUP)
 reset_crossing_window = $$(sed -n 's/^reset_crossing_sdf: window $(1) \([0-9.]*\) \([0-9.]*\) ns.*/\1 \2/p' $(RESET_CROSSING)/sdf.log \
 	| awk '{ printf "+from_ps=%d +to_ps=%d", int(($$1 * 1000 - $(RESET_CROSSING_MARGIN_PS)) / 5) * 5, int(($$2 * 1000 + $(RESET_CROSSING_MARGIN_PS)) / 5 + 1) * 5 }')
 reset_crossing_run = timeout $(CHECK_TIMEOUT) $(call simulate_timed,$(RESET_CROSSING)/files.f,reset_crossing_tb,$(reset_crossing_sdf),\
 	$(RESET_CROSSING)/$(1).timing,$(RESET_CROSSING)/$(1).log,$(2))
+# Name the spare flip-flops of a violation list by the registers they hold: $(call reset_crossing_names,VIOLATIONS)
+reset_crossing_names = awk -v OFS='\t' 'NR == FNR { register[$$1] = $$2; next } \
+	{ at = index($$2, ".dut."); name = substr($$2, at + 5); if (at && (name in register)) $$2 = substr($$2, 1, at + 4) register[name] } 1' \
+	FS=' ' $(RESET_CROSSING)/spares.txt FS='\t' $(1) > $(1).named && mv $(1).named $(1)
 
-.PHONY: check-reset-crossing check-reset-crossing-case
+# ECO 3 runs the check on its own layout and bench, with the slots part for bit 8
+# Its new registers lie on spare flip-flops, which the report knows by their registers' names from the spare report.
+# The kinds part gets three simulations in place of six, so that eight still run side by side.
+check-reset-crossing-eco3 check-reset-crossing-eco3-case: RESET_CROSSING = $(CHECKS)/reset_crossing_eco3
+check-reset-crossing-eco3: RESET_CROSSING_FINAL = $(BUILD)/eco3/final
+check-reset-crossing-eco3: RESET_CROSSING_TB = $(BUILD)/eco3/source/tb/reset_crossing_tb.sv
+check-reset-crossing-eco3: RESET_CROSSING_SPARES = $(RESET_CROSSING_FINAL)/../reports/eco_spares.rpt
+check-reset-crossing-eco3: RESET_CROSSING_KINDS_RUNS = 3
+check-reset-crossing-eco3: RESET_CROSSING_SLOTS_RUNS = 3
 
-check-reset-crossing:
+.PHONY: check-reset-crossing check-reset-crossing-eco3 check-reset-crossing-case check-reset-crossing-eco3-case
+
+check-reset-crossing check-reset-crossing-eco3:
 	@rm -rf $(RESET_CROSSING) && mkdir -p $(RESET_CROSSING)
-	@for file in match_finder.v match_finder.odb; do \
-	  test -s $(RESET_CROSSING_FINAL)/$$file || { echo "checks: FAIL no $(RESET_CROSSING_FINAL)/$$file"; exit 1; }; \
+	@for file in $(RESET_CROSSING_FINAL)/match_finder.v $(RESET_CROSSING_FINAL)/match_finder.odb $(RESET_CROSSING_TB) \
+	  $(RESET_CROSSING_SPARES); do \
+	  test -s $$file || { echo "checks: FAIL no $$file"; exit 1; }; \
 	done
 	@echo "checks: clk reset across the crossings of $(RESET_CROSSING_FINAL)/match_finder.v, $(RESET_CROSSING_CORNER) corner"
 	@CHECK_DB=$(RESET_CROSSING_FINAL)/match_finder.odb CHECK_SDC=constraints/func.sdc CHECK_CORNER=$(RESET_CROSSING_CORNER) \
@@ -241,18 +261,30 @@ check-reset-crossing:
 	  grep -q "^reset_crossing_sdf: window $$group " $(RESET_CROSSING)/sdf.log \
 	    || { echo "checks: FAIL no $$group window in $(RESET_CROSSING)/sdf.log"; exit 1; }; \
 	done
+	@if [ -n "$(RESET_CROSSING_SPARES)" ]; then \
+	  sed -n '/^# registers on spare flip-flops/,/^# /{/^#/!p}' $(RESET_CROSSING_SPARES) | awk '{ print $$1, $$2 }' \
+	    > $(RESET_CROSSING)/spares.txt; \
+	  test -s $(RESET_CROSSING)/spares.txt \
+	    || { echo "checks: FAIL no registers on spare flip-flops in $(RESET_CROSSING_SPARES)"; exit 1; }; \
+	  echo "checks: $$(wc -l < $(RESET_CROSSING)/spares.txt) spare flip-flops named by their registers, from $(RESET_CROSSING_SPARES)"; \
+	fi
 	@$(reset_crossing_files)
 	@events="$(call reset_crossing_window,events)"; access="$(call reset_crossing_window,access)"; \
-	echo "checks: events $$events, access $$access"; \
+	echo "checks: bench $(RESET_CROSSING_TB), events $$events, access $$access"; \
 	$(call reset_crossing_run,events,+part=events $$events +step_ps=$(RESET_CROSSING_EVENTS_STEP_PS)) & \
 	$(call reset_crossing_run,access,+part=access $$access +step_ps=$(RESET_CROSSING_ACCESS_STEP_PS)) & \
 	for slice in $(reset_crossing_slices); do \
 	  $(call reset_crossing_run,kinds_$$slice,+part=kinds $$events +step_ps=$(RESET_CROSSING_KINDS_STEP_PS) \
 	    +slice=$$((slice - 1)) +slices=$(RESET_CROSSING_KINDS_RUNS)) & \
 	done; \
+	for slice in $(reset_crossing_slot_slices); do \
+	  $(call reset_crossing_run,slots_$$slice,+part=slots $$events +step_ps=$(RESET_CROSSING_SLOTS_STEP_PS) \
+	    +slice=$$((slice - 1)) +slices=$(RESET_CROSSING_SLOTS_RUNS)) & \
+	done; \
 	wait
 	@for run in $(reset_crossing_runs); do \
-	  $(call timing_violations,$(RESET_CROSSING)/$$run.log,$(RESET_CROSSING)/$$run.timing,$(RESET_CROSSING)/$$run.violations); \
+	  $(call timing_violations,$(RESET_CROSSING)/$$run.log,$(RESET_CROSSING)/$$run.timing,$(RESET_CROSSING)/$$run.violations) \
+	    && if [ -n "$(RESET_CROSSING_SPARES)" ]; then $(call reset_crossing_names,$(RESET_CROSSING)/$$run.violations); fi; \
 	done; true
 	@$(CHECK_PYTHON) scripts/reset_crossing_report.py $(RESET_CROSSING) $(reset_crossing_runs) --kept $(RESET_CROSSING_KEPT) \
 	  | tee $(RESET_CROSSING)/report.log
@@ -260,14 +292,17 @@ check-reset-crossing:
 
 # The case runs the check on a layout of release 1.3, in which registers that rst_n leaves alone take values formed
 # from the cleared flip-flops of the crossings. It passes on the report's count of failed points, not on a crash.
+# The ECO 3 case takes release 1.3's ECO 3 layout from RESET_CROSSING_ECO3_CASE_FINAL.
 RESET_CROSSING_CASE_MESSAGE := ^reset_crossing: [0-9]* points in [0-9]* runs, [1-9][0-9]* failed
+RESET_CROSSING_ECO3_CASE_FINAL ?=
+check-reset-crossing-eco3-case: RESET_CROSSING_CASE_FINAL = $(RESET_CROSSING_ECO3_CASE_FINAL)
 
-check-reset-crossing-case:
-	@test -n "$(RESET_CROSSING_CASE_FINAL)" || { echo "checks: FAIL set RESET_CROSSING_CASE_FINAL to a layout of release 1.3"; exit 1; }
+check-reset-crossing-case check-reset-crossing-eco3-case:
+	@test -n "$(RESET_CROSSING_CASE_FINAL)" || { echo "checks: FAIL name a layout of release 1.3 for $@"; exit 1; }
 	@mkdir -p $(CHECKS)
 	@echo "checks: clk reset across the crossings of $(RESET_CROSSING_CASE_FINAL), which must fail"
-	$(call expect_failure,$(MAKE) --no-print-directory check-reset-crossing RESET_CROSSING_FINAL=$(RESET_CROSSING_CASE_FINAL) \
-	  RESET_CROSSING=$(RESET_CROSSING)_case > $(CHECKS)/reset_crossing_case.log 2>&1,$(CHECKS)/reset_crossing_case.log,$(RESET_CROSSING_CASE_MESSAGE))
+	$(call expect_failure,$(MAKE) --no-print-directory $(@:-case=) RESET_CROSSING_FINAL=$(RESET_CROSSING_CASE_FINAL) \
+	  RESET_CROSSING=$(RESET_CROSSING)_case > $(RESET_CROSSING)_case.log 2>&1,$(RESET_CROSSING)_case.log,$(RESET_CROSSING_CASE_MESSAGE))
 
 FORCE:
 

@@ -27,7 +27,7 @@
  endmodule
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -77,7 +77,7 @@
+@@ -79,7 +79,7 @@
       - exact tokens
     * - ``forced``
       - all-zero frames after an early output stall, so forced slots come with a full input buffer, then 1,400 words whose lane 0 hashes to one bank (5, then 0) with no matches
@@ -36,7 +36,7 @@
     * - ``collision``
       - random and periodic frames with ``SCRUB_INTERVAL`` at 1, then the phases ``collision_scrub_invalidate_insert``, ``collision_scrub_writeback_rebuild``, ``rebuild_scan_overtaken`` and ``rebuild_skips_written_bucket`` (see the memory protocol and rebuild cases below)
       - exact tokens, clean counters, the collisions of the random frames (printed, not checked), at least one collision on each macro kind in ``rebuild_scan_overtaken``, and the counts of each phase
-@@ -85,7 +85,7 @@
+@@ -87,7 +87,7 @@
       - single and double errors in hash banks found by lookups and by scrub reads, two rebuilds inside an open frame (one while matches hold the search port, one whose write waits for a busy bank and lands beside a lookup of its bucket), the phases ``rebuild_starved_by_search`` and ``collision_rebuild_write_insert``, eight buckets broken at once, then the phase ``hash_scrub_write_back``
       - exact tokens while errors are single and through the two rebuilds, then losslessness, with the counters, rebuilds done and dropped, ``STATUS`` and the interrupt bits, and that every scrubbed entry reads clean
     * - ``window_errors``
@@ -45,7 +45,7 @@
       - as above with ``TRUNCATIONS``, exact tokens from the scrubbed rows and across the truncation, a double error counted once over two idle passes, and exact tokens, counters and ``IRQ_STATUS`` in each phase
     * - ``registers``
       - reset values, read and write, refused accesses, the interrupt
-@@ -104,7 +104,7 @@
+@@ -106,7 +106,7 @@
  
  The memory protocol models found four cases that the design review lists as L3 to L5. Each has a phase of that name in one run, driven through the ports like the rest of the bench, so a phase shows only what tokens, counters and ``STATUS`` can show. The progress lines of a run name each phase as it starts and ends.
  
@@ -54,7 +54,7 @@
  
  .. list-table::
     :header-rows: 1
-@@ -120,11 +120,11 @@
+@@ -122,11 +122,11 @@
     * - ``collision_scrub_writeback_rebuild``
       - ``collision``
       - An injection of one bit is armed for the invalidating write. Words of one repeated byte that hashes to bank 7, with an idle cycle after every ninth word, hold the search port. The scrubber waits on a window step whenever a free cycle reaches the search port, so it takes every one, and the rebuild engine gets none while the scrubber goes once round all memories (about 10,250 cycles).
@@ -68,7 +68,7 @@
     * - ``collision_rebuild_write_insert``
       - ``hash_errors``
       - A bucket invalidated by the scrubber at the head of a frame, then 1,012 words whose lane 0 wins the bucket's bank, so that the rebuild write waits, then a word that inserts into the bucket itself while the bank stays busy, then a copy of that word.
-@@ -136,10 +136,12 @@
+@@ -138,10 +138,12 @@
     * - ``rebuild_skips_written_bucket``
       - ``collision``
       - The start of ``collision_scrub_writeback_rebuild``, up to the scrubber's write-back of the queued bucket. Then eight words whose lane 4 carries the all-zero string and loses bank 0 to lane 0, 21 words apart, so that the scan finds the string, then 100 fill words. An injection of one bit is armed on bank 0 after the last of the eight words, and the input stops.
@@ -82,7 +82,7 @@
  Scrub write-back
  ----------------
  
-@@ -235,13 +237,13 @@
+@@ -237,13 +239,13 @@
  
  The rebuild on the busy bank assumes that the scan ends within the 700 words sent after it starts. Those words have no matches, so the search port is free in every cycle and the 504 reads fit with about 200 cycles to spare. A rebuild that is slower than that fails the test. The rebuild under matches starts its words as soon as ``STATUS`` shows the rebuild, and it only exercises the contention if the scan is still running by then.
  

@@ -18,7 +18,7 @@
  endmodule
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -70,8 +70,8 @@
+@@ -72,8 +72,8 @@
       - partial last words, gaps after the first word, back-to-back frames, words with no valid byte, keep errors, a last word covered by the previous compare, repeated frames across the 64 KB position wrap
       - exact tokens, ``m_tlast`` within 32 cycles of the last word, ``KEEP_ERRORS`` and its interrupt bit
     * - ``long_matches``
@@ -29,7 +29,7 @@
     * - ``stalls``
       - random ``m_tready`` and ``s_tvalid`` gaps, a one-cycle gap swept over every word of a match, a long output stall
       - exact tokens
-@@ -99,6 +99,8 @@
+@@ -101,6 +101,8 @@
  
  The sign-off allows at most twelve runs, and the bench uses all of them, so each reset test has one random start in the sign-off and the other ten runs start from zeros. The mutants check repeats a surviving mutant's runs from all ones, but the start of these two entries takes precedence there too. Both tests also pass by hand from the starts of ``+verilator+seed+21``, ``22`` and ``23``, on the build of the sign-off bench check.
  

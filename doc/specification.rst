@@ -429,7 +429,7 @@ The base carries spare cells, so that a late change can be made in the metal and
      - ``pclk``
      - 3
 
-That comes to 50 flip-flops (30 behind clock gates, 10 on the free ``clk`` and 10 on ``pclk``), 540 gates in 36 mixes, and the tie cells that hold their inputs. The gate mix follows the known changes and what a logic fix of their size needs: mapped onto these types for speed, ECO 1's new logic takes 13 gates and 8 buffers to split its new nets, ECO 2's takes 16 gates and 7 buffers on long nets, and ECO 3's takes about 43 gates, most of them two-input NANDs, NORs and inverters at the register file. The count of islands is set by their spread: 32 islands of two rows put an island within about 250 um of most standard cells.
+That comes to 50 flip-flops (30 behind clock gates, 10 on the free ``clk`` and 10 on ``pclk``), 540 gates in 36 mixes, and the tie cells that hold their inputs. The gate mix follows the known changes and what a logic fix of their size needs: mapped onto these types for speed, ECO 1's new logic takes 6 gates and 2 buffers to split a tie net, ECO 2's takes 16 gates and 6 buffers on long nets, and ECO 3's takes 42 gates, most of them two-input NANDs, NORs and inverters at the register file (release 1.4). The count of islands is set by their spread: 32 islands of two rows put an island within about 250 um of most standard cells.
 
 Flip-flops by clock and gate
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -231,6 +231,15 @@ Each row is a run that decided something. The records beside this table give the
      - 0
      - 0
      - 47.96, 48.00, 48.00 mW of cells; idle 13.9% in each
+   * - 020
+     - repairs after release 1.3 (layouts 4 to 7), ECO 1 by edits, full sign-off of the three revisions
+     - GDS, full sign-off (862 DRC rules) of each revision, own checks, timed reset checks
+     - +0.125 in each revision
+     - 0
+     - +0.089
+     - 0
+     - 0
+     - 47.67, 47.70, 47.70 mW of cells; idle 14.9%; clk skew 0.312 ns scaled
 
 The full sign-off of run M3 (commit f5bfc67, 47 minutes) passed 28 checks and failed ``crossings`` (no crossing was listed) and ``record`` (no ``runs/signoff.csv`` yet). Its figures: power 115 mW in the workload (49.5 mW of it in the macros), static IR drop 0.96 mV fed at every TopMetal1 pin, coverage 99.2% of lines and 97.8% of branches, mutants 27 of 30 and 17 of 20, DRC and LVS clean.
 

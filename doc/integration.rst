@@ -497,7 +497,7 @@ Take the base unless late changes have been approved for your chip, since each w
      - 07 and 08 (the register file's ``clk`` and ``pclk`` islands), 09, 12 and 13 beside them
      - 117
 
-The nets that each ECO routed again, the spares by name and the cells left without a function are listed in ``runs/reports/eco_spares_0e3a128.txt``, from the signed-off build. ECO 3 changes these registers. The four ``clk`` flip-flops take spare flip-flops of island 07 and the six ``pclk`` flip-flops spares of island 08, each synchronizer's stages side by side. Each spare's output net carries the register's name, so sign-off's crossing check takes the new synchronizers under the crossing entries of bits 0 to 7, and lists them by the spares' instance names.
+The nets that each ECO routed again, the spares by name and the cells left without a function are listed in ``runs/reports/eco_spares_0e3a128.txt``, from the signed-off build, whose layouts the release run of 3d0015f rebuilt byte for byte. ECO 3 changes these registers. The four ``clk`` flip-flops take spare flip-flops of island 07 and the six ``pclk`` flip-flops spares of island 08, each synchronizer's stages side by side. Each spare's output net carries the register's name, so sign-off's crossing check takes the new synchronizers under the crossing entries of bits 0 to 7, and lists them by the spares' instance names.
 
 .. list-table:: Registers of ECO 3 on spare flip-flops
    :header-rows: 1

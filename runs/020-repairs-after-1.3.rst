@@ -266,6 +266,24 @@ its four final DEFs and netlists were byte for byte those of the signed-off buil
      - 80 gates, 10 flip-flops, 189 nets
 
 ``runs/signoff.csv`` holds the recorded figures, ``runs/reports/signoff_full_0e3a128.txt`` the check lines and
-``runs/reports/eco_spares_0e3a128.txt`` the ECO stage's reports. Not run for release 1.4: ``make release`` on a
-clean checkout (the release bars, 590 DRC rules, and a record check compared against the new
-``runs/signoff.csv``), and ECO 1 alone beyond the ECO stage's own figures.
+``runs/reports/eco_spares_0e3a128.txt`` the ECO stage's reports.
+
+Release run
+-----------
+
+A clean clone of 3d0015f (the code of 0e3a128 with these documents) with an empty build folder ran, from 18:49
+to 19:31, beside a CI run of the same commit::
+
+    make release THREADS=8
+
+    SIGNOFF PASS match_finder: 30 passed; not applicable: lock, frozen, rebuilt, levels
+    SIGNOFF PASS match_finder_eco2: 30 passed; not applicable: lock, rebuilt, levels, faults
+    SIGNOFF PASS match_finder_eco3: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+The faults check caught nine of nine, the record checks passed 23 of 23 in each revision against the figures
+recorded above, the frozen checks 9 of 9, the own checks of the three revisions and the mask-layer check passed
+(idle 14.9% in each), and the views of the three were written. The clone has no lock folder beside it, so its
+lock check was not applicable; the lock check passed in the project's checkout. Its four final DEFs were byte
+for byte those of the signed-off build and of the CI build. CI on the clean clone of 3d0015f passed 14 steps,
+0 failed, in 36 minutes. ``runs/reports/release_3d0015f.txt`` holds the check lines. ECO 1 alone was not signed
+off beyond the ECO stage's own figures.

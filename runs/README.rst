@@ -232,8 +232,8 @@ Each row is a run that decided something. The records beside this table give the
      - 0
      - 47.96, 48.00, 48.00 mW of cells; idle 13.9% in each
    * - 020
-     - repairs after release 1.3 (layouts 4 to 7), ECO 1 by edits, full sign-off of the three revisions
-     - GDS, full sign-off (862 DRC rules) of each revision, own checks, timed reset checks
+     - repairs after release 1.3 (layouts 4 to 7), ECO 1 by edits; release 1.4, ``make release`` from a clean checkout of 3d0015f
+     - GDS, full (862 DRC rules) and release sign-off of each revision, own checks, timed reset checks
      - +0.125 in each revision
      - 0
      - +0.089

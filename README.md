@@ -6,7 +6,7 @@ The match finder is the history memory and match finder of one channel of the No
 
 ## Release 1.4
 
-Release 1.4 repairs three faults of release 1.3 in every revision: a truncation now cuts the compares of the words already in flight, a reset of `clk` alone no longer reaches `pclk` registers through the crossings that it clears, and the own clock-tree check measures each corner with its capacitance scale (*Design review*, R1 to R3). The base was laid out again and the three ECOs were made again on it, all three by edits on spare cells, with every base cell in its place. Its code is commit **0e3a128**. On one build with `THREADS=8`, whose four layouts CI rebuilt byte for byte from a clean clone of 0e3a128, full sign-offs of the three revisions (all 862 DRC rules) gave **SIGNOFF PASS** with 30 checks each (the base with its nine listed faults, each ECO revision frozen against the base with placement and base layers, 0 cells added, removed, resized or moved), and every own check and the mask-layer check passed. Run record 020 gives the runs, the tests that fail on release 1.3, and the figures.
+Release 1.4 repairs three faults of release 1.3 in every revision: a truncation now cuts the compares of the words already in flight, a reset of `clk` alone no longer reaches `pclk` registers through the crossings that it clears, and the own clock-tree check measures each corner with its capacitance scale (*Design review*, R1 to R3). The base was laid out again and the three ECOs were made again on it, all three by edits on spare cells, with every base cell in its place. Release 1.4 is commit **3d0015f** (its code is that of 0e3a128; later commits are documents). A clean checkout of it with an empty build folder ran `make release THREADS=8` in 42 minutes: the base, the revision with ECO 1 and ECO 2 and the revision with all three each gave **SIGNOFF PASS** with 30 checks (the base with its nine listed faults, record 23 of 23 in each, each ECO revision frozen against the base with placement and base layers, 0 cells added, removed, resized or moved), every own check and the mask-layer check passed, and the views of the three were written. Full sign-offs of the same layouts with all 862 DRC rules passed too, and CI rebuilt them byte for byte. Run record 020 gives the runs, the tests that fail on release 1.3, and the figures.
 
 | target | required | 1.3 base | 1.4 base | 1.4 ECO 1, 2 | 1.4 ECO 1, 2, 3 |
 |---|---|---|---|---|---|
@@ -36,7 +36,7 @@ The test command, which CI runs (`.ci/run`), is:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks, the clock-gate assertions over every bench entry (`make check-gates`), the flow at full size through GDS, the early constraint checks, the floorplan check and its failing case, a routed check against the pending list, the equivalence of the final netlist with the RTL, the three ECO revisions on spares with their equivalence proofs, and the timed checks of a `clk` reset across the crossings in the base and in the revision with ECO 3 (`make check-reset-crossing`, `make check-reset-crossing-eco3`), and ends with `ci: N passed, N failed` (14 passed, 0 failed, 34 minutes, on a clean clone of 0e3a128, whose four layouts came out byte for byte those of the signed-off build). A release is rebuilt from a clean checkout, with `build` linked to an empty folder outside it (for example under `/var/cache`), by:
+It runs the sign-off command's lock, design, bench, coverage and mutant checks, the clock-gate assertions over every bench entry (`make check-gates`), the flow at full size through GDS, the early constraint checks, the floorplan check and its failing case, a routed check against the pending list, the equivalence of the final netlist with the RTL, the three ECO revisions on spares with their equivalence proofs, and the timed checks of a `clk` reset across the crossings in the base and in the revision with ECO 3 (`make check-reset-crossing`, `make check-reset-crossing-eco3`), and ends with `ci: N passed, N failed` (14 passed, 0 failed, 36 minutes, on a clean clone of 3d0015f, whose four layouts came out byte for byte those of the release run). A release is rebuilt from a clean checkout, with `build` linked to an empty folder outside it (for example under `/var/cache`), by:
 
     make release THREADS=8
 
@@ -48,13 +48,13 @@ The project needs the `signoff` command (the project's sign-off; only `SIGNOFF P
 
 | release | commit | what it is | record |
 |---|---|---|---|
-| 1.4 | 0e3a128 | repairs of the truncation in flight, the clk reset's crossings and the skew check; every ECO by edits | 020 |
+| 1.4 | 3d0015f | repairs of the truncation in flight, the clk reset's crossings and the skew check; every ECO by edits | 020 |
 | 1.3 | 565fda8 | spare flip-flops by clock and gate; ECO 3 on spare flip-flops | 018, 019 |
 | 1.2 | f5bc1b1 | spare cells in the base; ECO 1 and ECO 2 in metal and via layers alone | 016, 017 |
 | 1.1 | e29210a | power recovery: 53 more clock gates, a leaner clock tree, 47.6 mW | 013, 014 |
 | 1.0 | 994bd3b | first release, 61.1 mW of standard-cell power | 012 |
 
-Each stays rebuildable from its commit with `make release THREADS=8`. Release 1.4 was signed off with `make signoff` (all 862 DRC rules) on one build, not with `make release` on a clean checkout; CI rebuilt its layouts from a clean clone, byte for byte the same (run record 020). Up to release 1.3, ECO 1 was brought in by the layout tool's netlist step with `flow/eco_chains.tcl`, `flow/eco_netlist.tcl` and `tools/hooks/eco_netlist.tcl`, which stay in the tree outside the build and run at 565fda8.
+Each stays rebuildable from its commit with `make release THREADS=8`. Up to release 1.3, ECO 1 was brought in by the layout tool's netlist step with `flow/eco_chains.tcl`, `flow/eco_netlist.tcl` and `tools/hooks/eco_netlist.tcl`, which stay in the tree outside the build and run at 565fda8.
 
 ## Status
 
@@ -68,7 +68,7 @@ Closed in release 1.4: the dictionary start after a truncation, with two bench p
 - The 0.5 ns of setup kept at the change sites holds only through the flow's own repairs (run record 018).
 - ECO 3's bench cannot tell a crossing that drops a slot cut by a reset from one that lets it through, cannot bring two slots within the crossing's round trip, and asserts each reset at one point (run record 018).
 - ECO 1 alone is built by the ECO flow (8 spares, 0 cells added or moved) and was not signed off in release 1.4; it is not handed off.
-- Release 1.4 has no `make release` run of its own: its release bars (590 DRC rules) and a record check against the newly recorded figures were not run. The views were written with `make views views-eco2 views-eco3` on the signed-off build.
+- The release run's clone has no lock folder beside it, so its lock check was not applicable; the lock check passed in the project's own checkout, in the full sign-offs.
 - Smaller known limitations (rebuild wait, compression-cost skips, lost-reset mutants, shared capture gate, edits tied to their start netlists, capture with `test_mode` not timed) are listed under Known limitations in the integration notes.
 
 ## Documents

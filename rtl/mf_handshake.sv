@@ -6,6 +6,7 @@ module mf_handshake #(
 ) (
   input  logic                     source_clk,
   input  logic                     source_rst_n,
+  input  logic                     source_clear_n,
   input  logic                     source_start,
   input  logic [REQUEST_WIDTH-1:0] source_request,
   output logic                     source_busy,
@@ -14,6 +15,7 @@ module mf_handshake #(
 
   input  logic                     destination_clk,
   input  logic                     destination_rst_n,
+  input  logic                     destination_clear_n,
   output logic                     destination_valid,
   output logic [REQUEST_WIDTH-1:0] destination_request,
   input  logic [REPLY_WIDTH-1:0]   destination_reply
@@ -34,8 +36,11 @@ module mf_handshake #(
   logic [REPLY_WIDTH-1:0]   reply_hold;
 
   // Hold the request word and toggle
+  // Each side's rst_n clears it at once and its clear_n at an edge of its clock, to the same values.
   always_ff @(posedge source_clk or negedge source_rst_n) begin
     if (!source_rst_n) begin
+      request_toggle <= 1'b0;
+    end else if (!source_clear_n) begin
       request_toggle <= 1'b0;
     end else if (source_start) begin
       request_toggle <= ~request_toggle;
@@ -52,12 +57,16 @@ module mf_handshake #(
   mf_sync u_acknowledge_sync (
     .clk(source_clk),
     .rst_n(source_rst_n),
+    .clear_n(source_clear_n),
     .d(acknowledge_toggle),
     .q(acknowledge_sync)
   );
 
   always_ff @(posedge source_clk or negedge source_rst_n) begin
     if (!source_rst_n) begin
+      acknowledged <= 1'b0;
+      done <= 1'b0;
+    end else if (!source_clear_n) begin
       acknowledged <= 1'b0;
       done <= 1'b0;
     end else begin
@@ -81,12 +90,17 @@ module mf_handshake #(
   mf_sync u_request_sync (
     .clk(destination_clk),
     .rst_n(destination_rst_n),
+    .clear_n(destination_clear_n),
     .d(request_toggle),
     .q(request_sync)
   );
 
   always_ff @(posedge destination_clk or negedge destination_rst_n) begin
     if (!destination_rst_n) begin
+      request_seen <= 1'b0;
+      valid <= 1'b0;
+      acknowledge_toggle <= 1'b0;
+    end else if (!destination_clear_n) begin
       request_seen <= 1'b0;
       valid <= 1'b0;
       acknowledge_toggle <= 1'b0;

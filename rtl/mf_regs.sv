@@ -62,7 +62,8 @@ module mf_regs (
   };
 
   logic        both_reset_n;
-  logic        link_rst_n_pclk;
+  logic        link_clear_n_pclk;
+  logic        link_reset_source_n;
   logic        link_rst_n_clk;
 
   logic [4:0]  word;
@@ -107,20 +108,27 @@ module mf_regs (
   logic        armed;
 
   // Reset both halves of each crossing
-  // Either reset clears both sides, so a cut transfer is dropped on both and the next one starts only
-  // after both domains are out of reset.
-  assign both_reset_n = rst_n & preset_n;
-
-  mf_reset_sync u_link_reset_pclk (
+  // Either reset clears both sides, so a cut transfer is dropped on both and the next one starts only after both
+  // domains are out of reset. The pclk halves take preset_n at once and the clk reset at a pclk edge, through a
+  // synchronizer that takes it as data, so that no pclk register sees a value of theirs change between two edges.
+  // The clk halves take the link reset from that synchronizer's output: preset_n asserts it at once, and the clk
+  // reset only after the pclk halves are cleared, so no toggle that their clear changes is taken in pclk. Each
+  // half leaves its clear only after the other half has entered it, and the clk halves leave theirs last.
+  mf_sync #(.RESET_VALUE(1'b0)) u_link_clear_pclk (
     .clk(pclk),
-    .rst_n(both_reset_n),
-    .test_mode(test_mode),
-    .rst_n_sync(link_rst_n_pclk)
+    .rst_n(preset_n),
+    .clear_n(1'b1),
+    .d(rst_n),
+    .q(link_clear_n_pclk)
   );
+
+  // In test mode the bypass gives the clk halves both reset ports, which scan controls.
+  assign both_reset_n = rst_n & preset_n;
+  assign link_reset_source_n = test_mode ? both_reset_n : link_clear_n_pclk;
 
   mf_reset_sync u_link_reset_clk (
     .clk(clk),
-    .rst_n(both_reset_n),
+    .rst_n(link_reset_source_n),
     .test_mode(test_mode),
     .rst_n_sync(link_rst_n_clk)
   );
@@ -161,8 +169,13 @@ module mf_regs (
     end
   end
 
-  always_ff @(posedge pclk or negedge link_rst_n_pclk) begin
-    if (!link_rst_n_pclk) begin
+  always_ff @(posedge pclk or negedge preset_n) begin
+    if (!preset_n) begin
+      resend <= 1'b1;
+      resend_issued <= 1'b0;
+      access_issued <= 1'b0;
+      access_done <= 1'b0;
+    end else if (!link_clear_n_pclk) begin
       resend <= 1'b1;
       resend_issued <= 1'b0;
       access_issued <= 1'b0;
@@ -190,7 +203,8 @@ module mf_regs (
     .REPLY_WIDTH(32)
   ) u_access_handshake (
     .source_clk(pclk),
-    .source_rst_n(link_rst_n_pclk),
+    .source_rst_n(preset_n),
+    .source_clear_n(link_clear_n_pclk),
     .source_start(start_resend || start_access),
     .source_request(command),
     .source_busy(link_busy),
@@ -198,6 +212,7 @@ module mf_regs (
     .source_reply(link_reply),
     .destination_clk(clk),
     .destination_rst_n(link_rst_n_clk),
+    .destination_clear_n(1'b1),
     .destination_valid(received_valid),
     .destination_request(received),
     .destination_reply(reply)
@@ -216,7 +231,7 @@ module mf_regs (
   // Answer the APB access
   // An access is taken in any cycle with psel high and nothing pending or completing, not only in its setup
   // phase, because a setup phase in the last two edges of the preset_n synchronizer would otherwise be lost.
-  // An access that needs clk stays pending across a reset of clk alone and is issued again after the resend.
+  // An access that needs clk and is cut by a reset of clk alone stays pending and is issued again after the resend.
   assign accept = psel && !access_pending && !pready_q;
 
   always_ff @(posedge pclk or negedge preset_n) begin
@@ -285,9 +300,11 @@ module mf_regs (
   ) u_event_handshake (
     .source_clk(clk),
     .source_rst_n(link_rst_n_clk),
+    .source_clear_n(1'b1),
     .source_event({inject_hit, count_events}),
     .destination_clk(pclk),
-    .destination_rst_n(link_rst_n_pclk),
+    .destination_rst_n(preset_n),
+    .destination_clear_n(link_clear_n_pclk),
     .destination_event(irq_events)
   );
 

@@ -13,6 +13,7 @@ module mf_reset_sync (
   mf_sync #(.RESET_VALUE(1'b0)) u_sync (
     .clk(clk),
     .rst_n(rst_n),
+    .clear_n(1'b1),
     .d(1'b1),
     .q(released)
   );

@@ -5,6 +5,7 @@ module mf_sync #(
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic clear_n,
   input  logic d,
   output logic q
 );
@@ -12,8 +13,12 @@ module mf_sync #(
   logic stage1;
   logic stage2;
 
+  // rst_n clears both stages at once, clear_n at an edge of clk
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      stage1 <= RESET_VALUE;
+      stage2 <= RESET_VALUE;
+    end else if (!clear_n) begin
       stage1 <= RESET_VALUE;
       stage2 <= RESET_VALUE;
     end else begin

@@ -96,11 +96,21 @@ from = ["preset_n"]
 to = ["u_preset_sync.u_sync.stage1", "u_preset_sync.u_sync.stage2"]
 reason = "preset_n is asynchronous to pclk; its release is synchronized in the pclk domain"
 
-# Either synchronized reset clears both halves of every handshake in the other domain too.
+# The two synchronized resets reach the other domain only through the register file's link: the clk reset into
+# pclk as data, through a synchronizer that preset_n alone resets, and that synchronizer's output as the reset of
+# the clk halves, released through a synchronizer of clk. No other register of either domain takes the other
+# domain's reset.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_sync.u_sync.stage2"]
+to = ["u_regs.u_link_clear_pclk.stage1"]
+reason = "the synchronized clk reset, taken as data by a two-flop synchronizer of pclk whose output clears the pclk halves of the crossings at a pclk edge"
+
 [[crossing]]
 scheme = "reset"
-from = ["u_preset_sync.u_sync.stage2", "u_reset_sync.u_sync.stage2"]
-reason = "the two synchronized resets are joined and released again through a synchronizer in each domain"
+from = ["u_regs.u_link_clear_pclk.stage2"]
+to = ["u_regs.u_link_reset_clk.u_sync.stage1", "u_regs.u_link_reset_clk.u_sync.stage2"]
+reason = "the link reset of the clk halves, asserted at once by preset_n or at a pclk edge after the pclk halves have cleared for a clk reset, released through a synchronizer in clk"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -87,7 +87,7 @@ module mf_regs (
   logic        link_busy;
   logic        link_done;
   logic        access_done;
-  logic [31:0] link_reply;
+  logic [32:0] link_reply;
 
   logic        pready_q;
   logic        pslverr_q;
@@ -157,7 +157,9 @@ module mf_regs (
   end
 
   // Send the controls again after a reset of either domain
-  // Every command carries the whole control set, so a read or a resend also refreshes the clk copy.
+  // Every command carries the whole control set, so a read or a resend also refreshes the clk copy. The clk side
+  // can still answer in the first pclk cycles of a clk reset, before the link clears, and marks such a reply in its
+  // top bit. The access then does not complete and is issued again, after the resend that the clear brings.
   assign start_resend = resend && !resend_issued && !link_busy;
   assign start_access = access_pending && !access_issued && !access_done && !resend && !link_busy;
 
@@ -181,7 +183,7 @@ module mf_regs (
       access_issued <= 1'b0;
       access_done <= 1'b0;
     end else begin
-      access_done <= link_done && access_issued;
+      access_done <= link_done && access_issued && !link_reply[32];
       if (start_resend) begin
         resend_issued <= 1'b1;
       end
@@ -200,7 +202,7 @@ module mf_regs (
 
   mf_handshake #(
     .REQUEST_WIDTH($bits(command_t)),
-    .REPLY_WIDTH(32)
+    .REPLY_WIDTH(33)
   ) u_access_handshake (
     .source_clk(pclk),
     .source_rst_n(preset_n),
@@ -215,7 +217,7 @@ module mf_regs (
     .destination_clear_n(1'b1),
     .destination_valid(received_valid),
     .destination_request(received),
-    .destination_reply(reply)
+    .destination_reply({!rst_n, reply})
   );
 
   // Keep the APB copies of the controls
@@ -257,7 +259,7 @@ module mf_regs (
         access_pending <= 1'b0;
         pready_q <= 1'b1;
         if (!pwrite) begin
-          prdata_q <= link_reply;
+          prdata_q <= link_reply[31:0];
         end
       end
     end

@@ -66,10 +66,10 @@ set toggle [add_register "$handshake.request_toggle\[8\]\$_DFF_PP0_" $clk_twin e
 set request_seen "$handshake.request_seen\[8\]"
 set acknowledge_1 [add_register "$handshake.g_bit\[8\].u_acknowledge_sync.stage1\$_DFF_PP0_" $clk_twin $request_seen]
 set acknowledge_2 [add_register "$handshake.g_bit\[8\].u_acknowledge_sync.stage2\$_DFF_PP0_" $clk_twin $acknowledge_1]
-set request_1 [add_register "$handshake.g_bit\[8\].u_request_sync.stage1\$_DFF_PP0_" $pclk_twin $toggle]
-set request_2 [add_register "$handshake.g_bit\[8\].u_request_sync.stage2\$_DFF_PP0_" $pclk_twin $request_1]
-add_register "$handshake.request_seen\[8\]\$_DFF_PP0_" $pclk_twin $request_2
-set event [add_register "$handshake.destination_event\[8\]\$_DFF_PP0_" $pclk_twin eco3_event]
+set request_1 [add_register "$handshake.g_bit\[8\].u_request_sync.stage1\$_DFF_PP0_" $pclk_twin eco3_request_1_next]
+set request_2 [add_register "$handshake.g_bit\[8\].u_request_sync.stage2\$_DFF_PP0_" $pclk_twin eco3_request_2_next]
+add_register "$handshake.request_seen\[8\]\$_DFF_PP0_" $pclk_twin eco3_seen_next
+set event [add_register "$handshake.destination_event\[8\]\$_DFF_PP0_" $pclk_twin eco3_event_next]
 set status [add_register "u_regs.irq_status\[8\]\$_DFF_PP0_" $status_twin eco3_status_next]
 set enable [add_register "u_regs.irq_enable\[8\]\$_DFF_PP0_" $status_twin eco3_enable_next]
 
@@ -84,6 +84,13 @@ add_gate sg13g2_xor2_1 eco3_toggle_next [list A $toggle B eco3_send X eco3_toggl
 
 # Turn the toggle into an event
 add_gate sg13g2_xor2_1 eco3_event [list A $request_2 B $request_seen X eco3_event]
+
+# Clear the pclk half at a pclk edge while the clk reset is held, as bits 0 to 7
+set link_clear [register_pin {^u_regs\.u_link_clear_pclk\.stage2\$} Q]
+foreach {name data} [list eco3_request_1_next $toggle eco3_request_2_next $request_1 eco3_seen_next $request_2 \
+                         eco3_event_next eco3_event] {
+    add_gate sg13g2_and2_1 $name [list A $data B $link_clear X $name]
+}
 
 # Decode the interrupt words
 # IRQ_STATUS is word 0x14 and IRQ_ENABLE word 0x15, so paddr[11:7] and [1:0] are 0 and [6:3] is 1010.

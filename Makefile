@@ -288,7 +288,7 @@ release:
 # Continuous integration
 # Every step runs whatever the ones before gave, and the target fails if any of them failed.
 CI_STEPS := ci-bench check-gates route early check-floorplan check-floorplan-bad check-routed equivalence eco equivalence-eco1 \
-	equivalence-eco2 equivalence-eco3 check-reset-crossing check-reset-crossing-eco3
+	equivalence-eco2 equivalence-eco3 check-reset-domains check-reset-domains-eco3 check-reset-crossing check-reset-crossing-eco3
 
 ci:
 	@passed=0; failed=0; for step in $(CI_STEPS); do \

@@ -13,12 +13,13 @@ CHECK_PYTHON ?= $(or $(PYTHON_EXE),python3)
 CHECK_TIMEOUT ?= 1800
 
 include tools/simulate.mk tools/measure.mk
+include scripts/reset_domains.mk
 
-.PHONY: checks check-topmetal2 check-scan check-xcheck check-gates check-clock-tree check-power
+.PHONY: checks check-topmetal2 check-scan check-xcheck check-gates check-clock-tree check-power check-reset-domains
 .PHONY: mask-layers check-mask-layers-case
 .PHONY: checks-cases check-topmetal2-case check-scan-case check-xcheck-case check-gates-case gate-case-run check-clock-tree-case check-power-case
 
-checks: check-topmetal2 check-scan check-xcheck check-gates check-clock-tree check-power
+checks: check-topmetal2 check-scan check-xcheck check-gates check-clock-tree check-power check-reset-domains
 
 checks-cases: check-topmetal2-case check-scan-case check-xcheck-case check-gates-case check-clock-tree-case check-power-case check-mask-layers-case
 

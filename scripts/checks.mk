@@ -201,7 +201,8 @@ check-power-case: $(POWER)/workload.log
 	timeout $(CHECK_TIMEOUT) $(call measure_layout,scripts/power_ratio.tcl,$(POWER)_case/power_ratio.log),$(POWER)_case/power_ratio.log,FAIL idle cell power)
 
 # Clock reset across the clk-pclk crossings, timed on the routed netlist
-# The sweep window comes from the netlist's own reset paths, widened by RESET_CROSSING_MARGIN_PS on each side.
+# The sweep windows come from the netlist's own reset paths, widened by RESET_CROSSING_MARGIN_PS on each side. A
+# window of the link clear's synchronizer times a single pin, and is widened by RESET_CROSSING_SYNC_MARGIN_PS.
 # RESET_CROSSING_KEPT lists the pclk registers that rst_n leaves alone, at which no timing check may fail. prdata_q
 # is left out, because its value counts only with pready, which the bench checks.
 RESET_CROSSING := $(CHECKS)/reset_crossing
@@ -210,6 +211,7 @@ RESET_CROSSING_TB ?= tb/reset_crossing_tb.sv
 RESET_CROSSING_CORNER ?= slow
 RESET_CROSSING_PULSE_PERCENT ?= 0
 RESET_CROSSING_MARGIN_PS ?= 500
+RESET_CROSSING_SYNC_MARGIN_PS ?= 300
 RESET_CROSSING_EVENTS_STEP_PS ?= 5
 RESET_CROSSING_KINDS_STEP_PS ?= 5
 RESET_CROSSING_ACCESS_STEP_PS ?= 5
@@ -226,9 +228,10 @@ reset_crossing_runs = events access $(addprefix kinds_,$(reset_crossing_slices))
 reset_crossing_files = printf '%s\n' $(cell_models) $(sram_models) $(dir $(RESET_CROSSING_TB))mf_model.sv \
 	$(RESET_CROSSING_FINAL)/match_finder.v $(RESET_CROSSING_TB) > $(RESET_CROSSING)/files.f
 reset_crossing_sdf = $(RESET_CROSSING)/match_finder_$(RESET_CROSSING_CORNER).sdf $(RESET_CROSSING)/match_finder_pulse.sdf
-# Bounds of a window in ps, widened by the margin and set on a 5 ps grid: $(call reset_crossing_window,GROUP)
-reset_crossing_window = $$(sed -n 's/^reset_crossing_sdf: window $(1) \([0-9.]*\) \([0-9.]*\) ns.*/\1 \2/p' $(RESET_CROSSING)/sdf.log \
-	| awk '{ printf "+from_ps=%d +to_ps=%d", int(($$1 * 1000 - $(RESET_CROSSING_MARGIN_PS)) / 5) * 5, int(($$2 * 1000 + $(RESET_CROSSING_MARGIN_PS)) / 5 + 1) * 5 }')
+# Bounds of a group's windows in ps, widened by the margin and set on a 5 ps grid: $(call reset_crossing_windows,GROUP)
+reset_crossing_windows = $$(grep '^reset_crossing_sdf: window $(1) [0-9.]* [0-9.]* ns' $(RESET_CROSSING)/sdf.log \
+	| awk '{ margin = /synchronizer/ ? $(RESET_CROSSING_SYNC_MARGIN_PS) : $(RESET_CROSSING_MARGIN_PS); \
+	  printf "%s%d:%d", (NR > 1 ? "," : "+windows_ps="), int(($$4 * 1000 - margin) / 5) * 5, int(($$5 * 1000 + margin) / 5 + 1) * 5 }')
 reset_crossing_run = timeout $(CHECK_TIMEOUT) $(call simulate_timed,$(RESET_CROSSING)/files.f,reset_crossing_tb,$(reset_crossing_sdf),\
 	$(RESET_CROSSING)/$(1).timing,$(RESET_CROSSING)/$(1).log,$(2))
 # Name the spare flip-flops of a violation list by the registers they hold: $(call reset_crossing_names,VIOLATIONS)
@@ -270,7 +273,7 @@ check-reset-crossing check-reset-crossing-eco3:
 	  echo "checks: $$(wc -l < $(RESET_CROSSING)/spares.txt) spare flip-flops named by their registers, from $(RESET_CROSSING_SPARES)"; \
 	fi
 	@$(reset_crossing_files)
-	@events="$(call reset_crossing_window,events)"; access="$(call reset_crossing_window,access)"; \
+	@events="$(call reset_crossing_windows,events)"; access="$(call reset_crossing_windows,access)"; \
 	echo "checks: bench $(RESET_CROSSING_TB), events $$events, access $$access"; \
 	$(call reset_crossing_run,events,+part=events $$events +step_ps=$(RESET_CROSSING_EVENTS_STEP_PS)) & \
 	$(call reset_crossing_run,access,+part=access $$access +step_ps=$(RESET_CROSSING_ACCESS_STEP_PS)) & \
@@ -291,15 +294,15 @@ check-reset-crossing check-reset-crossing-eco3:
 	  | tee $(RESET_CROSSING)/report.log
 	@grep -q '^RESET CROSSING PASS' $(RESET_CROSSING)/report.log
 
-# The case runs the check on a layout of release 1.3, in which registers that rst_n leaves alone take values formed
-# from the cleared flip-flops of the crossings. It passes on the report's count of failed points, not on a crash.
-# The ECO 3 case takes release 1.3's ECO 3 layout from RESET_CROSSING_ECO3_CASE_FINAL.
+# The case runs the check on a layout of release 1.4 or earlier, whose link reset clears the pclk halves at once,
+# so that registers that rst_n leaves alone take values formed from their clears. It passes on the report's count
+# of failed points, not on a crash. The ECO 3 case takes such an ECO 3 layout from RESET_CROSSING_ECO3_CASE_FINAL.
 RESET_CROSSING_CASE_MESSAGE := ^reset_crossing: [0-9]* points in [0-9]* runs, [1-9][0-9]* failed
 RESET_CROSSING_ECO3_CASE_FINAL ?=
 check-reset-crossing-eco3-case: RESET_CROSSING_CASE_FINAL = $(RESET_CROSSING_ECO3_CASE_FINAL)
 
 check-reset-crossing-case check-reset-crossing-eco3-case:
-	@test -n "$(RESET_CROSSING_CASE_FINAL)" || { echo "checks: FAIL name a layout of release 1.3 for $@"; exit 1; }
+	@test -n "$(RESET_CROSSING_CASE_FINAL)" || { echo "checks: FAIL name a layout of release 1.4 or earlier for $@"; exit 1; }
 	@mkdir -p $(CHECKS)
 	@echo "checks: clk reset across the crossings of $(RESET_CROSSING_CASE_FINAL), which must fail"
 	$(call expect_failure,$(MAKE) --no-print-directory $(@:-case=) RESET_CROSSING_FINAL=$(RESET_CROSSING_CASE_FINAL) \

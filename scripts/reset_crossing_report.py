@@ -7,18 +7,13 @@ import re
 import sys
 
 # A violation belongs to the sweep point whose reset was asserted at most this long before it
-POINT_SPAN_PS = 100_000
+# The span covers a clear that the link clear's synchronizer delays by up to four pclk edges, and the release.
+POINT_SPAN_PS = 200_000
 
-# The two registers that an access's completion sets and clears
-# A violation at either means that it could have taken the other value. The access is cut in half only if
-# pready_q takes the completion and access_pending does not, since access_pending cleared alone lets the
-# transfer, still on the bus, be taken again.
-COMPLETION = ("u_regs.pready_q", "u_regs.access_pending")
-
-START_LINE = re.compile(r"^reset_crossing: (\w+) part, rst_n from ")
+START_LINE = re.compile(r"^reset_crossing: (\w+) part, rst_n at ")
 CHECKS_LINE = re.compile(r"^reset_crossing: init sweep done, checks from ([0-9.]+) ns")
 POINT_LINE = re.compile(r"^reset_crossing: ([a-z ]+ [0-9.]+ ns): (pass|FAIL), rst_n at ([0-9.]+) ns")
-TAKEN = re.compile(r"completion taken by pready_q (\d), by access_pending (\d)$")
+FAULT_LINE = re.compile(r"^reset_crossing: ([a-z ]+ [0-9.]+ ns): FAIL ([^,].*)$")
 SUMMARY_LINE = re.compile(r"^reset_crossing: (\w+) part, (\d+) points, (\d+) failed")
 VERDICT_LINE = re.compile(r"^RESET CROSSING (PASS|FAIL)$")
 
@@ -47,6 +42,7 @@ def read_run(folder, run, prefixes, problems):
     summaries = 0
     points = {}
     order = []
+    faults = {}
     for line in log.read_text(errors="replace").splitlines():
         if match := START_LINE.match(line):
             part = match.group(1)
@@ -54,10 +50,11 @@ def read_run(folder, run, prefixes, problems):
             checks_from = float(match.group(1)) * 1000
         elif match := POINT_LINE.match(line):
             name, verdict, asserted = match.groups()
-            taken = TAKEN.search(line)
-            points[name] = {"ports": verdict == "pass", "asserted": float(asserted) * 1000, "timing": [],
-                            "taken": tuple(int(bit) for bit in taken.groups()) if taken else None, "flipped": set()}
+            points[name] = {"bench": verdict == "pass", "asserted": float(asserted) * 1000, "timing": [],
+                            "fault": faults.get(name)}
             order.append(name)
+        elif match := FAULT_LINE.match(line):
+            faults.setdefault(*match.groups())
         elif SUMMARY_LINE.match(line):
             summaries += 1
         elif match := VERDICT_LINE.match(line):
@@ -66,7 +63,7 @@ def read_run(folder, run, prefixes, problems):
     if part is None or checks_from is None or summaries != 1 or len(verdicts) != 1:
         fail(problems, f"{run}: the log lacks its start, checks, summary or verdict line")
         return None
-    if verdicts[0] == "FAIL" and all(point["ports"] for point in points.values()):
+    if verdicts[0] == "FAIL" and all(point["bench"] for point in points.values()):
         fail(problems, f"{run}: the bench failed outside its sweep points")
     if not points:
         fail(problems, f"{run}: no sweep point")
@@ -94,28 +91,14 @@ def read_run(folder, run, prefixes, problems):
         text = f"{check} check at {register}, {short} ps short of {limit} ps at {time / 1000:.3f} ns"
         if owner is None:
             fail(problems, f"{run}: {text}, outside every sweep point")
-        elif register in COMPLETION and points[owner]["taken"] is not None:
-            points[owner]["flipped"].add(COMPLETION.index(register))
-            points[owner].setdefault("notes", []).append(text)
         else:
             points[owner]["timing"].append(text)
 
-    # Try both values at each completion register that a timing check let go either way
     for name in order:
-        point = points[name]
-        if not point["flipped"]:
-            continue
-        choices = [(value, 1 - value) if index in point["flipped"] else (value,)
-                   for index, value in enumerate(point["taken"])]
-        halves = [(ready, pending) for ready in choices[0] for pending in choices[1] if ready and not pending]
-        note = point["notes"][0]
-        if halves:
-            point["timing"].append(f"{note}, which could cut the access in half")
-        else:
-            print(f"reset_crossing: {name}: {note}, either value completes the access once")
-
-    for name in order:
+        fault = points[name]["fault"]
         timing = points[name]["timing"]
+        if fault:
+            print(f"reset_crossing: {name}: FAIL {fault}")
         if timing:
             more = f", and {len(timing) - 1} more" if len(timing) > 1 else ""
             print(f"reset_crossing: {name}: FAIL {timing[0]}{more}")
@@ -168,14 +151,14 @@ def main():
     for part, entry in parts.items():
         points = entry["points"]
         names = sorted(entry["order"], key=lambda name: (float(name.rsplit(" ", 2)[-2]), name))
-        at_ports = [name for name in names if not points[name]["ports"]]
-        by_timing = [name for name in names if points[name]["ports"] and points[name]["timing"]]
+        by_bench = [name for name in names if not points[name]["bench"]]
+        by_timing = [name for name in names if points[name]["bench"] and points[name]["timing"]]
         total += len(names)
-        failed += len(at_ports) + len(by_timing)
-        print(f"reset_crossing: {part}: {len(names)} points, {len(at_ports) + len(by_timing)} failed "
-              f"({len(at_ports)} at the ports, {len(by_timing)} by timing checks alone)")
-        if at_ports:
-            print(f"reset_crossing: {part}: failed at the ports at {offsets(part, at_ports)} ns")
+        failed += len(by_bench) + len(by_timing)
+        print(f"reset_crossing: {part}: {len(names)} points, {len(by_bench) + len(by_timing)} failed "
+              f"({len(by_bench)} by the bench, {len(by_timing)} by timing checks alone)")
+        if by_bench:
+            print(f"reset_crossing: {part}: failed by the bench at {offsets(part, by_bench)} ns")
         if by_timing:
             print(f"reset_crossing: {part}: failed by timing checks at {offsets(part, by_timing)} ns")
 

@@ -120,37 +120,92 @@ proc clock_latency {pin_name} {
     return [get_property [get_pins $inst/CLK] arrival_max_rise]
 }
 
+# Find where rst_n reaches the pclk halves as data
+# Where the link clear is a synchronizer of pclk, rst_n reaches no register that it leaves alone. Its first stage
+# takes the reset at an edge or one edge later, and the halves clear two edges after the edge that takes it. The
+# stage may go either way where rst_n falling meets its hold and setup limits, which the SDF file holds.
 set report [open [file join $::env(CHECK_OUTPUT) reset_paths_$corner_name.txt] w]
+set pclk_period [get_property [get_clocks pclk] period]
+set sync_pattern u_regs.u_link_clear_pclk.stage1*/D
+set sync_pins [get_pins -quiet $sync_pattern]
+set sync_arrivals {}
+set sync_band {}
+if {[llength $sync_pins] == 1} {
+    set sync_arrivals [latest_arrival -to $sync_pins]
+}
+if {[dict size $sync_arrivals] == 1} {
+    lassign $sync_arrivals pin arrival
+    set offset [expr {$arrival - [clock_latency $pin]}]
+    set instance [regsub {/D$} $pin ""]
+    set stream [open $sdf]
+    set text [read $stream]
+    close $stream
+    set at [string first "(INSTANCE [regsub -all {[.$\[\]]} $instance {\\&}])" $text]
+    set cell [expr {$at < 0 ? "" : [string range $text $at [expr {$at + 4000}]]}]
+    unset text
+    if {![regexp {\(SETUP \(negedge D\) \(posedge CLK\) \(([-0-9.]+)::} $cell -> setup]
+        || ![regexp {\(HOLD \(negedge D\) \(posedge CLK\) \(([-0-9.]+)::} $cell -> hold]} {
+        puts "reset_crossing_sdf: FAIL no setup and hold limits of $pin in $sdf"
+        exit 1
+    }
+    set sync_band [list [expr {$offset - $hold}] [expr {$offset + $setup}]]
+    puts $report [format "synchronizer %s arrival %.4f offset %.4f hold %.4f setup %.4f" $pin $arrival $offset $hold $setup]
+    puts [format "reset_crossing_sdf: rst_n reaches %s %.3f ns before a pclk edge, which takes it from %.3f ns on\
+                  and misses it below %.3f ns" [regsub {\$.*} $instance ""] $offset {*}[lreverse $sync_band]]
+}
+
+# Time the windows of both groups
+# The bench measures the events offsets from the edge at which IRQ_STATUS takes an event and the access offsets
+# from the edge at which pready_q takes a completion. Through the synchronizer, each group gets two windows that
+# put the clear at that edge, one for a reset that the synchronizer takes at its edge and one for a reset taken
+# an edge later. The other outcome of the second window clears an edge earlier, where destination_event takes
+# the event or access_done the completion.
+set cleared_at_once 0
 foreach {group patterns} {
     events {u_regs.irq_status*/D u_regs.irq_q*/D}
     access {u_regs.pready_q*/D u_regs.access_pending*/D}
 } {
     set endpoints [get_pins $patterns]
     set arrivals [latest_arrival -to $endpoints]
-    if {[dict size $arrivals] != [llength $endpoints]} {
-        puts "reset_crossing_sdf: FAIL rst_n reaches [dict size $arrivals] of the [llength $endpoints] pins $patterns"
+    if {[dict size $arrivals] == [llength $endpoints]} {
+        set offsets {}
+        dict for {pin arrival} $arrivals {
+            set offset [expr {$arrival - [clock_latency $pin]}]
+            lappend offsets $offset
+            puts $report [format "%s %s arrival %.4f offset %.4f" $group $pin $arrival $offset]
+        }
+        set offsets [lsort -real $offsets]
+        puts [format "reset_crossing_sdf: window %s %.3f %.3f ns before the pclk edge, %d pins" \
+                  $group [lindex $offsets 0] [lindex $offsets end] [llength $offsets]]
+        incr cleared_at_once
+    } elseif {[dict size $arrivals] == 0 && [llength $sync_band] == 2} {
+        foreach {edges outcome} {2 "taken at its edge" 3 "taken one edge later"} {
+            lassign $sync_band first last
+            set first [expr {$first + $edges * $pclk_period}]
+            set last [expr {$last + $edges * $pclk_period}]
+            puts $report [format "%s window %.4f %.4f, synchronizer %s" $group $first $last $outcome]
+            puts [format "reset_crossing_sdf: window %s %.3f %.3f ns before the pclk edge, synchronizer %s" \
+                      $group $first $last $outcome]
+        }
+    } else {
+        puts "reset_crossing_sdf: FAIL rst_n reaches [dict size $arrivals] of the [llength $endpoints] pins $patterns,\
+              and [dict size $sync_arrivals] pins $sync_pattern"
         exit 1
     }
-    set offsets {}
-    dict for {pin arrival} $arrivals {
-        set offset [expr {$arrival - [clock_latency $pin]}]
-        lappend offsets $offset
-        puts $report [format "%s %s arrival %.4f offset %.4f" $group $pin $arrival $offset]
-    }
-    set offsets [lsort -real $offsets]
-    puts [format "reset_crossing_sdf: window %s %.3f %.3f ns before the pclk edge, %d pins" \
-              $group [lindex $offsets 0] [lindex $offsets end] [llength $offsets]]
 }
 
 # Report how far apart each pair of cleared flip-flops lets go
 # Where a gate combines the two, as the event bits' synchronizer and request_seen or the access crossing's done
-# and access_issued, the difference reaches every register behind that gate as a pulse.
+# and access_issued, the difference reaches every register behind that gate as a pulse. A layout that clears
+# them only at a pclk edge has no such pairs.
 set pairs {}
-for {set bit 0} {$bit < 8} {incr bit} {
-    lappend pairs "event $bit" "u_regs.u_event_handshake.g_bit\\\[$bit\\\].u_request_sync.stage2*/Q" \
-        "u_regs.u_event_handshake.request_seen\\\[$bit\\\]*/Q"
+if {$cleared_at_once} {
+    for {set bit 0} {$bit < 8} {incr bit} {
+        lappend pairs "event $bit" "u_regs.u_event_handshake.g_bit\\\[$bit\\\].u_request_sync.stage2*/Q" \
+            "u_regs.u_event_handshake.request_seen\\\[$bit\\\]*/Q"
+    }
+    lappend pairs access {u_regs.u_access_handshake.done*/Q} {u_regs.access_issued*/Q}
 }
-lappend pairs access {u_regs.u_access_handshake.done*/Q} {u_regs.access_issued*/Q}
 foreach {name first second} $pairs {
     set first_arrivals [latest_arrival -through [get_pins $first]]
     set second_arrivals [latest_arrival -through [get_pins $second]]

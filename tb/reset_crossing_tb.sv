@@ -16,6 +16,8 @@ module reset_crossing_tb;
   localparam int INIT_LIMIT = 2000;
   localparam int POLL_LIMIT = 60;
   localparam int KINDS_LIMIT = 400;
+  localparam int SETTLE_CYCLES = 16;
+  localparam real ARM_AFTER_RELEASE = 200.0;
 
   localparam bit [11:0] CTRL = 12'h000;
   localparam bit [11:0] SCRUB_INTERVAL = 12'h004;
@@ -93,6 +95,11 @@ module reset_crossing_tb;
   wire completion_ready = dut.\u_regs.pready_q$_DFF_PP0_ .Q;
   wire completion_pending = dut.\u_regs.access_pending$_DFFE_PP0P_ .Q;
 
+  // Read the injection's toggle and status bit
+  // The toggle shows when the event leaves clk, and irq must follow the status bit while the event arrives.
+  wire injection_toggle = dut.\u_regs.u_event_handshake.request_toggle[7] ;
+  wire injection_status = dut.\u_regs.irq_status[7] ;
+
   function automatic bit [7:0] armed_bits();
     for (int i = 0; i < 8; i++) armed_bits[i] = event_seen[i] === 1'b1 && event_synchronized[i] === 1'b1;
   endfunction
@@ -107,6 +114,9 @@ module reset_crossing_tb;
   int point_failures = 0;
   bit watch_irq = 0;
   bit watch_pready = 0;
+  bit watch_arrival = 0;
+  real irq_rose = 0;
+  real toggled_at = 0;
 
   function automatic void fault(string text);
     failures++;
@@ -126,6 +136,15 @@ module reset_crossing_tb;
   endfunction
 
   always @(irq) if (watch_irq && irq !== 1'b0) fault($sformatf("irq went to %b at %0.3f ns", irq, $realtime));
+  always @(posedge irq) irq_rose = $realtime;
+  always @(posedge injection_toggle) if (toggled_at == 0) toggled_at = $realtime;
+
+  always @(negedge pclk) begin
+    if (watch_arrival && irq !== injection_status) begin
+      fault($sformatf("irq is %b and irq_status[7] %b at %0.3f ns", irq, injection_status, $realtime));
+      watch_arrival = 0;
+    end
+  end
 
   always @(posedge pclk) begin
     if (watch_pready && $isunknown({pready, pslverr, prdata})) fault("pready, pslverr or prdata unknown");
@@ -143,16 +162,26 @@ module reset_crossing_tb;
     #(FRAME - frame_phase());
   endtask
 
+  real released_at = 0;
+
   // Release the resets at a frame start, 4 ns from every clk edge and 10 ns from every pclk edge
   task automatic release_resets();
     to_frame_start();
     rst_n = 1;
     preset_n = 1;
+    released_at = $realtime;
+  endtask
+
+  // Wait for a fixed time after the last release, a frame start
+  // An injection armed there finds the resend and the init sweep at the same step in every point.
+  task automatic to_arm_time();
+    if ($realtime > released_at + ARM_AFTER_RELEASE) fault($sformatf("an injection is late, %0.1f ns after the release", $realtime - released_at));
+    else #(released_at + ARM_AFTER_RELEASE - $realtime);
   endtask
 
   // Assert rst_n alone an offset before a pclk edge, hold it and release it
   task automatic clk_reset_before_edge(real offset, output real asserted);
-    real edge_time = FRAME * ($floor($realtime / FRAME) + 2.0) + PCLK_PERIOD / 2.0;
+    real edge_time = FRAME * ($floor(($realtime + offset) / FRAME) + 2.0) + PCLK_PERIOD / 2.0;
     #(edge_time - offset - $realtime);
     rst_n = 0;
     asserted = $realtime;
@@ -380,6 +409,84 @@ module reset_crossing_tb;
     wait_status(INJECTION_ONLY, POLL_LIMIT, status);
   endtask
 
+  // Clear the status and the crossing's toggles, the latter with a reset of clk alone
+  task automatic clear_events();
+    reg_write(IRQ_STATUS, 32'h0000_00ff);
+    reg_expect(IRQ_STATUS, 0, "IRQ_STATUS after clearing");
+    repeat (2) @(posedge pclk);
+    if (irq !== 1'b0) fault("irq is high after IRQ_STATUS was cleared");
+    watch_irq = 1;
+    rst_n = 0;
+    repeat (RESET_CYCLES) @(posedge clk);
+    release_resets();
+  endtask
+
+  real event_sent;
+  real event_done;
+
+  // Time from an injection armed after a clk reset to the pclk edge at which IRQ_STATUS takes it
+  task automatic time_event(output real done);
+    bit [31:0] ignored;
+    bit answered;
+    real started;
+    int waited = 0;
+    to_arm_time();
+    started = $realtime;
+    irq_rose = 0;
+    toggled_at = 0;
+    watch_arrival = 1;
+    apb(1, INJECT_CTRL, 32'h8000_0000, ignored, answered, 1);
+    while (irq_rose == 0 && waited++ < POLL_LIMIT) @(posedge pclk);
+    watch_arrival = 0;
+    if (irq_rose == 0 || toggled_at == 0) fault($sformatf("no irq within %0d pclk cycles of an injection", POLL_LIMIT));
+    event_sent = toggled_at - started;
+    done = PCLK_PERIOD * $floor((irq_rose - PCLK_PERIOD / 2.0) / PCLK_PERIOD) + PCLK_PERIOD / 2.0 - started;
+    $display("reset_crossing: an injection's event leaves clk %0.3f ns and reaches IRQ_STATUS %0.1f ns after its write starts",
+             event_sent, done);
+    clear_events();
+  endtask
+
+  // Arm an injection and assert rst_n alone an offset before the edge at which IRQ_STATUS takes its event
+  // The reset may drop the event, and a write that it cuts arms the injection again, but irq must follow the
+  // status bit in every cycle.
+  task automatic arrival_point(real offset);
+    bit [31:0] ignored;
+    bit [31:0] status;
+    bit answered;
+    real started;
+    real asserted;
+    real sent;
+
+    watch_irq = 0;
+    to_arm_time();
+    started = $realtime;
+    irq_rose = 0;
+    toggled_at = 0;
+    watch_arrival = 1;
+    fork
+      apb(1, INJECT_CTRL, 32'h8000_0000, ignored, answered, 1);
+      begin
+        #(event_done - offset);
+        rst_n = 0;
+        asserted = $realtime;
+        repeat (RESET_CYCLES) @(posedge clk);
+        release_resets();
+      end
+    join
+    repeat (SETTLE_CYCLES) @(posedge pclk);
+    watch_arrival = 0;
+    sent = toggled_at - started;
+    if (toggled_at != 0 && toggled_at < asserted && (sent > event_sent + 0.001 || sent < event_sent - 0.001))
+      fault($sformatf("the event left clk %0.3f ns after the write started, %0.3f ns in the timed run", sent, event_sent));
+
+    reg_read(IRQ_STATUS, status);
+    if (status[7:0] & ~INJECTION_ONLY) fault($sformatf("IRQ_STATUS reads %02h after an injection", status[7:0]));
+    if (irq !== status[7]) fault($sformatf("irq is %b with IRQ_STATUS %02h", irq, status[7:0]));
+    clear_events();
+    end_point($sformatf("rst_n at %0.3f ns, %s, IRQ_STATUS %02h after", asserted,
+                        irq_rose == 0 ? "irq stayed low" : $sformatf("irq rose at %0.3f ns", irq_rose), status[7:0]));
+  endtask
+
   // Clear the status, then assert rst_n alone an offset before a pclk edge
   task automatic reset_point(real offset, bit [7:0] expected, bit make_all);
     bit [31:0] status;
@@ -457,6 +564,7 @@ module reset_crossing_tb;
 
     if (write) interval = value;
     else if (answered && data[15:0] !== interval) fault($sformatf("SCRUB_INTERVAL read %04h, expected %04h", data[15:0], interval));
+    if (took_ready != took_pending) fault($sformatf("the completion split, pready_q took it %0d, access_pending %0d", took_ready, took_pending));
     outcome = answered_at <= (write ? write_done : read_done) ? "completed before the reset" : "issued again after the resend";
 
     reg_expect(CTRL, 0, "CTRL");
@@ -472,17 +580,37 @@ module reset_crossing_tb;
 
   // ---------------------------------------------------------------- run
 
+  // Windows of the sweep, in ps before a pclk edge
+  real window_from [$];
+  real window_to [$];
+  string windows_shown = "";
+
+  // Read the windows from a list FROM:TO[,FROM:TO...]
+  function automatic bit read_windows(string text);
+    int start = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        real from;
+        real to;
+        if ($sscanf(text.substr(start, i - 1), "%f:%f", from, to) != 2 || to < from) return 0;
+        window_from.push_back(from);
+        window_to.push_back(to);
+        windows_shown = {windows_shown, windows_shown == "" ? "" : " and ", $sformatf("%0.0f to %0.0f", from, to)};
+        start = i + 1;
+      end
+    end
+    return 1;
+  endfunction
+
   initial begin
-    static real from_ps = 2000;
-    static real to_ps = 4000;
+    static string windows = "";
     static real step_ps = 25;
     static int limit_us = 20000;
     static int slice = 0;
     static int slices = 1;
     static int step = 0;
     void'($value$plusargs("part=%s", part));
-    void'($value$plusargs("from_ps=%f", from_ps));
-    void'($value$plusargs("to_ps=%f", to_ps));
+    void'($value$plusargs("windows_ps=%s", windows));
     void'($value$plusargs("step_ps=%f", step_ps));
     void'($value$plusargs("limit_us=%d", limit_us));
     void'($value$plusargs("slice=%d", slice));
@@ -496,8 +624,13 @@ module reset_crossing_tb;
       end
     join_none
 
-    $display("reset_crossing: %s part, rst_n from %0.0f to %0.0f ps before a pclk edge in steps of %0.0f ps, slice %0d of %0d",
-             part, from_ps, to_ps, step_ps, slice + 1, slices);
+    if (!read_windows(windows)) begin
+      fault($sformatf("no sweep windows in +windows_ps=%s", windows));
+      $display("RESET CROSSING FAIL");
+      $finish;
+    end
+    $display("reset_crossing: %s part, rst_n at %s ps before a pclk edge in steps of %0.0f ps, slice %0d of %0d",
+             part, windows_shown, step_ps, slice + 1, slices);
     if (!(part inside {"events", "kinds", "access"})) begin
       fault($sformatf("no part %s", part));
       $display("RESET CROSSING FAIL");
@@ -529,12 +662,27 @@ module reset_crossing_tb;
     repeat (RESET_CYCLES) @(posedge clk);
     release_resets();
 
-    // Sweep rst_n across a pclk edge
+    // Time an injection's event without a reset
+    if (part == "events") begin
+      time_event(event_done);
+      if (failures) begin
+        $display("RESET CROSSING FAIL");
+        $finish;
+      end
+    end
+
+    // Sweep rst_n across a pclk edge, in the events part also across the arrival of an event
     if (part == "events" || part == "kinds") begin
-      for (real offset = from_ps; offset <= to_ps + 0.001; offset += step_ps) begin
-        if (step++ % slices != slice) continue;
-        start_point($sformatf("%s %0.3f ns", part, offset / 1000.0));
-        reset_point(offset / 1000.0, part == "kinds" ? ALL_KINDS : INJECTION_ONLY, part == "kinds");
+      foreach (window_from[w]) begin
+        for (real offset = window_from[w]; offset <= window_to[w] + 0.001; offset += step_ps) begin
+          if (step++ % slices != slice) continue;
+          if (part == "events") begin
+            start_point($sformatf("events arrival %0.3f ns", offset / 1000.0));
+            arrival_point(offset / 1000.0);
+          end
+          start_point($sformatf("%s %0.3f ns", part, offset / 1000.0));
+          reset_point(offset / 1000.0, part == "kinds" ? ALL_KINDS : INJECTION_ONLY, part == "kinds");
+        end
       end
     end
 
@@ -544,12 +692,14 @@ module reset_crossing_tb;
       time_access(1, 16'h0100, write_done);
       interval = 16'h0100;
       time_access(0, 0, read_done);
-      for (real offset = from_ps; offset <= to_ps + 0.001; offset += step_ps) begin
-        if (step++ % slices != slice) continue;
-        start_point($sformatf("access write %0.3f ns", offset / 1000.0));
-        access_point(offset / 1000.0, 1, 16'(points + 16'h0200), interval);
-        start_point($sformatf("access read %0.3f ns", offset / 1000.0));
-        access_point(offset / 1000.0, 0, 0, interval);
+      foreach (window_from[w]) begin
+        for (real offset = window_from[w]; offset <= window_to[w] + 0.001; offset += step_ps) begin
+          if (step++ % slices != slice) continue;
+          start_point($sformatf("access write %0.3f ns", offset / 1000.0));
+          access_point(offset / 1000.0, 1, 16'(points + 16'h0200), interval);
+          start_point($sformatf("access read %0.3f ns", offset / 1000.0));
+          access_point(offset / 1000.0, 0, 0, interval);
+        end
       end
     end
 

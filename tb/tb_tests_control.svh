@@ -353,4 +353,155 @@
     expect_scrubbing(0);
     expect_clean();
     report_progress("reset sweep of both");
+
+    sweep_clk_reset_in_access();
+  endtask
+
+  localparam int ACCESS_SWEEP_POINTS = 301;
+  localparam int ACCESS_SWEEP_MARGIN_NS = 100;
+
+  // Count pready raised outside an access phase
+  int stray_pready = 0;
+
+  task automatic watch_pready();
+    forever begin
+      @(posedge pclk);
+      if (preset_n && pready !== 1'b0 && !(psel && penable)) stray_pready++;
+    end
+  endtask
+
+  // Assert rst_n alone for 4 pclk periods at an offset from psel rising
+  // Offsets end in half a nanosecond, so that the reset never meets an edge of either clock in the same time step
+  // and every simulator orders it alike. Stage 0 means the access had ended before the reset, 1 that it ended
+  // while rst_n was low, 2 that it was still waiting when rst_n rose.
+  task automatic clk_reset_in_access(bit write, bit [11:0] address, bit [31:0] data, realtime offset,
+                                     output bit [31:0] read_data, output bit error, output int stage);
+    bit [31:0] value;
+    bit        refused;
+    int        seen = 0;
+    fork
+      apb_transfer(write, address, data, value, refused);
+      begin
+        @(posedge psel);
+        #(offset);
+        if (psel) seen = 1;
+        rst_n = 0;
+        s_tvalid = 0;
+        scoreboard.flush();
+        #(4 * pclk_period);
+        words_since_reset = 0;
+        rst_n = 1;
+        if (psel) seen = 2;
+      end
+    join
+    read_data = value;
+    error = refused;
+    stage = seen;
+  endtask
+
+  // Report a wrong answer at a sweep point without ending the sweep
+  function automatic bit point_missed(string phase, realtime offset, string what, bit [11:0] address,
+                                      bit [31:0] data, bit error, bit check_data, bit [31:0] expected);
+    if (error) begin
+      note($sformatf("%s: offset %0.1f ns: %s of %03h ended with pslverr", phase, offset, what, address));
+      return 1;
+    end
+    if (check_data && data !== expected) begin
+      note($sformatf("%s: offset %0.1f ns: %s of %03h gave %08h, expected %08h",
+                     phase, offset, what, address, data, expected));
+      return 1;
+    end
+    return 0;
+  endfunction
+
+  // A clk reset at each nanosecond of a control read, then of a control write
+  task automatic sweep_clk_reset_in_access();
+    bit [31:0] kept [bit [11:0]];
+    bit [31:0] value;
+    bit        error;
+    int        stage;
+    int        stages [3];
+    int        missed [2];
+    realtime   start;
+    realtime   length;
+    realtime   last_offset = ACCESS_SWEEP_POINTS - 0.5;
+    string     phase;
+
+    kept[CTRL] = 0;
+    kept[SCRUB_INTERVAL] = 16'h02c7;
+    kept[INJECT_MASK] = 32'h5a0f_c3e1;
+    foreach (kept[address]) reg_write(address, kept[address]);
+
+    // measure a read that nothing cuts
+    fork
+      apb_transfer(0, CTRL, 0, value, error);
+      begin
+        @(posedge psel);
+        start = $realtime;
+        @(posedge pready);
+        length = $realtime - start;
+      end
+    join
+    note($sformatf("a CTRL read takes %0.1f ns from psel to pready", length));
+    if (last_offset < length + ACCESS_SWEEP_MARGIN_NS)
+      fail($sformatf("the access sweep ends less than %0d ns after pready", ACCESS_SWEEP_MARGIN_NS));
+
+    fork
+      watch_pready();
+    join_none
+
+    for (int write = 0; write < 2; write++) begin
+      phase = write ? "clk_reset_in_write" : "clk_reset_in_read";
+      stages = '{0, 0, 0};
+      note($sformatf("%s: a clk reset at %0d offsets", phase, ACCESS_SWEEP_POINTS));
+      if (write) reg_write(CTRL, 1);
+      kept[CTRL] = write;
+
+      // The next point starts as soon as the reads of the last have ended, without waiting for the init sweep,
+      // in which the register file takes no part. Most resets therefore fall in the sweep of the one before.
+      for (int point = 0; point < ACCESS_SWEEP_POINTS; point++) begin
+        realtime   offset = point + 0.5;
+        bit [11:0] address = point % 2 ? SCRUB_INTERVAL : CTRL;
+        bit [11:0] other = point % 2 ? CTRL : SCRUB_INTERVAL;
+        bit [31:0] data = point % 2 ? 32'h0100 + point : (point / 2) % 2;
+        int        strays = stray_pready;
+        bit        miss = 0;
+
+        // cut the access
+        clk_reset_in_access(write, address, data, offset, value, error, stage);
+        stages[stage]++;
+        if (write) kept[address] = data;
+        miss |= point_missed(phase, offset, write ? "the cut write" : "the cut read", address, value, error,
+                             !write, kept[address]);
+
+        // read the controls back
+        if (write) begin
+          apb_transfer(0, address, 0, value, error);
+          miss |= point_missed(phase, offset, "the read after the write", address, value, error, 1, kept[address]);
+        end
+        apb_transfer(0, other, 0, value, error);
+        miss |= point_missed(phase, offset, "the next read", other, value, error, 1, kept[other]);
+
+        if (stray_pready != strays) begin
+          note($sformatf("%s: offset %0.1f ns: pready rose outside an access phase", phase, offset));
+          miss = 1;
+        end
+        missed[write] += miss;
+        if (point % 50 == 0) note($sformatf("%s: offset %0.1f ns done, %0d points missed", phase, offset, missed[write]));
+      end
+
+      note($sformatf("%s: %0d of %0d points missed; the access ended before the reset at %0d, in it at %0d, after it at %0d",
+                     phase, missed[write], ACCESS_SWEEP_POINTS, stages[0], stages[1], stages[2]));
+
+      // check that the kept controls act
+      wait_init();
+      foreach (kept[address]) reg_expect(address, kept[address], $sformatf(" (after %s)", phase));
+      expect_scrubbing(0);
+      report_progress(phase);
+    end
+    disable fork;
+
+    if (missed[0] || missed[1] || stray_pready)
+      fail($sformatf("a clk reset in an access missed at %0d read and %0d write points of %0d each (%0d stray pready)",
+                     missed[0], missed[1], ACCESS_SWEEP_POINTS, stray_pready));
   endtask

@@ -82,7 +82,7 @@
  Scrub write-back
  ----------------
  
-@@ -237,13 +239,13 @@
+@@ -259,13 +261,13 @@
  
  The rebuild on the busy bank assumes that the scan ends within the 700 words sent after it starts. Those words have no matches, so the search port is free in every cycle and the 504 reads fit with about 200 cycles to spare. A rebuild that is slower than that fails the test. The rebuild under matches starts its words as soon as ``STATUS`` shows the rebuild, and it only exercises the contention if the scan is still running by then.
  

@@ -112,8 +112,8 @@ module mf_regs (
   // domains are out of reset. The pclk halves take preset_n at once and the clk reset at a pclk edge, through a
   // synchronizer that takes it as data, so that no pclk register sees a value of theirs change between two edges.
   // The clk halves take the link reset from that synchronizer's output: preset_n asserts it at once, and the clk
-  // reset only after the pclk halves are cleared, so no toggle that their clear changes is taken in pclk. Each
-  // half leaves its clear only after the other half has entered it, and the clk halves leave theirs last.
+  // reset one pclk cycle before the pclk halves clear, at an edge whose clear wins over any change of the clk
+  // halves, so no toggle that their clear changes is taken in pclk. The clk halves leave their reset last.
   mf_sync #(.RESET_VALUE(1'b0)) u_link_clear_pclk (
     .clk(pclk),
     .rst_n(preset_n),

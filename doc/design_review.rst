@@ -249,8 +249,8 @@ The plan of release 1.3 places each spare flip-flop by the clock and gate of its
    * - S9
      - A ``clk`` reset whose clear reaches the crossing's event register in the ``pclk`` edge that takes a slot can leave ``irq`` high for one cycle with no bit set, as for bits 0 to 7.
      - minor
-     - None to the logic. The specification states it. The wider case of a reset alone, with no slot in flight, is R2.
-     - Not reachable from the bench; sign-off does not judge reset-domain crossings.
+     - The crossing's ``pclk`` half takes the ``clk`` reset at a ``pclk`` edge, as bits 0 to 7 do, so the status bit and ``irq`` take the same event (R4).
+     - As for R4.
    * - S10
      - Sign-off's crossing check reads names from the netlist alone, so a spare that kept its chain net's name would match no crossing entry.
      - minor
@@ -291,7 +291,7 @@ Three faults were found in release 1.3 by working cases against the specificatio
    * - R2
      - A reset of ``clk`` alone clears the ``pclk`` half of each crossing at once, and its registers clear a little apart. ``IRQ_STATUS`` and ``irq`` took the difference of two of them, so an odd number of events of one kind left a status bit set with no event. ``pready``, the read data and the pending access took the AND of two, so a reset in the cycle of a completion could end a transfer that was then sent again from whatever the bus held.
      - serious
-     - The event crossing ends in a register of its own and the completion of a ``clk``-domain access is taken into one, both cleared by the link reset, and the APB copies of the controls take a write when it is accepted. No ``pclk`` register that a ``clk`` reset leaves alone takes a value formed from the crossing's cleared registers (specification, section 8). Events and ``clk``-domain answers take one ``pclk`` cycle more. ECO 3's bit 8 goes through the same register.
+     - The event crossing ends in a register of its own and the completion of a ``clk``-domain access is taken into one, and the APB copies of the controls take a write when it is accepted. Events and ``clk``-domain answers take one ``pclk`` cycle more. ECO 3's bit 8 goes through the same register. The ``clk`` reset still cleared both registers at once, which R4 repairs.
      - ``make check-reset-crossing``: the routed netlist with its delays, ``rst_n`` alone swept across a ``pclk`` edge after events and across the completion of an access.
    * - R3
      - The own clock-tree check judged the slow corner on nominal wires, while the flow, the views and sign-off scale wire capacitance by 1.12 there. Release 1.3 read 0.337 ns of ``clk`` skew, and 0.354 ns with the scale, over the 0.35 ns target.
@@ -299,3 +299,23 @@ Three faults were found in release 1.3 by working cases against the specificatio
      - The check scales the extracted wires by each corner's capacitance scale. The routed tree repair aims at the slow corner's skew, and a weak tree buffer on a long trunk takes the next size.
      - ``make check-clock-tree``, which fails on the release 1.3 layout (0.354 ns).
 
+
+Faults found after release 1.4
+------------------------------
+
+One fault was found in release 1.4 by working a reset of ``clk`` alone against the interface description's rule that either reset, synchronized into the other domain, clears both halves of every handshake and that no transfer completes in half. It is repaired in every revision, and the last column gives the tests that fail on release 1.4 and pass now.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R4
+     - The link reset that cleared the crossings' ``pclk`` halves was asserted at once by ``rst_n``, so a reset of ``clk`` alone cleared ``access_done`` and ``destination_event`` at any point of a ``pclk`` cycle, while ``access_pending``, ``pready_q``, ``prdata_q``, ``irq_status`` and ``irq_q``, which only ``preset_n`` resets, took them along paths of their own. A clear that reached them at a ``pclk`` edge could end a read with wrong data, raise ``pready`` and keep the access pending, drop the access with ``pready`` low, or leave ``irq`` high for a cycle with no bit set. The specification listed this as the one case left.
+     - serious
+     - The ``clk`` reset reaches ``pclk`` only as data. A synchronizer of ``pclk`` (``u_link_clear_pclk``) takes it and clears the ``pclk`` halves at a ``pclk`` edge, and its output asserts the link reset of the ``clk`` halves one ``pclk`` cycle before that edge, whose clear wins over their changes. A reply that the ``clk`` side gives while ``rst_n`` is low is marked, and the access is issued again after the resend. ECO 3's bit 8 takes the same clear (specification, section 8).
+     - ``make check-reset-domains`` (135 findings on release 1.4, 136 on its ECO 3, none now); ``make check-reset-crossing`` with an arrival point of an event and the split of a completion as a fault (307 of 1,511 points fail on release 1.4, none now); sign-off's crossings check, whose link entry now names only the ``clk`` halves' reset synchronizer (on release 1.4 it lists the synchronized ``clk`` reset reaching ``u_link_reset_pclk`` instead of the five registers, because it does not judge reset-domain crossings). The bench phases ``clk_reset_in_read`` and ``clk_reset_in_write`` pass on both RTLs, because without delays the clear always comes in time.

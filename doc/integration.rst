@@ -1,9 +1,9 @@
 Match finder integration
 ========================
 
-The match finder is a hard block of 2929.25 x 1830.78 um on IHP SG13G2. It holds 14 two-port SRAMs and 66,021 placed and routed cells, 773 of them spare cells, is routed on Metal1 to Metal5, and takes its supply through TopMetal1 straps. The chip places two instances, one for each channel, and can take any of three revisions of the same layout, the base, the revision with ECO 1 and ECO 2, and the revision with ECO 1, ECO 2 and ECO 3, which differ only in their metal and via layers. This document gives what you need to place, power, time and verify an instance from the hand-off views. The function, ports and registers are in the *Match finder interface*, and the rules behind the budgets in the *Match finder specification*.
+The match finder is a hard block of 2929.25 x 1830.78 um on IHP SG13G2. It holds 14 two-port SRAMs and 65,015 placed and routed cells, 773 of them spare cells, is routed on Metal1 to Metal5, and takes its supply through TopMetal1 straps. The chip places two instances, one for each channel, and can take any of three revisions of the same layout, the base, the revision with ECO 1 and ECO 2, and the revision with ECO 1, ECO 2 and ECO 3, which differ only in their metal and via layers. This document gives what you need to place, power, time and verify an instance from the hand-off views. The function, ports and registers are in the *Match finder interface*, and the rules behind the budgets in the *Match finder specification*.
 
-This document describes release 1.4 (run record 020), which the chip takes in place of release 1.3. It has the outline, pins, pin order, supply straps, ports and registers of releases 1.0 to 1.3, and the three revisions of release 1.3 (see Revisions). It repairs the compares in flight after a truncation and the crossings that a reset of ``clk`` alone cuts, so interrupt events and the answers of ``clk``-domain registers take one ``pclk`` cycle more, and its layout is new. Figures come from the runs of release 1.4, each named where it is used. Figures that a section gives for earlier releases were not measured again, and the section says so.
+This document describes release 1.5 (run record 021), which the chip takes in place of release 1.4. It has the outline, pins, pin order, supply straps, ports and registers of releases 1.0 to 1.4, and the three revisions of release 1.3 (see Revisions). A reset of ``clk`` alone now reaches the crossings' ``pclk`` halves at a ``pclk`` edge, so no ``pclk`` register that it leaves alone can take a clear in flight, and its layout is new. The timing at the ports, the event latency and the answers of ``clk``-domain registers are those of release 1.4. Figures come from the runs of release 1.5, each named where it is used. Figures that a section gives for earlier releases were not measured again, and the section says so.
 
 The pins, outline and straps below are those of release 1.0, which the floorplan reads from a file generated from release 1.0's final DEF.
 
@@ -123,7 +123,7 @@ Your TopMetal2 grid must therefore cross the block with a VDD line at least ever
 
 Static IR drop must stay within 3% of the supply at the cells on each rail. The block takes 2% from its TopMetal1 pins, and the chip grid keeps 1% from the supply to the crossings, because the two drops add at the cells.
 
-.. list-table:: Static IR drop at the workload's power, typical corner (sign-off of each revision, release 1.4)
+.. list-table:: Static IR drop at the workload's power, typical corner (sign-off of each revision, release 1.5)
    :header-rows: 1
 
    * - rail
@@ -132,14 +132,14 @@ Static IR drop must stay within 3% of the supply at the cells on each rail. The 
      - all three ECOs
      - limit
    * - VDD
-     - 0.062% (0.747 mV)
-     - 0.062% (0.747 mV)
-     - 0.062% (0.747 mV)
+     - 0.063% (0.752 mV)
+     - 0.063% (0.751 mV)
+     - 0.063% (0.751 mV)
      - 2%
    * - VSS
-     - 0.071% (0.856 mV)
-     - 0.071% (0.857 mV)
-     - 0.071% (0.857 mV)
+     - 0.073% (0.871 mV)
+     - 0.073% (0.872 mV)
+     - 0.073% (0.872 mV)
      - 2%
 
 A sparser feed than this grid was not measured.
@@ -147,9 +147,9 @@ A sparser feed than this grid was not measured.
 Clocks
 ------
 
-``clk`` (125 MHz) enters at the west edge (Metal3, y = 652.26 um) and ``pclk`` (50 MHz) at the south edge (Metal4, x = 103.68 um), each into a tree of its own inside the block. ``clk`` reaches 7,237 register pins (40 of them spare flip-flops), the 28 clock pins of the 14 SRAMs and 61 clock gates, and ``pclk`` reaches 252 register pins (10 of them spare flip-flops).
+``clk`` (125 MHz) enters at the west edge (Metal3, y = 652.26 um) and ``pclk`` (50 MHz) at the south edge (Metal4, x = 103.68 um), each into a tree of its own inside the block. ``clk`` reaches 7,238 register pins (40 of them spare flip-flops), the 28 clock pins of the 14 SRAMs and 61 clock gates, and ``pclk`` reaches 253 register pins (10 of them spare flip-flops).
 
-.. list-table:: Clock trees of release 1.4 (own checks, routed wires with the nominal extraction model scaled by 1.12 at slow and 0.88 at fast, derates taken out)
+.. list-table:: Clock trees of release 1.5 (own checks, routed wires with the nominal extraction model scaled by 1.12 at slow and 0.88 at fast, derates taken out)
    :header-rows: 1
 
    * - clock, corner
@@ -159,45 +159,45 @@ Clocks
      - ECO revisions, at registers, skew
      - mean arrival (sign-off, every revision)
    * - ``clk``, slow
-     - 1.944 to 2.257 ns
-     - 2.045 to 2.199 ns
-     - 0.312 ns
-     - ECO 1 and ECO 2: 1.944 to 2.263 ns, 0.318 ns; ECO 3: 1.944 to 2.263 ns, 0.318 ns
-     - 2.114 ns
+     - 1.737 to 2.030 ns
+     - 1.747 to 1.995 ns
+     - 0.293 ns
+     - ECO 1 and ECO 2, and ECO 3: 1.737 to 2.031 ns, 0.294 ns
+     - 1.849 ns
    * - ``clk``, typical
      - not measured
      - not measured
      - not measured
      - not measured
-     - 1.365 ns
+     - 1.171 ns
    * - ``clk``, fast
-     - 0.845 to 0.989 ns
-     - 0.884 to 0.953 ns
-     - 0.144 ns
-     - ECO 1 and ECO 2, and ECO 3: 0.845 to 0.993 ns, 0.148 ns
-     - 0.930 ns
+     - 0.711 to 0.887 ns
+     - 0.719 to 0.828 ns
+     - 0.176 ns
+     - ECO 1 and ECO 2: 0.711 to 0.888 ns, 0.177 ns; ECO 3: 0.711 to 0.888 ns, 0.176 ns
+     - 0.778 ns
    * - ``pclk``, slow
-     - 0.629 to 0.648 ns
+     - 0.622 to 0.638 ns
      - 
-     - 0.019 ns
-     - as the base
-     - 0.637 ns
+     - 0.016 ns
+     - ECO 1 and ECO 2 as the base; ECO 3: 0.625 to 0.640 ns, 0.015 ns
+     - 0.627 ns
    * - ``pclk``, typical
      - not measured
      - 
      - not measured
      - not measured
-     - 0.396 ns
+     - 0.390 ns
    * - ``pclk``, fast
-     - 0.256 to 0.265 ns
+     - 0.252 to 0.260 ns
      - 
      - 0.008 ns
-     - as the base
-     - 0.259 ns
+     - ECO 1 and ECO 2 as the base; ECO 3: 0.253 to 0.261 ns, 0.008 ns
+     - 0.255 ns
 
-The own targets for ``clk`` are at most 2.5 ns of insertion and 0.35 ns of skew at the slow corner, over the registers and the SRAM clock pins together. The figures are those of the own checks of release 1.4 (run record 020) and of its sign-off clocks check (mean arrival). The 50 spare flip-flops count among the registers: 30 on the leaves of clock gates, 10 on the free ``clk`` and 10 on ``pclk``. The trees are the same in shift mode, and the ECOs changed no tree cell, place or sink (ECO sign-off, frozen check); rerouted neighbours moved the slowest ``clk`` register by 6 ps. The skew keeps 32 ps to its target in the ECO revisions.
+The own targets for ``clk`` are at most 2.5 ns of insertion and 0.35 ns of skew at the slow corner, over the registers and the SRAM clock pins together. The figures are those of the own checks of release 1.5 (run record 021) and of its sign-off clocks check (mean arrival). The 50 spare flip-flops count among the registers: 30 on the leaves of clock gates, 10 on the free ``clk`` and 10 on ``pclk``. The trees are the same in shift mode, and the ECOs changed no tree cell, place or sink (ECO sign-off, frozen check); rerouted neighbours moved the slowest ``clk`` register by 1 ps. The skew keeps 56 ps to its target in the ECO revisions.
 
-The port budgets count from the mean arrival of the port's clock at the block's registers. The registers on port paths lie within 0.094 ns (``clk``) and 0.011 ns (``pclk``) of that mean at the slow corner, 0.048 and 0.004 ns at the fast corner (base sign-off, clocks check, limits 0.5 and 0.6 ns). In shift mode every register counts, and the farthest lies 0.170 ns from the mean at the slow corner (``u_hash.u_banks.maintenance_read_data[28]``, limit 1.2 ns). The mean arrival of ``clk`` is 0.284 ns later at the slow corner than in release 1.3 (1.830 ns), so balance the chip's clock to the new views. Balance the chip's clock to the block as if its clock pin were a sink with the mean arrival as insertion delay, so that your registers on port paths see the same edge as the block's. The timing model carries this delay as clock tree path arcs.
+The port budgets count from the mean arrival of the port's clock at the block's registers. The registers on port paths lie within 0.127 ns (``clk``) and 0.009 ns (``pclk``) of that mean at the slow corner, 0.104 and 0.004 ns at the fast corner (base sign-off, clocks check, limits 0.5 and 0.6 ns). In shift mode every register counts, and the farthest lies 0.169 ns from the mean at the slow corner (``u_window.collision_codeword_late[58]``, limit 1.2 ns). The mean arrival of ``clk`` is 0.265 ns earlier at the slow corner than in release 1.4 (2.114 ns), so balance the chip's clock to the new views. Balance the chip's clock to the block as if its clock pin were a sink with the mean arrival as insertion delay, so that your registers on port paths see the same edge as the block's. The timing model carries this delay as clock tree path arcs.
 
 The two clocks are asynchronous. Inside the block every path between them ends in a two-stage synchronizer or in the held word of a request-acknowledge handshake, bounded by ``set_max_delay`` of 8 ns without clock latency and with no hold check. Each port belongs to one clock, so declare ``clk`` and ``pclk`` asynchronous in the chip's constraints.
 
@@ -351,7 +351,7 @@ To shift the chains:
 * drive ``scan_en`` high. It selects the scan input of every flip-flop and opens every clock gate, and ``scan_out`` is gated by it, so ``scan_out`` is low while ``scan_en`` is low;
 * chain *i* then shifts from ``scan_in[i]`` to ``scan_out[i]`` on the rising edge of its clock.
 
-The shift constraints time ``scan_en`` as a port, with 10 ns of the 40 ns period outside the block, against ``clk`` and against ``pclk``, while ``test_mode`` and both resets are held by case analysis. The change of ``scan_en`` between shift and capture is then timed at the shift period, into the scan-enable pins of the 7,489 flip-flops and the 61 clock gates. Shift mode passes in every revision of release 1.4 (sign-off, slack check), with its worst setup slack +6.851 ns at the slow corner over all shift paths. The scan-enable paths alone were last listed on release 1.0, with +25.47 ns of setup and +0.277 ns of hold (run record on scan-enable timing). Capture at the function-mode period with ``test_mode`` high is not timed, so capture at 40 ns.
+The shift constraints time ``scan_en`` as a port, with 10 ns of the 40 ns period outside the block, against ``clk`` and against ``pclk``, while ``test_mode`` and both resets are held by case analysis. The change of ``scan_en`` between shift and capture is then timed at the shift period, into the scan-enable pins of the 7,491 flip-flops and the 61 clock gates. Shift mode passes in every revision of release 1.5 (sign-off, slack check), with its worst setup slack +6.191 ns in ECO 3 and +6.791 ns in the base and in ECO 1 and 2 at the slow corner over all shift paths. The scan-enable paths alone were last listed on release 1.0, with +25.47 ns of setup and +0.277 ns of hold (run record on scan-enable timing). Capture at the function-mode period with ``test_mode`` high is not timed, so capture at 40 ns.
 
 .. list-table:: Scan chains (own checks, scan shift on the final netlist of each revision)
    :header-rows: 1
@@ -359,17 +359,17 @@ The shift constraints time ``scan_en`` as a port, with 10 ns of the 40 ns period
    * - chains
      - clock
      - flip-flops each
-   * - 0, 1, 3, 5, 7, 9, 11, 13
+   * - 0, 2, 4, 6, 8, 10, 12
      - ``clk``
      - 482
-   * - 2, 4, 6, 8, 10, 12, 14
+   * - 1, 3, 5, 7, 9, 11, 13, 14
      - ``clk``
      - 483
    * - 15
      - ``pclk``
-     - 252
+     - 253
 
-The 16 chains hold 7,489 flip-flops, 50 of them spare flip-flops (40 on ``clk``, 10 on ``pclk``), and every chain flushed in 1,500 shift cycles in each revision of release 1.4, ECO 3's ten used spares included. Each chain holds the flip-flops of one clock only, so no chain needs a lockup latch. The chains were stitched by placement, and no chain list is handed off. You can trace chain *i* in the netlist from ``scan_in[i]`` along the scan data inputs of its flip-flops. The SRAMs are in no chain, and their BIST ports are tied off inside the block, so the chip cannot run the macros' BIST.
+The 16 chains hold 7,491 flip-flops, 50 of them spare flip-flops (40 on ``clk``, 10 on ``pclk``), and every chain flushed in 1,500 shift cycles in each revision of release 1.5, ECO 3's ten used spares included. Each chain holds the flip-flops of one clock only, so no chain needs a lockup latch. The chains were stitched by placement, and no chain list is handed off. You can trace chain *i* in the netlist from ``scan_in[i]`` along the scan data inputs of its flip-flops. The SRAMs are in no chain, and their BIST ports are tied off inside the block, so the chip cannot run the macros' BIST.
 
 Power
 -----
@@ -380,56 +380,56 @@ Power was computed at the typical corner only, from the activity of the testbenc
    :header-rows: 1
 
    * - run
-     - release 1.3, base
      - release 1.4, base
-     - release 1.4, ECO 1 and ECO 2
-     - release 1.4, all three ECOs
+     - release 1.5, base
+     - release 1.5, ECO 1 and ECO 2
+     - release 1.5, all three ECOs
      - source
    * - workload, whole run (170 us), all
-     - 97.5 mW
      - 97.0 mW
-     - 96.9 mW
-     - 96.9 mW
+     - 97.4 mW
+     - 97.3 mW
+     - 97.3 mW
      - sign-off, power check
    * - workload, standard cells (goal at most 50 mW)
-     - 48.0 mW: flip-flops 26.4, clock tree 10.3, clock gates 0.3, other buffers 6.7, other logic 4.4
      - 47.7 mW: flip-flops 26.4, clock tree 10.2, clock gates 0.2, other buffers 6.7, other logic 4.2
-     - 47.7 mW: flip-flops 26.4, clock tree 10.2, clock gates 0.2, other buffers 6.7, other logic 4.2
-     - 47.7 mW, the same groups
+     - 48.0 mW: flip-flops 26.4, clock tree 10.4, clock gates 0.3, other buffers 6.6, other logic 4.3
+     - 48.1 mW: flip-flops 26.5, clock tree 10.4, clock gates 0.3, other buffers 6.6, other logic 4.3
+     - 48.1 mW, the same groups
      - sign-off, power check, by group with ``scripts/power_groups.py``
    * - workload, macros
-     - 49.5 mW
+     - 49.4 mW
      - 49.4 mW
      - 49.2 mW
      - 49.2 mW
      - sign-off, power check
    * - workload, 40 to 60 us, standard cells
-     - 39.65 mW
      - 39.28 mW
-     - 39.33 mW
-     - 39.33 mW
+     - 39.78 mW
+     - 39.82 mW
+     - 39.82 mW
      - own checks, idle power
    * - idle input, scrubber at its default interval, 10 to 50 us, standard cells
-     - 5.53 mW
      - 5.85 mW
-     - 5.85 mW
-     - 5.85 mW
+     - 5.56 mW
+     - 5.57 mW
+     - 5.57 mW
      - own checks, idle power
    * - idle over workload, standard cells (limit 15%)
-     - 13.9%
      - 14.9%
-     - 14.9%
-     - 14.9%
+     - 14.0%
+     - 14.0%
+     - 14.0%
      - own checks, idle power
 
-Two instances take 2 x 97.0 mW in the workload. In idle the clock tree from the root to the 61 gates, the scrubber's branch, its macro port clocks, the ``pclk`` domain and the 20 spare flip-flops on the free ``clk`` and on ``pclk`` still run. The 30 gated spare flip-flops sit in their gates' own clusters and stop with them. The tree of release 1.4 holds 1,711 cells against 1,532 in release 1.3, and takes 3.00 mW in idle against 2.66 mW, which is all of the rise in the idle ratio (run record 020). The ECOs add under 0.01 mW in idle. The idle ratio keeps 0.1 point to the specification's 15%. The own idle check simulates in four states, and the held token slots that no workload cycle reaches keep an unknown gate enable there, because they have no reset, so it counts their clocks as running half the time (run record 013).
+Two instances take 2 x 97.4 mW in the workload. In idle the clock tree from the root to the 61 gates, the scrubber's branch, its macro port clocks, the ``pclk`` domain and the 20 spare flip-flops on the free ``clk`` and on ``pclk`` still run. The 30 gated spare flip-flops sit in their gates' own clusters and stop with them. The tree of release 1.5 holds 1,498 cells against 1,711 in release 1.4, and takes 2.73 mW in idle against 2.99 mW, but 10.4 mW in the workload against 10.2 mW (run record 021). The ECOs add under 0.01 mW in idle. The idle ratio keeps 1.0 point to the specification's 15%. The own idle check simulates in four states, and the held token slots that no workload cycle reaches keep an unknown gate enable there, because they have no reset, so it counts their clocks as running half the time (run record 013).
 
 The sign-off power check takes its activity from a run without cell delays, so glitch power is left out. Power at the slow and fast corners, and leakage at 125 C, were not measured.
 
 Revisions
 ---------
 
-In release 1.4 all three ECOs are changes of the metal and via layers alone. The base carries 773 spare cells in 34 islands (specification, section 9, Spare cells), and each ECO is wired into spares that the base already holds, with every cell of the base, fill included, keeping its master, place and orientation. ECO 1 is made on the routed base, ECO 2 on ECO 1 and ECO 3 on ECO 2. The revision with ECO 1 and ECO 2 and the revision with all three are each compared with the base, so that each is shown to share the base's front-end masks. The sign-off configuration of each ECO revision keeps ``placement`` and ``base_layers`` in its frozen table against the base's routed DEF, besides ports, pins, pin order, outline, clock tree and the TopMetal1 and TopMetal2 layers.
+In release 1.5 all three ECOs are changes of the metal and via layers alone. The base carries 773 spare cells in 34 islands (specification, section 9, Spare cells), and each ECO is wired into spares that the base already holds, with every cell of the base, fill included, keeping its master, place and orientation. ECO 1 is made on the routed base, ECO 2 on ECO 1 and ECO 3 on ECO 2. The revision with ECO 1 and ECO 2 and the revision with all three are each compared with the base, so that each is shown to share the base's front-end masks. The sign-off configuration of each ECO revision keeps ``placement`` and ``base_layers`` in its frozen table against the base's routed DEF, besides ports, pins, pin order, outline, clock tree and the TopMetal1 and TopMetal2 layers.
 
 Take the base unless late changes have been approved for your chip, since each waits for an approval that the base does not need. Once ECO 1 and ECO 2 are approved, take the revision with both. ECO 3 waits for the next release of the payload controller's software, so take the revision with all three only once that is approved too. Each revision needs new masks for Metal1 to Metal5 and Via1 to Via4 only. There is no revision with ECO 2 or ECO 3 alone.
 
@@ -470,8 +470,8 @@ Take the base unless late changes have been approved for your chip, since each w
      - the same nine layers
    * - spares used
      - 
-     - 30 of 540 spare gates (ECO 1 8, ECO 2 22), no spare flip-flop
-     - 80 of 540 spare gates and 10 of 50 spare flip-flops (ECO 3 50 gates and 10 flip-flops)
+     - 28 of 540 spare gates (ECO 1 8, ECO 2 20), no spare flip-flop
+     - 94 of 540 spare gates and 10 of 50 spare flip-flops (ECO 3 66 gates and 10 flip-flops)
 
 .. list-table:: Spares that each ECO used (the ECO stage's ``eco_spares.rpt``)
    :header-rows: 1
@@ -482,22 +482,22 @@ Take the base unless late changes have been approved for your chip, since each w
      - islands
      - nets routed again
    * - ECO 1
-     - 6 gates: 2 ``inv_1``, 2 ``nand2_1``, 2 ``nor2_1``, in place of the search port's priority, whose 4 base cells are left without a function with their inputs tied; 2 threshold bits tied anew
-     - 2, splitting the threshold's low tie net over the fanout limit
-     - 01 and 17 (the forced-slot and maintenance-arbiter sites)
-     - 19
+     - 5 gates: 2 ``inv_1``, 1 ``nand2_1``, 2 ``nor2_1``, in place of the search port's priority, whose 4 base cells are left without a function with their inputs tied; 2 threshold bits tied anew
+     - 3: 2 splitting the threshold's low tie net over the fanout limit, 1 on a net of over 150 um
+     - 00 and 01 (the maintenance-arbiter and forced-slot sites)
+     - 20
    * - ECO 2
-     - 16 gates: 9 ``nor2_1``, 3 ``inv_1``, 2 ``nand4_1``, 1 ``nand2_1``, 1 ``a22oi_1``
+     - 14 gates: 7 ``nor2_1``, 3 ``nand2_1``, 1 ``inv_1``, 1 ``nor4_1``, 1 ``nand4_1``, 1 ``a21oi_1``
      - 6, driving nets of over 150 um behind spare gates
-     - 02, 25, 28, 31, 32 (the match-length site and its neighbours)
-     - 53
+     - 02, 28, 31, 32 (the match-length site and its neighbours)
+     - 50
    * - ECO 3
-     - 42 gates: 13 ``nor2_1``, 8 ``nand2_1``, 7 ``inv_1``, 4 ``a21oi_1``, 3 ``xnor2_1``, 3 ``o21ai_1``, 2 ``nand4_1``, 1 ``a22oi_1``, 1 ``nor4_1``; 10 flip-flops (4 ``clk``, 6 ``pclk``)
-     - 8: 4 splitting the two reset branches that the new registers joined, 4 on nets of over 150 um
-     - 07 and 08 (the register file's ``clk`` and ``pclk`` islands), 09, 12 and 13 beside them
-     - 117
+     - 52 gates: 15 ``nand2_1``, 14 ``nor2_1``, 12 ``inv_1``, 4 ``o21ai_1``, 2 ``nor4_1``, 2 ``a21oi_1``, 1 ``xnor2_1``, 1 ``nand4_1``, 1 ``a22oi_1``; 10 flip-flops (4 ``clk``, 6 ``pclk``)
+     - 14: 6 splitting three nets that the new cells took over the fanout limit, 8 on nets of over 150 um
+     - 07 and 08 (the register file's ``clk`` and ``pclk`` islands), 09, 12, 13 and 15 beside them
+     - 136
 
-The nets that each ECO routed again, the spares by name and the cells left without a function are listed in ``runs/reports/eco_spares_0e3a128.txt``, from the signed-off build, whose layouts the release run of 3d0015f rebuilt byte for byte. ECO 3 changes these registers. The four ``clk`` flip-flops take spare flip-flops of island 07 and the six ``pclk`` flip-flops spares of island 08, each synchronizer's stages side by side. Each spare's output net carries the register's name, so sign-off's crossing check takes the new synchronizers under the crossing entries of bits 0 to 7, and lists them by the spares' instance names.
+The nets that each ECO routed again, the spares by name and the cells left without a function are listed in ``runs/reports/eco_spares_1f15bc7.txt``, from the signed-off build, whose layouts CI rebuilt byte for byte from a clean clone of 11758c8. ECO 3 changes these registers. The four ``clk`` flip-flops take spare flip-flops of island 07 and the six ``pclk`` flip-flops spares of island 08, each synchronizer's stages side by side. Each spare's output net carries the register's name, so sign-off's crossing check takes the new synchronizers under the crossing entries of bits 0 to 7, and lists them by the spares' instance names.
 
 .. list-table:: Registers of ECO 3 on spare flip-flops
    :header-rows: 1
@@ -507,27 +507,27 @@ The nets that each ECO routed again, the spares by name and the cells left witho
      - clock
      - reset
    * - ``u_regs.u_event_handshake.pending[8]``
-     - ``spare_07_sdfrbpq_1_5``
+     - ``spare_07_sdfrbpq_1_7``
      - ``clk``, free leaf
      - the crossing's ``clk`` reset
    * - ``u_regs.u_event_handshake.request_toggle[8]``
-     - ``spare_07_sdfrbpq_1_4``
+     - ``spare_07_sdfrbpq_1_3``
      - ``clk``, free leaf
      - the crossing's ``clk`` reset
    * - ``u_regs.u_event_handshake.g_bit[8].u_acknowledge_sync.stage1``, ``stage2``
-     - ``spare_07_sdfrbpq_1_3``, ``_1_2``
+     - ``spare_07_sdfrbpq_1_2``, ``_1_1``
      - ``clk``, free leaf
      - the crossing's ``clk`` reset
    * - ``u_regs.u_event_handshake.g_bit[8].u_request_sync.stage1``, ``stage2``
-     - ``spare_08_sdfrbpq_1_8``, ``_1_7``
+     - ``spare_08_sdfrbpq_1_4``, ``_1_8``
      - ``pclk``
-     - the crossing's ``pclk`` reset
+     - the ``pclk`` domain's reset, and the link clear through a spare AND gate
    * - ``u_regs.u_event_handshake.request_seen[8]``, ``destination_event[8]``
-     - ``spare_08_sdfrbpq_1_4``, ``_1_9``
+     - ``spare_08_sdfrbpq_1_5``, ``_1_9``
      - ``pclk``
-     - the crossing's ``pclk`` reset
+     - the ``pclk`` domain's reset, and the link clear through a spare AND gate
    * - ``u_regs.irq_status[8]``, ``u_regs.irq_enable[8]``
-     - ``spare_08_sdfrbpq_1_5``, ``_1_6``
+     - ``spare_08_sdfrbpq_1_6``, ``_1_7``
      - ``pclk``
      - the ``pclk`` domain's reset
 
@@ -548,7 +548,7 @@ The nets that each ECO routed again, the spares by name and the cells left witho
      - 4
    * - gates
      - 540 (72 each of ``inv_1``, ``nand2_1``, ``nor2_1``; 36 each of the other nine types)
-     - 460
+     - 446
    * - tie cells
      - 183 (148 ``tielo``, 35 ``tiehi``)
      - 183, with fewer loads
@@ -654,6 +654,6 @@ Hand-off views
      - log of each corner's session
      - built
 
-``make views-eco2`` and ``make views-eco3`` write the same set for the revisions with ECO 1 and ECO 2 and with all three ECOs, from ``build/eco2/final`` and ``build/eco3/final`` into ``views`` beside them. ``make views-compare``, ``make views-compare-eco2`` and ``make views-compare-eco3`` time the models against the block's own netlist and parasitics at each corner on the ``s_tdata``, ``pwdata``, ``m_tdata`` and ``prdata`` arcs. In release 1.4 the ``clk`` arcs agree within 0.005 ns and the ``pclk`` arcs within 0.019 ns in each of the three revisions, and no arc differs by more than 0.023 ns, once the SDC's 5% derate is applied to the model's delay arcs and not to its checks (views of the signed-off build, run record 020; release 1.3 within 0.016 ns).
+``make views-eco2`` and ``make views-eco3`` write the same set for the revisions with ECO 1 and ECO 2 and with all three ECOs, from ``build/eco2/final`` and ``build/eco3/final`` into ``views`` beside them. ``make views-compare``, ``make views-compare-eco2`` and ``make views-compare-eco3`` time the models against the block's own netlist and parasitics at each corner on the ``s_tdata``, ``pwdata``, ``m_tdata`` and ``prdata`` arcs. In release 1.5 the ``clk`` arcs agree within 0.014 ns and the ``pclk`` arcs within 0.019 ns in each of the three revisions, once the SDC's 5% derate is applied to the model's delay arcs and not to its checks (views of the signed-off build, run record 021; release 1.4 within 0.023 ns).
 
 The views hold no shift-mode constraints and no shift-mode model. Constrain shift by the rules under Resets and test and the shift rows of the port budgets.

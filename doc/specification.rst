@@ -333,7 +333,7 @@ The capture registers of the macros need no enable of their own, because a macro
 
 Each reset is asserted asynchronously and released through a two-stage synchronizer in its domain. Crossings between ``clk`` and ``pclk`` use synchronizers for single bits and a request-acknowledge handshake for words, each bounded by ``set_max_delay`` of 8 ns.
 
-The crossings' registers take the link resets, which either domain's reset asserts at once in both domains, so a reset of one domain alone clears the other domain's half of each crossing asynchronously, and its registers clear a little apart in time. No ``pclk`` register that a ``clk`` reset leaves alone takes a value formed from that half. The event crossing ends in a register of its own (``destination_event``), the completion of a ``clk``-domain access is taken into one register (``access_done``), both cleared by the link reset, and the APB copies of the controls take a write from the bus when it is accepted. A ``pclk`` edge therefore sees each event and each completion either whole or cleared. An event or completion whose register is cleared in the edge that takes it is the one case left: the status bit and ``irq``, or ``pready`` and the read data, can then take different values in that edge. On the ``clk`` side the command's valid bit is a register too, and every command register that a ``pclk`` reset leaves alone (the ``clk`` copy of the controls and the injection arm) is written again by the resend that follows every link reset. What a reset of one domain alone does, and the minimum reset lengths, are given in the interface description.
+The ``pclk`` halves of the crossings take the ``pclk`` domain's synchronized reset at once and the ``clk`` reset at a ``pclk`` edge. A two-stage synchronizer of ``pclk`` (``u_link_clear_pclk``), which only the ``pclk`` reset clears, takes the ``clk`` domain's synchronized reset as data, and while its output is low the ``pclk`` halves are cleared synchronously. That output also asserts the link reset of the ``clk`` halves (``link_rst_n_clk``), which is released through a synchronizer of ``clk``. A reset of ``pclk`` alone therefore clears both halves at once. For a reset of ``clk`` alone, the synchronizer's output falls at the second ``pclk`` edge after ``rst_n`` falls (the third where it takes the reset one edge later), the ``clk`` halves clear at once after that edge, and the ``pclk`` halves clear at the next edge, which their clear takes before any change of the ``clk`` halves. Every ``pclk`` register therefore sees the crossings' registers change at its own edges, and no toggle that the clear of the ``clk`` halves changes is taken as an event or an acknowledge. After the reset the ``pclk`` halves leave their clear two ``pclk`` edges after the ``clk`` domain's synchronized reset rises, and the ``clk`` halves two ``clk`` edges later. The event crossing ends in a register of its own (``destination_event``), the completion of a ``clk``-domain access is taken into one register (``access_done``), and the APB copies of the controls take a write from the bus when it is accepted, so ``irq`` and each status bit, and ``pready`` and the read data, always take the same event or completion. Until the clear reaches it, the ``clk`` half can still answer a command while ``rst_n`` is low. It marks such a reply in the reply's top bit, and the ``pclk`` side then leaves the access pending, to be issued again after the resend. On the ``clk`` side the command's valid bit is a register too, and every command register that a ``pclk`` reset leaves alone (the ``clk`` copy of the controls and the injection arm) is written again by the resend that follows every link reset. The handshake's held words on the ``clk`` side (``request_data`` and ``reply_hold``) have no reset, and each is read only after the next command or reply loads it, so a ``pclk`` reset that loads one while its clear lands leaves nothing that is read. What a reset of one domain alone does, and the minimum reset lengths, are given in the interface description.
 
 With ``test_mode`` high the synchronizers are bypassed and every clock gate is open while ``scan_en`` is high. Scan is mux-D, inserted after synthesis: flip-flops are swapped after the floorplan and stitched by location after global placement into sixteen chains, each holding the flip-flops of one clock domain with lengths balanced within the domain, so no chain needs a lockup latch. The scan ports stand in the RTL with outputs tied low. The ``shift`` mode times ``scan_en`` as a port with 10 ns of the 40 ns period outside the block, against both clocks, with ``test_mode`` high and both resets inactive, so it covers the scan-enable tree, the shift paths and the capture paths at 40 ns.
 
@@ -429,7 +429,7 @@ The base carries spare cells, so that a late change can be made in the metal and
      - ``pclk``
      - 3
 
-That comes to 50 flip-flops (30 behind clock gates, 10 on the free ``clk`` and 10 on ``pclk``), 540 gates in 36 mixes, and the tie cells that hold their inputs. The gate mix follows the known changes and what a logic fix of their size needs: mapped onto these types for speed, ECO 1's new logic takes 6 gates and 2 buffers to split a tie net, ECO 2's takes 16 gates and 6 buffers on long nets, and ECO 3's takes 42 gates, most of them two-input NANDs, NORs and inverters at the register file (release 1.4). The count of islands is set by their spread: 32 islands of two rows put an island within about 250 um of most standard cells.
+That comes to 50 flip-flops (30 behind clock gates, 10 on the free ``clk`` and 10 on ``pclk``), 540 gates in 36 mixes, and the tie cells that hold their inputs. The gate mix follows the known changes and what a logic fix of their size needs: mapped onto these types for speed, ECO 1's new logic takes 5 gates, 2 buffers to split a tie net and 1 on a long net, ECO 2's takes 14 gates and 6 buffers on long nets, and ECO 3's takes 52 gates, most of them two-input NANDs, NORs and inverters at the register file (release 1.5). The count of islands is set by their spread: 32 islands of two rows put an island within about 250 um of most standard cells.
 
 Flip-flops by clock and gate
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -489,11 +489,11 @@ ECO 3: forced-slot interrupt
 
 Each forced scrub slot sets bit 8 of ``IRQ_STATUS``, enabled by bit 8 of ``IRQ_ENABLE``. The bit behaves as bits 0 to 7 (the interface description gives the rules), so that the payload controller's software can see when traffic has starved the scrubber. The scrubber's one-cycle ``forced_slot`` register is the event.
 
-Crossing. The event crosses from ``clk`` to ``pclk`` as a ninth bit of the event crossing, which sends one request toggle at a time and waits for its acknowledge. Slots that come while a toggle waits are merged into one more toggle. Forced slots are at least 256 ``clk`` cycles apart in this revision, against a round trip of 4 ``clk`` and 3 ``pclk`` cycles nominal (at most about 19 ``clk`` cycles), so every slot crosses as its own toggle, and the bit is set within about 6 ``pclk`` cycles of it. A slot is never lost once the crossing's resets are released, two edges after the later of the two synchronized resets rises. A slot during a reset of either domain or in its release can be lost, and ``FORCED_SLOTS`` still counts it. On the ``pclk`` side the edge of the synchronized toggle sets the status bit in the same edge that a clearing write would take effect, and the event wins. The bit adds four ``clk`` registers (pending, request toggle, two acknowledge synchronizer stages) and six ``pclk`` registers (two request synchronizer stages, the edge register, the event register, the status and the enable bits).
+Crossing. The event crosses from ``clk`` to ``pclk`` as a ninth bit of the event crossing, which sends one request toggle at a time and waits for its acknowledge. Slots that come while a toggle waits are merged into one more toggle. Forced slots are at least 256 ``clk`` cycles apart in this revision, against a round trip of 4 ``clk`` and 3 ``pclk`` cycles nominal (at most about 19 ``clk`` cycles), so every slot crosses as its own toggle, and the bit is set within about 6 ``pclk`` cycles of it. A slot is never lost once both halves of the crossing have left their reset. A slot during a reset of either domain or in its release can be lost, and ``FORCED_SLOTS`` still counts it. On the ``pclk`` side the edge of the synchronized toggle sets the status bit in the same edge that a clearing write would take effect, and the event wins. The bit adds four ``clk`` registers (pending, request toggle, two acknowledge synchronizer stages) and six ``pclk`` registers (two request synchronizer stages, the edge register, the event register, the status and the enable bits).
 
-Reset. The crossing's registers take the crossing's own resets, which the register file makes from both domains' resets together and releases through a synchronizer in each domain: the ``clk`` half on the one released in ``clk`` (``link_rst_n_clk`` in the register file), and the ``pclk`` half on the one released in ``pclk`` (``link_rst_n_pclk``). The status and enable bits take the ``pclk`` domain's synchronized reset, as bits 0 to 7 do. A reset of either domain therefore drops a slot that is crossing, a reset of the ``clk`` domain alone leaves the bit as it was, and a reset of the ``pclk`` domain clears it. As for bits 0 to 7, a ``clk`` reset whose clear reaches the event register in the ``pclk`` edge that takes a slot can leave ``irq`` high for one cycle with no bit set, because the status bit and ``irq`` both take that register in the same edge.
+Reset. The ninth bit's registers take the crossing's resets as bits 0 to 7 do (section 8): the ``clk`` half the link reset released in ``clk`` (``link_rst_n_clk`` in the register file), and the ``pclk`` half the ``pclk`` domain's synchronized reset at once and the ``clk`` reset at a ``pclk`` edge, through the register file's synchronizer of it (``link_clear_n_pclk``). The status and enable bits take the ``pclk`` domain's synchronized reset, as bits 0 to 7 do. A reset of either domain therefore drops a slot that is crossing, a reset of the ``clk`` domain alone leaves the bit as it was, and a reset of the ``pclk`` domain clears it.
 
-Spares. The four ``clk`` registers are spares of the register file's ``clk`` island and the six ``pclk`` registers spares of its ``pclk`` island, each synchronizer's two stages side by side, and none is the last register of a chain. Each spare's ``RESET_B`` moves from its tie to the reset net named above, split by a spare buffer where that branch is full, and its clock and scan connections stay as the base left them, so the change touches no clock net. The new logic (the crossing's send, merge and edge terms, the status and enable next state, bit 8 of the read data and the ``irq`` term) is mapped onto the spare gates, and the 700 um from the forced-slot register to the register file is driven through spare buffers. The spares used and left, and the nets rerouted, are given in the integration notes.
+Spares. The four ``clk`` registers are spares of the register file's ``clk`` island and the six ``pclk`` registers spares of its ``pclk`` island, each synchronizer's two stages side by side, and none is the last register of a chain. Each spare's ``RESET_B`` moves from its tie to the reset net named above, split by a spare buffer where that branch is full, and its clock and scan connections stay as the base left them, so the change touches no clock net. The new logic (the crossing's send, merge and edge terms, the synchronous clear of its four ``pclk`` registers, the status and enable next state, bit 8 of the read data and the ``irq`` term) is mapped onto the spare gates, and the 700 um from the forced-slot register to the register file is driven through spare buffers. The spares used and left, and the nets rerouted, are given in the integration notes.
 
 Scan. The ten spares stay in the chains where the base stitched them, so scan shift is unchanged. In capture, they take the new function's data like any register.
 

@@ -240,6 +240,15 @@ Each row is a run that decided something. The records beside this table give the
      - 0
      - 0
      - 47.67, 47.70, 47.70 mW of cells; idle 14.9%; clk skew 0.312 ns scaled
+   * - 021
+     - the clk reset taken into pclk at a pclk edge, one new layout of each revision; release 1.5
+     - GDS, full (862 DRC rules) and release sign-off of each revision, own checks, reset-domain and timed reset checks
+     - +0.262 (base), +0.100 (ECO revisions)
+     - 0
+     - +0.117
+     - 0
+     - 0
+     - 48.03, 48.06, 48.06 mW of cells; idle 14.0%; clk skew 0.293 ns scaled
 
 The full sign-off of run M3 (commit f5bfc67, 47 minutes) passed 28 checks and failed ``crossings`` (no crossing was listed) and ``record`` (no ``runs/signoff.csv`` yet). Its figures: power 115 mW in the workload (49.5 mW of it in the macros), static IR drop 0.96 mV fed at every TopMetal1 pin, coverage 99.2% of lines and 97.8% of branches, mutants 27 of 30 and 17 of 20, DRC and LVS clean.
 

@@ -202,7 +202,16 @@ ECO 1 to 3 ``18cc6de7``, the first digits of their SHA-256).
 The mutants of this run were drawn from the new RTL, so the survivors differ from release 1.4's: three registers
 that lose a reset the ports cannot show, and ``test_mode`` inverted in the bypass of ``u_link_reset_clk``, which
 releases the ``clk`` halves' link reset two ``clk`` edges early. The testbench description gives why no port shows
-the latter. The views of the three revisions, written after the sign-offs (``make views views-eco2 views-eco3``), agree with
+the latter. To see that the crossings check catches it, a copy of 11758c8 with the mutant in ``u_link_reset_clk``
+alone (a second reset synchronizer module with the bypass's condition inverted) was synthesized and placed
+(``make place THREADS=4`` in its own build folder), and a configuration with that placed DEF ran ``signoff run
+--only crossings``::
+
+    FAIL  crossings    10 of 11 items passed, 32 s
+            fail unlisted/func: 37 crossings with no [[crossing]] entry: u_regs.u_link_clear_pclk.stage2 (pclk) to
+            u_regs.u_event_handshake.request_toggle[7] (clk). ...
+
+The copy and its configuration were not committed. The views of the three revisions, written after the sign-offs (``make views views-eco2 views-eco3``), agree with
 the block within 0.014 ns on the ``clk`` arcs and 0.019 ns on the ``pclk`` arcs in each (the three
 ``views-compare`` runs).
 
@@ -213,8 +222,6 @@ was not traced further.
 Not run or not met
 ------------------
 
-- Sign-off's crossings check on a netlist of mutant 23, which would show whether the link entry catches the release
-  without a synchronizer.
 - An arrival point for a forced slot in ECO 3's timed bench, and the timed check at the fast corner or at another
   phase of the two clocks.
 

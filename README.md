@@ -64,7 +64,7 @@ Closed in release 1.5: the `clk` reset into `pclk` registers that it leaves alon
 
 - Sign-off's crossings check does not judge reset-domain crossings and stops at the first flip-flop, so on release 1.4 it lists the synchronized `clk` reset reaching `u_link_reset_pclk` rather than the five registers; the own check `make check-reset-domains` names them (run record 021). No pending row is needed, because nothing fails.
 - The bench phases of a `clk` reset across an access pass on the RTL before the reply's mark too, because without delays the clear always comes in time; they fail only on a copy whose clear comes two `pclk` edges late (testbench description).
-- The mutant that releases the `clk` halves' link reset without its synchronizer survives the full sign-offs (23 in the base, 24 in ECO 3): no port shows it (testbench description). It was not run through the crossings check, which judges that structure.
+- The mutant that releases the `clk` halves' link reset without its synchronizer survives the full sign-offs' mutants check (23 in the base, 24 in ECO 3), because no port shows it (testbench description). Sign-off's crossings check fails on a placed layout of it (37 unlisted crossings), run by hand and not part of any target (run record 021).
 - The ECO revisions keep +0.100 ns of setup at the slow corner, on a path through ECO 1's spare priority gate behind a 1 mm net that the base drives with a `buf_1`; the change sites' 0.5 ns margin did not cover it (run record 021).
 - The workload's cell power rose by 0.36 mW against release 1.4, 0.27 mW of it in the clock tree, which has 213 fewer buffers; the cause was not traced.
 - The timed reset check runs one corner and one clock phase, and a synchronizer that resolves late is covered by its second window, not simulated. ECO 3's slots part has no arrival point for a slot.

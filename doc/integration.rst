@@ -497,7 +497,7 @@ Take the base unless late changes have been approved for your chip, since each w
      - 07 and 08 (the register file's ``clk`` and ``pclk`` islands), 09, 12, 13 and 15 beside them
      - 136
 
-The nets that each ECO routed again, the spares by name and the cells left without a function are listed in ``runs/reports/eco_spares_1f15bc7.txt``, from the signed-off build, whose layouts CI rebuilt byte for byte from a clean clone of 11758c8. ECO 3 changes these registers. The four ``clk`` flip-flops take spare flip-flops of island 07 and the six ``pclk`` flip-flops spares of island 08, each synchronizer's stages side by side. Each spare's output net carries the register's name, so sign-off's crossing check takes the new synchronizers under the crossing entries of bits 0 to 7, and lists them by the spares' instance names.
+The nets that each ECO routed again, the spares by name and the cells left without a function are listed in ``runs/reports/eco_spares_1f15bc7.txt``, from the signed-off build, whose layouts CI of 11758c8 and the release run of 83bb55f rebuilt byte for byte. ECO 3 changes these registers. The four ``clk`` flip-flops take spare flip-flops of island 07 and the six ``pclk`` flip-flops spares of island 08, each synchronizer's stages side by side. Each spare's output net carries the register's name, so sign-off's crossing check takes the new synchronizers under the crossing entries of bits 0 to 7, and lists them by the spares' instance names.
 
 .. list-table:: Registers of ECO 3 on spare flip-flops
    :header-rows: 1

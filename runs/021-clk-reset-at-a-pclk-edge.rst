@@ -225,3 +225,19 @@ Not run or not met
 - An arrival point for a forced slot in ECO 3's timed bench, and the timed check at the fast corner or at another
   phase of the two clocks.
 
+Release 1.5
+-----------
+
+Release 1.5 is commit 83bb55f, whose code is that of 11758c8. A clean checkout of it, with ``build`` linked to an
+empty folder, ran ``make release THREADS=8`` in 45 minutes 35 seconds::
+
+    SIGNOFF PASS match_finder: 30 passed; not applicable: lock, frozen, rebuilt, levels
+    SIGNOFF PASS match_finder_eco2: 30 passed; not applicable: lock, rebuilt, levels, faults
+    SIGNOFF PASS match_finder_eco3: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+The record check passed 23 of 23 items in each revision against ``runs/signoff.csv``, the base's faults check 9 of
+9, and the frozen checks 9 of 9. The own checks of the three revisions and the mask-layer check passed, and the
+views of the three were written. The clone has no lock folder beside it, so its lock check was not applicable; in
+the project's checkout it passed in the full sign-offs. The four final DEFs are byte for byte those of the signed-off
+build and of CI. ``runs/reports/release_83bb55f.txt`` holds the verdict lines.
+

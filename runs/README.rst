@@ -241,7 +241,7 @@ Each row is a run that decided something. The records beside this table give the
      - 0
      - 47.67, 47.70, 47.70 mW of cells; idle 14.9%; clk skew 0.312 ns scaled
    * - 021
-     - the clk reset taken into pclk at a pclk edge, one new layout of each revision; release 1.5
+     - the clk reset taken into pclk at a pclk edge, one new layout of each revision; release 1.5, ``make release`` from a clean checkout of 83bb55f
      - GDS, full (862 DRC rules) and release sign-off of each revision, own checks, reset-domain and timed reset checks
      - +0.262 (base), +0.100 (ECO revisions)
      - 0

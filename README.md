@@ -6,7 +6,7 @@ The match finder is the history memory and match finder of one channel of the No
 
 ## Release 1.5
 
-Release 1.5 repairs a fault of release 1.4 in every revision: a reset of `clk` alone cleared the `pclk` half of each crossing at once, so `pclk` registers that it leaves alone (`access_pending`, `pready_q`, `prdata_q`, `irq_status`, `irq_q`) could take the clear in flight at their edge and end a read with wrong data, drop or half-complete an access, or raise `irq` for a cycle with no status bit (*Design review*, R4). The `clk` reset now reaches `pclk` only as data: a synchronizer of `pclk` takes it and clears the `pclk` halves at a `pclk` edge, and its output asserts the `clk` halves' link reset, whose changes that clear takes before them. A reply that the `clk` side gives while `rst_n` is low is marked and the access is issued again after the resend. ECO 3's bit 8 takes the same clear. The base was laid out again and the three ECOs were made again on it by edits on spare cells, with every base cell in its place. Release 1.5 is the commit that adds run record 021 (its code is that of 11758c8, whose netlists are those of 1f15bc7; later commits are documents). On one build, full sign-offs of the three revisions with all 862 DRC rules gave **SIGNOFF PASS** with 30 checks each (the base with its nine listed faults, each ECO revision frozen against the base with placement and base layers, 0 cells added, removed, resized or moved), every own check and the mask-layer check passed, and CI rebuilt the four layouts byte for byte from a clean clone; the release run on a clean checkout is still to come. Run record 021 gives the runs, the tests that fail on release 1.4, and the figures.
+Release 1.5 repairs a fault of release 1.4 in every revision: a reset of `clk` alone cleared the `pclk` half of each crossing at once, so `pclk` registers that it leaves alone (`access_pending`, `pready_q`, `prdata_q`, `irq_status`, `irq_q`) could take the clear in flight at their edge and end a read with wrong data, drop or half-complete an access, or raise `irq` for a cycle with no status bit (*Design review*, R4). The `clk` reset now reaches `pclk` only as data: a synchronizer of `pclk` takes it and clears the `pclk` halves at a `pclk` edge, and its output asserts the `clk` halves' link reset, whose changes that clear takes before them. A reply that the `clk` side gives while `rst_n` is low is marked and the access is issued again after the resend. ECO 3's bit 8 takes the same clear. The base was laid out again and the three ECOs were made again on it by edits on spare cells, with every base cell in its place. Release 1.5 is commit **83bb55f** (its code is that of 11758c8, whose netlists are those of 1f15bc7; later commits are documents). A clean checkout of it with an empty build folder ran `make release THREADS=8` in 46 minutes: the base, the revision with ECO 1 and ECO 2 and the revision with all three each gave **SIGNOFF PASS** with 30 checks (the base with its nine listed faults, record 23 of 23 in each, each ECO revision frozen against the base with placement and base layers, 0 cells added, removed, resized or moved), every own check and the mask-layer check passed, and the views of the three were written. Full sign-offs of the same layouts with all 862 DRC rules passed too, and CI rebuilt them byte for byte. Run record 021 gives the runs, the tests that fail on release 1.4, and the figures.
 
 | target | required | 1.4 base | 1.5 base | 1.5 ECO 1, 2 | 1.5 ECO 1, 2, 3 |
 |---|---|---|---|---|---|
@@ -49,7 +49,7 @@ The project needs the `signoff` command (the project's sign-off; only `SIGNOFF P
 
 | release | commit | what it is | record |
 |---|---|---|---|
-| 1.5 | the commit that adds run record 021 | the clk reset taken into pclk at a pclk edge | 021 |
+| 1.5 | 83bb55f | the clk reset taken into pclk at a pclk edge | 021 |
 | 1.4 | 3d0015f | repairs of the truncation in flight, the clk reset's crossings and the skew check; every ECO by edits | 020 |
 | 1.3 | 565fda8 | spare flip-flops by clock and gate; ECO 3 on spare flip-flops | 018, 019 |
 | 1.2 | f5bc1b1 | spare cells in the base; ECO 1 and ECO 2 in metal and via layers alone | 016, 017 |
